@@ -1,5 +1,5 @@
-Interface of the quad and the router
-====================================
+Interface specification
+=======================
 
 This document defines what is seen at the pins and registers of the quad
 (module ``quad``) and of its hardened router (module ``router``). The
@@ -238,9 +238,9 @@ therefore reach its own pin within 333 ps, which is an external delay of
 A's figure is kept in revision B, so the ECO does not touch the credit
 outputs.
 
-Scan chains are numbered as follows: bits 0 to 31 are the routers' chains,
-eight for each router in the order NW, NE, SW, SE, bits 32 to 35 are the
-top's ``clk`` chains and bit 36 is the ``pclk`` chain.
+Bits 0 to 31 of the scan ports are the routers' chains, eight for each
+router in the order NW, NE, SW, SE. Bits 32 to 35 are the top's ``clk``
+chains and bit 36 is the ``pclk`` chain.
 
 Links and cores
 ~~~~~~~~~~~~~~~
@@ -696,8 +696,8 @@ handshake, with PREADY low until the ``clk`` side answers.
      - Route table words. ``paddr[12:11]`` router (0 NW, 1 NE, 2 SW,
        3 SE), ``paddr[10]`` table (0 T0, 1 T1), ``paddr[9:2]`` word.
 
-Every other address is unmapped. A write to CONTROL is one request: if any
-part of it is refused, none of it takes effect. To write CONTROL without
+Every other address is unmapped. A write to CONTROL is one request, so if
+any part of it is refused, none of it takes effect. To write CONTROL without
 clearing ``draining``, write 0x2.
 
 The old set is set !E. It is occupied when any router's ``set_busy[!E]`` is
@@ -743,7 +743,7 @@ Their content after power-on is unknown.
 An entry of 0x00 sends the packet to this router's NI. An entry of 0xFF
 marks the destination unreachable. The packet is discarded at this router
 and counted, whether or not ``draining`` is set. The route rule is given in
-the specification, section Route table and up*/down* rule.
+the quad specification, section Route table and up*/down* rule.
 
 Refusals
 ~~~~~~~~

@@ -1,0 +1,667 @@
+Ikaite-RTR quad specification
+=============================
+
+The quad is one block of the network of a wafer-scale training accelerator.
+The wafer holds about 10,000 of them. A quad contains four mesh routers, one
+in each corner of a square outline, and the top logic in the cross between
+them: four network interfaces (NIs) with their injection queues, the
+epoch-marker controller, the APB3 slave and the link-fault synchronisers.
+Each router joins two boundary links on its outer edges, two inner links to
+its neighbours in the quad and a local port to its NI, which serves one
+core. Routes come from tables that firmware writes. Each table entry holds
+an up*/down* pair of port masks, and two copies of every table (two epochs)
+let firmware re-route around a dead link while old traffic drains.
+
+The kit is ASAP7 and the core clock runs at 1.05 GHz at the SS corner
+(0.63 V, 100 C). The router is hardened once and placed four times,
+mirrored into the corners. The quad holds about 310,000 instances and 48
+SRAM macros as placed. What is seen at the pins and registers is defined in
+the interface specification. This document gives the design behind it,
+with the floorplan, clocking and budgets.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Notes
+   * - Hardened level
+     - ``router``
+     - Placed four times, as ``u_router_nw``, ``u_router_ne``,
+       ``u_router_sw`` and ``u_router_se``, in orientations R0, MY, MX and
+       R180.
+   * - Top level
+     - ``quad``
+     - Instances ``u_ni_nw`` to ``u_ni_se``, ``u_epoch``, ``u_apb``,
+       ``u_faults``, ``u_core_reset``, ``u_apb_reset``.
+   * - Core clock
+     - ``clk``
+     - 0.952 ns in ``func``, 10 ns in ``shift``.
+   * - APB3 clock
+     - ``pclk``
+     - 10 ns, asynchronous to ``clk`` in ``func``.
+   * - Resets
+     - ``rst_n``, ``presetn``
+     - Active low, one for each domain.
+   * - Modes
+     - ``func``, ``shift``
+     - ``shift`` holds ``scan_en`` and ``test_mode`` at 1.
+   * - Sizing parameter
+     - ``VCS_PER_SET``
+     - VCs in one epoch set, 1 to 3, built at 3.
+   * - Revisions
+     - A, B
+     - B is a later change, built as an ECO on A.
+
+Parameters, flit codes, header fields and queue depths are defined once in
+the package ``ikaite_pkg``. The router takes no parameter override, so the
+four copies are one design.
+
+Function
+--------
+
+Flits and credits
+~~~~~~~~~~~~~~~~~
+
+Every link carries one 128-bit flit a cycle with head, body, tail and abort
+framing, a VC index and an epoch bit, and returns one credit bit for each
+VC a cycle. Flow control between neighbours is credit-based, the buffered
+node-to-node scheme described in the thesis Communication control
+mechanism in reconfigurable network-on-chips architectures, section 1.2.1.
+A sender's counter starts at the receiver's depth for that VC, and a credit
+that arrives in a cycle can be spent by the switch allocator in that cycle.
+The formats, depths and credit rules are given in the interface
+specification, sections Flits and packets and Credits.
+
+VCs and the index rule
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each port has ``2*VCS_PER_SET`` VCs, which form two epoch sets. The VC that
+a flit occupies is ``{epoch, vc}``. A packet keeps one VC index, the
+destination modulo ``VCS_PER_SET``, from the source NI to the destination,
+and the VC allocator grants it only the output VC with that index in its
+set. Every flow (one source, one destination, one epoch) is therefore a
+chain of FIFOs, and its packets arrive in order. Traffic of the two epochs
+never shares a VC, so the up*/down* ordering of each table keeps each set
+free of deadlock, and promotion only moves a packet from the old set to the
+new one.
+
+Router pipeline
+~~~~~~~~~~~~~~~
+
+A head passes six stages of one cycle each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - IR
+     - The flit is at the input pins and is taken into the input
+       register.
+   * - 1
+     - RC
+     - The head is written into its VC's head register and its
+       destination is read from the table of its epoch (both tables
+       during a drain).
+   * - 2
+     - RD
+     - Route decode of the entry against ``port_dead``, the phase, E and
+       ``draining``.
+   * - 3
+     - VA
+     - Output VC allocation across all output VCs, from registered
+       requests.
+   * - 4
+     - SA
+     - Switch allocation, input VC first and output port second, from
+       registered requests and the credit inputs of the same cycle. The
+       grant is registered.
+   * - 5
+     - ST
+     - The registered grant drives the unregistered 5 by 5 crossbar onto
+       the output link.
+
+The crossbar and both allocators allow U-turns, so a promoted packet can
+leave by the port it came in on and a core can address itself. No stage may
+be added. Each mesh input port keeps its queues in two 1R1W 128x64 memories
+(the low and high 64 bits), partitioned statically by the depth table, with
+the framing bits in flops beside them. The local input port uses flop
+queues.
+
+Back-to-back packets on one VC stream without an idle cycle. The table
+entry of the next packet in a VC is read before its head reaches the head
+register. When that packet leaves by the same output port, it keeps the
+output VC past the previous tail without a new allocation, unless another
+input VC requested that output VC in the previous cycle. Route decode is
+repeated against the current ``port_dead``, E and ``draining`` in the cycle
+before VC allocation, so a route read ahead never goes stale while its
+packet waits. A new lookup is made where T[E] is needed and was not read.
+
+Route table and up*/down* rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each router has two single-port 256x32 tables, T0 and T1, one for each
+epoch. A word holds the 8-bit entries of four destinations, and an entry
+holds an up mask (bits 3 to 0) and a down mask (bits 7 to 4) over the four
+mesh ports in the order ``xo yo xi yi``. The route is chosen as follows.
+
+1. An entry of 0x00 sends the head to the local port.
+2. An entry of 0xFF marks the destination unreachable. The packet is
+   discarded at this router and counted, whether or not ``draining`` is
+   set.
+3. In the up phase (header bit 10 clear) the head takes the first live port
+   of the down mask and enters the down phase, which sets bit 10. If the
+   down mask has no live port, it takes the first live port of the up mask.
+4. In the down phase the head takes the first live port of the down mask.
+5. Otherwise the head has no live port and the epoch rules below apply.
+
+"First" is in the fixed order ``xo yo xi yi``, so one source and
+destination in one epoch see one path. A port is live when its
+``port_dead`` bit is clear.
+
+Epochs and link faults
+~~~~~~~~~~~~~~~~~~~~~~
+
+The epoch controller holds the current epoch E and the ``draining`` flag,
+both written by firmware and sent to every router and NI. A head is looked
+up in the table of its own epoch, and during a drain both tables are read
+for every lookup. The rules are these.
+
+1. A link fault is a level from the tile. It is synchronised, held until the
+   core reset and sent to both routers of the link as ``port_dead``. The
+   sending side discards the rest of any packet that it was sending on the
+   link, returns a packet whose head has not crossed to route decode and
+   reloads the port's output credit counters to full, so the dead port
+   holds no set busy. The receiving side drops whatever arrives on the link
+   and closes each open packet with an abort flit, which the destination NI
+   pads to the header's length and counts.
+2. Firmware waits until no quad reports old-set occupancy over two rounds
+   of reads, writes the idle table T[!E] in every quad and then advances
+   every quad. An advance sets E to !E and sets ``draining``.
+3. Each NI takes the new epoch at its next packet boundary. A packet that
+   is being sent keeps the epoch it started with.
+4. A head whose masked route has no live port is promoted when
+   ``draining`` is set and its epoch is not E. It is looked up in T[E], its
+   epoch becomes E, its phase becomes up and it keeps its VC index. A head
+   that cannot be promoted waits while ``draining`` is clear, and is
+   discarded and counted while ``draining`` is set, so a second fault
+   during a drain cannot deadlock the new set.
+5. Firmware clears ``draining`` once the old set is empty everywhere.
+
+A discarded packet is removed whole from its input queue, and its credits
+are returned upstream as its flits leave. The output VCs of a promoted
+packet are in the new set, and its bodies are tagged with the new epoch as
+they leave.
+
+A set is busy in a router while any input queue of the set holds a flit, or
+any output VC of the set on a live port has credits outstanding or is held
+by a packet. An NI's set is busy while it holds a packet of that set in its
+sending state or on its link to the router. The ejection buffer belongs to
+neither set, because its flits need no lookup and leave toward the core.
+
+Boot and refusals
+~~~~~~~~~~~~~~~~~
+
+After a core reset E is 0, ``draining`` is clear and ``route_enable`` is
+clear. While ``route_enable`` is clear the NIs take no injection and both
+tables can be written, so firmware writes T[E] in every quad before it sets
+``route_enable`` anywhere. A sticky bit in the ``pclk`` domain records that
+the core domain was reset. Once ``route_enable`` is set, the hardware
+refuses with PSLVERR any access to T[E], any table access or advance while
+``draining`` is set, and clearing ``draining`` while this quad's old set is
+occupied. The full list of refusals is in the interface specification,
+section Refusals. Global drain is the firmware's duty, and its sequences are
+in the integration notes, sections Boot and Repair.
+
+Hop latency
+-----------
+
+Hop latency is counted from the cycle in which a head is at a router's
+input port to the cycle in which it is at the next router's input port.
+Because the crossbar drives the link directly and the next router takes
+the flit into its input register, a head at the input port in cycle 0 is on
+the output link in cycle 5. A hop is therefore 5 cycles at zero load,
+against the customer's cap of 6 cycles without contention.
+
+The five input ports share one lookup a cycle, which serves the oldest head
+first and breaks ties in the port order ``xo yo xi yi lc``. When k heads
+reach a router in one cycle and nothing else contends, head i in that order
+(i from 0 to k-1) waits i cycles at the lookup and its hop is 5 + i cycles.
+A wait at the lookup counts as contention. A head that is delayed by a
+table access waits one more cycle.
+
+Top logic
+---------
+
+Network interface
+~~~~~~~~~~~~~~~~~
+
+Each NI takes its core's words into a 128-flit injection queue of two 1R1W
+128x64 memories. Word 0 of a packet is the header and the packet has
+length + 1 words. The NI sends a header to the router only when the whole
+packet is in its queue, so a core that pauses in mid-packet cannot hold a
+router's local output or any VC in the network. The NI sets the VC index to
+the destination modulo ``VCS_PER_SET``, sets the epoch to E when the head is
+sent and clears header bit 10. It keeps one credit counter for each of the
+router's local input VCs.
+
+On ejection the NI takes flits from the router into a shared 8-flit buffer,
+presents them to the core from a register, takes ``ej_ready`` into a
+register and returns one credit a cycle. A packet that ends in an abort is
+padded with zero words up to its length and counted. Without this rule a
+core would wait for words that never come, and the next packet's header
+would be read as data. The core ports are registered in the NI both ways.
+
+Epoch-marker controller
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller holds E, ``draining`` and ``route_enable``, forms the old-set
+occupancy from the routers' ``set_busy`` and the NIs' occupancy, keeps the
+sticky occupancy bit and the ABORTS and DISCARDS counters, and performs
+advances and the clearing of ``draining`` with the checks that the register
+map states.
+
+APB3 slave
+~~~~~~~~~~
+
+The slave's ``pclk`` side decodes every access. RESET_STATUS, ID,
+unmapped addresses and writes to read-only registers are answered in the
+``pclk`` domain with no wait state. Every other access crosses to ``clk``
+through a four-phase request and acknowledge handshake with two-flop
+synchronisers both ways, and PREADY stays low until the acknowledge
+returns. The ``clk`` side decides the refusals that depend on E,
+``draining``, ``route_enable`` and the old set, and performs table accesses
+through the router's ``cfg`` port. Both sides of the handshake reset when
+either domain resets, so neither side can wait for an answer that a reset
+has removed.
+
+Fault synchronisers
+~~~~~~~~~~~~~~~~~~~
+
+Each ``link_fault`` bit passes a two-flop synchroniser and sets a sticky
+register that only the core reset clears. The sticky bits drive
+``port_dead`` at both routers of the link and are readable in FAULTS.
+
+Resets
+------
+
+A reset of one domain alone leaves the other running. Both reset pins pass
+a reset synchroniser in their own domain, and every flop has a synchronous
+reset because ASAP7's scan flops have no asynchronous one. The synchronised
+core reset is stretched by a counter to at least 32 ``clk`` cycles, three
+``pclk`` periods, so that the ``pclk`` side always sees it, sets the sticky
+core-reset bit and ends a waiting access with PSLVERR, however short the
+pulse on ``rst_n``. The stretched reset drives the whole core domain and the
+routers' ``rst_n`` pins.
+
+The routing tables are memories and keep their content through a reset.
+The neighbouring quads and the four cores are reset with the quad's core
+domain, because credits cannot be recovered across a link whose two ends
+reset apart and the core ports carry no framing beyond the header's length.
+What every port does during and after each reset is given in the interface
+specification, section Resets.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``clk`` in ``func``
+     - 0.952 ns
+     - Core clock, 1.05 GHz.
+   * - ``pclk``
+     - 10 ns
+     - Asynchronous to ``clk`` in ``func``.
+   * - ``clk`` and ``pclk`` in ``shift``
+     - 10 ns
+     - Timed as related, so every shift path between them is checked.
+
+The clock enters at the south-west corner, where the tile's spine taps the
+block, and runs in a trunk along the ring channel and the west arm to the
+centre of the cross. From there four equal branches reach the routers'
+clock pins, which sit at the routers' inner corners, so the north-east
+router, farthest from the tap, is no farther from the branch point than the
+others. The insertion delay is planned as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Length
+     - Planned insertion
+   * - Trunk, corner to centre
+     - about 310 um
+     - 200 ps
+   * - Branch, centre to router clock pin
+     - about 26 um
+     - 50 ps
+   * - Inside a router
+     -
+     - 300 ps
+   * - Total
+     -
+     - 550 ps against the specification's 650 ps
+
+The top's own registers are balanced to the routers' registers within the
+specification's skew limit of 120 ps across the block. Clock gates are ICG
+cells behind the ``clock_gate`` wrapper with their test input on
+``test_mode``, and they cover every enabled register group of meaningful
+width. The top's clock, from the tap to the router pins, is about 250 ps,
+and the 5% derate on it is part of the top's share of each port budget.
+
+Scan
+----
+
+Every flop is scanned. Chains are stitched by location after global
+placement, in each level separately. A router has eight chains, which pass
+through the top to ``scan_in`` and ``scan_out`` on the west edge. The top
+has four ``clk`` chains and one ``pclk`` chain, so the quad has 37. The
+``pclk`` flops have a chain of their own, so no chain crosses between the
+domains, whose flops sit about 300 ps apart in insertion. In ``shift`` the
+two clocks are still timed as related, so every shift path is checked. The
+chains are shifted at 10 ns. Chain lengths follow the flop counts
+of synthesis and are balanced within each level.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add. A router may take 1.0% and the top 2.0%, which is 6.3 mV
+and 12.6 mV of the 0.63 V supply at the SS corner.
+
+The routers route signals on M1 to M6 and bring their supply pins out on M6
+straps. The top routes signals on M1 to M7 and carries power on M8 and M9,
+joined to the routers' M6 pins through M7. For IR analysis each 128x64
+memory takes 1.5 mW and each 256x32 memory 0.8 mW, so a router's memories
+take 13.6 mW and the top's 12.0 mW, 66.4 mW for the quad. The power of the
+standard cells comes from the activity of the workload run and is not
+estimated here.
+
+The tile's bump grid is not given by the customer. The specification
+assumes it as follows.
+
+.. list-table:: Assumed bump grid
+   :header-rows: 1
+
+   * - Rail
+     - Pitch
+     - Pad on M9
+     - Positions from the south-west corner
+     - Pads on the quad
+   * - VDD
+     - 50 um square
+     - 10 x 10 um
+     - (25 + 50i, 25 + 50j) um, i and j from 0 to 5
+     - 36
+   * - VSS
+     - 50 um square
+     - 10 x 10 um
+     - (50 + 50i, 50 + 50j) um, i and j from 0 to 5
+     - 36
+
+The VSS grid is offset from the VDD grid by 25 um in both directions. The
+quad pitch of about 310 um is not a multiple of 50 um, so neighbouring
+quads see the grid at another phase. The router's 1.0% is therefore
+analysed from its own M6 pins, and the top's 2.0% from the pads above.
+
+Floorplan
+---------
+
+The outline is square, with a router in each corner and its outer edges
+toward the die edge. The top logic and queues fill a vertical arm between
+the west and east routers. The horizontal arm between the north and south
+routers and a ring round the die edge are plain channels of at most 12 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - Corners
+     - The four routers, outer edges toward the die edge.
+   * - North arm
+     - NW and NE NIs with their four queue memories, core port pins on
+       the north edge.
+   * - South arm
+     - SW and SE NIs with their memories, core port pins on the south
+       edge, the SE NI toward the centre.
+   * - Centre
+     - Epoch-marker controller, APB3 slave, fault synchronisers, clock
+       branch point.
+   * - West channel
+     - APB3, link-fault, reset and scan pins on the west edge, wires to
+       the centre.
+   * - East channel
+     - Wires only in revision A.
+   * - Ring channel
+     - Port buffers of the boundary links and the clock trunk from the
+       south-west corner.
+
+Router size
+~~~~~~~~~~~
+
+The router holds 70,000 cells, about 7,500 um2 of cell area, and ten
+memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Size
+     - Area
+   * - fakeregfile_128x64
+     - 8
+     - 8.36 x 33.6 um
+     - 2,247 um2
+   * - fakeram7_256x32
+     - 2
+     - 8.36 x 42.0 um
+     - 702 um2
+   * - Standard cells
+     - 70,000
+     -
+     - 7,500 um2
+   * - Total placed
+     -
+     -
+     - 10,449 um2
+
+At the specification's starting utilization of 56%, the router needs
+10,449 / 0.56 = 18,660 um2, about 18,700 um2. For the outline to be square
+with a 40 um vertical arm and a 12 um horizontal arm, the router must be
+(40 - 12) / 2 = 14 um taller than it is wide. A width w with w (w + 14) =
+18,700 um2 gives w = 130 um, so the router is 130 x 144 um (18,720 um2).
+
+Inside the router each mesh port's memory pair (16.7 x 33.6 um) lies
+against the edge of its link with its pins toward the logic. The tables and
+allocators lie in the middle, and the local port, the clock pin and the
+table port lie at the inner corner. On the inner edges the input and output
+bits of each link alternate, so a mirrored neighbour's matching pin is one
+track away across the channel.
+
+Vertical arm
+~~~~~~~~~~~~
+
+The vertical arm is 40 um wide, set by the core ports. Each of the NW and
+NE core ports has 128 + 1 + 1 inputs and 128 + 1 + 1 outputs, 260 pins, so
+the north edge of the arm carries 520 pins, and the south edge as many in
+revision A. Over 40 um that is one pin every 76.9 nm. Pins on a horizontal
+edge use the vertical layers.
+
+.. list-table:: Pin places on the 40 um north edge of the arm
+   :header-rows: 1
+
+   * - Layer
+     - Track pitch
+     - Pins one track apart
+     - Pins two tracks apart
+   * - M5
+     - 48 nm
+     - 833
+     - 416
+   * - M7
+     - 64 nm
+     - 625
+     - 312
+   * - M5 and M7
+     -
+     - 1,458
+     - 728
+
+Packed on every M5 track the 520 pins would take 25.0 um. With two tracks
+between pins on one layer they would need 49.9 um on M5, which does not
+fit, so the pins are placed two tracks apart on M5 and M7 together, where
+728 places hold them with 29% to spare. The arm's area, 40 x 300 =
+12,000 um2, holds the top's 29,000 cells (about 3,100 um2 at the router's
+cell density) and its eight 128x64 memories (2,247 um2), about 45% in all.
+
+Horizontal arm and ring
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The horizontal arm is a plain channel of 12 um. It carries the wires from
+the west edge pins to the centre (85 APB3 pins, 12 link-fault pins, 74 scan
+pins, ``scan_en``, ``test_mode``, ``pclk``, ``presetn`` and ``rst_n``, 176 in
+all). On a vertical edge the pins use M4 (48 nm) and M6 (64 nm), which give
+125 and 93 places two tracks apart in 12 um, 218 for the 176 pins. The ring
+is about 5 um wide and holds the boundary links' port buffers and the clock
+trunk. The ``clk`` pin is at the south-west corner.
+
+Outline
+~~~~~~~
+
+The outline is 2 x 130 + 40 + 2 x 5 = 310 um wide and 2 x 144 + 12 + 2 x 5
+= 310 um tall. It is to be recomputed from the first synthesis and is fixed
+at RTL freeze. The routers start at 56% utilization.
+
+Budgets
+-------
+
+Each quad budget is the period less the external delay and the setup
+uncertainty of 30 ps. The router is constrained to revision B's figures
+from its first layout, 390 ps from its register to its flit output pins
+and 485 ps from its credit input pins to its register. That leaves the top
+about 55 ps on each boundary path for its port buffer (at least 15 ps at
+SS), the wire and the 5% derate on the top's 250 ps of clock (12.5 ps),
+which the router's own run does not see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Revision A
+     - Revision B
+     - Router pin
+     - Top share
+   * - Flit output, register to quad pin
+     - 541 ps
+     - 446 ps
+     - 390 ps
+     - 56 ps
+   * - Credit input, quad pin to register
+     - 589 ps
+     - 542 ps
+     - 485 ps
+     - 57 ps
+   * - Flit input, quad pin to register
+     - 492 ps
+     - 492 ps
+     - 437 ps
+     - 55 ps
+   * - Credit output, register to quad pin
+     - 303 ps
+     - 303 ps
+     - 248 ps
+     - 55 ps
+   * - Core ports, each way
+     - 542 ps
+     - 542 ps
+     - registered in the NI
+     -
+   * - APB3, each way
+     - 4,970 ps
+     - 4,970 ps
+     - registered in the slave
+     -
+   * - Router hop
+     - 6 cycles
+     - 6 cycles
+     - 5 cycles designed
+     -
+
+The credit output budget is derived in the interface specification,
+section Ports of the quad. The flit input has its register beside the
+router's pin. On the inner links a router's flit output reaches its pin at
+390 ps and the next router expects it by 485 ps, which leaves 95 ps for the
+wire across the arm. Credits between routers leave at 248 ps and are
+expected by 437 ps. Flat timing of the quad confirms the split before RTL
+freeze.
+
+Sizing
+------
+
+``VCS_PER_SET`` may be 1, 2 or 3, and the requirements accept any of them. At
+1 the router is about 45% smaller and only contended traffic slows. The
+value is chosen as the one whose placed instance counts come nearest to the
+planned 70,000 for the router and 29,000 for the top's own logic. The
+sign-off checks fit about 110,000 synthesized cells in one level, and the
+trial syntheses and their counts are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells planned
+     - Memories
+   * - Router
+     - 70,000
+     - 8 fakeregfile_128x64, 2 fakeram7_256x32
+   * - Quad, own logic
+     - 29,000
+     - 8 fakeregfile_128x64
+
+The fakeregfile and fakeram7 models have typical timing only, so figures at
+the slow and fast corners through them are estimates.
+
+Revision B
+----------
+
+Revision B is a later change that the tile owner makes after revision A
+ships. It tightens the external delays on every mesh link to 380 ps on the
+credit inputs and 476 ps on the flit outputs, and moves the SE core port to
+the east edge. It is built as an ECO on revision A's routed database with
+the clock tree, the macros and the other pins frozen. At most 2% of a
+router's instances and 3% of the top's may be added or moved, new flops
+join existing clock leaves and scan chains, and one router change must
+serve all four copies. Revision B is proved equivalent to the frozen RTL
+and signed off to the same limits.
+
+Because the router meets revision B's budgets from its first layout, the
+ECO leaves the router unchanged. In the top it moves the SE core port's 260
+pins to the east edge in front of the 12 um horizontal arm and reroutes
+them from the SE NI, which sits toward the centre, about 155 um to the
+east edge. Two tracks apart on M4 and M6 the pins would need 14.3 um, so
+they are placed one track apart on both layers, where they take 7.1 um. The
+3% limit allows about 870 added or moved instances in the top, which
+covers up to three buffers on each of the 260 nets.
+
+Protocol models
+---------------
+
+The epoch and fault rules, the credit counts and the output VC kept past a
+tail are model-checked before the allocator and epoch RTL is written, in
+two Murphi models, one of the messages and one of the router pipeline cycle
+by cycle. They check ownership, data, order and deadlock, and ``make
+model`` runs them. What they cover, what they leave out, what their writer
+had to decide and the tests made from their counterexamples are in the
+protocol models document.
