@@ -901,14 +901,17 @@ Resets
 
 A reset of one domain leaves the other domain running.
 
-The core reset begins two ``clk`` edges after the first edge that samples
-``rst_n`` low and lasts as long as ``rst_n`` stays low, but at least 32
-cycles. If edge a first samples ``rst_n`` low and edge b first samples it
-high again, the core domain's flops take their reset values at every edge
-from a + 2 to max(b + 1, a + 33), and the first edge at which they update
-normally is max(b + 2, a + 34). The first cycle after the reset is the cycle
-that ends at that edge, and a transfer presented in it is the first that
-can be accepted. A pulse that no ``clk`` edge samples is not seen. The same stretched reset drives the routers, the NIs,
+The core reset passes a two-flop synchroniser and a stretch counter, which
+holds it for 32 cycles after the synchroniser releases it. If edge a is the
+first to sample ``rst_n`` low and edge b the first to sample it high again,
+the core domain's flops take their reset values at every edge from a + 3 to
+b + 33, and the first edge at which they update normally is b + 34. A core
+reset therefore lasts 31 cycles longer than ``rst_n`` is seen low, and at
+least 32 cycles. The first cycle after the reset is the cycle that ends at
+edge b + 34, and a transfer presented in it is the first that can be
+accepted. A pulse that no ``clk`` edge samples is not seen.
+
+The same stretched reset drives the routers, the NIs,
 the epoch controller, the fault synchronisers, the counters and the ``clk``
 side of the APB3 handshake. The ``pclk`` side sees it through a two-flop
 synchroniser, which the 32-cycle stretch (three ``pclk`` periods) always
