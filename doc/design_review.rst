@@ -127,7 +127,7 @@ argument.
    * - DR-12
      - With a square router both arms are 40 um. The east arm holds
        nothing in revision A and the west arm little, so both are plain
-       channels of 40 um against the 12 um limit.
+       channels of 40 um against the specification's 12 um limit.
      - serious
      - The router is 130 x 144 um, the horizontal arm is a plain channel
        of at most 12 um and all top logic and queues lie in the 40 um

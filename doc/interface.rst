@@ -230,7 +230,7 @@ uncertainty. Where revision B changes a budget, both are given.
      - Scan chain outputs. They carry no function in ``func`` and the
        testbench does not check them.
 
-The budget of ``credit_out_L`` is not given by the customer. It is derived
+The budget of ``credit_out_L`` is not given in the requirements. It is derived
 from the neighbour, which is a copy of this quad and assumes that credits
 reach its pins 333 ps after the clock edge. The quad's credit output must
 therefore reach its own pin within 333 ps, which is an external delay of
@@ -1005,7 +1005,7 @@ Figures for verification
      - 5 cycles, input pins to output pins of one router
    * - Hop latency with i heads served ahead at the lookup
      - 5 + i cycles
-   * - Hop latency cap (customer)
+   * - Hop latency limit of the specification
      - 6 cycles without contention
    * - Port throughput
      - 1 flit a cycle, 134 Gb/s, packets of 5 or more flits

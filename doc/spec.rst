@@ -227,7 +227,7 @@ input port to the cycle in which it is at the next router's input port.
 Because the crossbar drives the link directly and the next router takes
 the flit into its input register, a head at the input port in cycle 0 is on
 the output link in cycle 5. A hop is therefore 5 cycles at zero load,
-against the customer's cap of 6 cycles without contention.
+against the specification's limit of 6 cycles without contention.
 
 The five input ports share one lookup a cycle, which serves the oldest head
 first and breaks ties in the port order ``xo yo xi yi lc``. When k heads
@@ -327,7 +327,7 @@ Clocking
      - Timed as related, so every shift path between them is checked.
 
 The clock enters at the south-west corner, where the tile's spine taps the
-block, and runs in a trunk along the ring channel and the west arm to the
+block, and runs in a trunk along the ring channel and the west channel to the
 centre of the cross. From there four equal branches reach the routers'
 clock pins, which sit at the routers' inner corners, so the north-east
 router, farthest from the tap, is no farther from the branch point than the
@@ -375,9 +375,9 @@ of synthesis and are balanced within each level.
 Power
 -----
 
-The static IR-drop limit of 3% per rail is shared between the levels, since
-their drops add. A router may take 1.0% and the top 2.0%, which is 6.3 mV
-and 12.6 mV of the 0.63 V supply at the SS corner.
+The specification's static IR-drop limit of 3% per rail is shared between
+the levels, since their drops add. A router may take 1.0% and the top 2.0%,
+which is 6.3 mV and 12.6 mV of the 0.63 V supply at the SS corner.
 
 The routers route signals on M1 to M6 and bring their supply pins out on M6
 straps. The top routes signals on M1 to M7 and carries power on M8 and M9,
@@ -387,7 +387,7 @@ take 13.6 mW and the top's 12.0 mW, 66.4 mW for the quad. The power of the
 standard cells comes from the activity of the workload run and is not
 estimated here.
 
-The tile's bump grid is not given by the customer. The specification
+The tile's bump grid is not given in the requirements. The specification
 assumes it as follows.
 
 .. list-table:: Assumed bump grid
