@@ -1,0 +1,65 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+LEVELS := router quad
+
+# sources in compile order, as the design descriptions list them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+RTL_router := $(call design_files,router)
+RTL_quad := $(call design_files,quad)
+
+# content stamps
+# A stamp holds the sum of its inputs and is rewritten only when that sum changes, so a stage that
+# depends on it is redone when an input's content changes and not when only its date does.
+stamp = $(shell mkdir -p build/stamps; \
+  sum=$$({ echo '$(3)'; sha256sum $(2) < /dev/null; } | sha256sum | cut -c1-64); \
+  [ "$$(cat build/stamps/$(1) 2> /dev/null)" = "$$sum" ] || echo $$sum > build/stamps/$(1))build/stamps/$(1)
+
+include tools/tools.mk
+-include tb/bench.mk
+-include flow/flow.mk
+
+all: synth-router synth-quad
+
+# testbench and protocol models
+bench: $(BENCH_TARGETS)
+	signoff run signoff/quad.toml --only design,bench --out build/signoff_bench/quad -j 4
+
+model:
+	$(MAKE) -C model/murphi
+
+# constraints before routing
+# The flow points EARLY_level at its placed DEF once a level places.
+EARLY_router ?= build/router/synth/router.v
+EARLY_quad ?= build/quad/synth/quad.v
+
+early-router: $(EARLY_router)
+	signoff run signoff/router.toml --early $(EARLY_router) --out build/signoff_early/router -j 4
+
+early-quad: $(EARLY_quad)
+	signoff run signoff/quad.toml --early $(EARLY_quad) --out build/signoff_early/quad -j 4
+
+early: early-router early-quad
+
+# checks of every landing
+ci-checks: $(CI_CHECK_TARGETS)
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff_ci/$$level -j 4 || status=1; \
+	done; \
+	exit $$status
+
+# Every step runs even after one fails, and the run fails if any did. The flow's
+# include provides flow-ci, so a checkout without it fails here.
+ci:
+	status=0; \
+	for goal in ci-checks flow-ci early eqcheck; do \
+	  $(MAKE) $$goal || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: all bench model early early-router early-quad ci-checks ci
