@@ -7,8 +7,8 @@ if {$mode ni {func shift layout}} {
 }
 
 # core clock
-# The clock is made once in a session. Making it again would drop port delays that have a reference pin,
-# which OpenSTA does not survive when the flow sources this file a second time after the tree is built.
+# The clock is made once in a session, so that sourcing this file again after the tree is built
+# leaves the port delays and their reference pins in place.
 set clk_period [expr {$mode eq "shift" ? 10000 : 952}]
 if {[llength [get_clocks -quiet clk]] == 0} {
   create_clock -name clk -period $clk_period [get_ports clk]
