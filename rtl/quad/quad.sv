@@ -245,8 +245,28 @@ module quad
   logic [127:0]             eject_data [4];
   logic [3:0]               eject_credit;
 
-  // router control
+  // resets
+  logic                     core_reset_synced_n;
   logic                     core_reset_n;
+  logic                     core_reset_next_n;
+  logic                     apb_reset_n;
+
+  // epoch, faults and registers
+  logic                     epoch;
+  logic                     draining;
+  logic                     route_enable;
+  logic [11:0]              faults;
+  logic [1:0]               ni_set_busy [4];
+  logic [3:0]               ni_aborted;
+  logic                     register_valid;
+  logic                     register_write;
+  logic [2:0]               register_index;
+  logic [31:0]              register_wdata;
+  logic                     register_done;
+  logic [31:0]              register_rdata;
+  logic                     register_error;
+
+  // router control
   logic                     router_epoch;
   logic                     router_draining;
   logic [3:0]               port_dead [4];
@@ -613,47 +633,201 @@ module quad
     .rst_n                  (core_reset_n)
   );
 
-  // core reset
+  // resets
   reset_sync u_core_reset (
     .clk         (clk),
     .reset_in_n  (rst_n),
-    .reset_out_n (core_reset_n)
+    .reset_out_n (core_reset_synced_n)
   );
 
-  // top logic not yet connected: ports held idle
-  assign inject_valid = '0;
-  assign inject_epoch = '0;
-  assign eject_credit = '0;
-  assign router_epoch = 1'b0;
-  assign router_draining = 1'b0;
-  assign cfg_valid = '0;
-  assign cfg_write = 1'b0;
-  assign cfg_table = 1'b0;
-  assign cfg_addr = '0;
-  assign cfg_wdata = '0;
+  quad_reset_stretch u_reset_stretch (
+    .clk          (clk),
+    .reset_in_n   (core_reset_synced_n),
+    .reset_out_n  (core_reset_n),
+    .reset_next_n (core_reset_next_n)
+  );
 
-  for (genvar corner = 0; corner < 4; corner++) begin : g_idle
-    assign inject_type[corner] = FLIT_HEAD;
-    assign inject_vc[corner] = '0;
-    assign inject_data[corner] = '0;
-    assign port_dead[corner] = '0;
-  end
+  reset_sync u_apb_reset (
+    .clk         (pclk),
+    .reset_in_n  (presetn),
+    .reset_out_n (apb_reset_n)
+  );
 
-  assign core_nw_inj_ready = 1'b0;
-  assign core_ne_inj_ready = 1'b0;
-  assign core_sw_inj_ready = 1'b0;
-  assign core_se_inj_ready = 1'b0;
-  assign core_nw_ej_valid = 1'b0;
-  assign core_ne_ej_valid = 1'b0;
-  assign core_sw_ej_valid = 1'b0;
-  assign core_se_ej_valid = 1'b0;
-  assign core_nw_ej_data = '0;
-  assign core_ne_ej_data = '0;
-  assign core_sw_ej_data = '0;
-  assign core_se_ej_data = '0;
-  assign apb_prdata = '0;
-  assign apb_pready = 1'b1;
-  assign apb_pslverr = 1'b1;
+  // epoch control
+  quad_epoch u_epoch (
+    .clk             (clk),
+    .rst_n           (core_reset_n),
+    .register_valid  (register_valid),
+    .register_write  (register_write),
+    .register_index  (register_index),
+    .register_wdata  (register_wdata),
+    .register_done   (register_done),
+    .register_rdata  (register_rdata),
+    .register_error  (register_error),
+    .router_set_busy ({router_set_busy[SE], router_set_busy[SW], router_set_busy[NE], router_set_busy[NW]}),
+    .ni_set_busy     ({ni_set_busy[SE], ni_set_busy[SW], ni_set_busy[NE], ni_set_busy[NW]}),
+    .router_discard  (router_discard),
+    .ni_aborted      (ni_aborted),
+    .faults          (faults),
+    .epoch           (epoch),
+    .draining        (draining),
+    .route_enable    (route_enable)
+  );
+
+  assign router_epoch = epoch;
+  assign router_draining = draining;
+
+  quad_apb u_apb (
+    .pclk           (pclk),
+    .apb_reset_n    (apb_reset_n),
+    .clk            (clk),
+    .core_reset_n   (core_reset_n),
+    .test_mode      (test_mode),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .register_valid (register_valid),
+    .register_write (register_write),
+    .register_index (register_index),
+    .register_wdata (register_wdata),
+    .register_done  (register_done),
+    .register_rdata (register_rdata),
+    .register_error (register_error),
+    .epoch          (epoch),
+    .draining       (draining),
+    .route_enable   (route_enable),
+    .cfg_valid      (cfg_valid),
+    .cfg_write      (cfg_write),
+    .cfg_table      (cfg_table),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_done       (cfg_done),
+    .cfg_rdata      (cfg_rdata)
+  );
+
+  quad_faults u_faults (
+    .clk          (clk),
+    .rst_n        (core_reset_n),
+    .link_fault   (link_fault),
+    .faults       (faults),
+    .port_dead_nw (port_dead[NW]),
+    .port_dead_ne (port_dead[NE]),
+    .port_dead_sw (port_dead[SW]),
+    .port_dead_se (port_dead[SE])
+  );
+
+  quad_ni u_ni_nw (
+    .clk            (clk),
+    .rst_n          (core_reset_n),
+    .rst_next_n     (core_reset_next_n),
+    .test_mode      (test_mode),
+    .epoch          (epoch),
+    .route_enable   (route_enable),
+    .inj_valid      (core_nw_inj_valid),
+    .inj_data       (core_nw_inj_data),
+    .inj_ready      (core_nw_inj_ready),
+    .ej_valid       (core_nw_ej_valid),
+    .ej_data        (core_nw_ej_data),
+    .ej_ready       (core_nw_ej_ready),
+    .flit_out_valid (inject_valid[NW]),
+    .flit_out_type  (inject_type[NW]),
+    .flit_out_vc    (inject_vc[NW]),
+    .flit_out_epoch (inject_epoch[NW]),
+    .flit_out_data  (inject_data[NW]),
+    .credit_in      (inject_credit[NW]),
+    .flit_in_valid  (eject_valid[NW]),
+    .flit_in_type   (eject_type[NW]),
+    .flit_in_data   (eject_data[NW]),
+    .credit_out     (eject_credit[NW]),
+    .set_busy       (ni_set_busy[NW]),
+    .aborted        (ni_aborted[NW])
+  );
+
+  quad_ni u_ni_ne (
+    .clk            (clk),
+    .rst_n          (core_reset_n),
+    .rst_next_n     (core_reset_next_n),
+    .test_mode      (test_mode),
+    .epoch          (epoch),
+    .route_enable   (route_enable),
+    .inj_valid      (core_ne_inj_valid),
+    .inj_data       (core_ne_inj_data),
+    .inj_ready      (core_ne_inj_ready),
+    .ej_valid       (core_ne_ej_valid),
+    .ej_data        (core_ne_ej_data),
+    .ej_ready       (core_ne_ej_ready),
+    .flit_out_valid (inject_valid[NE]),
+    .flit_out_type  (inject_type[NE]),
+    .flit_out_vc    (inject_vc[NE]),
+    .flit_out_epoch (inject_epoch[NE]),
+    .flit_out_data  (inject_data[NE]),
+    .credit_in      (inject_credit[NE]),
+    .flit_in_valid  (eject_valid[NE]),
+    .flit_in_type   (eject_type[NE]),
+    .flit_in_data   (eject_data[NE]),
+    .credit_out     (eject_credit[NE]),
+    .set_busy       (ni_set_busy[NE]),
+    .aborted        (ni_aborted[NE])
+  );
+
+  quad_ni u_ni_sw (
+    .clk            (clk),
+    .rst_n          (core_reset_n),
+    .rst_next_n     (core_reset_next_n),
+    .test_mode      (test_mode),
+    .epoch          (epoch),
+    .route_enable   (route_enable),
+    .inj_valid      (core_sw_inj_valid),
+    .inj_data       (core_sw_inj_data),
+    .inj_ready      (core_sw_inj_ready),
+    .ej_valid       (core_sw_ej_valid),
+    .ej_data        (core_sw_ej_data),
+    .ej_ready       (core_sw_ej_ready),
+    .flit_out_valid (inject_valid[SW]),
+    .flit_out_type  (inject_type[SW]),
+    .flit_out_vc    (inject_vc[SW]),
+    .flit_out_epoch (inject_epoch[SW]),
+    .flit_out_data  (inject_data[SW]),
+    .credit_in      (inject_credit[SW]),
+    .flit_in_valid  (eject_valid[SW]),
+    .flit_in_type   (eject_type[SW]),
+    .flit_in_data   (eject_data[SW]),
+    .credit_out     (eject_credit[SW]),
+    .set_busy       (ni_set_busy[SW]),
+    .aborted        (ni_aborted[SW])
+  );
+
+  quad_ni u_ni_se (
+    .clk            (clk),
+    .rst_n          (core_reset_n),
+    .rst_next_n     (core_reset_next_n),
+    .test_mode      (test_mode),
+    .epoch          (epoch),
+    .route_enable   (route_enable),
+    .inj_valid      (core_se_inj_valid),
+    .inj_data       (core_se_inj_data),
+    .inj_ready      (core_se_inj_ready),
+    .ej_valid       (core_se_ej_valid),
+    .ej_data        (core_se_ej_data),
+    .ej_ready       (core_se_ej_ready),
+    .flit_out_valid (inject_valid[SE]),
+    .flit_out_type  (inject_type[SE]),
+    .flit_out_vc    (inject_vc[SE]),
+    .flit_out_epoch (inject_epoch[SE]),
+    .flit_out_data  (inject_data[SE]),
+    .credit_in      (inject_credit[SE]),
+    .flit_in_valid  (eject_valid[SE]),
+    .flit_in_type   (eject_type[SE]),
+    .flit_in_data   (eject_data[SE]),
+    .credit_out     (eject_credit[SE]),
+    .set_busy       (ni_set_busy[SE]),
+    .aborted        (ni_aborted[SE])
+  );
 
   // router scan chains pass through; the top chains are stitched in the flow
   assign scan_out = {{(TOP_CLK_CHAINS + PCLK_CHAINS){1'b0}}, router_scan_out[SE], router_scan_out[SW], router_scan_out[NE], router_scan_out[NW]};
