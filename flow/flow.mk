@@ -1,0 +1,65 @@
+FLOW_CORES ?= 4
+
+# The platform's own list would bar the scan flops from resizing and let DFFHQx4 in, which has no
+# scan twin. Make's command line is the only place that overrides it.
+flow_dont_use = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS="$(flow_dont_use)" SKIP_REPORT_METRICS=1
+
+# The flow does not see its hook scripts, so a changed script clears its stage and every later one.
+floorplan_scripts = flow/scan_swap.tcl
+place_scripts = flow/scan_stitch.tcl
+
+# router
+router_work = $(CURDIR)/build/router
+router_results = $(router_work)/results/asap7/router/base
+router_orfs = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/router/config.mk WORK_HOME=$(router_work)
+router_netlist ?= $(router_work)/synth/router.v
+
+# The synthesized netlist stands in for the flow's own synthesis. A new netlist clears every later
+# stage, since make is told not to look past these two files.
+$(router_results)/1_2_yosys.v: $(router_netlist)
+	rm -rf $(router_results) $(router_work)/logs $(router_work)/reports $(router_work)/objects
+	mkdir -p $(@D)
+	cp $< $@
+
+$(router_results)/1_2_yosys.sdc: constraints/router.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+router_synth = $(router_results)/1_2_yosys.v $(router_results)/1_2_yosys.sdc
+router_skip = $(foreach file,$(router_synth),-o $(file))
+router_run = $(router_orfs) $(router_skip) run
+
+$(router_work)/floorplan.stamp: flow/router/config.mk flow/router/macros.tcl flow/router/pdn.tcl \
+  flow/router/pins.tcl $(floorplan_scripts) $(router_synth)
+	$(router_orfs) clean_floorplan clean_place
+	touch $@
+
+$(router_work)/place.stamp: $(router_work)/floorplan.stamp $(place_scripts)
+	$(router_orfs) clean_place
+	touch $@
+
+.PHONY: router-floorplan router-place router-timing router-views router-def
+router-floorplan: $(router_work)/floorplan.stamp
+	$(router_orfs) $(router_skip) floorplan
+
+router-place: router-floorplan $(router_work)/place.stamp
+	$(router_orfs) $(router_skip) place
+
+router-timing: router-place
+	$(router_run) RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing \
+	  TIMING_DB=$(router_results)/3_place.odb TIMING_REPORTS=$(router_work)/reports/place
+
+# One session a corner, because a session with both would give the fast view the slow
+# clock-to-output.
+router-views: router-place
+	$(router_run) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNER=WC \
+	  VIEW_CORNER=slow VIEW_DB=$(router_results)/3_place.odb VIEW_DIR=$(router_work)/views
+	$(router_run) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNER=BC \
+	  VIEW_CORNER=fast VIEW_DB=$(router_results)/3_place.odb VIEW_DIR=$(router_work)/views
+
+router-def: router-place
+	$(router_run) RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_def \
+	  DEF_DB=$(router_results)/3_place.odb DEF_OUT=$(router_work)/router_placed.def

@@ -1,0 +1,130 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+
+# The memory pins sit at 0.060 + 0.144k from the origin, so a y on the 0.048 grid keeps them on M4
+# tracks in R0 and MY. x goes to the placement site.
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# Walk back from a memory's write data to the flit inputs that feed it, through at most a few cells.
+# The result names the mesh port and the half of the flit that the memory holds.
+proc feeding_ports {inst} {
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[string match wdata_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  set ports {}
+  for {set depth 0} {$depth < 5 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      set name [$net getName]
+      if {[dict exists $seen $name] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      dict set seen $name 1
+      foreach bterm [$net getBTerms] {
+        if {[regexp {^(xo|yo|xi|yi)_flit_in_data\[(\d+)\]$} [$bterm getName] -> port bit]} {
+          lappend ports [list $port $bit]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $ports
+}
+
+# memory pairs by port
+set pairs [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set found [feeding_ports $inst]
+  set port_names [lsort -unique [lmap item $found {lindex $item 0}]]
+  if {[llength $port_names] != 1} {
+    error "memory [$inst getName] is fed by ports {$port_names}, expected exactly one mesh port"
+  }
+  set bits [lmap item $found {lindex $item 1}]
+  set mean_bit [expr {[tcl::mathop::+ {*}$bits] / double([llength $bits])}]
+  dict lappend pairs [lindex $port_names 0] [list $mean_bit $inst]
+}
+foreach port {xo yo xi yi} {
+  if {![dict exists $pairs $port] || [llength [dict get $pairs $port]] != 2} {
+    error "mesh port $port needs exactly two memories"
+  }
+  dict set pairs $port [lmap item [lsort -real -index 0 [dict get $pairs $port]] {lindex $item 1}]
+}
+
+set sample [lindex [dict get $pairs xo] 0]
+set memory_width [expr {[[$sample getMaster] getWidth] / double($dbu)}]
+set memory_height [expr {[[$sample getMaster] getHeight] / double($dbu)}]
+
+proc place_memory {inst x y orientation} {
+  set location [list [snap $x 0.054] [snap $y 0.048]]
+  place_macro -macro_name [$inst getName] -location $location -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# xo column on the west edge, pins east, low half below
+set middle [expr {$core_bottom + 0.5 * $core_height}]
+lassign [dict get $pairs xo] low high
+place_memory $low $core_left [expr {$middle - $memory_height}] MY
+place_memory $high $core_left $middle MY
+
+# xi column on the east edge, pins west, above the local port pins at the inner corner
+set middle [expr {$core_bottom + 0.66 * $core_height}]
+lassign [dict get $pairs xi] low high
+place_memory $low [expr {$core_right - $memory_width}] [expr {$middle - $memory_height}] R0
+place_memory $high [expr {$core_right - $memory_width}] $middle R0
+
+# yo pair back to back on the north edge, pins west and east
+set centre [expr {$core_left + 0.5 * $core_width}]
+lassign [dict get $pairs yo] low high
+place_memory $low [expr {$centre - $memory_width}] [expr {$core_top - $memory_height}] R0
+place_memory $high $centre [expr {$core_top - $memory_height}] MY
+
+# yi pair back to back on the south edge, west of the control pins at the inner corner
+set centre [expr {$core_left + 0.375 * $core_width}]
+lassign [dict get $pairs yi] low high
+place_memory $low [expr {$centre - $memory_width}] $core_bottom R0
+place_memory $high $centre $core_bottom MY
+
+# route tables in the middle, facing each other across the lookup logic
+set tables {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+    lappend tables [list [$inst getName] $inst]
+  }
+}
+set tables [lmap item [lsort -index 0 $tables] {lindex $item 1}]
+if {[llength $tables] != 2} {
+  error "expected two route tables, found [llength $tables]"
+}
+set table_width [expr {[[[lindex $tables 0] getMaster] getWidth] / double($dbu)}]
+set table_height [expr {[[[lindex $tables 0] getMaster] getHeight] / double($dbu)}]
+set table_gap 20.0
+set centre [expr {$core_left + 0.5 * $core_width}]
+set bottom [expr {$core_bottom + 0.5 * ($core_height - $table_height)}]
+place_memory [lindex $tables 0] [expr {$centre - 0.5 * $table_gap - $table_width}] $bottom MY
+place_memory [lindex $tables 1] [expr {$centre + 0.5 * $table_gap}] $bottom R0
