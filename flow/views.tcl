@@ -1,0 +1,21 @@
+foreach file $::env(LIB_FILES) {
+  read_liberty $file
+}
+read_db $::env(VIEW_DB)
+
+# The views are written without port drivers, because a driver on the clock port would be counted
+# into every arc of the model.
+set ::env(SDC_MODE) func
+set ::env(SDC_NO_DRIVERS) 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set out $::env(VIEW_DIR)
+file mkdir $out
+set design $::env(DESIGN_NAME)
+set corner $::env(VIEW_CORNER)
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+}
