@@ -249,6 +249,7 @@ module quad
   logic                     core_reset_synced_n;
   logic                     core_reset_n;
   logic                     core_reset_next_n;
+  logic                     core_in_reset;
   logic                     apb_reset_n;
 
   // epoch, faults and registers
@@ -267,8 +268,6 @@ module quad
   logic                     register_error;
 
   // router control
-  logic                     router_epoch;
-  logic                     router_draining;
   logic [3:0]               port_dead [4];
   logic [1:0]               router_set_busy [4];
   logic [3:0]               router_discard;
@@ -281,6 +280,7 @@ module quad
   logic [31:0]              cfg_rdata [4];
   logic [ROUTER_CHAINS-1:0] router_scan_out [4];
 
+  // routers, ports in each copy's own frame
   router u_router_nw (
     .xo_flit_in_valid       (flit_in_w0_valid),
     .xo_flit_in_type        (flit_in_w0_type),
@@ -355,8 +355,8 @@ module quad
     .cfg_done               (cfg_done[NW]),
     .cfg_rdata              (cfg_rdata[NW]),
 
-    .epoch                  (router_epoch),
-    .draining               (router_draining),
+    .epoch                  (epoch),
+    .draining               (draining),
     .port_dead              (port_dead[NW]),
     .set_busy               (router_set_busy[NW]),
     .discard                (router_discard[NW]),
@@ -443,8 +443,8 @@ module quad
     .cfg_done               (cfg_done[NE]),
     .cfg_rdata              (cfg_rdata[NE]),
 
-    .epoch                  (router_epoch),
-    .draining               (router_draining),
+    .epoch                  (epoch),
+    .draining               (draining),
     .port_dead              (port_dead[NE]),
     .set_busy               (router_set_busy[NE]),
     .discard                (router_discard[NE]),
@@ -531,8 +531,8 @@ module quad
     .cfg_done               (cfg_done[SW]),
     .cfg_rdata              (cfg_rdata[SW]),
 
-    .epoch                  (router_epoch),
-    .draining               (router_draining),
+    .epoch                  (epoch),
+    .draining               (draining),
     .port_dead              (port_dead[SW]),
     .set_busy               (router_set_busy[SW]),
     .discard                (router_discard[SW]),
@@ -619,8 +619,8 @@ module quad
     .cfg_done               (cfg_done[SE]),
     .cfg_rdata              (cfg_rdata[SE]),
 
-    .epoch                  (router_epoch),
-    .draining               (router_draining),
+    .epoch                  (epoch),
+    .draining               (draining),
     .port_dead              (port_dead[SE]),
     .set_busy               (router_set_busy[SE]),
     .discard                (router_discard[SE]),
@@ -644,7 +644,8 @@ module quad
     .clk          (clk),
     .reset_in_n   (core_reset_synced_n),
     .reset_out_n  (core_reset_n),
-    .reset_next_n (core_reset_next_n)
+    .reset_next_n (core_reset_next_n),
+    .in_reset     (core_in_reset)
   );
 
   reset_sync u_apb_reset (
@@ -674,14 +675,12 @@ module quad
     .route_enable    (route_enable)
   );
 
-  assign router_epoch = epoch;
-  assign router_draining = draining;
-
   quad_apb u_apb (
     .pclk           (pclk),
     .apb_reset_n    (apb_reset_n),
     .clk            (clk),
     .core_reset_n   (core_reset_n),
+    .core_in_reset  (core_in_reset),
     .test_mode      (test_mode),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),

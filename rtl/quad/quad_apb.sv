@@ -3,6 +3,7 @@ module quad_apb (
   input  logic        apb_reset_n,
   input  logic        clk,
   input  logic        core_reset_n,
+  input  logic        core_in_reset,
   input  logic        test_mode,
 
   input  logic        apb_psel,
@@ -77,7 +78,7 @@ module quad_apb (
   logic        prdata_load;
   logic [31:0] prdata_next;
 
-  logic        apb_in_reset_clk;
+  logic        apb_running_clk;
   logic        handshake_reset_clk;
   logic        request_clk;
   core_state_t core_state;
@@ -106,7 +107,7 @@ module quad_apb (
   sync_2ff u_core_reset_sync (
     .clk      (pclk),
     .reset    (apb_reset),
-    .data_in  (core_reset),
+    .data_in  (core_in_reset),
     .data_out (core_in_reset_pclk)
   );
 
@@ -227,11 +228,11 @@ module quad_apb (
   sync_2ff u_apb_reset_sync (
     .clk      (clk),
     .reset    (core_reset),
-    .data_in  (apb_reset),
-    .data_out (apb_in_reset_clk)
+    .data_in  (apb_reset_n),
+    .data_out (apb_running_clk)
   );
 
-  assign handshake_reset_clk = core_reset || apb_in_reset_clk;
+  assign handshake_reset_clk = core_reset || !apb_running_clk;
 
   sync_2ff u_request_sync (
     .clk      (clk),
@@ -319,7 +320,7 @@ module quad_apb (
       cfg_valid <= '0;
     end else if (table_finished) begin
       cfg_valid <= '0;
-    end else if ((core_state == DECODE) && execute_table && !table_refused && !apb_in_reset_clk) begin
+    end else if ((core_state == DECODE) && execute_table && !table_refused && apb_running_clk) begin
       cfg_valid <= 4'(1) << execute_router;
     end
   end

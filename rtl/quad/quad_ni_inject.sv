@@ -70,7 +70,10 @@ module quad_ni_inject
   logic [5:0]                     descriptor_write_pointer;
   logic [5:0]                     descriptor_read_pointer;
   logic [6:0]                     descriptor_count;
-  logic                           descriptor_ready;
+  logic                           descriptor_push;
+  logic                           descriptor_pull;
+  logic                           next_ready;
+  logic                           next_free;
   logic [1:0]                     next_vc;
   logic [HEADER_LENGTH_BITS-1:0]  next_length;
 
@@ -178,6 +181,11 @@ module quad_ni_inject
   );
 
   // descriptors of complete packets
+  // The oldest descriptor waits in a register of its own, so the 64-way read mux is off the path through the credit check.
+  assign next_free = !next_ready || (issue && !sending);
+  assign descriptor_pull = next_free && (descriptor_count != '0);
+  assign descriptor_push = packet_complete && !(next_free && (descriptor_count == '0));
+
   for (genvar slot = 0; slot < DESCRIPTORS; slot++) begin : g_descriptor
     logic                          slot_gated_clk;
     logic [1:0]                    stored_vc;
@@ -185,7 +193,7 @@ module quad_ni_inject
 
     clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (packet_complete && (descriptor_write_pointer == 6'(slot))),
+      .enable      (descriptor_push && (descriptor_write_pointer == 6'(slot))),
       .test_enable (test_mode),
       .gated_clk   (slot_gated_clk)
     );
@@ -199,23 +207,37 @@ module quad_ni_inject
     assign descriptor_length[slot] = stored_length;
   end
 
-  assign descriptor_ready = (descriptor_count != '0);
-  assign next_vc = descriptor_vc[descriptor_read_pointer];
-  assign next_length = descriptor_length[descriptor_read_pointer];
-
   always_ff @(posedge clk) begin
     if (reset) begin
       descriptor_write_pointer <= '0;
       descriptor_read_pointer <= '0;
       descriptor_count <= '0;
     end else begin
-      if (packet_complete) begin
+      if (descriptor_push) begin
         descriptor_write_pointer <= descriptor_write_pointer + 6'd1;
       end
-      if (issue && !sending) begin
+      if (descriptor_pull) begin
         descriptor_read_pointer <= descriptor_read_pointer + 6'd1;
       end
-      descriptor_count <= descriptor_count + 7'(packet_complete) - 7'(issue && !sending);
+      descriptor_count <= descriptor_count + 7'(descriptor_push) - 7'(descriptor_pull);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_ready <= 1'b0;
+      next_vc <= '0;
+      next_length <= '0;
+    end else if (next_free) begin
+      if (descriptor_count != '0) begin
+        next_ready <= 1'b1;
+        next_vc <= descriptor_vc[descriptor_read_pointer];
+        next_length <= descriptor_length[descriptor_read_pointer];
+      end else begin
+        next_ready <= packet_complete;
+        next_vc <= write_vc;
+        next_length <= write_length;
+      end
     end
   end
 
@@ -240,7 +262,7 @@ module quad_ni_inject
     end
   end
 
-  assign issue = (sending || descriptor_ready) && |(credit_available & issue_queue);
+  assign issue = (sending || next_ready) && |(credit_available & issue_queue);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -2,23 +2,27 @@ module quad_reset_stretch (
   input  logic clk,
   input  logic reset_in_n,
   output logic reset_out_n,
-  output logic reset_next_n
+  output logic reset_next_n,
+  output logic in_reset
 );
 
   localparam int HOLD_CYCLES = 32;
 
   logic [4:0] count;
 
+  // in_reset is a separate flop so that the pclk synchroniser sees a register with no gate before it
   // the hold restarts on every low sample, so a single low sample gives 32 cycles of reset
   always_ff @(posedge clk) begin
     if (!reset_in_n) begin
       count <= '0;
       reset_out_n <= 1'b0;
+      in_reset <= 1'b1;
     end else begin
       if (count != 5'(HOLD_CYCLES - 1)) begin
         count <= count + 5'd1;
       end
       reset_out_n <= (count == 5'(HOLD_CYCLES - 1));
+      in_reset <= (count != 5'(HOLD_CYCLES - 1));
     end
   end
 
