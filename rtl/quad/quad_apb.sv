@@ -58,7 +58,8 @@ module quad_apb (
   logic        handshake_reset_pclk;
   logic        acknowledge_pclk;
   logic        core_reset_seen;
-  logic        setup;
+  logic        start;
+  logic        active;
   logic [13:0] word;
   logic        address_register;
   logic        address_register_read_only;
@@ -104,9 +105,10 @@ module quad_apb (
   assign core_reset = !core_reset_n;
 
   // pclk side: crossings
+  // not reset by presetn, so RESET_STATUS shows a core reset that is still on when the apb side leaves its own
   sync_2ff u_core_reset_sync (
     .clk      (pclk),
-    .reset    (apb_reset),
+    .reset    (1'b0),
     .data_in  (core_in_reset),
     .data_out (core_in_reset_pclk)
   );
@@ -121,7 +123,8 @@ module quad_apb (
   );
 
   // address decode
-  assign setup = apb_psel && !apb_penable;
+  // a transfer starts at its setup phase, or at the first edge out of reset if it began in reset
+  assign start = apb_psel && !active;
   assign word = apb_paddr[15:2];
   assign address_register = (word[13:3] == '0) && (word[2:0] <= 3'd5);
   assign address_register_read_only = address_register && (word[2:0] >= 3'd2);
@@ -134,7 +137,7 @@ module quad_apb (
   // command held for the core side
   clock_gate u_command_gate (
     .clk         (pclk),
-    .enable      (setup && core_access),
+    .enable      (start && core_access),
     .test_enable (test_mode),
     .gated_clk   (command_gated_clk)
   );
@@ -151,7 +154,7 @@ module quad_apb (
     if (apb_reset) begin
       core_reset_seen <= 1'b0;
     end else begin
-      core_reset_seen <= (core_reset_seen && !(setup && apb_pwrite && address_reset_status && apb_pwdata[0])) || core_in_reset_pclk;
+      core_reset_seen <= (core_reset_seen && !(start && apb_pwrite && address_reset_status && apb_pwdata[0])) || core_in_reset_pclk;
     end
   end
 
@@ -165,20 +168,25 @@ module quad_apb (
     end
   end
 
-  // the reset synchroniser holds this side in reset for two cycles after presetn rises; an access then is refused, not left waiting
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
+      active <= 1'b0;
       pending <= 1'b0;
-      apb_pready <= setup;
-      apb_pslverr <= setup;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
     end else begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
-      if (setup && (!core_access || core_in_reset_pclk)) begin
-        apb_pready <= 1'b1;
-        apb_pslverr <= local_refused || core_access;
-      end else if (setup) begin
-        pending <= 1'b1;
+      if (start) begin
+        active <= 1'b1;
+        if (!core_access || core_in_reset_pclk) begin
+          apb_pready <= 1'b1;
+          apb_pslverr <= local_refused || core_access;
+        end else begin
+          pending <= 1'b1;
+        end
+      end else if (apb_pready) begin
+        active <= 1'b0;
       end else if (pending && core_in_reset_pclk) begin
         pending <= 1'b0;
         apb_pready <= 1'b1;
@@ -194,7 +202,7 @@ module quad_apb (
   always_comb begin
     prdata_load = 1'b0;
     prdata_next = '0;
-    if (setup && !core_access && !apb_pwrite) begin
+    if (start && !core_access && !apb_pwrite) begin
       prdata_load = 1'b1;
       if (address_reset_status) begin
         prdata_next = {30'd0, core_in_reset_pclk, core_reset_seen};

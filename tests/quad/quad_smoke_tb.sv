@@ -377,8 +377,9 @@ module quad_smoke_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
 
-    // accesses whose setup falls in the two pclk cycles after presetn rises are refused
-    apb_read(ID, 32'h0, 1'b1);
+    // an access that starts while the apb side is still in reset waits for it to end
+    apb_read(ID, 32'h1CA1_7E01, 1'b0);
+    check(last_waits != 0, "ID read served inside the apb reset");
 
     // pclk registers
     apb_read(ID, 32'h1CA1_7E01, 1'b0);
@@ -539,6 +540,7 @@ module quad_smoke_tb;
         presetn = 1'b0;
         @(negedge pclk);
         presetn = 1'b1;
+        apb_read(ID, 32'h1CA1_7E01, 1'b0);
       end
     join
     wait_drained();
