@@ -424,7 +424,42 @@ module quad_smoke_tb;
     apb_write(16'h8C00 | 16'h0008, 32'h0, 1'b0);
 
     // traffic at the nw core, to itself
-    send_packet(10'd1, 6'd4, 0);
+    // latency through the nw interface at zero load
+    fork
+      send_packet(10'd1, 6'd4, 0);
+      begin
+        int last_word_cycle;
+        int head_cycle;
+        int eject_cycle;
+        int core_cycle;
+        cycle = 0;
+        last_word_cycle = -1;
+        head_cycle = -1;
+        eject_cycle = -1;
+        core_cycle = -1;
+        while (core_cycle < 0 && cycle < 200) begin
+          @(negedge clk);
+          // the word register holds the last word one cycle after the core presented it
+          if (dut.u_ni_nw.u_inject.packet_complete) begin
+            last_word_cycle = cycle - 1;
+          end
+          if (head_cycle < 0 && dut.inject_valid[0]) begin
+            head_cycle = cycle;
+          end
+          if (eject_cycle < 0 && dut.eject_valid[0]) begin
+            eject_cycle = cycle;
+          end
+          if (core_cycle < 0 && core_nw_ej_valid) begin
+            core_cycle = cycle;
+          end
+          cycle++;
+        end
+        $display("FIGURE inject_cycles %0d", head_cycle - last_word_cycle);
+        $display("FIGURE eject_cycles %0d", core_cycle - eject_cycle);
+        check(head_cycle - last_word_cycle == 4, "head not at the local port 4 cycles after the last word");
+        check(core_cycle - eject_cycle == 2, "word not at the core port 2 cycles after the local output");
+      end
+    join
     wait_drained();
     send_packet(10'd4, 6'd0, 0);
     send_packet(10'd5, 6'd1, 0);
