@@ -126,15 +126,16 @@ written and fails unless every one of them gives a counterexample.
    * - message
      - 4,441,124
      - 18,719,983
-     - 48 s
+     - 111 s
    * - pipeline
      - 10,971,212
      - 29,032,824
-     - 36 s
+     - 88 s
 
-These figures come from one ``make -C model/murphi`` run on this machine with
-14 threads. Code generation and the C compile of both models took another
-36 s in that run, 2 min in all.
+These figures come from one ``make -C model/murphi -j2`` run on this machine,
+with 4 threads for each model and the two models side by side. That run took
+2 min 9 s in all, code generation and the C compile included. With 14
+threads the same models took 48 s and 36 s.
 
 What the models leave out
 -------------------------

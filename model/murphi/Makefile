@@ -1,6 +1,6 @@
 RUMUR ?= rumur
 CC ?= cc
-THREADS ?= 14
+THREADS ?= 4
 LIMIT ?= 300
 BUILD ?= $(abspath ../../build/murphi)
 
