@@ -3,10 +3,17 @@ Design review
 
 The plan was reviewed before design work, on the requirements and the plan
 alone, by working concrete cases through it. A second round reviewed the
-decisions that settled what the plan left open. Every finding below is a
-case that fails under the plan as it stood, and each was fixed in the plan
-and in this specification. Bench runs are named by their ``+test``
-argument.
+decisions that settled what the plan left open. The protocol models then
+checked the link, epoch and repair rules and found the cases of the third
+group. Every case below fails under the rules as they stood, and each fix
+is stated in the quad specification and the interface specification.
+
+Bench runs are named by their ``+test`` argument: ``workload``,
+``latency``, ``random``, ``fault_repair``, ``apb``, ``resets``, ``fill``
+and ``heads``.
+
+Plan review
+-----------
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +88,8 @@ argument.
      - Depths 22, 22, 21, 21, 21, 21 come from one table, which also
        gives the credit reset values, and an assertion checks that they
        sum to 128.
-     - ``+test=fill_heads``, which fills every VC of a port and checks
-       that credits run out exactly at its depth.
+     - ``+test=fill``, which fills every VC of a port and checks that
+       credits run out at its depth.
    * - DR-8
      - Two heads reach a router in one cycle on ports that share no
        output. The second waits a cycle for the single lookup, five heads
@@ -92,7 +99,7 @@ argument.
        5 cycles at zero load. Each head served ahead at the lookup adds
        one cycle and counts as contention, oldest first and ties in port
        order.
-     - ``+test=latency`` (figure ``hop_cycles``) and ``+test=fill_heads``
+     - ``+test=latency`` (figure ``hop_cycles``) and ``+test=heads``
        with simultaneous heads checked against 5 + i.
    * - DR-9
      - Under a transpose a diagonal core sends to itself and waits for ever
@@ -144,6 +151,19 @@ argument.
        requested it in the previous cycle.
      - ``+test=workload`` (figure ``port_gbps``) with one VC per flow and
        a single streaming flow.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
    * - R2-1
      - Firmware had no entry for a destination that a fault cut off. An
        entry naming a dead port made the head wait for ever while
@@ -168,7 +188,7 @@ argument.
        other packet to that core waits on the paused one.
      - serious
      - The NI sends a header only when the whole packet is in its queue.
-     - ``+test=random`` with cores that pause in mid-packet while others
+     - ``+test=fill`` with a core that pauses in mid-packet while others
        send to the same destination.
    * - R2-4
      - A packet promoted at a dead link, or re-routed after a fault, can
@@ -181,3 +201,91 @@ argument.
        matters.
      - ``+test=fault_repair`` with the reference model's order check, and
        the order property of the message model.
+
+Protocol model findings
+-----------------------
+
+Each case is a counterexample of the model named, found with the rule as
+first written. The model switch that restores the old rule is given in the
+protocol models document, section Findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - The receiving end of a link between quads sees the fault first and
+       drops a head that the sending end sent before it saw the fault.
+       The packet is neither delivered, aborted nor counted.
+     - moderate
+     - A head dropped at a dead input port is counted as a discard.
+     - ``+test=fault_repair`` (dropped head, DISCARDS checked) and the
+       message model.
+   * - M-2
+     - The receiving end closes a packet that has only its head across
+       with an abort. The credits of the head and the abort return to a
+       sender that has not seen the fault and spent one, so its counter
+       passes the depth.
+     - moderate
+     - A dead input port returns no credits, and the abort takes no credit
+       from the sender.
+     - ``+test=fault_repair`` (abort credit, ``credit_out`` checked) and
+       the message model.
+   * - M-3
+     - The sending end sees the fault first and reloads its counters to
+       full. The receiver then frees a flit it held and returns its
+       credit, so the counter passes the depth.
+     - moderate
+     - A dead output port ignores its credit inputs.
+     - ``+test=fault_repair`` (credit on a dead output) and the message
+       model.
+   * - M-4
+     - During a drain the head of an open packet is discarded at the
+       receiving end and no flit of the old set is queued. Firmware reads
+       two clean rounds before the receiving end sees the fault and queues
+       an abort, and the clear of ``draining`` is refused.
+     - moderate
+     - An input VC that holds an open packet keeps its set busy until the
+       tail or abort has arrived.
+     - ``+test=fault_repair`` (open packet at a drain, STATUS bit 3
+       checked) and the message model.
+   * - M-5
+     - A port dies in the cycle after a head is decoded to it. The
+       registered request is granted, and the packet holds an output VC on
+       a dead port whose credits were reloaded.
+     - serious
+     - VC allocation masks its requests with the current ``port_dead``,
+       and the head is decoded again.
+     - ``+test=fault_repair`` (stale VC request) and the pipeline model.
+   * - M-6
+     - A head wins switch allocation and its port dies before the crossbar
+       cycle. Nothing is driven, the head cannot return to its head
+       register, and the packet is never counted.
+     - moderate
+     - The head is dropped, the rest of its packet is discarded and one
+       discard is counted.
+     - ``+test=fault_repair`` (head between SA and ST, DISCARDS checked)
+       and the pipeline model.
+   * - M-7
+     - A promoted packet takes a new-set VC on a port, and the old-set
+       packet behind it in the same input VC routes to the same port. Under
+       the keep rule it takes the new-set VC, enters the new set without a
+       promotion and is looked up in the wrong table downstream.
+     - serious
+     - The output VC is kept past a tail only when the next packet decodes
+       to the same port and the same set.
+     - ``+test=fault_repair`` (keep across sets) and the pipeline model.
+   * - M-8
+     - Two packets in one old-set VC are both promoted to one port. The
+       second keeps the output VC past the first one's tail and leaves
+       with the old epoch, because the tag was set only in VC allocation.
+     - serious
+     - A promoted packet that keeps the output VC is tagged with the new
+       epoch from its head.
+     - ``+test=fault_repair`` (kept promoted packet, no idle cycle and the
+       new epoch on head and tail) and the pipeline model.

@@ -12,12 +12,19 @@ epoch-marker controller and the APB3 slave between them, on ASAP7 at
    * - Document
      - Contents
    * - `Quad specification <spec.rst>`_
-     - The design, its function, hop latency, top logic, resets,
-       clocking, scan, power, floorplan, budgets, sizing and revision B.
+     - The design, its function, dead ports and counting, hop latency,
+       top logic, resets, clocking, scan, power, floorplan, budgets,
+       sizing, revision B and the rules that the protocol models changed.
    * - `Interface specification <interface.rst>`_
      - Ports, flit and header format, credits, register map, refusals,
        the outcome wherever requests meet, and resets as seen at the
        pins.
+   * - `Top-level microarchitecture <top_microarchitecture.rst>`_
+     - How the network interfaces, epoch control, APB3 slave and resets
+       of the top produce what the interface specification defines.
+   * - `Constraints <constraints.rst>`_
+     - Modes, derates, external delays, budgets and exceptions of both
+       levels.
    * - `Integration notes <integration.rst>`_
      - Reset grouping, firmware boot and repair, pin sides, clock entry,
        power pins and what a core must do.
@@ -25,4 +32,5 @@ epoch-marker controller and the APB3 slave between them, on ASAP7 at
      - The Murphi models of the messages and the router pipeline, what
        they check and what they leave out.
    * - `Design review <design_review.rst>`_
-     - The review findings, their fixes and the runs that cover them.
+     - The review findings and protocol model findings, their fixes and
+       the bench runs that cover them.

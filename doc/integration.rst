@@ -147,7 +147,8 @@ discarded and counted in DISCARDS, so a second fault during a drain cannot
 deadlock the new set. After step 5 the firmware repeats the repair for a
 fault that arrived meanwhile. The status bit is sticky and cleared by each
 read, so two rounds are needed to see a full round in which no quad held
-old traffic.
+old traffic. A round in which any quad shows bit 3 set starts the count of
+clean rounds again.
 
 What a core must do
 -------------------

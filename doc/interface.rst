@@ -521,15 +521,18 @@ it. A checker that does not model the route ignores that bit.
 A packet keeps one VC index from source to destination, equal to the
 destination modulo V. The NI sets it at injection. A router grants a packet
 only the output VC with that index in the packet's epoch set, and every
-flit that leaves an output carries that output VC's ``{epoch, vc}``, so the
-bodies of a promoted packet are tagged with its new epoch.
+flit that leaves an output carries that output VC's ``{epoch, vc}``. Every
+flit of a promoted packet therefore carries the new epoch, head and tail
+included, also when the packet keeps an output VC past the tail of the
+packet in front.
 
 Credits
 -------
 
 Each mesh link carries one credit bit for each VC in every cycle, in the
-direction opposite to its flits. A receiver returns a credit for VC q in the cycle after a flit of VC q
-leaves its input queue (the credit outputs come from a register). A sender
+direction opposite to its flits. A receiver returns a credit for VC q in
+the cycle after a flit of VC q leaves its input queue (the credit outputs
+come from a register). A sender
 holds one counter for each VC of each output, reset to the receiver's depth
 for that VC, decrements it when it sends a flit and increments it for each
 returned credit.
@@ -589,7 +592,7 @@ to 8 and ``lc_credit_in`` returns at most one credit a cycle. The local
 output is held by one packet from head to tail, so the core receives
 packets unbroken.
 
-A credit on a dead port is ignored, and a dead port returns no credits.
+Credits on a dead port are given under Fault against a packet in flight.
 
 Core ports
 ----------
@@ -702,17 +705,29 @@ clearing ``draining``, write 0x2.
 
 The old set is set !E. It is occupied when any router's ``set_busy[!E]`` is
 1 or any NI holds a packet of set !E in its sending state or on its link to
-the router. Flits in an NI's ejection buffer belong to neither set. STATUS
-bit 3 is set in every ``clk`` cycle in which the old set is occupied. A read
-returns the bit and clears it, and occupancy in the cycle of the read sets
-it again.
+the router. Flits in an NI's ejection buffer and the credits of that buffer
+belong to neither set. STATUS bit 3 is set in every ``clk`` cycle in which
+the old set is occupied. A read returns the bit and clears it, and
+occupancy in the cycle of the read sets it again.
+
+A router's ``set_busy[s]`` is 1 while a queue of set s holds a flit, while
+an input VC of set s holds an open packet (head received, tail or abort
+not), while an output VC of set s on a live port has credits outstanding or
+is held by a packet, and while the local output is held by a packet of set
+s. An open packet keeps its set busy even when none of its flits is queued.
+An old-set packet that is open at a link when the receiving side sees the
+link dead therefore keeps STATUS bit 3 of the receiving quad at 1 until its
+abort has left the quad's routers, and a clear of ``draining`` in that time is
+refused.
 
 ABORTS and DISCARDS count up to four events a cycle. An event in the cycle
-of a read is counted after the clear, so none is lost. DISCARDS counts
-packets discarded at their head (an unreachable entry, or a head that
-cannot be promoted during a drain). The rest of a packet that a fault cuts
-is not counted there. It is counted in ABORTS by the NI that pads it if its
-destination is in this quad.
+of a read is counted after the clear, so none is lost. DISCARDS counts one
+for each packet that a router discards at its head. That is a head whose
+entry is 0xFF, a head that cannot be promoted while ``draining`` is set,
+and the two cases of a dead port given under Fault against a packet in
+flight. The rest of a packet whose head was driven on a link before the
+link died is not counted in DISCARDS. It is counted in ABORTS by the NI
+that pads it, if its destination is in this quad.
 
 RESET_STATUS bit 0 is set in every ``pclk`` cycle in which the ``pclk``
 side sees the core domain in reset, and a set wins over a clear in the same
@@ -819,9 +834,12 @@ Allocation
 The VC and switch allocators are round-robin among their requesters. Where
 packets of different flows compete for an output VC, an output port or the
 local output, the order between them is free. A packet that follows another
-in the same input VC and leaves by the same port keeps the output VC past
-the tail, unless another input VC requested that output VC in the previous
-cycle.
+in the same input VC and decodes to the same output port and the same epoch
+set keeps the output VC past the tail, unless another input VC requested
+that output VC in the previous cycle. When its flits and credits are
+there, its head follows the tail in front with no idle cycle. A packet that
+decodes to the same port in the other set, as an old-set packet behind a
+promoted one does, gets its output VC through VC allocation.
 
 A credit and a flit in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -853,23 +871,36 @@ then on the following holds.
    * - Side
      - Effect
    * - Sending side
-     - ``flit_out_valid`` of p stays 0. The rest of a packet that was
-       being sent on p is discarded in this router, with its credits
-       returned upstream. A packet whose output VC on p was granted but
-       whose head has not been sent returns to route decode. The output
-       credit counters of p reload to full and p is left out of
-       ``set_busy``.
+     - ``flit_out_valid`` of p stays 0. The output credit counters of p
+       reload to full and stay full, because ``credit_in`` of p is
+       ignored. p is left out of ``set_busy``. The rest of a packet whose
+       head was already driven on p is discarded in this router, with its
+       credits returned upstream, and is not counted. A packet that holds
+       an output VC on p and whose head has not won switch allocation
+       returns to route decode.
+   * - Sending side, head granted
+     - A head that won switch allocation for p in the cycle before
+       ``port_dead`` of p rises is not driven. The rest of its packet is
+       discarded, ``discard`` pulses once and DISCARDS rises by one.
    * - Receiving side
-     - Flits and credits that arrive on p are ignored and p returns no
-       credits. Each packet that is open in p's input queues (head
-       received, tail not) is closed with an abort flit after its last
-       received flit. The abort needs no free queue entry.
+     - Flits that arrive on p are dropped. Each head dropped this way
+       pulses ``discard`` once and adds one to DISCARDS. ``credit_out`` of
+       p stays 0, also for flits that leave p's queues afterwards.
+   * - Receiving side, open packet
+     - Each packet that is open in p's input VCs (head received, tail not)
+       is closed with an abort flit after its last received flit. The
+       abort takes no credit from the sender. If the VC's queue is full,
+       the abort waits for a free entry, and each VC holds at most one
+       waiting abort.
    * - Destination NI
      - An aborted packet is padded to length + 1 words and counted in
        ABORTS.
    * - Heads routed afterwards
-     - Decoded against the current ``port_dead``, so no head takes a VC
-       on p.
+     - VC allocation masks its requests with ``port_dead`` of its own
+       cycle, so no head takes a VC on p. A head decoded to p in the cycle
+       before ``port_dead`` of p rises gets no grant and is decoded again
+       in the next cycle. It then leaves by another live port, is
+       promoted, waits or is discarded, as the epoch rules say.
 
 A boundary link that dies while the quad is sending leaves the neighbour
 with a packet that has no tail. The neighbour's own receiving side closes

@@ -136,12 +136,21 @@ queues.
 
 Back-to-back packets on one VC stream without an idle cycle. The table
 entry of the next packet in a VC is read before its head reaches the head
-register. When that packet leaves by the same output port, it keeps the
-output VC past the previous tail without a new allocation, unless another
-input VC requested that output VC in the previous cycle. Route decode is
-repeated against the current ``port_dead``, E and ``draining`` in the cycle
-before VC allocation, so a route read ahead never goes stale while its
-packet waits. A new lookup is made where T[E] is needed and was not read.
+register. When that packet decodes to the same output port and the same
+epoch set, it keeps the output VC past the previous tail without a new
+allocation, unless another input VC requested that output VC in the
+previous cycle. An old-set packet behind a promoted one decodes to the
+other set and goes through VC allocation, because a kept new-set VC would
+carry it into the new set without a promotion and downstream routers would
+look it up in the wrong table.
+
+Route decode is repeated against the current ``port_dead``, E and
+``draining`` in the cycle before VC allocation, so a route read ahead never
+goes stale while its packet waits. A new lookup is made where T[E] is
+needed and was not read. A port can still die between that decode and the
+allocation, so the allocator masks its registered requests with
+``port_dead`` of its own cycle. The packet is then decoded again instead of
+holding a VC on a port whose credits were reloaded.
 
 Route table and up*/down* rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -174,13 +183,9 @@ up in the table of its own epoch, and during a drain both tables are read
 for every lookup. The rules are these.
 
 1. A link fault is a level from the tile. It is synchronised, held until the
-   core reset and sent to both routers of the link as ``port_dead``. The
-   sending side discards the rest of any packet that it was sending on the
-   link, returns a packet whose head has not crossed to route decode and
-   reloads the port's output credit counters to full, so the dead port
-   holds no set busy. The receiving side drops whatever arrives on the link
-   and closes each open packet with an abort flit, which the destination NI
-   pads to the header's length and counts.
+   core reset and sent to both routers of the link as ``port_dead``. A
+   router stops using the link in the cycle it sees the fault, as
+   described under Dead ports.
 2. Firmware waits until no quad reports old-set occupancy over two rounds
    of reads, writes the idle table T[!E] in every quad and then advances
    every quad. An advance sets E to !E and sets ``draining``.
@@ -194,16 +199,87 @@ for every lookup. The rules are these.
    during a drain cannot deadlock the new set.
 5. Firmware clears ``draining`` once the old set is empty everywhere.
 
-A discarded packet is removed whole from its input queue, and its credits
-are returned upstream as its flits leave. The output VCs of a promoted
-packet are in the new set, and its bodies are tagged with the new epoch as
-they leave.
+The output VC of a promoted packet is in the new set, and every flit of the
+packet leaves with the new epoch, from the head on. The tag is set wherever
+a promoted packet takes its output VC. This includes a packet that keeps the
+output VC past the tail of a promoted packet in front, which passes no VC
+allocation.
 
-A set is busy in a router while any input queue of the set holds a flit, or
-any output VC of the set on a live port has credits outstanding or is held
-by a packet. An NI's set is busy while it holds a packet of that set in its
-sending state or on its link to the router. The ejection buffer belongs to
+Dead ports
+~~~~~~~~~~
+
+The two ends of a link between quads see a fault in different cycles, and
+either end can see it first. The rules below hold for both orders. A head
+has crossed a link once it has been driven on the link while the sending
+side saw the link live.
+
+When an output port dies, the sending side does the following.
+
+* Nothing more is driven on the port.
+* The rest of a packet whose head has crossed is discarded in this router,
+  and its credits are returned upstream as its flits leave the queue. No
+  discard is counted, because the receiving side aborts the packet and the
+  destination NI counts it.
+* A packet that holds an output VC on the port and whose head has not won
+  switch allocation returns to route decode.
+* A head that won switch allocation in the cycle before the port died has
+  left its head register and cannot be returned. It is dropped, the rest of
+  its packet is discarded and the packet is counted as one discard.
+* The port's output credit counters reload to full and ignore the port's
+  credit inputs from then on. The receiver may still return credits for
+  flits that it held before it saw the fault, and these would take a
+  counter past the depth.
+
+When an input port dies, the receiving side does the following.
+
+* Every flit that arrives on the port is dropped. A head dropped this way is
+  counted as a discarded packet, because its sender may have sent it before
+  seeing the fault and nothing else would count it.
+* The port returns no credits, also for flits that leave its queues after
+  the fault, because the sender's counters are reloaded to full.
+* Each packet that is open in the port's input VCs (head received, tail
+  not) is closed with an abort flit after its last received flit. The
+  abort takes no credit from the sender. When the VC's queue is full, the
+  abort is held until an entry is free, and each VC holds at most one
+  waiting abort.
+
+The destination NI pads an aborted packet to the header's length and counts
+it.
+
+Occupancy and counting
+~~~~~~~~~~~~~~~~~~~~~~
+
+A set is busy in a router while any of the following holds.
+
+* An input queue of the set holds a flit.
+* An input VC of the set holds an open packet, whose head has arrived and
+  whose tail or abort has not. This holds even when no flit of the packet
+  is queued, as when its head was discarded or its abort is still to be
+  written, so firmware cannot read two clean rounds while an abort is
+  still to come.
+* An output VC of the set on a live port has credits outstanding or is held
+  by a packet.
+* The local output is held by a packet of the set.
+
+An NI's set is busy while it holds a packet of that set in its sending state
+or on its link to the router. The ejection buffer and its credits belong to
 neither set, because its flits need no lookup and leave toward the core.
+
+Every packet is delivered, aborted or discarded. An aborted packet is
+counted once by the destination NI, and a discarded one once by the router
+that discards it. A router counts a discard for each of the following.
+
+* A head whose entry is 0xFF.
+* A head that cannot be promoted while ``draining`` is set.
+* A head dropped at a dead input port.
+* A head that won switch allocation for a port that died before the head
+  was driven.
+
+A discarded packet is removed whole from its input queue, and its credits
+are returned upstream as its flits leave. Its input VC keeps discarding
+until the packet's tail or abort has arrived. The rest of a packet whose head
+crossed a link before the link died is counted as an abort by the
+destination NI and not as a discard.
 
 Boot and refusals
 ~~~~~~~~~~~~~~~~~
@@ -662,6 +738,75 @@ The epoch and fault rules, the credit counts and the output VC kept past a
 tail are model-checked before the allocator and epoch RTL is written, in
 two Murphi models, one of the messages and one of the router pipeline cycle
 by cycle. They check ownership, data, order and deadlock, and ``make
-model`` runs them. What they cover, what they leave out, what their writer
-had to decide and the tests made from their counterexamples are in the
-protocol models document.
+model`` runs them. The models themselves, what they leave out and the bench
+cases made from their counterexamples are described in the protocol models
+document.
+
+The models found eight cases in which the rules as first written fail. The
+changed rules are the ones stated in this document, and each case is a row
+of the design review (M-1 to M-8).
+
+.. list-table:: Protocol model findings
+   :header-rows: 1
+   :widths: 7 11 44 38
+
+   * - Case
+     - Model
+     - Failing case
+     - Rule changed
+   * - M-1
+     - message
+     - The receiving end of a link sees the fault first and drops a head
+       that the sending end sent before it saw the fault. Nothing counts
+       the packet.
+     - A head dropped at a dead input port is counted as a discard.
+   * - M-2
+     - message
+     - The receiving end closes a packet with an abort, and the credits of
+       its head and abort go back to a sender that has not seen the fault.
+       The sender's counter passes the depth.
+     - A dead input port returns no credits.
+   * - M-3
+     - message
+     - The sending end reloads its counters to full, and the receiver,
+       which has not seen the fault, returns the credit of a flit it held.
+       The counter passes the depth.
+     - A dead output port ignores its credit inputs.
+   * - M-4
+     - message
+     - A head is discarded at the receiving end and no flit of the old set
+       is queued. Firmware reads two clean rounds, then the receiving end
+       sees the fault and queues an abort, and the clear of ``draining``
+       is refused.
+     - An input VC with an open packet keeps its set busy until the tail
+       or abort has arrived.
+   * - M-5
+     - pipeline
+     - A port dies between route decode and VC allocation. The registered
+       request is granted, and the packet holds a VC on a dead port.
+     - VC allocation masks its requests with the current ``port_dead``.
+   * - M-6
+     - pipeline
+     - A head wins switch allocation and its port dies before the crossbar
+       cycle. The head cannot be sent or returned, and the packet is never
+       counted.
+     - The head is dropped, the rest of the packet is discarded, and one
+       discard is counted.
+   * - M-7
+     - pipeline
+     - An old-set packet behind a promoted one routes to the same port and
+       keeps the promoted packet's new-set VC, so it enters the new set
+       without a promotion.
+     - The output VC is kept past a tail only for the same port and the
+       same set.
+   * - M-8
+     - pipeline
+     - A promoted packet keeps the output VC past a promoted tail and
+       leaves with its old epoch, because the tag was set only in VC
+       allocation.
+     - A promoted packet that keeps the output VC is tagged with the new
+       epoch.
+
+The decisions taken in writing the models are stated in sections Epochs
+and link faults, Dead ports, and Occupancy and counting. The firmware's
+count of clean rounds is in the integration notes, section Repair.
