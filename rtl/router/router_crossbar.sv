@@ -1,0 +1,54 @@
+module router_crossbar
+  import ikaite_pkg::*;
+#(
+  localparam int VCS = ROUTER_PORTS * VCS_PER_PORT
+) (
+  input  logic [VCS-1:0][129:0]                     head_flit,
+  input  logic [ROUTER_PORTS-1:0][VCS_PER_PORT-1:0] cross_select,
+  input  logic [ROUTER_PORTS-1:0][ROUTER_PORTS-1:0] output_select,
+  input  logic [ROUTER_PORTS-1:0]                   output_valid,
+  input  logic [ROUTER_PORTS-1:0]                   output_epoch,
+  input  logic [ROUTER_PORTS-1:0][1:0]              output_vc,
+  input  logic [ROUTER_PORTS-1:0]                   output_force,
+  input  logic [ROUTER_PORTS-1:0]                   output_value,
+  output logic [ROUTER_PORTS-1:0]                   flit_valid,
+  output logic [ROUTER_PORTS-1:0][1:0]              flit_type,
+  output logic [ROUTER_PORTS-1:0][1:0]              flit_vc,
+  output logic [ROUTER_PORTS-1:0]                   flit_epoch,
+  output logic [ROUTER_PORTS-1:0][127:0]            flit_data
+);
+
+  logic [ROUTER_PORTS-1:0][129:0] port_flit;
+  logic [ROUTER_PORTS-1:0][129:0] switched;
+
+  // head register of the granted vc at each input port
+  always_comb begin
+    for (int port = 0; port < ROUTER_PORTS; port++) begin
+      port_flit[port] = '0;
+      for (int queue = 0; queue < VCS_PER_PORT; queue++) begin
+        port_flit[port] = port_flit[port] | (cross_select[port][queue] ? head_flit[port*VCS_PER_PORT + queue] : 130'd0);
+      end
+    end
+  end
+
+  // input port to output port, u-turns included
+  always_comb begin
+    for (int output_port = 0; output_port < ROUTER_PORTS; output_port++) begin
+      switched[output_port] = '0;
+      for (int port = 0; port < ROUTER_PORTS; port++) begin
+        switched[output_port] = switched[output_port] | (output_select[output_port][port] ? port_flit[port] : 130'd0);
+      end
+    end
+  end
+
+  for (genvar output_port = 0; output_port < ROUTER_PORTS; output_port++) begin : g_output
+    assign flit_valid[output_port] = output_valid[output_port];
+    assign flit_type[output_port] = switched[output_port][129:128];
+    assign flit_vc[output_port] = output_vc[output_port];
+    assign flit_epoch[output_port] = output_epoch[output_port];
+    assign flit_data[output_port][127:HEADER_PHASE_BIT+1] = switched[output_port][127:HEADER_PHASE_BIT+1];
+    assign flit_data[output_port][HEADER_PHASE_BIT] = output_force[output_port] ? output_value[output_port] : switched[output_port][HEADER_PHASE_BIT];
+    assign flit_data[output_port][HEADER_PHASE_BIT-1:0] = switched[output_port][HEADER_PHASE_BIT-1:0];
+  end
+
+endmodule

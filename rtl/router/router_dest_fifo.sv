@@ -1,0 +1,69 @@
+module router_dest_fifo #(
+  parameter int DEPTH = 4,
+  parameter int WIDTH = 11
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic [WIDTH-1:0] front_data,
+  output logic             empty
+);
+
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [3:0]       write_pointer;
+  logic [3:0]       read_pointer;
+  logic [4:0]       count;
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == 4'(slot)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_data;
+    end
+
+    assign entry[slot] = value;
+  end
+
+  always_comb begin
+    front_data = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      front_data = front_data | ((read_pointer == 4'(slot)) ? entry[slot] : '0);
+    end
+  end
+  assign empty = count == 0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= (write_pointer == 4'(DEPTH - 1)) ? '0 : write_pointer + 4'd1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == 4'(DEPTH - 1)) ? '0 : read_pointer + 4'd1;
+      end
+      count <= count + {4'd0, push} - {4'd0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !pop && count == 5'(DEPTH)));
+      assert (!(pop && count == 0));
+    end
+  end
+
+endmodule

@@ -1,0 +1,44 @@
+module router_epoch_tracker
+  import ikaite_pkg::*;
+#(
+  localparam int VCS = ROUTER_PORTS * VCS_PER_PORT,
+  localparam int RESOURCES = MESH_PORTS * VCS_PER_PORT + 1
+) (
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic [3:0]                              port_dead,
+  input  logic [VCS-1:0]                          vc_occupied,
+  input  logic [RESOURCES-1:0]                    resource_busy,
+  input  logic [MESH_PORTS-1:0][VCS_PER_PORT-1:0] credit_outstanding,
+  input  logic [1:0]                              local_busy_set,
+  input  logic                                    discard_request,
+  output logic [1:0]                              set_busy,
+  output logic                                    discard
+);
+
+  logic [1:0] busy_now;
+
+  // a dead port's output vcs hold nothing, its counters being full
+  always_comb begin
+    busy_now = local_busy_set;
+    for (int vc = 0; vc < VCS; vc++) begin
+      busy_now[(vc % VCS_PER_PORT) / VCS_PER_SET] |= vc_occupied[vc];
+    end
+    for (int port = 0; port < MESH_PORTS; port++) begin
+      for (int queue = 0; queue < VCS_PER_PORT; queue++) begin
+        busy_now[queue / VCS_PER_SET] |= !port_dead[port] && (resource_busy[port*VCS_PER_PORT + queue] || credit_outstanding[port][queue]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_busy <= '0;
+      discard <= 1'b0;
+    end else begin
+      set_busy <= busy_now;
+      discard <= discard_request;
+    end
+  end
+
+endmodule
