@@ -72,12 +72,14 @@ set first_stages [dict create]
 dict for {root members} $flops {
   foreach flop $members {
     set frontier [list [[$flop findITerm D] getNet]]
+    set seen [dict create]
     for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
       set next {}
       foreach net $frontier {
-        if {$net eq "NULL"} {
+        if {$net eq "NULL" || [dict exists $seen $net]} {
           continue
         }
+        dict set seen $net 1
         foreach bterm [$net getBTerms] {
           foreach pattern $async_patterns {
             if {[string match $pattern [$bterm getName]]} {
@@ -86,7 +88,7 @@ dict for {root members} $flops {
           }
         }
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
           continue
         }
         set inst [$driver getInst]
@@ -191,10 +193,6 @@ proc drive_port {port_name net} {
       return
     }
     $bterm disconnect
-    if {$driver ne "NULL"} {
-      $driver disconnect
-    }
-    odb::dbNet_destroy $port_net
   }
   port_buffer $bterm $net
 }

@@ -9,7 +9,7 @@ export PLATFORM = asap7
 export SYNTH_NETLIST_FILES ?= $(project)/build/router/synth/router.v
 export SDC_FILE = $(project)/constraints/router.sdc
 export SDC_MODE = layout
-export ASAP7_USE_VT = LVT RVT SLVT
+export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 
 # memories

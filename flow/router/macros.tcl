@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. trace.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -14,53 +16,13 @@ proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
-# Walk back from a memory's write data to the flit inputs that feed it, through at most a few cells.
-# The result names the mesh port and the half of the flit that the memory holds.
-proc feeding_ports {inst} {
-  set frontier {}
-  foreach iterm [$inst getITerms] {
-    if {[string match wdata_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend frontier [$iterm getNet]
-    }
-  }
-  set seen [dict create]
-  set ports {}
-  for {set depth 0} {$depth < 5 && [llength $frontier] > 0} {incr depth} {
-    set next {}
-    foreach net $frontier {
-      set name [$net getName]
-      if {[dict exists $seen $name] || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      dict set seen $name 1
-      foreach bterm [$net getBTerms] {
-        if {[regexp {^(xo|yo|xi|yi)_flit_in_data\[(\d+)\]$} [$bterm getName] -> port bit]} {
-          lappend ports [list $port $bit]
-        }
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-          continue
-        }
-        foreach input [[$iterm getInst] getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            lappend next [$input getNet]
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $ports
-}
-
 # memory pairs by port
 set pairs [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
     continue
   }
-  set found [feeding_ports $inst]
+  set found [feeding_ports $inst {^(xo|yo|xi|yi)_flit_in_data\[(\d+)\]$}]
   set port_names [lsort -unique [lmap item $found {lindex $item 0}]]
   if {[llength $port_names] != 1} {
     error "memory [$inst getName] is fed by ports {$port_names}, expected exactly one mesh port"
