@@ -8,7 +8,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_CO
   DONT_USE_CELLS="$(flow_dont_use)" SKIP_REPORT_METRICS=1
 
 # The flow does not see its hook scripts, so a changed script clears its stage and every later one.
-floorplan_scripts = flow/scan_swap.tcl
+floorplan_scripts = flow/scan_swap.tcl flow/trace.tcl flow/edge_pins.tcl
 place_scripts = flow/scan_stitch.tcl
 
 # router
@@ -63,3 +63,46 @@ router-views: router-place
 router-def: router-place
 	$(router_run) RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_def \
 	  DEF_DB=$(router_results)/3_place.odb DEF_OUT=$(router_work)/router_placed.def
+
+# quad
+quad_work = $(CURDIR)/build/quad
+quad_results = $(quad_work)/results/asap7/quad/base
+quad_orfs = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/quad/config.mk WORK_HOME=$(quad_work)
+quad_netlist ?= $(quad_work)/synth/quad.v
+
+$(quad_results)/1_2_yosys.v: $(quad_netlist)
+	rm -rf $(quad_results) $(quad_work)/logs $(quad_work)/reports $(quad_work)/objects
+	mkdir -p $(@D)
+	cp $< $@
+
+$(quad_results)/1_2_yosys.sdc: constraints/quad.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+quad_synth = $(quad_results)/1_2_yosys.v $(quad_results)/1_2_yosys.sdc
+quad_skip = $(foreach file,$(quad_synth),-o $(file))
+quad_run = $(quad_orfs) $(quad_skip) run
+
+$(quad_work)/floorplan.stamp: flow/quad/config.mk flow/quad/macros.tcl flow/quad/pdn.tcl \
+  flow/quad/pins.tcl $(floorplan_scripts) $(quad_synth) $(router_work)/views/router.lef
+	$(quad_orfs) clean_floorplan clean_place
+	touch $@
+
+$(quad_work)/place.stamp: $(quad_work)/floorplan.stamp $(place_scripts)
+	$(quad_orfs) clean_place
+	touch $@
+
+.PHONY: quad-floorplan quad-place quad-timing quad-def
+quad-floorplan: $(quad_work)/floorplan.stamp
+	$(quad_orfs) $(quad_skip) floorplan
+
+quad-place: quad-floorplan $(quad_work)/place.stamp
+	$(quad_orfs) $(quad_skip) place
+
+quad-timing: quad-place
+	$(quad_run) RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing \
+	  TIMING_DB=$(quad_results)/3_place.odb TIMING_REPORTS=$(quad_work)/reports/place
+
+quad-def: quad-place
+	$(quad_run) RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_def \
+	  DEF_DB=$(quad_results)/3_place.odb DEF_OUT=$(quad_work)/quad_placed.def
