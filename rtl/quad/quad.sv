@@ -828,7 +828,7 @@ module quad
     .aborted        (ni_aborted[SE])
   );
 
-  // router scan chains pass through; the top chains are stitched in the flow
+  // router chains pass through, and the top's own chains are stitched in the flow
   assign scan_out = {{(TOP_CLK_CHAINS + PCLK_CHAINS){1'b0}}, router_scan_out[SE], router_scan_out[SW], router_scan_out[NE], router_scan_out[NW]};
 
 endmodule

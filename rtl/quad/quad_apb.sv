@@ -104,8 +104,8 @@ module quad_apb (
   assign apb_reset = !apb_reset_n;
   assign core_reset = !core_reset_n;
 
-  // pclk side: crossings
-  // not reset by presetn, so RESET_STATUS shows a core reset that is still on when the apb side leaves its own
+  // pclk side crossings
+  // this synchroniser ignores presetn, so RESET_STATUS shows a core reset that is still on when the apb reset ends
   sync_2ff u_core_reset_sync (
     .clk      (pclk),
     .reset    (1'b0),
@@ -123,7 +123,7 @@ module quad_apb (
   );
 
   // address decode
-  // a transfer starts at its setup phase, or at the first edge out of reset if it began in reset
+  // a transfer starts at its setup phase, or at the first edge out of reset if it began in the reset
   assign start = apb_psel && !active;
   assign word = apb_paddr[15:2];
   assign address_register = (word[13:3] == '0) && (word[2:0] <= 3'd5);
@@ -232,7 +232,7 @@ module quad_apb (
     end
   end
 
-  // clk side: crossings
+  // clk side crossings
   sync_2ff u_apb_reset_sync (
     .clk      (clk),
     .reset    (core_reset),
@@ -249,7 +249,7 @@ module quad_apb (
     .data_out (request_clk)
   );
 
-  // a request still high from before a reset is not served; the core side waits for it to fall
+  // after a reset the core side waits for the request to fall, so a request from before the reset is never served
   assign table_busy = |cfg_valid;
   assign capture = (core_state == IDLE) && request_clk && !table_busy;
 
@@ -322,7 +322,8 @@ module quad_apb (
     end
   end
 
-  // table port; an access already at a router is finished even if the apb side resets
+  // table port
+  // an access that has reached a router is held until cfg_done even if the apb side resets, because the router needs cfg_valid until then
   always_ff @(posedge clk) begin
     if (core_reset) begin
       cfg_valid <= '0;

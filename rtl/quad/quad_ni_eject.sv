@@ -74,7 +74,7 @@ module quad_ni_eject
   assign feed = (count != '0) && !skid_valid && (!padding || (words_left != '0));
   assign feed_data = padding ? '0 : head_data;
 
-  // an abort stays at the head of the buffer until the last padding word has gone
+  // an abort stays at the head of the buffer until its last padding word has gone
   assign pop = (count != '0) && !skid_valid && (!padding || (words_left <= HEADER_LENGTH_BITS'(1)));
 
   always_ff @(posedge clk) begin

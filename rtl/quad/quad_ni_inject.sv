@@ -105,8 +105,8 @@ module quad_ni_inject
   assign accept = inj_valid && core_ready;
   assign inj_ready = core_ready;
 
-  // ready is registered, so it allows for the word that may arrive in the next cycle, and it
-  // falls one cycle ahead of the reset so that no word is taken in the cycle the queue resets
+  // ready is registered, so it leaves room for a word that arrives while it is still high
+  // it falls one cycle ahead of the core reset so that no word is taken in the cycle in which the queue resets
   always_ff @(posedge clk) begin
     if (reset) begin
       core_ready <= 1'b0;
@@ -181,7 +181,7 @@ module quad_ni_inject
   );
 
   // descriptors of complete packets
-  // The oldest descriptor waits in a register of its own, so the 64-way read mux is off the path through the credit check.
+  // the oldest descriptor waits in a register of its own to keep the 64-way read out of the credit check path
   assign next_free = !next_ready || (issue && !sending);
   assign descriptor_pull = next_free && (descriptor_count != '0);
   assign descriptor_push = packet_complete && !(next_free && (descriptor_count == '0));

@@ -10,8 +10,8 @@ module quad_reset_stretch (
 
   logic [4:0] count;
 
-  // in_reset is a separate flop so that the pclk synchroniser sees a register with no gate before it
-  // the hold restarts on every low sample, so a single low sample gives 32 cycles of reset
+  // the count restarts on every low sample, so a single low sample gives 32 cycles of reset
+  // in_reset duplicates the inverse of reset_out_n so that the pclk synchroniser is fed by a flop with no gate before it
   always_ff @(posedge clk) begin
     if (!reset_in_n) begin
       count <= '0;
