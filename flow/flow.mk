@@ -106,3 +106,39 @@ quad-timing: quad-place
 quad-def: quad-place
 	$(quad_run) RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_def \
 	  DEF_DB=$(quad_results)/3_place.odb DEF_OUT=$(quad_work)/quad_placed.def
+
+# floorplan and scan targets on the placed designs
+asap7_lef = $(FLOW_HOME)/platforms/asap7/lef
+check_lefs = $(asap7_lef)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(asap7_lef)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(asap7_lef)/fakeregfile_128x64.lef $(asap7_lef)/fakeram7_256x32.lef
+check_floorplan = openroad -no_init -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
+
+.PHONY: floorplan-check floorplan-check-bad
+floorplan-check: router-def quad-def
+	CHECK_LEVEL=router CHECK_CONFIG=flow/router/config.mk CHECK_DEF=$(router_work)/router_placed.def \
+	  CHECK_LEFS="$(check_lefs)" $(check_floorplan) > $(router_work)/check_floorplan.txt; \
+	  status=$$?; grep -v '^\[INFO' $(router_work)/check_floorplan.txt; exit $$status
+	CHECK_LEVEL=quad CHECK_CONFIG=flow/quad/config.mk CHECK_DEF=$(quad_work)/quad_placed.def \
+	  CHECK_LEFS="$(check_lefs) $(router_work)/views/router.lef" $(check_floorplan) > $(quad_work)/check_floorplan.txt; \
+	  status=$$?; grep -v '^\[INFO' $(quad_work)/check_floorplan.txt; exit $$status
+
+# The check must fail on a router with a memory turned outward, a pin on the wrong edge, a chain
+# cut open and a cell in a keep-out, and must name each fault.
+floorplan-check-bad: router-def
+	GOOD_DEF=$(router_work)/router_placed.def BAD_DEF=$(router_work)/router_bad.def CHECK_LEFS="$(check_lefs)" \
+	  openroad -no_init -no_splash -exit tests/cases/check_floorplan_bad.tcl > $(router_work)/router_bad.log
+	! CHECK_LEVEL=router CHECK_CONFIG=flow/router/config.mk CHECK_DEF=$(router_work)/router_bad.def \
+	  CHECK_LEFS="$(check_lefs)" $(check_floorplan) > $(router_work)/check_floorplan_bad.txt
+	while read -r expected; do \
+	  grep -q -E "^$$expected" $(router_work)/check_floorplan_bad.txt || { echo "not reported: $$expected"; exit 1; }; \
+	done < tests/cases/check_floorplan_bad.expected
+	grep '^FAIL' $(router_work)/check_floorplan_bad.txt
+
+# continuous integration runs each level as far as the flow goes
+EARLY_router = build/router/router_placed.def
+EARLY_quad = build/quad/quad_placed.def
+$(EARLY_router): router-def
+$(EARLY_quad): quad-def
+
+.PHONY: flow-ci
+flow-ci: router-timing quad-timing floorplan-check floorplan-check-bad
