@@ -34,6 +34,9 @@ if {$level eq "quad"} {
   read_rtl -top $level {*}$sources
 }
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
+# Port delays count from the mean clock arrival at the registers, as sign-off times them after the tree,
+# so synthesis takes every clock as arriving at its registers with no tree in front.
+set_clock_latency 0 [all_clocks]
 
 synthesize -effort medium -stages $out/stages
 
