@@ -51,7 +51,11 @@ and under 1% of the top's.
 
 Synthesis estimated that the router misses the 952 ps clock by 212, 186 and
 141 ps at 3, 2 and 1, with wires, clock tree and port buffers estimated, and
-that the top meets it with 1 to 4 ps to spare.
+that the top meets it with 1 to 4 ps to spare. These runs counted an
+estimated clock tree against every port path. Synthesis now takes the clocks
+as arriving at the registers, as sign-off measures the port budgets, and at 3
+the router then came to 57,689 cells with an estimated miss of 70 ps, and the
+top to 18,462 cells.
 
 Placed counts
 -------------
