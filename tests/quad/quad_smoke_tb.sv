@@ -152,6 +152,7 @@ module quad_smoke_tb;
   int received_words = 0;
   logic random_backpressure;
   logic hold_ejection;
+  logic reset_acted = 1'b0;
   int last_waits;
 
   quad dut (.*);
@@ -261,7 +262,7 @@ module quad_smoke_tb;
   // nw core ejection
   always @(negedge clk) begin
     core_nw_ej_ready = hold_ejection ? 1'b0 : random_backpressure ? ($urandom_range(0, 2) != 0) : 1'b1;
-    if (core_nw_ej_valid && core_nw_ej_ready) begin
+    if (reset_acted && core_nw_ej_valid && core_nw_ej_ready) begin
       if (expected_words.size() == 0) begin
         check(1'b0, "word ejected with none expected");
       end else begin
@@ -274,7 +275,7 @@ module quad_smoke_tb;
 
   // vc and epoch of every head at the nw local port
   always @(negedge clk) begin
-    if (dut.inject_valid[0] && dut.inject_type[0] == FLIT_HEAD) begin
+    if (reset_acted && dut.inject_valid[0] && dut.inject_type[0] == FLIT_HEAD) begin
       check(dut.inject_vc[0] == 2'(dut.inject_data[0][9:0] % VCS_PER_SET), "head vc is not destination mod VCS_PER_SET");
       check(dut.inject_epoch[0] == dut.epoch, "head epoch is not E");
       check(dut.inject_data[0][10] == 1'b0, "header bit 10 not cleared");
@@ -373,7 +374,11 @@ module quad_smoke_tb;
     scan_in = '0;
     rst_n = 1'b0;
     presetn = 1'b0;
-    repeat (4) @(negedge pclk);
+    repeat (3) @(negedge pclk);
+    check(apb_pready === 1'b0 && apb_pslverr === 1'b0 && apb_prdata === 32'd0, "apb outputs not 0 in the apb reset");
+    check(core_nw_inj_ready === 1'b0 && core_nw_ej_valid === 1'b0, "core port active in the core reset");
+    reset_acted = 1'b1;
+    @(negedge pclk);
     rst_n = 1'b1;
     presetn = 1'b1;
 

@@ -27,7 +27,7 @@ case $mode in
 esac
 
 mkdir -p "$build"
-verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 4 --timescale 1ps/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
   --top-module quad_smoke_tb --Mdir "$build" $defines \
   "$root"/rtl/common/ikaite_pkg.sv \
   "$root"/rtl/common/clock_gate.sv "$root"/rtl/common/ram_1r1w_128x64.sv "$root"/rtl/common/ram_sp_256x32.sv \
@@ -39,5 +39,5 @@ verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-s
   exit 1
 }
 
-"$build/Vquad_smoke_tb" | tee "$build/run.log"
+"$build/Vquad_smoke_tb" +verilator+rand+reset+2 +verilator+seed+${SEED:-1} | tee "$build/run.log"
 grep -E "^SMOKE (PASS|FAIL)" "$build/run.log" | tail -1 | grep -qx "SMOKE PASS"
