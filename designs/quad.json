@@ -82,7 +82,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/quad/config.mk",
     "sdc": [
       "constraints/quad.sdc"
     ]
