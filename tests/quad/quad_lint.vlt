@@ -7,6 +7,9 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/quad/quad.sv" -match "*'scan_in'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/quad/quad.sv" -match "*'eject_vc'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/quad/quad.sv" -match "*'eject_epoch'*"
 
+// the slave tracks each transfer from its start, so penable is not needed
+lint_off -rule UNUSEDSIGNAL -file "*rtl/quad/quad_apb.sv" -match "*'apb_penable'*"
+
 // byte offset of apb addresses and unused write data bits of the control registers
 lint_off -rule UNUSEDSIGNAL -file "*rtl/quad/quad_apb.sv" -match "*'apb_paddr'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/quad/quad_epoch.sv" -match "*'register_wdata'*"
