@@ -140,6 +140,8 @@ module router
   logic [RESOURCES-1:0] resource_busy;
   logic [1:0]           local_busy_set;
   logic                 discard_request;
+  logic [3:0]           lost_head;
+  logic [3:0]           dropped_head;
 
   logic [ROUTER_PORTS-1:0][VCS_PER_PORT-1:0] cross_select;
   logic [ROUTER_PORTS-1:0][ROUTER_PORTS-1:0] output_select;
@@ -242,6 +244,7 @@ module router
       .next_valid     (next_valid[port*VCS_PER_PORT +: VCS_PER_PORT]),
       .next_type      (next_type[port*VCS_PER_PORT +: VCS_PER_PORT]),
       .occupied       (occupied[port*VCS_PER_PORT +: VCS_PER_PORT]),
+      .dropped_head   (dropped_head[port]),
       .arrival_valid  (arrival_valid[port]),
       .arrival_queue  (arrival_queue[port]),
       .arrival_header (arrival_header[port])
@@ -364,7 +367,8 @@ module router
     .tail_release    (tail_release),
     .resource_busy   (resource_busy),
     .local_busy_set  (local_busy_set),
-    .discard_request (discard_request)
+    .discard_request (discard_request),
+    .lost_head       (lost_head)
   );
 
   router_switch_alloc u_switch_alloc (
@@ -400,6 +404,7 @@ module router
     .head_flit     (head_flit),
     .cross_select  (cross_select),
     .output_select (output_select),
+    .port_dead     (port_dead),
     .output_valid  (output_valid),
     .output_epoch  (output_epoch),
     .output_vc     (output_vc),
@@ -421,6 +426,8 @@ module router
     .credit_outstanding (credit_outstanding),
     .local_busy_set     (local_busy_set),
     .discard_request    (discard_request),
+    .lost_head          (lost_head),
+    .dropped_head       (dropped_head),
     .set_busy           (set_busy),
     .discard            (discard)
   );

@@ -6,6 +6,7 @@ module router_crossbar
   input  logic [VCS-1:0][129:0]                     head_flit,
   input  logic [ROUTER_PORTS-1:0][VCS_PER_PORT-1:0] cross_select,
   input  logic [ROUTER_PORTS-1:0][ROUTER_PORTS-1:0] output_select,
+  input  logic [3:0]                                port_dead,
   input  logic [ROUTER_PORTS-1:0]                   output_valid,
   input  logic [ROUTER_PORTS-1:0]                   output_epoch,
   input  logic [ROUTER_PORTS-1:0][1:0]              output_vc,
@@ -41,8 +42,14 @@ module router_crossbar
     end
   end
 
+  // nothing is driven on a port once it is seen dead, not even a flit granted the cycle before
+  for (genvar output_port = 0; output_port < MESH_PORTS; output_port++) begin : g_valid
+    assign flit_valid[output_port] = output_valid[output_port] && !port_dead[output_port];
+  end
+
+  assign flit_valid[PORT_LC] = output_valid[PORT_LC];
+
   for (genvar output_port = 0; output_port < ROUTER_PORTS; output_port++) begin : g_output
-    assign flit_valid[output_port] = output_valid[output_port];
     assign flit_type[output_port] = switched[output_port][129:128];
     assign flit_vc[output_port] = output_vc[output_port];
     assign flit_epoch[output_port] = output_epoch[output_port];

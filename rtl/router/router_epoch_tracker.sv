@@ -12,11 +12,16 @@ module router_epoch_tracker
   input  logic [MESH_PORTS-1:0][VCS_PER_PORT-1:0] credit_outstanding,
   input  logic [1:0]                              local_busy_set,
   input  logic                                    discard_request,
+  input  logic [3:0]                              lost_head,
+  input  logic [3:0]                              dropped_head,
   output logic [1:0]                              set_busy,
   output logic                                    discard
 );
 
   logic [1:0] busy_now;
+  logic [4:0] discard_events;
+  logic [5:0] discard_owed;
+  logic [5:0] discard_total;
 
   // a dead port's output vcs hold nothing, its counters being full
   always_comb begin
@@ -31,13 +36,31 @@ module router_epoch_tracker
     end
   end
 
+  // up to nine discards in a cycle, paid out one a cycle
+  always_comb begin
+    discard_events = {4'd0, discard_request};
+    for (int port = 0; port < MESH_PORTS; port++) begin
+      discard_events = discard_events + {4'd0, lost_head[port]} + {4'd0, dropped_head[port]};
+    end
+  end
+
+  assign discard_total = discard_owed + {1'b0, discard_events};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_busy <= '0;
       discard <= 1'b0;
+      discard_owed <= '0;
     end else begin
       set_busy <= busy_now;
-      discard <= discard_request;
+      discard <= discard_total != 0;
+      discard_owed <= discard_total - {5'd0, discard_total != 0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (discard_total >= discard_owed);
     end
   end
 

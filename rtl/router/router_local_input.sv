@@ -23,26 +23,19 @@ module router_local_input
   localparam int QUEUES = VCS_PER_PORT;
 
   logic [QUEUES-1:0] pin_queue;
-  logic              input_clk;
   logic              input_valid;
   logic [1:0]        input_type;
   logic [QUEUES-1:0] input_queue;
   logic [127:0]      input_data;
   logic [QUEUES-1:0] head_valid;
+  logic [QUEUES-1:0] open_packet;
 
   // input register
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_pin_queue
     assign pin_queue[queue] = flit_in_epoch == 1'(queue / VCS_PER_SET) && flit_in_vc == 2'(queue % VCS_PER_SET);
   end
 
-  clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (flit_in_valid),
-    .test_enable (test_mode),
-    .gated_clk   (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
+  always_ff @(posedge clk) begin
     input_type <= flit_in_type;
     input_queue <= pin_queue;
     input_data <= flit_in_data;
@@ -51,8 +44,14 @@ module router_local_input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
+      open_packet <= '0;
     end else begin
       input_valid <= flit_in_valid;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        if (flit_in_valid && pin_queue[queue]) begin
+          open_packet[queue] <= flit_in_type == FLIT_HEAD || (open_packet[queue] && flit_in_type == FLIT_BODY);
+        end
+      end
     end
   end
 
@@ -91,7 +90,7 @@ module router_local_input
 
     assign next_valid[queue] = kept || count != 0 || bypass;
     assign next_type[queue] = kept ? head_flit[queue][129:128] : (count != 0) ? queue_front[129:128] : input_type;
-    assign occupied[queue] = head_valid[queue] || count != 0 || to_queue;
+    assign occupied[queue] = head_valid[queue] || count != 0 || to_queue || open_packet[queue];
 
     for (genvar slot = 0; slot < LOCAL_DEPTH; slot++) begin : g_entry
       logic         entry_clk;

@@ -16,6 +16,7 @@ module router_mesh_input
   output logic [VCS_PER_PORT-1:0]           next_valid,
   output logic [VCS_PER_PORT-1:0][1:0]      next_type,
   output logic [VCS_PER_PORT-1:0]           occupied,
+  output logic                              dropped_head,
   output logic                              arrival_valid,
   output logic [VCS_PER_PORT-1:0]           arrival_queue,
   output logic [10:0]                       arrival_header
@@ -31,7 +32,6 @@ module router_mesh_input
   logic              capture_valid;
   logic [1:0]        capture_type;
   logic [QUEUES-1:0] capture_queue;
-  logic              input_clk;
 
   logic              input_valid;
   logic [1:0]        input_type;
@@ -76,7 +76,7 @@ module router_mesh_input
     assign abort_room[queue] = count[queue] < 5'(queue_depth(queue) - 1);
   end
 
-  // a dead link closes each open packet with an abort, one queue a cycle
+  // a dead link closes each open packet with an abort, one queue a cycle; its data has no meaning
   assign abort_candidate = open_packet & abort_room;
 
   always_comb begin
@@ -90,20 +90,15 @@ module router_mesh_input
   end
 
   assign capture_valid = port_dead ? |abort_candidate : flit_in_valid;
+  assign dropped_head = port_dead && flit_in_valid && flit_in_type == FLIT_HEAD;
   assign capture_type = port_dead ? FLIT_ABORT : flit_in_type;
   assign capture_queue = port_dead ? abort_queue : pin_queue;
 
-  clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (capture_valid),
-    .test_enable (test_mode),
-    .gated_clk   (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
+  // taken every cycle, because a clock gate enabled from the pin would put its longer setup on the input budget
+  always_ff @(posedge clk) begin
     input_type <= capture_type;
     input_queue <= capture_queue;
-    input_data <= port_dead ? '0 : flit_in_data;
+    input_data <= flit_in_data;
   end
 
   always_ff @(posedge clk) begin
@@ -145,7 +140,7 @@ module router_mesh_input
     assign read_request[queue] = count[queue] != 0 && !(kept[queue] && prefetch_valid[queue]) && !(kept[queue] && in_flight[queue]) && !(prefetch_valid[queue] && in_flight[queue]);
 
     assign next_valid[queue] = kept[queue] || prefetch_valid[queue] || in_flight[queue] || bypass[queue];
-    assign occupied[queue] = head_valid[queue] || prefetch_valid[queue] || in_flight[queue] || count[queue] != 0 || to_queue[queue];
+    assign occupied[queue] = head_valid[queue] || prefetch_valid[queue] || in_flight[queue] || count[queue] != 0 || to_queue[queue] || open_packet[queue];
 
     always_comb begin
       if (kept[queue]) begin
@@ -296,7 +291,7 @@ module router_mesh_input
       credit_out <= '0;
     end else begin
       read_valid <= read_go;
-      credit_out <= port_dead ? '0 : head_load;
+      credit_out <= port_dead ? '0 : pop;
     end
   end
 

@@ -60,7 +60,7 @@ module router_route_state
 
   // one route slot per vc for its oldest head, later heads wait in a fifo
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_slot
-    localparam int FIFO_DEPTH = LOCAL_PORT ? LOCAL_DEPTH / 2 : queue_depth(queue) / 2;
+    localparam int FIFO_DEPTH = LOCAL_PORT ? LOCAL_DEPTH / 2 : (queue_depth(queue) + 1) / 2 - 1;
 
     logic [1:0]  state;
     logic [1:0]  age;
@@ -165,7 +165,7 @@ module router_route_state
       end else begin
         if (fill) begin
           state <= fresh_served ? SLOT_LOOKUP : SLOT_PENDING;
-          age <= from_fifo[queue] ? 2'd1 : 2'd0;
+          age <= from_fifo[queue] ? 2'd3 : 2'd0;
         end else if (departing) begin
           state <= SLOT_EMPTY;
         end else if (state == SLOT_PENDING) begin

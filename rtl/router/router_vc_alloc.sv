@@ -21,7 +21,8 @@ module router_vc_alloc
   output logic [VCS-1:0]          tail_release,
   output logic [RESOURCES-1:0]    resource_busy,
   output logic [1:0]              local_busy_set,
-  output logic                    discard_request
+  output logic                    discard_request,
+  output logic [3:0]              lost_head
 );
 
   localparam int LOCAL_RESOURCE = MESH_PORTS * VCS_PER_PORT;
@@ -198,6 +199,14 @@ module router_vc_alloc
   end
 
   assign discard_request = |discard_grant;
+
+  // a head granted in the cycle before its port died is dropped and counted
+  always_comb begin
+    lost_head = '0;
+    for (int vc = 0; vc < VCS; vc++) begin
+      lost_head = lost_head | ((pop_head[vc] && !alloc_sink[vc]) ? alloc_port[vc][3:0] & port_dead : 4'd0);
+    end
+  end
 
   always_comb begin
     local_busy_set = '0;

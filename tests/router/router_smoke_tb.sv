@@ -146,6 +146,8 @@ module router_smoke_tb;
   int    expect_port [MAX_PACKETS];
   int    expect_length [MAX_PACKETS];
   bit    expect_phase [MAX_PACKETS];
+  bit    expect_epoch [MAX_PACKETS];
+  bit    expect_abort [MAX_PACKETS];
   int    received [MAX_PACKETS];
   int    head_in_cycle [MAX_PACKETS];
   int    head_out_cycle [MAX_PACKETS];
@@ -178,6 +180,8 @@ module router_smoke_tb;
     expect_port[id] = out_port;
     expect_length[id] = length;
     expect_phase[id] = out_phase;
+    expect_epoch[id] = packet_epoch;
+    expect_abort[id] = 1'b0;
     received[id] = 0;
     head_in_cycle[id] = -1;
     head_out_cycle[id] = -1;
@@ -199,6 +203,10 @@ module router_smoke_tb;
       send_tail[port]++;
     end
     return id;
+  endfunction
+
+  function automatic void truncate_last(int port, int flits);
+    send_tail[port] -= flits;
   endfunction
 
   always @(posedge clk) begin
@@ -223,10 +231,18 @@ module router_smoke_tb;
     end else begin
       // receivers
       for (int port = 0; port < PORTS; port++) begin
+        if (out_valid[port] && port < MESH_PORTS && port_dead[port]) begin
+          fail($sformatf("flit driven on dead port %0d", port));
+        end
         if (out_valid[port]) begin
-          seen_id = int'(out_data[port][127:96]);
-          seen_index = int'(out_data[port][95:64]);
           seen_queue = int'(out_epoch[port]) * VCS_PER_SET + int'(out_vc[port]);
+          if (out_type[port] == FLIT_ABORT) begin
+            seen_id = current_packet[port][seen_queue];
+            seen_index = (seen_id >= 0) ? received[seen_id] : 0;
+          end else begin
+            seen_id = int'(out_data[port][127:96]);
+            seen_index = int'(out_data[port][95:64]);
+          end
           if (seen_id < 0 || seen_id >= next_id) begin
             fail($sformatf("port %0d: unknown packet %0d", port, seen_id));
           end else begin
@@ -248,12 +264,15 @@ module router_smoke_tb;
               end
               current_packet[port][seen_queue] = seen_id;
               head_out_cycle[seen_id] = cycle;
-            end else if (out_data[port][63:0] != ({32'(seen_id), 32'(seen_index)} ^ 64'h5a5a_0000_a5a5_0000)) begin
+            end else if (out_type[port] != FLIT_ABORT && out_data[port][63:0] != ({32'(seen_id), 32'(seen_index)} ^ 64'h5a5a_0000_a5a5_0000)) begin
               fail($sformatf("packet %0d flit %0d: data corrupted", seen_id, seen_index));
             end
+            if (out_epoch[port] != expect_epoch[seen_id]) begin
+              fail($sformatf("packet %0d flit %0d: epoch tag %0d", seen_id, seen_index, out_epoch[port]));
+            end
             if (seen_index == expect_length[seen_id] - 1) begin
-              if (out_type[port] != FLIT_TAIL) begin
-                fail($sformatf("packet %0d: last flit not a tail", seen_id));
+              if (out_type[port] != (expect_abort[seen_id] ? FLIT_ABORT : FLIT_TAIL)) begin
+                fail($sformatf("packet %0d: last flit of type %0d", seen_id, out_type[port]));
               end
               current_packet[port][seen_queue] = -1;
               tail_out_cycle[seen_id] = cycle;
@@ -280,7 +299,7 @@ module router_smoke_tb;
       // credits back to the router
       for (int port = 0; port < MESH_PORTS; port++) begin
         for (int queue = 0; queue < VCS_PER_PORT; queue++) begin
-          if (!hold_credit[port] && held_credit[port][queue] > 0) begin
+          if (!hold_credit[port] && !port_dead[port] && held_credit[port][queue] > 0) begin
             if (watch_credit && port == PORT_YI) begin
               watch_credit = 1'b0;
               watched_credit_cycle = cycle;
@@ -328,31 +347,31 @@ module router_smoke_tb;
   end
 
   task automatic table_write(bit which, int address, logic [31:0] value);
-    @(posedge clk);
-    cfg_valid <= 1'b1;
-    cfg_write <= 1'b1;
-    cfg_table <= which;
-    cfg_addr <= 8'(address);
-    cfg_wdata <= value;
+    @(negedge clk);
+    cfg_valid = 1'b1;
+    cfg_write = 1'b1;
+    cfg_table = which;
+    cfg_addr = 8'(address);
+    cfg_wdata = value;
     do begin
-      @(posedge clk);
+      @(negedge clk);
     end while (!cfg_done);
-    cfg_valid <= 1'b0;
-    @(posedge clk);
+    cfg_valid = 1'b0;
+    @(negedge clk);
   endtask
 
   task automatic table_read(bit which, int address, output logic [31:0] value);
-    @(posedge clk);
-    cfg_valid <= 1'b1;
-    cfg_write <= 1'b0;
-    cfg_table <= which;
-    cfg_addr <= 8'(address);
+    @(negedge clk);
+    cfg_valid = 1'b1;
+    cfg_write = 1'b0;
+    cfg_table = which;
+    cfg_addr = 8'(address);
     do begin
-      @(posedge clk);
+      @(negedge clk);
     end while (!cfg_done);
     value = cfg_rdata;
-    cfg_valid <= 1'b0;
-    @(posedge clk);
+    cfg_valid = 1'b0;
+    @(negedge clk);
   endtask
 
   task automatic wait_delivered(int first, int last, int limit);
@@ -387,6 +406,7 @@ module router_smoke_tb;
   localparam int DESTINATION [PORTS] = '{1, 2, 3, 4, 0};
   localparam bit PHASE [PORTS] = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0};
 
+  // controls change between clock edges, away from the edges that sample them
   initial begin
     int          first;
     int          id;
@@ -415,8 +435,8 @@ module router_smoke_tb;
       send_head[port] = 0;
       send_tail[port] = 0;
     end
-    repeat (4) @(posedge clk);
-    rst_n <= 1'b1;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
     idle(2);
 
     // tables
@@ -501,6 +521,79 @@ module router_smoke_tb;
       fail("unreachable packet not discarded");
     end
 
+    // heads at the pins in one cycle leave in port order, one cycle apart
+    first = next_id;
+    id = send_packet(PORT_XO, 4, 5, PORT_YI, 1'b0);
+    id = send_packet(PORT_YO, 3, 5, PORT_XI, 1'b1);
+    id = send_packet(PORT_XI, 0, 5, PORT_LC, 1'b0);
+    id = send_packet(PORT_YI, 1, 5, PORT_XO, 1'b1);
+    id = send_packet(PORT_LC, 2, 5, PORT_YO, 1'b0);
+    wait_delivered(first, next_id - 1, 100);
+    for (int index = 0; index < PORTS; index++) begin
+      if (head_in_cycle[first + index] != head_in_cycle[first] || head_out_cycle[first + index] - head_in_cycle[first + index] != 5 + index) begin
+        fail($sformatf("simultaneous head %0d: hop %0d", index, head_out_cycle[first + index] - head_in_cycle[first + index]));
+      end
+    end
+    $display("simultaneous heads: hops 5 to 9 in port order");
+
+    // 6: down xo or yo, 7: up xo in T0 and up yo in T1, 8: up xo in T0 and unreachable in T1
+    table_write(1'b0, 1, 32'h0130_ff08);
+    table_write(1'b0, 2, 32'h0000_0001);
+    table_write(1'b1, 1, 32'h0230_ff08);
+    table_write(1'b1, 2, 32'h0000_00ff);
+
+    // a packet holding a vc on a port that dies returns to route decode
+    hold_credit[PORT_XO] = 1'b1;
+    first = next_id;
+    for (int packet = 0; packet < 11; packet++) begin
+      id = send_packet(PORT_YO, 6, 2, PORT_XO, 1'b1);
+    end
+    wait_delivered(first, next_id - 1, 200);
+    id = send_packet(PORT_YI, 6, 4, PORT_YO, 1'b1);
+    idle(30);
+    if (received[id] != 0) begin
+      fail("packet left without credits");
+    end
+    @(negedge clk);
+    port_dead[PORT_XO] = 1'b1;
+    wait_delivered(id, id, 100);
+    $display("dead port: waiting packet rerouted");
+
+    // a head with no live port waits, then is promoted in a drain
+    id = send_packet(PORT_LC, 7, 3, PORT_YO, 1'b0, 1'b0);
+    expect_epoch[id] = 1'b1;
+    idle(30);
+    if (received[id] != 0) begin
+      fail("packet with no live port did not wait");
+    end
+    first = discards;
+    @(negedge clk);
+    epoch = 1'b1;
+    draining = 1'b1;
+    wait_delivered(id, id, 100);
+    $display("promotion: delivered in the new set");
+
+    // a head that cannot be promoted is discarded, and so is a head at a dead input
+    id = send_packet(PORT_LC, 8, 3, -1, 1'b0, 1'b0);
+    id = send_packet(PORT_XO, 4, 3, -1, 1'b0, 1'b1);
+    idle(30);
+    if (discards != first + 2 || received[id] != 0 || received[id - 1] != 0) begin
+      fail($sformatf("%0d discards, expected 2", discards - first));
+    end
+
+    // an open packet at a port that dies is closed with an abort
+    id = send_packet(PORT_XI, 4, 6, PORT_YI, 1'b0, 1'b1);
+    truncate_last(PORT_XI, 3);
+    expect_length[id] = 4;
+    expect_abort[id] = 1'b1;
+    idle(20);
+    @(negedge clk);
+    port_dead[PORT_XI] = 1'b1;
+    wait_delivered(id, id, 100);
+    $display("dead input: open packet closed with an abort");
+
+    @(negedge clk);
+    draining = 1'b0;
     idle(20);
     if (set_busy != 2'b00) begin
       fail($sformatf("set_busy %b after traffic", set_busy));
