@@ -83,6 +83,7 @@ module router
 
   localparam int VCS = ROUTER_PORTS * VCS_PER_PORT;
   localparam int RESOURCES = MESH_PORTS * VCS_PER_PORT + 1;
+  localparam int SELECT_COPIES = 8;
 
   logic [ROUTER_PORTS-1:0]                   flit_in_valid;
   logic [ROUTER_PORTS-1:0][1:0]              flit_in_type;
@@ -97,6 +98,7 @@ module router
   logic [ROUTER_PORTS-1:0]                   flit_out_epoch;
   logic [ROUTER_PORTS-1:0][127:0]            flit_out_data;
 
+  logic [3:0]            dead;
   logic [VCS-1:0][129:0] head_flit;
   logic [VCS-1:0]        next_valid;
   logic [VCS-1:0][1:0]   next_type;
@@ -143,8 +145,8 @@ module router
   logic [3:0]           lost_head;
   logic [3:0]           dropped_head;
 
-  logic [ROUTER_PORTS-1:0][VCS_PER_PORT-1:0] cross_select;
-  logic [ROUTER_PORTS-1:0][ROUTER_PORTS-1:0] output_select;
+  logic [SELECT_COPIES-1:0][ROUTER_PORTS-1:0][VCS_PER_PORT-1:0] cross_select;
+  logic [SELECT_COPIES-1:0][ROUTER_PORTS-1:0][ROUTER_PORTS-1:0] output_select;
   logic [ROUTER_PORTS-1:0]                   output_valid;
   logic [ROUTER_PORTS-1:0]                   output_epoch;
   logic [ROUTER_PORTS-1:0][1:0]              output_vc;
@@ -226,13 +228,22 @@ module router
   // chains are stitched in the layout
   assign scan_out = '0;
 
+  // the router sees a fault one cycle after its pin, so port_dead reaches no output pin and no deep logic
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dead <= '0;
+    end else begin
+      dead <= port_dead;
+    end
+  end
+
   // input ports
   for (genvar port = 0; port < MESH_PORTS; port++) begin : g_mesh_input
     router_mesh_input u_input (
       .clk            (clk),
       .rst_n          (rst_n),
       .test_mode      (test_mode),
-      .port_dead      (port_dead[port]),
+      .port_dead      (dead[port]),
       .flit_in_valid  (flit_in_valid[port]),
       .flit_in_type   (flit_in_type[port]),
       .flit_in_vc     (flit_in_vc[port]),
@@ -297,7 +308,7 @@ module router
       .result_own          (result_own),
       .result_alt          (result_alt),
       .result_alt_valid    (result_alt_valid),
-      .port_dead           (port_dead),
+      .port_dead           (dead),
       .epoch               (epoch),
       .draining            (draining),
       .refill_request      (refill_request[port]),
@@ -352,7 +363,7 @@ module router
   router_vc_alloc u_vc_alloc (
     .clk             (clk),
     .rst_n           (rst_n),
-    .port_dead       (port_dead),
+    .port_dead       (dead),
     .route_valid     (route_valid),
     .route_take      (route_take),
     .route_port      (route_port),
@@ -371,10 +382,12 @@ module router
     .lost_head       (lost_head)
   );
 
-  router_switch_alloc u_switch_alloc (
+  router_switch_alloc #(
+    .SELECT_COPIES (SELECT_COPIES)
+  ) u_switch_alloc (
     .clk                (clk),
     .rst_n              (rst_n),
-    .port_dead          (port_dead),
+    .port_dead          (dead),
     .next_valid         (next_valid),
     .next_type          (next_type),
     .alloc_valid        (alloc_valid),
@@ -400,11 +413,13 @@ module router
     .credit_outstanding (credit_outstanding)
   );
 
-  router_crossbar u_crossbar (
+  router_crossbar #(
+    .SELECT_COPIES (SELECT_COPIES)
+  ) u_crossbar (
     .head_flit     (head_flit),
     .cross_select  (cross_select),
     .output_select (output_select),
-    .port_dead     (port_dead),
+    .port_dead     (dead),
     .output_valid  (output_valid),
     .output_epoch  (output_epoch),
     .output_vc     (output_vc),
@@ -420,7 +435,7 @@ module router
   router_epoch_tracker u_epoch_tracker (
     .clk                (clk),
     .rst_n              (rst_n),
-    .port_dead          (port_dead),
+    .port_dead          (dead),
     .vc_occupied        (occupied),
     .resource_busy      (resource_busy),
     .credit_outstanding (credit_outstanding),

@@ -1,11 +1,12 @@
 module router_crossbar
   import ikaite_pkg::*;
 #(
+  parameter int SELECT_COPIES = 4,
   localparam int VCS = ROUTER_PORTS * VCS_PER_PORT
 ) (
   input  logic [VCS-1:0][129:0]                     head_flit,
-  input  logic [ROUTER_PORTS-1:0][VCS_PER_PORT-1:0] cross_select,
-  input  logic [ROUTER_PORTS-1:0][ROUTER_PORTS-1:0] output_select,
+  input  logic [SELECT_COPIES-1:0][ROUTER_PORTS-1:0][VCS_PER_PORT-1:0] cross_select,
+  input  logic [SELECT_COPIES-1:0][ROUTER_PORTS-1:0][ROUTER_PORTS-1:0] output_select,
   input  logic [3:0]                                port_dead,
   input  logic [ROUTER_PORTS-1:0]                   output_valid,
   input  logic [ROUTER_PORTS-1:0]                   output_epoch,
@@ -19,25 +20,30 @@ module router_crossbar
   output logic [ROUTER_PORTS-1:0][127:0]            flit_data
 );
 
+  localparam int SLICE = (130 + SELECT_COPIES - 1) / SELECT_COPIES;
+
   logic [ROUTER_PORTS-1:0][129:0] port_flit;
   logic [ROUTER_PORTS-1:0][129:0] switched;
 
-  // head register of the granted vc at each input port
+  // head register of the granted vc at each input port, then input port to output port, u-turns included
   always_comb begin
     for (int port = 0; port < ROUTER_PORTS; port++) begin
       port_flit[port] = '0;
       for (int queue = 0; queue < VCS_PER_PORT; queue++) begin
-        port_flit[port] = port_flit[port] | (cross_select[port][queue] ? head_flit[port*VCS_PER_PORT + queue] : 130'd0);
+        for (int bit_index = 0; bit_index < 130; bit_index++) begin
+          port_flit[port][bit_index] = port_flit[port][bit_index] | (cross_select[bit_index / SLICE][port][queue] && head_flit[port*VCS_PER_PORT + queue][bit_index]);
+        end
       end
     end
   end
 
-  // input port to output port, u-turns included
   always_comb begin
     for (int output_port = 0; output_port < ROUTER_PORTS; output_port++) begin
       switched[output_port] = '0;
       for (int port = 0; port < ROUTER_PORTS; port++) begin
-        switched[output_port] = switched[output_port] | (output_select[output_port][port] ? port_flit[port] : 130'd0);
+        for (int bit_index = 0; bit_index < 130; bit_index++) begin
+          switched[output_port][bit_index] = switched[output_port][bit_index] | (output_select[bit_index / SLICE][output_port][port] && port_flit[port][bit_index]);
+        end
       end
     end
   end

@@ -19,6 +19,9 @@ module router_epoch_tracker
 );
 
   logic [1:0] busy_now;
+  logic       route_discard;
+  logic [3:0] lost_seen;
+  logic [3:0] dropped_seen;
   logic [4:0] discard_events;
   logic [5:0] discard_owed;
   logic [5:0] discard_total;
@@ -36,11 +39,23 @@ module router_epoch_tracker
     end
   end
 
-  // up to nine discards in a cycle, paid out one a cycle
+  // up to nine discards in a cycle, registered, then paid out one a cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      route_discard <= 1'b0;
+      lost_seen <= '0;
+      dropped_seen <= '0;
+    end else begin
+      route_discard <= discard_request;
+      lost_seen <= lost_head;
+      dropped_seen <= dropped_head;
+    end
+  end
+
   always_comb begin
-    discard_events = {4'd0, discard_request};
+    discard_events = {4'd0, route_discard};
     for (int port = 0; port < MESH_PORTS; port++) begin
-      discard_events = discard_events + {4'd0, lost_head[port]} + {4'd0, dropped_head[port]};
+      discard_events = discard_events + {4'd0, lost_seen[port]} + {4'd0, dropped_seen[port]};
     end
   end
 

@@ -59,6 +59,7 @@ module router_lookup
   logic [VCS-1:0] waiting_vc;
   logic [9:0]     waiting_destination;
 
+  logic           cfg_seen;
   logic           cfg_taken;
   logic           cfg_go;
   logic           serve_waiting;
@@ -117,7 +118,8 @@ module router_lookup
   end
 
   // the table port: a cfg access first, then the oldest waiting request, then fresh ones
-  assign cfg_go = cfg_valid && !cfg_taken;
+  // cfg_valid is registered first, which keeps the pin out of the lookup choice; the access itself is slow
+  assign cfg_go = cfg_seen && !cfg_taken;
   assign serve_waiting = waiting_valid && !cfg_go;
   assign serve_fresh = !waiting_valid && !cfg_go && |fresh;
   assign lookup_go = serve_waiting || serve_fresh;
@@ -225,6 +227,7 @@ module router_lookup
       waiting_valid <= 1'b0;
       waiting_vc <= '0;
       tag_valid <= 1'b0;
+      cfg_seen <= 1'b0;
       cfg_taken <= 1'b0;
       cfg_issued <= 1'b0;
       cfg_done <= 1'b0;
@@ -232,7 +235,8 @@ module router_lookup
       waiting_valid <= |remaining || |fresh_left;
       waiting_vc <= (|remaining) ? oldest_first : left_vc;
       tag_valid <= lookup_go;
-      cfg_taken <= cfg_valid && (cfg_taken || cfg_go);
+      cfg_seen <= cfg_valid;
+      cfg_taken <= cfg_seen && (cfg_taken || cfg_go);
       cfg_issued <= cfg_go;
       cfg_done <= cfg_issued;
     end

@@ -64,6 +64,8 @@ module router_mesh_input
   logic              read_valid;
   logic [QUEUES-1:0] read_queue;
   logic [1:0]        read_type;
+  logic [QUEUES-1:0][1:0] front_type;
+  logic [1:0]        selected_type;
   logic [MESH_QUEUE_ENTRIES-1:0][1:0] frame;
 
   initial begin
@@ -90,7 +92,6 @@ module router_mesh_input
   end
 
   assign capture_valid = port_dead ? |abort_candidate : flit_in_valid;
-  assign dropped_head = port_dead && flit_in_valid && flit_in_type == FLIT_HEAD;
   assign capture_type = port_dead ? FLIT_ABORT : flit_in_type;
   assign capture_queue = port_dead ? abort_queue : pin_queue;
 
@@ -105,8 +106,10 @@ module router_mesh_input
     if (!rst_n) begin
       input_valid <= 1'b0;
       open_packet <= '0;
+      dropped_head <= 1'b0;
     end else begin
       input_valid <= capture_valid;
+      dropped_head <= port_dead && flit_in_valid && flit_in_type == FLIT_HEAD;
       for (int queue = 0; queue < QUEUES; queue++) begin
         if (capture_valid && capture_queue[queue]) begin
           open_packet[queue] <= capture_type == FLIT_HEAD || (open_packet[queue] && capture_type == FLIT_BODY);
@@ -295,10 +298,27 @@ module router_mesh_input
     end
   end
 
+  // framing of each queue's next entry, read beside the select rather than behind it
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_front_type
+    always_comb begin
+      front_type[queue] = '0;
+      for (int address = queue_base(queue); address < queue_base(queue) + queue_depth(queue); address++) begin
+        front_type[queue] = front_type[queue] | ((read_pointer[queue] == 7'(address)) ? frame[address] : 2'd0);
+      end
+    end
+  end
+
+  always_comb begin
+    selected_type = '0;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      selected_type = selected_type | (read_select[queue] ? front_type[queue] : 2'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (read_go) begin
       read_queue <= read_select;
-      read_type <= frame[read_address];
+      read_type <= selected_type;
     end
   end
 

@@ -1,6 +1,7 @@
 module router_switch_alloc
   import ikaite_pkg::*;
 #(
+  parameter int SELECT_COPIES = 4,
   localparam int VCS = ROUTER_PORTS * VCS_PER_PORT
 ) (
   input  logic                                      clk,
@@ -20,8 +21,8 @@ module router_switch_alloc
   input  logic [VCS-1:0]                            route_value,
   input  logic [MESH_PORTS-1:0][VCS_PER_PORT-1:0]   credit_in,
   input  logic                                      local_credit_in,
-  output logic [ROUTER_PORTS-1:0][VCS_PER_PORT-1:0] cross_select,
-  output logic [ROUTER_PORTS-1:0][ROUTER_PORTS-1:0] output_select,
+  output logic [SELECT_COPIES-1:0][ROUTER_PORTS-1:0][VCS_PER_PORT-1:0] cross_select,
+  output logic [SELECT_COPIES-1:0][ROUTER_PORTS-1:0][ROUTER_PORTS-1:0] output_select,
   output logic [ROUTER_PORTS-1:0]                   output_valid,
   output logic [ROUTER_PORTS-1:0]                   output_epoch,
   output logic [ROUTER_PORTS-1:0][1:0]              output_vc,
@@ -60,6 +61,9 @@ module router_switch_alloc
   logic [ROUTER_PORTS-1:0]                      credit_hit;
 
   assign local_nonzero = local_count != 0;
+
+  // The crossbar selects are registered in several equal copies, each driving a slice of the flit
+  // bits, to keep their fan-out off the path to the flit output pins.
 
   // input stage: one vc per input port, vcs holding a credit first
   for (genvar port = 0; port < ROUTER_PORTS; port++) begin : g_input
@@ -206,9 +210,9 @@ module router_switch_alloc
       output_force <= '0;
       output_value <= '0;
     end else begin
-      cross_select <= chosen;
+      cross_select <= {SELECT_COPIES{chosen}};
       cross_sink <= chosen_valid & chosen_sink;
-      output_select <= winner;
+      output_select <= {SELECT_COPIES{winner}};
       output_valid <= candidate_valid & (candidate_certain | credit_hit);
       output_epoch <= candidate_epoch;
       output_vc <= candidate_index;
@@ -269,11 +273,11 @@ module router_switch_alloc
     always_comb begin
       sent = cross_sink[port];
       for (int output_port = 0; output_port < ROUTER_PORTS; output_port++) begin
-        sent = sent | (output_select[output_port][port] && output_valid[output_port]);
+        sent = sent | (output_select[0][output_port][port] && output_valid[output_port]);
       end
     end
 
-    assign pop[port*VCS_PER_PORT +: VCS_PER_PORT] = sent ? cross_select[port] : '0;
+    assign pop[port*VCS_PER_PORT +: VCS_PER_PORT] = sent ? cross_select[0][port] : '0;
   end
 
 endmodule

@@ -209,6 +209,13 @@ module router_smoke_tb;
     send_tail[port] -= flits;
   endfunction
 
+  // the router acts on port_dead one cycle after its pin
+  logic [3:0] dead_seen;
+
+  always @(posedge clk) begin
+    dead_seen <= rst_n ? port_dead : 4'd0;
+  end
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin
@@ -231,7 +238,7 @@ module router_smoke_tb;
     end else begin
       // receivers
       for (int port = 0; port < PORTS; port++) begin
-        if (out_valid[port] && port < MESH_PORTS && port_dead[port]) begin
+        if (out_valid[port] && port < MESH_PORTS && dead_seen[port]) begin
           fail($sformatf("flit driven on dead port %0d", port));
         end
         if (out_valid[port]) begin
