@@ -498,6 +498,18 @@ module router_smoke_tb;
       end
     end
 
+    // packets of three flits stream too
+    first = next_id;
+    for (int packet = 0; packet < 10; packet++) begin
+      id = send_packet(PORT_YO, 3, 3, PORT_XI, 1'b1);
+    end
+    wait_delivered(first, next_id - 1, 200);
+    if (tail_out_cycle[next_id - 1] - head_out_cycle[first] != 29) begin
+      fail($sformatf("three-flit stream took %0d cycles for 30 flits", tail_out_cycle[next_id - 1] - head_out_cycle[first] + 1));
+    end else begin
+      $display("stream of three-flit packets: 30 flits in 30 cycles");
+    end
+
     // credits run out at the receiver's depth, and a returned credit is spent at once
     hold_credit[PORT_YI] = 1'b1;
     first = next_id;
