@@ -1,0 +1,1435 @@
+`timescale 1ns/1ps
+
+module quad_tb;
+
+  import ikaite_pkg::QUAD_CHAINS;
+  import ikaite_pkg::VCS_PER_SET;
+  import quad_ref_pkg::*;
+  import quad_tb_pkg::*;
+
+  // core reset window, in clk edges after the edges that drive rst_n low and high
+  localparam int CORE_RESET_FIRST = 4;
+  localparam int CORE_RESET_LAST = 34;
+  // APB3 reset window, in pclk edges after the edges that drive presetn low and high
+  localparam int APB_RESET_FIRST = 3;
+  localparam int APB_RESET_LAST = 2;
+  localparam int APB_MAX_WAIT = 16;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  real period_ns;
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+
+  flit_t link_in [LINKS];
+  logic [VCS-1:0] credit_in [LINKS];
+  logic [VCS-1:0] credit_out [LINKS];
+  logic link_out_valid [LINKS];
+  logic [1:0] link_out_kind [LINKS];
+  logic [1:0] link_out_vc [LINKS];
+  logic link_out_epoch [LINKS];
+  logic [127:0] link_out_data [LINKS];
+
+  logic inj_valid [CORES];
+  logic [127:0] inj_data [CORES];
+  logic inj_ready [CORES];
+  logic ej_valid [CORES];
+  logic [127:0] ej_data [CORES];
+  logic ej_ready [CORES];
+
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [15:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  logic [11:0] link_fault;
+  logic [QUAD_CHAINS-1:0] scan_out;
+
+  // inputs for the next cycle, applied at the falling edge
+  flit_t link_in_next [LINKS];
+  logic [VCS-1:0] credit_in_next [LINKS];
+  logic inj_valid_next [CORES];
+  logic [127:0] inj_data_next [CORES];
+  logic ej_ready_next [CORES];
+
+  quad dut (
+    .clk                       (clk),
+    .rst_n                     (rst_n),
+    .pclk                      (pclk),
+    .presetn                   (presetn),
+    .flit_in_n0_valid          (link_in[0].valid),
+    .flit_in_n0_type           (link_in[0].kind),
+    .flit_in_n0_vc             (link_in[0].vc),
+    .flit_in_n0_epoch          (link_in[0].epoch),
+    .flit_in_n0_data           (link_in[0].data),
+    .credit_out_n0             (credit_out[0]),
+    .flit_out_n0_valid         (link_out_valid[0]),
+    .flit_out_n0_type          (link_out_kind[0]),
+    .flit_out_n0_vc            (link_out_vc[0]),
+    .flit_out_n0_epoch         (link_out_epoch[0]),
+    .flit_out_n0_data          (link_out_data[0]),
+    .credit_in_n0              (credit_in[0]),
+    .flit_in_n1_valid          (link_in[1].valid),
+    .flit_in_n1_type           (link_in[1].kind),
+    .flit_in_n1_vc             (link_in[1].vc),
+    .flit_in_n1_epoch          (link_in[1].epoch),
+    .flit_in_n1_data           (link_in[1].data),
+    .credit_out_n1             (credit_out[1]),
+    .flit_out_n1_valid         (link_out_valid[1]),
+    .flit_out_n1_type          (link_out_kind[1]),
+    .flit_out_n1_vc            (link_out_vc[1]),
+    .flit_out_n1_epoch         (link_out_epoch[1]),
+    .flit_out_n1_data          (link_out_data[1]),
+    .credit_in_n1              (credit_in[1]),
+    .flit_in_e0_valid          (link_in[2].valid),
+    .flit_in_e0_type           (link_in[2].kind),
+    .flit_in_e0_vc             (link_in[2].vc),
+    .flit_in_e0_epoch          (link_in[2].epoch),
+    .flit_in_e0_data           (link_in[2].data),
+    .credit_out_e0             (credit_out[2]),
+    .flit_out_e0_valid         (link_out_valid[2]),
+    .flit_out_e0_type          (link_out_kind[2]),
+    .flit_out_e0_vc            (link_out_vc[2]),
+    .flit_out_e0_epoch         (link_out_epoch[2]),
+    .flit_out_e0_data          (link_out_data[2]),
+    .credit_in_e0              (credit_in[2]),
+    .flit_in_e1_valid          (link_in[3].valid),
+    .flit_in_e1_type           (link_in[3].kind),
+    .flit_in_e1_vc             (link_in[3].vc),
+    .flit_in_e1_epoch          (link_in[3].epoch),
+    .flit_in_e1_data           (link_in[3].data),
+    .credit_out_e1             (credit_out[3]),
+    .flit_out_e1_valid         (link_out_valid[3]),
+    .flit_out_e1_type          (link_out_kind[3]),
+    .flit_out_e1_vc            (link_out_vc[3]),
+    .flit_out_e1_epoch         (link_out_epoch[3]),
+    .flit_out_e1_data          (link_out_data[3]),
+    .credit_in_e1              (credit_in[3]),
+    .flit_in_s0_valid          (link_in[4].valid),
+    .flit_in_s0_type           (link_in[4].kind),
+    .flit_in_s0_vc             (link_in[4].vc),
+    .flit_in_s0_epoch          (link_in[4].epoch),
+    .flit_in_s0_data           (link_in[4].data),
+    .credit_out_s0             (credit_out[4]),
+    .flit_out_s0_valid         (link_out_valid[4]),
+    .flit_out_s0_type          (link_out_kind[4]),
+    .flit_out_s0_vc            (link_out_vc[4]),
+    .flit_out_s0_epoch         (link_out_epoch[4]),
+    .flit_out_s0_data          (link_out_data[4]),
+    .credit_in_s0              (credit_in[4]),
+    .flit_in_s1_valid          (link_in[5].valid),
+    .flit_in_s1_type           (link_in[5].kind),
+    .flit_in_s1_vc             (link_in[5].vc),
+    .flit_in_s1_epoch          (link_in[5].epoch),
+    .flit_in_s1_data           (link_in[5].data),
+    .credit_out_s1             (credit_out[5]),
+    .flit_out_s1_valid         (link_out_valid[5]),
+    .flit_out_s1_type          (link_out_kind[5]),
+    .flit_out_s1_vc            (link_out_vc[5]),
+    .flit_out_s1_epoch         (link_out_epoch[5]),
+    .flit_out_s1_data          (link_out_data[5]),
+    .credit_in_s1              (credit_in[5]),
+    .flit_in_w0_valid          (link_in[6].valid),
+    .flit_in_w0_type           (link_in[6].kind),
+    .flit_in_w0_vc             (link_in[6].vc),
+    .flit_in_w0_epoch          (link_in[6].epoch),
+    .flit_in_w0_data           (link_in[6].data),
+    .credit_out_w0             (credit_out[6]),
+    .flit_out_w0_valid         (link_out_valid[6]),
+    .flit_out_w0_type          (link_out_kind[6]),
+    .flit_out_w0_vc            (link_out_vc[6]),
+    .flit_out_w0_epoch         (link_out_epoch[6]),
+    .flit_out_w0_data          (link_out_data[6]),
+    .credit_in_w0              (credit_in[6]),
+    .flit_in_w1_valid          (link_in[7].valid),
+    .flit_in_w1_type           (link_in[7].kind),
+    .flit_in_w1_vc             (link_in[7].vc),
+    .flit_in_w1_epoch          (link_in[7].epoch),
+    .flit_in_w1_data           (link_in[7].data),
+    .credit_out_w1             (credit_out[7]),
+    .flit_out_w1_valid         (link_out_valid[7]),
+    .flit_out_w1_type          (link_out_kind[7]),
+    .flit_out_w1_vc            (link_out_vc[7]),
+    .flit_out_w1_epoch         (link_out_epoch[7]),
+    .flit_out_w1_data          (link_out_data[7]),
+    .credit_in_w1              (credit_in[7]),
+    .core_nw_inj_valid         (inj_valid[0]),
+    .core_nw_inj_data          (inj_data[0]),
+    .core_nw_inj_ready         (inj_ready[0]),
+    .core_nw_ej_valid          (ej_valid[0]),
+    .core_nw_ej_data           (ej_data[0]),
+    .core_nw_ej_ready          (ej_ready[0]),
+    .core_ne_inj_valid         (inj_valid[1]),
+    .core_ne_inj_data          (inj_data[1]),
+    .core_ne_inj_ready         (inj_ready[1]),
+    .core_ne_ej_valid          (ej_valid[1]),
+    .core_ne_ej_data           (ej_data[1]),
+    .core_ne_ej_ready          (ej_ready[1]),
+    .core_sw_inj_valid         (inj_valid[2]),
+    .core_sw_inj_data          (inj_data[2]),
+    .core_sw_inj_ready         (inj_ready[2]),
+    .core_sw_ej_valid          (ej_valid[2]),
+    .core_sw_ej_data           (ej_data[2]),
+    .core_sw_ej_ready          (ej_ready[2]),
+    .core_se_inj_valid         (inj_valid[3]),
+    .core_se_inj_data          (inj_data[3]),
+    .core_se_inj_ready         (inj_ready[3]),
+    .core_se_ej_valid          (ej_valid[3]),
+    .core_se_ej_data           (ej_data[3]),
+    .core_se_ej_ready          (ej_ready[3]),
+    .apb_psel                  (apb_psel),
+    .apb_penable               (apb_penable),
+    .apb_pwrite                (apb_pwrite),
+    .apb_paddr                 (apb_paddr),
+    .apb_pwdata                (apb_pwdata),
+    .apb_prdata                (apb_prdata),
+    .apb_pready                (apb_pready),
+    .apb_pslverr               (apb_pslverr),
+    .link_fault                (link_fault),
+    .scan_en                   (1'b0),
+    .test_mode                 (1'b0),
+    .scan_in                   ('0),
+    .scan_out                  (scan_out)
+  );
+
+  quad_bench bench;
+  string test;
+  longint cycle;
+  longint pclk_cycle;
+  longint watchdog_cycles;
+  longint agents_from;
+  longint quiet_from;
+  longint quiet_to;
+  longint apb_quiet_from;
+  longint apb_quiet_to;
+  bit injection_closed;
+
+  initial begin
+    clk = 1'b0;
+    period_ns = 0.952;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      if (period_ns <= 0.0) begin
+        period_ns = 0.952;
+      end
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // pclk starts off the clk grid, as the two are asynchronous
+  initial begin
+    pclk = 1'b0;
+    #3.3;
+    forever begin
+      #5.0;
+      pclk = ~pclk;
+    end
+  end
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL");
+    $display("%s", reason);
+    $error("%s", reason);
+    $finish;
+  endfunction
+
+  function automatic void check_errors();
+    if (bench.board.errors.size() > 0) begin
+      fail(bench.first_error());
+    end
+  endfunction
+
+  // Edge counters move at the falling edge, so every process that wakes on a rising edge
+  // reads the same number, whatever order the simulator runs them in.
+  always @(negedge clk) begin
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running at cycle %0d", test, cycle));
+    end
+  end
+
+  always @(negedge pclk) begin
+    pclk_cycle++;
+  end
+
+  // APB3 outputs stay at 0 while the APB3 domain is in reset
+  always @(posedge pclk) begin
+    if (pclk_cycle >= apb_quiet_from && pclk_cycle <= apb_quiet_to) begin
+      if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'd0) begin
+        fail($sformatf("apb: outputs not 0 during the APB3 reset, pclk cycle %0d", pclk_cycle - 1));
+      end
+    end
+  end
+
+  // every clk edge: sample the quad's outputs, then drive the next cycle
+  always @(posedge clk) begin
+    if (cycle >= quiet_from && cycle <= quiet_to) begin
+      for (int link = 0; link < LINKS; link++) begin
+        if (credit_out[link] !== '0 || link_out_valid[link] !== 1'b0) begin
+          fail($sformatf("%s: credit or flit output active during core reset, cycle %0d", endpoint_name(link), cycle - 1));
+        end
+      end
+      for (int core = 0; core < CORES; core++) begin
+        if (inj_ready[core] !== 1'b0 || ej_valid[core] !== 1'b0) begin
+          fail($sformatf("%s: injection ready or ejection valid during core reset, cycle %0d", endpoint_name(LINKS + core), cycle - 1));
+        end
+      end
+    end
+
+    if (cycle >= agents_from) begin
+      for (int link = 0; link < LINKS; link++) begin
+        flit_t flit;
+        flit.valid = link_out_valid[link];
+        flit.kind = link_out_kind[link];
+        flit.vc = link_out_vc[link];
+        flit.epoch = link_out_epoch[link];
+        flit.data = link_out_data[link];
+        bench.sample_link(link, flit, credit_out[link], cycle - 1);
+      end
+      for (int core = 0; core < CORES; core++) begin
+        core_drive_t drive;
+        if (injection_closed && inj_ready[core] !== 1'b0) begin
+          fail($sformatf("%s: inj_ready high while route_enable is clear, cycle %0d", endpoint_name(LINKS + core), cycle - 1));
+        end
+        drive = bench.sample_core(core, ej_valid[core], ej_data[core], inj_ready[core], cycle - 1);
+        inj_valid_next[core] = drive.inj_valid;
+        inj_data_next[core] = drive.inj_data;
+        ej_ready_next[core] = drive.ej_ready;
+      end
+      bench.refill_streams();
+      for (int link = 0; link < LINKS; link++) begin
+        link_in_next[link] = bench.senders[link].step(cycle);
+        credit_in_next[link] = bench.receivers[link].drain(cycle);
+      end
+    end else begin
+      for (int link = 0; link < LINKS; link++) begin
+        link_in_next[link] = IDLE_FLIT;
+        credit_in_next[link] = '0;
+      end
+      for (int core = 0; core < CORES; core++) begin
+        inj_valid_next[core] = 1'b0;
+        inj_data_next[core] = 128'd0;
+        ej_ready_next[core] = 1'b0;
+      end
+    end
+    check_errors();
+  end
+
+  // Inputs change at the falling edge, away from the edge at which gated clocks inside
+  // the quad sample them.
+  always @(negedge clk) begin
+    for (int link = 0; link < LINKS; link++) begin
+      link_in[link] = link_in_next[link];
+      credit_in[link] = credit_in_next[link];
+    end
+    for (int core = 0; core < CORES; core++) begin
+      inj_valid[core] = inj_valid_next[core];
+      inj_data[core] = inj_data_next[core];
+      ej_ready[core] = ej_ready_next[core];
+    end
+  end
+
+  // waiting on traffic
+
+  // Waits until every packet has arrived, or until nothing has moved for quiet_cycles
+  // when some may have been discarded, then settles the books.
+  task automatic wait_idle(int limit, int quiet_cycles = 200);
+    longint start;
+    start = cycle;
+    forever begin
+      @(posedge clk);
+      if (bench.agents_idle() && cycle - bench.last_activity > 16 && bench.board.outstanding() == 0) begin
+        break;
+      end
+      if (bench.agents_idle() && cycle - bench.last_activity > quiet_cycles) begin
+        break;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic did not drain within %0d cycles, %0d packets outstanding", limit, bench.board.outstanding()));
+      end
+    end
+    void'(bench.board.settle(cycle));
+    check_errors();
+  endtask
+
+  task automatic wait_quiet(int quiet_cycles, int limit);
+    longint start;
+    start = cycle;
+    while (cycle - bench.last_activity <= quiet_cycles) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail("traffic did not go quiet");
+      end
+    end
+  endtask
+
+  task automatic wait_packet(packet_record record, int limit);
+    longint start;
+    start = cycle;
+    while (!record.finished()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s not delivered within %0d cycles", record.describe(), limit));
+      end
+    end
+  endtask
+
+  // APB3 master
+
+  // One process runs the bus and drives it at the falling edge of pclk. A request posted
+  // before a falling edge is in its setup phase at the next rising edge, so back-to-back
+  // accesses leave no idle cycle.
+  bit apb_request_write;
+  logic [15:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  int apb_requests;
+  int apb_served;
+  logic [31:0] apb_result_data;
+  logic apb_result_error;
+  int apb_result_waited;
+
+  initial begin
+    forever begin
+      @(negedge pclk);
+      if (apb_served < apb_requests) begin
+        while (apb_served < apb_requests) begin
+          int waited;
+          apb_psel = 1'b1;
+          apb_penable = 1'b0;
+          apb_pwrite = apb_request_write;
+          apb_paddr = apb_request_address;
+          apb_pwdata = apb_request_data;
+          @(posedge pclk);
+          @(negedge pclk);
+          apb_penable = 1'b1;
+          waited = 0;
+          forever begin
+            @(posedge pclk);
+            if (apb_pready === 1'b1) begin
+              break;
+            end
+            if (apb_pready !== 1'b0) begin
+              fail($sformatf("apb: pready unknown at address %04h", apb_request_address));
+            end
+            if (apb_pslverr !== 1'b0 || apb_prdata !== 32'd0) begin
+              fail($sformatf("apb: pslverr or prdata driven without pready at address %04h", apb_request_address));
+            end
+            waited++;
+            if (waited >= APB_MAX_WAIT) begin
+              fail($sformatf("apb: no pready within %0d pclk cycles at address %04h", APB_MAX_WAIT, apb_request_address));
+            end
+          end
+          if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) begin
+            fail($sformatf("apb: pslverr unknown at address %04h", apb_request_address));
+          end
+          apb_result_data = apb_prdata;
+          apb_result_error = apb_pslverr;
+          apb_result_waited = waited;
+          apb_served++;
+          @(negedge pclk);
+        end
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+    end
+  end
+
+  // returns the number of access-phase cycles before PREADY
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error, output int waited);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_requests++;
+    wait (apb_served == apb_requests);
+    read_data = apb_result_data;
+    error = apb_result_error;
+    waited = apb_result_waited;
+  endtask
+
+  // access checked against the register model; occupied is the old set's state for a clear of draining
+  task automatic apb_checked(input bit write, input logic [15:0] address, input logic [31:0] data,
+                             output logic [31:0] read_data, input bit occupied = 1'b0);
+    logic error;
+    int waited;
+    string reason;
+    bit refuse;
+    refuse = bench.registers.refused(write, address, data, occupied, reason);
+    apb_access(write, address, data, read_data, error, waited);
+    bench.judge_access(write, address, data, read_data, error, waited, refuse, reason);
+    check_errors();
+  endtask
+
+  task automatic apb_write(input logic [15:0] address, input logic [31:0] data, input bit occupied = 1'b0);
+    logic [31:0] unused;
+    apb_checked(1'b1, address, data, unused, occupied);
+  endtask
+
+  task automatic apb_read(input logic [15:0] address, output logic [31:0] data);
+    apb_checked(1'b0, address, 32'd0, data);
+  endtask
+
+  // writes every word of T[epoch] that the model uses and the quad does not hold yet
+  task automatic write_table(int epoch);
+    int index;
+    index = bench.next_table_word(epoch, 0);
+    while (index >= 0) begin
+      apb_write(table_address(index / TABLE_WORDS, epoch, index % TABLE_WORDS), bench.tables.word(epoch, index / TABLE_WORDS, index % TABLE_WORDS));
+      index = bench.next_table_word(epoch, index + 1);
+    end
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] aborts;
+    logic [31:0] discards;
+    apb_read(REG_ABORTS, aborts);
+    apb_read(REG_DISCARDS, discards);
+    bench.judge_counters(aborts, discards);
+    check_errors();
+  endtask
+
+  task automatic check_status(bit occupied_sticky, logic [1:0] busy);
+    logic [31:0] value;
+    apb_read(REG_STATUS, value);
+    bench.judge_status(value, occupied_sticky, busy);
+    check_errors();
+  endtask
+
+  // resets
+
+  task automatic wait_core_running();
+    logic [31:0] value;
+    logic error;
+    int waited;
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      apb_access(1'b0, REG_RESET_STATUS, 32'd0, value, error, waited);
+      if (error === 1'b0 && value[1] === 1'b0) begin
+        bench.registers.core_in_reset = 1'b0;
+        return;
+      end
+    end
+    fail("RESET_STATUS still shows the core domain in reset");
+  endtask
+
+  task automatic boot();
+    longint edge_number;
+    quiet_from = CORE_RESET_FIRST + 1;
+    apb_quiet_from = APB_RESET_FIRST + 1;
+    repeat (40) @(posedge clk);
+    @(posedge pclk);
+    edge_number = pclk_cycle;
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_quiet_to = edge_number + APB_RESET_LAST + 1;
+    repeat (2) @(posedge pclk);
+    @(posedge clk);
+    edge_number = cycle;
+    @(negedge clk);
+    rst_n = 1'b1;
+    quiet_to = edge_number + CORE_RESET_LAST + 1;
+    agents_from = edge_number + CORE_RESET_LAST;
+    wait_core_running();
+    bench.registers.reset_seen = 1'b1;
+    apb_write(REG_RESET_STATUS, 32'h1);
+  endtask
+
+  task automatic enable_routing();
+    injection_closed = 1'b0;
+    apb_write(REG_CONTROL, 32'h1);
+  endtask
+
+  task automatic core_reset_start();
+    longint edge_number;
+    @(posedge clk);
+    edge_number = cycle;
+    @(negedge clk);
+    rst_n = 1'b0;
+    agents_from = NEVER;
+    quiet_from = edge_number + CORE_RESET_FIRST + 1;
+    quiet_to = NEVER;
+    injection_closed = 1'b1;
+    bench.mark_core_reset();
+  endtask
+
+  task automatic core_reset_end();
+    longint edge_number;
+    @(posedge clk);
+    edge_number = cycle;
+    @(negedge clk);
+    rst_n = 1'b1;
+    quiet_to = edge_number + CORE_RESET_LAST + 1;
+    agents_from = edge_number + CORE_RESET_LAST;
+    bench.mark_core_reset_end(link_fault, agents_from);
+  endtask
+
+  task automatic core_reset(int low_cycles);
+    core_reset_start();
+    repeat (low_cycles - 1) @(posedge clk);
+    core_reset_end();
+  endtask
+
+  // faults and epochs
+
+  task automatic fault(int link_bit, int grace = 0);
+    longint edge_number;
+    @(posedge clk);
+    edge_number = cycle;
+    @(negedge clk);
+    link_fault[link_bit] = 1'b1;
+    bench.mark_fault(link_bit, edge_number, edge_number + FAULT_REACTION - 1, grace);
+  endtask
+
+  task automatic clear_fault_inputs();
+    @(negedge clk);
+    link_fault = 12'd0;
+  endtask
+
+  task automatic advance();
+    apb_write(REG_ADVANCE, 32'h1);
+    bench.mark_advance();
+  endtask
+
+  // reads STATUS until the old set has been empty for two reads running, then clears draining
+  task automatic finish_drain(int limit);
+    logic [31:0] value;
+    int clean;
+    clean = 0;
+    for (int attempt = 0; attempt < limit; attempt++) begin
+      apb_read(REG_STATUS, value);
+      if (value[3] === 1'b0 && value[8 + !bench.registers.epoch] === 1'b0) begin
+        clean++;
+      end else begin
+        clean = 0;
+      end
+      if (clean == 2) begin
+        apb_write(REG_CONTROL, 32'h1);
+        apb_read(REG_STATUS, value);
+        return;
+      end
+      repeat (50) @(posedge clk);
+    end
+    fail($sformatf("the old set %0d stayed occupied over %0d reads of STATUS", !bench.registers.epoch, limit));
+  endtask
+
+  task automatic two_status_rounds();
+    logic [31:0] value;
+    for (int round = 0; round < 2; round++) begin
+      apb_read(REG_STATUS, value);
+      if (value[3] !== 1'b0) begin
+        fail($sformatf("STATUS round %0d reports the old set %0d occupied before the advance", round, !bench.registers.epoch));
+      end
+    end
+  endtask
+
+  // sustained workload
+
+  task automatic run_workload();
+    int permutation;
+    int window;
+    real lowest;
+    int lowest_port;
+    watchdog_cycles = 20000;
+    if (!$value$plusargs("permutation=%d", permutation)) begin
+      permutation = 0;
+    end
+    boot();
+    bench.standard_tables(0, 12'd0, 4'b0001);
+    write_table(0);
+    enable_routing();
+
+    bench.workload_flows(permutation);
+    bench.stream_min_length = 5;
+    bench.stream_max_length = 12;
+    bench.streams(STREAM_FIXED);
+    repeat (400) @(posedge clk);
+    for (int link = 0; link < LINKS; link++) begin
+      bench.receivers[link].window_flits = 0;
+    end
+    for (int core = 0; core < CORES; core++) begin
+      bench.ejectors[core].window_words = 0;
+    end
+    window = 2000;
+    repeat (window) @(posedge clk);
+
+    lowest = 1.0e9;
+    lowest_port = -1;
+    for (int sink = 0; sink < ENDPOINTS; sink++) begin
+      longint count;
+      real rate;
+      count = is_core(sink) ? bench.ejectors[sink - LINKS].window_words : bench.receivers[sink].window_flits;
+      rate = real'(count) * 128.0 / (real'(window) * period_ns);
+      $display("workload: %s delivered %0d flits in %0d cycles, %0.1f Gb/s", endpoint_name(sink), count, window, rate);
+      if (rate < lowest) begin
+        lowest = rate;
+        lowest_port = sink;
+      end
+    end
+    bench.streams(STREAM_OFF);
+    wait_idle(3000);
+    check_counters();
+    $display("workload: lowest port %s", endpoint_name(lowest_port));
+    $display("FIGURE port_gbps %0.1f", lowest);
+  endtask
+
+  // zero-load latency between boundary pins
+
+  task automatic run_latency();
+    int sources [$];
+    int sinks [$];
+    real worst;
+    watchdog_cycles = 10000;
+    boot();
+    bench.standard_tables(0, 12'd0, 4'b0001);
+    write_table(0);
+    enable_routing();
+
+    // one router, two routers across each inner link both ways, three routers across each diagonal
+    sources = '{LINK_W0, LINK_N1, LINK_S0, LINK_E1,
+                LINK_W0, LINK_E0, LINK_N1, LINK_S1, LINK_W1, LINK_E1, LINK_N0, LINK_S0,
+                LINK_W0, LINK_E1, LINK_N1, LINK_S0};
+    sinks = '{LINK_N0, LINK_E0, LINK_W1, LINK_S1,
+              LINK_N1, LINK_W0, LINK_S1, LINK_N1, LINK_S1, LINK_S0, LINK_S0, LINK_N0,
+              LINK_E1, LINK_W0, LINK_S0, LINK_N1};
+    worst = 0.0;
+    foreach (sources[index]) begin
+      packet_record record;
+      int latency;
+      record = bench.send(sources[index], destination_of(sinks[index], 0), 4);
+      wait_packet(record, 200);
+      latency = int'(record.head_out_cycle - record.head_in_cycle);
+      $display("latency: %s to %s over %0d routers, head in cycle %0d and out in cycle %0d, %0d cycles", endpoint_name(sources[index]),
+               endpoint_name(sinks[index]), record.routers, record.head_in_cycle, record.head_out_cycle, latency);
+      if (real'(latency) / real'(record.routers) > worst) begin
+        worst = real'(latency) / real'(record.routers);
+      end
+      if (latency != HOP_CYCLES * record.routers) begin
+        fail($sformatf("latency: %s to %s took %0d cycles over %0d routers, expected %0d", endpoint_name(sources[index]),
+                       endpoint_name(sinks[index]), latency, record.routers, HOP_CYCLES * record.routers));
+      end
+      repeat (12) @(posedge clk);
+    end
+
+    // core ports, reported only, as the network interfaces have no stated latency
+    for (int core = 0; core < CORES; core++) begin
+      packet_record record;
+      record = bench.send(LINKS + core, destination_of(endpoint_at(core, PORT_YO), 0), 4);
+      wait_packet(record, 400);
+      $display("latency: %s to %s, header taken in cycle %0d, head out in cycle %0d", endpoint_name(LINKS + core),
+               endpoint_name(record.sink), record.injected_cycle, record.head_out_cycle);
+      record = bench.send(endpoint_at(core, PORT_XO), destination_of(LINKS + core, 0), 4);
+      wait_packet(record, 400);
+      $display("latency: %s to %s, head in cycle %0d, header out in cycle %0d", endpoint_name(record.source),
+               endpoint_name(LINKS + core), record.head_in_cycle, record.head_out_cycle);
+    end
+    wait_idle(1000);
+    check_counters();
+    if (worst == real'(int'(worst))) begin
+      $display("FIGURE hop_cycles %0d", int'(worst));
+    end else begin
+      $display("FIGURE hop_cycles %0.2f", worst);
+    end
+  endtask
+
+  // simultaneous heads at the shared lookup
+
+  // Heads reach one router on its four mesh ports, bound for four different outputs. The
+  // heads on the inner ports come from boundary links of the neighbours, launched one hop
+  // earlier. Each head's hop grows by one cycle for every head served before it.
+  task automatic heads_at(int router, int inner_delay [4]);
+    packet_record records [4];
+    int arrival [$];
+    int port [$];
+    int delays [4];
+    longint launch;
+    int across_xi;
+    int across_yi;
+    across_xi = neighbour_of(router, PORT_XI);
+    across_yi = neighbour_of(router, PORT_YI);
+    records[0] = bench.send(endpoint_at(router, PORT_XO), destination_of(endpoint_at(across_xi, PORT_YO), 0), 4);
+    records[1] = bench.send(endpoint_at(router, PORT_YO), destination_of(endpoint_at(across_yi, PORT_XO), 0), 4);
+    records[2] = bench.send(endpoint_at(across_xi, PORT_XO), destination_of(endpoint_at(router, PORT_XO), 0), 4);
+    records[3] = bench.send(endpoint_at(across_yi, PORT_YO), destination_of(endpoint_at(router, PORT_YO), 0), 4);
+    launch = cycle + 4;
+    port = '{PORT_XO, PORT_YO, PORT_XI, PORT_YI};
+    for (int index = 0; index < 4; index++) begin
+      delays[index] = inner_delay[index] + ((index < 2) ? HOP_CYCLES : 0);
+      records[index].not_before = launch + delays[index];
+      arrival.push_back(inner_delay[index] + HOP_CYCLES);
+    end
+    for (int index = 0; index < 4; index++) begin
+      wait_packet(records[index], 300);
+    end
+    for (int index = 0; index < 4; index++) begin
+      int latency;
+      int expected;
+      if (records[index].head_in_cycle != launch + delays[index]) begin
+        fail("heads: the bench did not launch a head in its planned cycle");
+      end
+      latency = int'(records[index].head_out_cycle - records[index].head_in_cycle);
+      expected = HOP_CYCLES * records[index].routers + lookup_wait(arrival, port, index);
+      $display("heads: at %s, %s to %s, %0d cycles, expected %0d", router_name(router), endpoint_name(records[index].source),
+               endpoint_name(records[index].sink), latency, expected);
+      if (latency != expected) begin
+        fail($sformatf("heads: at %s, %s to %s took %0d cycles, expected %0d", router_name(router), endpoint_name(records[index].source),
+                       endpoint_name(records[index].sink), latency, expected));
+      end
+    end
+    wait_idle(1000);
+  endtask
+
+  task automatic run_heads();
+    int together [4];
+    int staggered [4];
+    watchdog_cycles = 8000;
+    boot();
+    bench.standard_tables(0, 12'd0, 4'b0001);
+    write_table(0);
+    enable_routing();
+
+    // four heads in one cycle at every router
+    together = '{0, 0, 0, 0};
+    for (int router = 0; router < ROUTERS; router++) begin
+      heads_at(router, together);
+    end
+
+    // the xo head a cycle younger than the others waits for both older heads still queued
+    staggered = '{1, 0, 0, 0};
+    heads_at(ROUTER_NE, staggered);
+    check_counters();
+  endtask
+
+  // random contended traffic and the directed cases beside it
+
+  task automatic run_random();
+    watchdog_cycles = 30000;
+    boot();
+    bench.standard_tables(0, 12'd0, 4'b1011);
+    bench.tables.set_unreachable(0, UNREACHABLE_DESTINATION);
+    write_table(0);
+    enable_routing();
+
+    bench.random_choices(4'b1011, 1'b1);
+    bench.stream_min_length = 2;
+    bench.stream_max_length = 24;
+    bench.random_rates();
+    bench.streams(STREAM_RANDOM);
+    for (int step = 0; step < 12; step++) begin
+      repeat (250) @(posedge clk);
+      bench.random_holds(10);
+    end
+    bench.streams(STREAM_OFF);
+    bench.full_rate();
+    wait_idle(6000);
+    check_counters();
+
+    same_destination_under_backpressure();
+    single_flow_streaming();
+    self_addressed();
+    check_counters();
+  endtask
+
+  // several packets of one flow, and of two more flows, to one core with its ejection throttled
+  task automatic same_destination_under_backpressure();
+    bench.ejectors[CORE_SE - LINKS].rate = 25;
+    for (int index = 0; index < 5; index++) begin
+      void'(bench.send(CORE_NW, destination_of(CORE_SE, 0), bench.random.range(2, 12) - 1));
+      void'(bench.send(LINK_N0, destination_of(CORE_SE, 0), bench.random.range(2, 12) - 1));
+      void'(bench.send(CORE_SE, destination_of(CORE_SE, 0), bench.random.range(2, 12) - 1));
+    end
+    wait_idle(4000);
+    bench.ejectors[CORE_SE - LINKS].rate = 100;
+  endtask
+
+  // back-to-back packets of one flow on one VC leave without an idle cycle
+  task automatic single_flow_streaming();
+    packet_record records [$];
+    longint busy;
+    for (int index = 0; index < 20; index++) begin
+      records.push_back(bench.send(LINK_W0, destination_of(LINK_N0, 1), 4));
+    end
+    wait_packet(records[19], 1000);
+    busy = records[19].done_cycle - records[0].head_out_cycle + 1;
+    $display("single flow: 100 flits left n0 in %0d cycles", busy);
+    if (busy != 100) begin
+      fail($sformatf("single flow: 20 packets of 5 flits took %0d cycles on n0, expected 100 with no idle cycle", busy));
+    end
+    wait_idle(1000);
+  endtask
+
+  task automatic self_addressed();
+    for (int core = 0; core < CORES; core++) begin
+      void'(bench.send(LINKS + core, destination_of(LINKS + core, core == 3 ? 3 : (core & 1)), 7));
+    end
+    wait_idle(2000);
+  endtask
+
+  // link faults and epoch repair
+
+  // destinations of the fault runs: variants 0 and 1 below 20, 60 unreachable, 100 the u-turn
+  function automatic void fault_tables(int epoch);
+    bench.standard_tables(epoch, bench.faults, 4'b0011, 20);
+    bench.tables.set_unreachable(epoch, UNREACHABLE_DESTINATION);
+    bench.uturn_destination(epoch, bench.faults);
+  endfunction
+
+  task automatic run_fault_repair();
+    packet_record first;
+    packet_record second;
+    packet_record padded;
+    packet_record uturn;
+    packet_record promoted [2];
+    packet_record follower;
+    packet_record open_packet;
+    route_result result;
+    logic [31:0] value;
+    watchdog_cycles = 40000;
+    boot();
+    fault_tables(0);
+    write_table(0);
+    enable_routing();
+
+    // unreachable entries are discarded while draining is clear
+    void'(bench.send(CORE_SW, UNREACHABLE_DESTINATION, 4));
+    void'(bench.send(LINK_N1, UNREACHABLE_DESTINATION, 6));
+    void'(bench.send(CORE_NE, destination_of(LINK_W1, 0), 5));
+    wait_idle(1000);
+    check_counters();
+
+    // A packet stalls across the nw-ne link with a second one queued behind it, and both
+    // chose xi at nw before the link dies. The second must take yi instead. A core packet
+    // across the same link reaches core ne padded.
+    bench.receivers[LINK_N1].hold = 1'b1;
+    bench.ejectors[CORE_NE - LINKS].hold = 1'b1;
+    first = bench.send(LINK_W0, destination_of(LINK_N1, 0), 63);
+    second = bench.send(LINK_W0, destination_of(LINK_E1, 1), 7);
+    padded = bench.send(CORE_NW, destination_of(CORE_NE, 0), 63);
+    repeat (250) @(posedge clk);
+    fault(8);
+    result = bench.route_now(second.source, second.destination, second.epoch_in, 1'b0);
+    second.exact = 1'b1;
+    second.may_abort = 1'b0;
+    bench.board.expect_route(second, result);
+    repeat (40) @(posedge clk);
+    bench.receivers[LINK_N1].hold = 1'b0;
+    bench.ejectors[CORE_NE - LINKS].hold = 1'b0;
+    wait_packet(second, 1000);
+    wait_packet(first, 1000);
+    wait_packet(padded, 1000);
+    if (first.state != PACKET_ABORTED) begin
+      fail($sformatf("%s should end with an abort flit after the nw-ne link died under it", first.describe()));
+    end
+    if (padded.state != PACKET_ABORTED) begin
+      fail($sformatf("%s should reach core ne padded after the nw-ne link died under it", padded.describe()));
+    end
+
+    // Heads that need the dead link wait while draining is clear. Two packets to n1 from w0
+    // will be promoted at nw onto n0, and a third of the old set to n0 follows them in the
+    // same input VC and must keep its old set.
+    uturn = bench.send(LINK_S0, UTURN_DESTINATION, 5);
+    void'(bench.send(CORE_NW, destination_of(CORE_NE, 0), 6));
+    promoted[0] = bench.send(LINK_W0, destination_of(LINK_N1, 0), 5);
+    promoted[1] = bench.send(LINK_W0, destination_of(LINK_N1, 0), 5);
+    follower = bench.send(LINK_W0, destination_of(LINK_N0, 1), 5);
+    repeat (150) @(posedge clk);
+    if (uturn.state != PACKET_PENDING || promoted[0].state != PACKET_PENDING) begin
+      fail("a packet that needs the dead link moved before the repair");
+    end
+    two_status_rounds();
+    check_status(1'b0, 2'b01);
+    apb_read(REG_FAULTS, value);
+
+    // repair: T1 without the nw-ne link, with n1 reached through n0 from nw, then advance
+    fault_tables(1);
+    bench.tables.set(1, ROUTER_NW, destination_of(LINK_N1, 0), 4'b0000, 4'b0010);
+    apb_checked(1'b0, table_address(ROUTER_NW, 0, 0), 32'd0, value);
+    apb_checked(1'b1, table_address(ROUTER_NW, 0, 0), 32'd0, value);
+    write_table(1);
+    advance();
+    result = uturn.route;
+    if (!uturn.exact || !result.promoted || result.promoted_router != ROUTER_NW || result.sink != LINK_N1 ||
+        result.hop_in[1] != PORT_YI || result.hop_out[1] != PORT_YI) begin
+      fail("the model does not promote the u-turn packet at nw back out of its input port");
+    end
+    if (promoted[1].sink != LINK_N0 || promoted[1].sink_epoch != 1'b1 || follower.sink_epoch != 1'b0) begin
+      fail("the model does not promote the two w0 packets onto n0 and keep the follower in set 0");
+    end
+
+    // new-epoch traffic, self-addressed packets and unreachable ones while draining
+    for (int core = 0; core < CORES; core++) begin
+      void'(bench.send(LINKS + core, destination_of(LINKS + core, 0), 5));
+      void'(bench.send(LINKS + core, destination_of(core * 2, 1), 5));
+    end
+    void'(bench.send(LINK_E0, UNREACHABLE_DESTINATION, 4));
+    void'(bench.send(CORE_SE, UNREACHABLE_DESTINATION, 4));
+    apb_checked(1'b0, table_address(ROUTER_SE, 0, 1), 32'd0, value);
+    apb_checked(1'b1, REG_ADVANCE, 32'h1, value);
+    wait_idle(3000, 300);
+    if (uturn.state != PACKET_DELIVERED) begin
+      fail($sformatf("%s was not delivered after its promotion", uturn.describe()));
+    end
+    if (promoted[1].head_out_cycle != promoted[0].done_cycle + 1) begin
+      fail($sformatf("the second promoted packet left n0 in cycle %0d, %0d cycles after the first one's tail", promoted[1].head_out_cycle,
+                     promoted[1].head_out_cycle - promoted[0].done_cycle));
+    end
+
+    // An old-set packet paused after its head holds set 0 busy although none of its flits
+    // is queued. Its link dies, the abort leaves, and only then can draining be cleared.
+    bench.senders[LINK_S1].pause_at = 3;
+    open_packet = bench.send_in_epoch(LINK_S1, destination_of(LINK_E1, 0), 9, 1'b0);
+    wait_quiet(100, 2000);
+    if (open_packet.state != PACKET_RECEIVING) begin
+      fail($sformatf("%s should be open at e1", open_packet.describe()));
+    end
+    check_status(1'b1, 2'b01);
+    check_status(1'b1, 2'b01);
+    apb_write(REG_CONTROL, 32'h1, 1'b1);
+    fault(LINK_S1);
+    wait_packet(open_packet, 500);
+    if (open_packet.state != PACKET_ABORTED) begin
+      fail($sformatf("%s should end with an abort after s1 died", open_packet.describe()));
+    end
+    wait_idle(2000, 300);
+    finish_drain(30);
+    check_counters();
+
+    // A second fault under full load on set 1, then the repair back to set 0. The neighbour
+    // on w1 goes on sending after its link dies, and the quad drops and counts those heads.
+    bench.random_choices(4'b0011, 1'b0, -1, 20);
+    bench.stream_min_length = 5;
+    bench.stream_max_length = 12;
+    bench.streams(STREAM_RANDOM);
+    repeat (200) @(posedge clk);
+    fault(10);
+    repeat (150) @(posedge clk);
+    bench.streams(STREAM_OFF);
+    wait_quiet(300, 4000);
+    for (int index = 0; index < 4; index++) begin
+      packet_record late;
+      late = bench.send(LINK_W1, destination_of(CORE_SW, 0), 1);
+      late.not_before = cycle + 12 + 3 * index;
+    end
+    fault(LINK_W1, 30);
+    wait_quiet(100, 2000);
+    two_status_rounds();
+    fault_tables(0);
+    write_table(0);
+    advance();
+    for (int core = 0; core < CORES; core++) begin
+      void'(bench.send(LINKS + core, destination_of(LINKS + core, 0), 4));
+    end
+    wait_idle(4000, 300);
+    finish_drain(30);
+    check_counters();
+  endtask
+
+  // registers and refusals
+
+  task automatic run_apb();
+    logic [31:0] value;
+    logic [15:0] unmapped [$];
+    logic [15:0] read_only [$];
+    watchdog_cycles = 30000;
+    boot();
+
+    apb_read(REG_ID, value);
+    apb_read(REG_ID | 16'h3, value);
+    apb_read(REG_RESET_STATUS, value);
+    apb_read(REG_CONTROL, value);
+    apb_read(REG_ADVANCE, value);
+    check_status(1'b0, 2'b00);
+    apb_read(REG_FAULTS, value);
+    apb_read(REG_ABORTS, value);
+    apb_read(REG_DISCARDS, value);
+
+    read_only = '{REG_STATUS, REG_FAULTS, REG_ABORTS, REG_DISCARDS, REG_ID};
+    foreach (read_only[index]) begin
+      apb_write(read_only[index], 32'hFFFF_FFFF);
+    end
+    apb_read(REG_STATUS, value);
+    apb_read(REG_ID, value);
+    unmapped = '{16'h0018, 16'h001C, 16'h0028, 16'h0100, 16'h4000, 16'h7FFC, 16'hA000, 16'hFFFC};
+    foreach (unmapped[index]) begin
+      apb_write(unmapped[index], 32'h1);
+      apb_read(unmapped[index], value);
+    end
+
+    // both tables are open while route_enable is clear
+    for (int epoch = 0; epoch < 2; epoch++) begin
+      for (int router = 0; router < ROUTERS; router++) begin
+        apb_write(table_address(router, epoch, 255 - router), 32'hA5C3_0000 | 32'(epoch << 8) | 32'(router));
+      end
+    end
+    for (int epoch = 0; epoch < 2; epoch++) begin
+      for (int router = 0; router < ROUTERS; router++) begin
+        apb_checked(1'b0, table_address(router, epoch, 255 - router) | 16'(router), 32'd0, value);
+      end
+    end
+
+    // writes that change nothing
+    apb_write(REG_ADVANCE, 32'h0);
+    apb_write(REG_CONTROL, 32'h2);
+    apb_write(REG_CONTROL, 32'h0);
+    check_status(1'b0, 2'b00);
+
+    bench.standard_tables(0, 12'd0, 4'b0001);
+    bench.standard_tables(1, 12'd0, 4'b0001);
+    bench.tables.set_unreachable(0, UNREACHABLE_DESTINATION);
+    bench.tables.set_unreachable(1, UNREACHABLE_DESTINATION);
+    write_table(0);
+    write_table(1);
+    enable_routing();
+    apb_read(REG_CONTROL, value);
+    apb_write(REG_CONTROL, 32'h2);
+    apb_read(REG_CONTROL, value);
+
+    // T[E] is closed once route_enable is set
+    apb_checked(1'b0, table_address(ROUTER_NE, 0, 1), 32'd0, value);
+    apb_checked(1'b1, table_address(ROUTER_NE, 0, 1), 32'd0, value);
+    apb_checked(1'b0, table_address(ROUTER_NE, 1, 1), 32'd0, value);
+
+    // table reads and a write beside full traffic outside a drain
+    bench.random_choices(4'b0001, 1'b1);
+    bench.stream_min_length = 5;
+    bench.stream_max_length = 12;
+    bench.streams(STREAM_RANDOM);
+    for (int index = 0; index < 12; index++) begin
+      apb_checked(1'b0, table_address(index % ROUTERS, 1, index % 3), 32'd0, value);
+    end
+    apb_write(table_address(ROUTER_SW, 1, 200), 32'h0102_0408);
+    apb_checked(1'b0, table_address(ROUTER_SW, 1, 200), 32'd0, value);
+    bench.streams(STREAM_OFF);
+    wait_idle(3000);
+    check_counters();
+
+    // a set 0 packet held at w0 keeps the old set occupied over the advance
+    bench.receivers[LINK_W0].hold = 1'b1;
+    void'(bench.send(CORE_SW, destination_of(LINK_W0, 0), 40));
+    repeat (150) @(posedge clk);
+    advance();
+
+    // every table access and advance is refused during the drain, beside traffic
+    bench.random_choices(4'b0001, 1'b0, LINK_W0);
+    bench.streams(STREAM_RANDOM);
+    apb_checked(1'b0, table_address(ROUTER_NW, 0, 1), 32'd0, value);
+    apb_checked(1'b0, table_address(ROUTER_NW, 1, 1), 32'd0, value);
+    apb_checked(1'b1, table_address(ROUTER_NW, 0, 1), 32'd0, value);
+    apb_checked(1'b1, table_address(ROUTER_SE, 1, 2), 32'd0, value);
+    apb_checked(1'b1, REG_ADVANCE, 32'h1, value);
+    apb_checked(1'b1, REG_ADVANCE, 32'h0, value);
+    bench.streams(STREAM_OFF);
+    wait_quiet(100, 2000);
+    check_status(1'b1, 2'b01);
+    apb_write(REG_CONTROL, 32'h1, 1'b1);
+    apb_write(REG_CONTROL, 32'h3, 1'b1);
+    apb_read(REG_CONTROL, value);
+    bench.receivers[LINK_W0].hold = 1'b0;
+    wait_idle(2000);
+    check_status(1'b1, 2'b00);
+    check_status(1'b0, 2'b00);
+    apb_write(REG_CONTROL, 32'h1);
+    apb_read(REG_CONTROL, value);
+    apb_checked(1'b0, table_address(ROUTER_NW, 0, 1), 32'd0, value);
+    apb_checked(1'b0, table_address(ROUTER_NW, 1, 1), 32'd0, value);
+
+    // counters clear on read
+    void'(bench.send(CORE_NW, UNREACHABLE_DESTINATION, 3));
+    void'(bench.send(LINK_S1, UNREACHABLE_DESTINATION, 3));
+    wait_idle(1000);
+    check_counters();
+    apb_read(REG_DISCARDS, value);
+
+    // a fault bit is sticky after its input falls
+    fault(LINK_S1);
+    repeat (20) @(posedge clk);
+    clear_fault_inputs();
+    repeat (20) @(posedge clk);
+    apb_read(REG_FAULTS, value);
+
+    // the reset status bit clears on a write of one only
+    apb_write(REG_RESET_STATUS, 32'h0);
+    apb_read(REG_RESET_STATUS, value);
+  endtask
+
+  // resets of either domain
+
+  // After a core reset: the first flit on a mesh link is taken, a core word offered at once
+  // is held off, the first access after RESET_STATUS shows the reset over is served, the
+  // tables kept their words, and T0 can be written although it is T[E].
+  task automatic after_core_reset();
+    logic [31:0] value;
+    packet_record early;
+    packet_record offered;
+    early = bench.send(LINK_N0, destination_of(LINK_W0, 0), 4);
+    offered = bench.send(CORE_NE, destination_of(CORE_SW, 0), 4);
+    wait_core_running();
+    apb_read(REG_STATUS, value);
+    apb_read(REG_FAULTS, value);
+    check_counters();
+    apb_read(REG_RESET_STATUS, value);
+    apb_write(REG_RESET_STATUS, 32'h1);
+    wait_packet(early, 1000);
+    if (early.head_in_cycle != agents_from) begin
+      fail($sformatf("the first flit after reset left the bench in cycle %0d, not %0d", early.head_in_cycle, agents_from));
+    end
+    if (offered.injected_cycle >= 0) begin
+      fail("a core word was taken while route_enable was clear");
+    end
+    apb_checked(1'b0, table_address(ROUTER_NW, 0, 0), 32'd0, value);
+    apb_write(table_address(ROUTER_NW, 0, 0), bench.tables.word(0, ROUTER_NW, 0));
+    bench.standard_tables(0, bench.faults, 4'b0001);
+    write_table(0);
+    bench.board.expect_route(offered, bench.route_now(offered.source, offered.destination, 1'b0, 1'b0));
+    enable_routing();
+    wait_packet(offered, 1000);
+    wait_idle(1000);
+    check_counters();
+  endtask
+
+  // a short rst_n pulse while a table access waits for the core domain
+  task automatic pulse_during_access(int low_cycles);
+    logic [31:0] value;
+    logic error;
+    int waited;
+    fork
+      begin
+        apb_access(1'b1, table_address(ROUTER_SE, 1, 3), 32'h1111_2222, value, error, waited);
+      end
+      begin
+        @(posedge apb_psel);
+        core_reset(low_cycles);
+      end
+    join
+    if (error !== 1'b1) begin
+      fail($sformatf("a table access across a %0d-cycle rst_n pulse did not end with PSLVERR", low_cycles));
+    end
+    bench.table_known[1][ROUTER_SE][3] = 1'b0;
+    after_core_reset();
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    logic error;
+    int waited;
+    longint start;
+    longint edge_number;
+    watchdog_cycles = 40000;
+    boot();
+    bench.standard_tables(0, 12'd0, 4'b0001);
+    write_table(0);
+    enable_routing();
+
+    // rst_n alone with words in flight at an injection and an ejection port
+    bench.random_choices(4'b0001, 1'b0);
+    bench.stream_min_length = 20;
+    bench.stream_max_length = 40;
+    for (int core = 0; core < CORES; core++) begin
+      bench.ejectors[core].rate = 50;
+    end
+    bench.streams(STREAM_RANDOM);
+    start = cycle;
+    while (!(bench.mid_packet_both_ways() && cycle - start > 200)) begin
+      @(posedge clk);
+      if (cycle - start > 3000) begin
+        fail("resets: no core was in mid-packet at both ports");
+      end
+    end
+    bench.full_rate();
+    core_reset_start();
+    repeat (CORE_RESET_FIRST) @(posedge clk);
+    apb_read(REG_CONTROL, value);
+    apb_read(REG_RESET_STATUS, value);
+    apb_read(REG_ID, value);
+    apb_write(table_address(ROUTER_SW, 1, 0), 32'h0);
+    core_reset_end();
+    after_core_reset();
+
+    // presetn alone leaves the traffic alone, and an access waiting on it is abandoned
+    bench.stream_min_length = 2;
+    bench.stream_max_length = 12;
+    bench.streams(STREAM_RANDOM);
+    apb_write(table_address(ROUTER_NE, 1, 7), 32'h0C0C_3030);
+    repeat (100) @(posedge clk);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_pwrite = 1'b1;
+    apb_paddr = table_address(ROUTER_NE, 1, 7);
+    apb_pwdata = 32'h5A5A_0F0F;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    @(posedge pclk);
+    edge_number = pclk_cycle;
+    @(negedge pclk);
+    presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_quiet_from = edge_number + APB_RESET_FIRST + 1;
+    apb_quiet_to = NEVER;
+    repeat (5) @(posedge pclk);
+    edge_number = pclk_cycle;
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_quiet_to = edge_number + APB_RESET_LAST + 1;
+    bench.registers.reset_seen = 1'b0;
+    // the next request is in its setup phase in the first cycle out of the APB3 reset
+    repeat (2) @(posedge pclk);
+    apb_read(REG_ID, value);
+    apb_read(REG_RESET_STATUS, value);
+    apb_read(REG_CONTROL, value);
+    apb_access(1'b0, table_address(ROUTER_NE, 1, 7), 32'd0, value, error, waited);
+    if (error !== 1'b0 || (value !== 32'h5A5A_0F0F && value !== 32'h0C0C_3030)) begin
+      fail($sformatf("the table word of an abandoned write reads %08h", value));
+    end
+    bench.table_value[1][ROUTER_NE][7] = value;
+    repeat (100) @(posedge clk);
+    bench.streams(STREAM_OFF);
+    wait_idle(3000);
+    check_counters();
+
+    // rst_n after one repair and after two
+    for (int repairs = 1; repairs <= 2; repairs++) begin
+      for (int repair = 0; repair < repairs; repair++) begin
+        fault(repair == 0 ? 9 : 11);
+        two_status_rounds();
+        bench.standard_tables(!bench.registers.epoch, bench.faults, 4'b0001);
+        write_table(!bench.registers.epoch);
+        advance();
+        void'(bench.send(CORE_NW, destination_of(CORE_SE, 0), 6));
+        void'(bench.send(LINK_E1, destination_of(LINK_W1, 0), 6));
+        wait_idle(2000);
+        finish_drain(30);
+      end
+      check_counters();
+      clear_fault_inputs();
+      repeat (8) @(posedge clk);
+      core_reset(40);
+      after_core_reset();
+    end
+
+    // short rst_n pulses of one and five cycles while a table access waits
+    pulse_during_access(1);
+    pulse_during_access(5);
+
+    // a fault input held through a core reset is dead again after it
+    fault(LINK_W1);
+    repeat (20) @(posedge clk);
+    core_reset(40);
+    after_core_reset();
+  endtask
+
+  // credits and buffers
+
+  task automatic run_fill();
+    packet_record paused;
+    packet_record others [$];
+    watchdog_cycles = 20000;
+    boot();
+
+    // destinations 12 to 14 reach w0 on VC indices 0 to 2, in both tables
+    for (int epoch = 0; epoch < 2; epoch++) begin
+      bench.standard_tables(epoch, 12'd0, 4'b0001);
+      for (int index = 0; index < VCS_PER_SET; index++) begin
+        bench.tables.route_to_sink(epoch, 12 + index, LINK_W0, 1'b0, 12'd0);
+      end
+      write_table(epoch);
+    end
+    enable_routing();
+
+    // every VC of n0 toward a w0 that returns no credits
+    bench.receivers[LINK_W0].hold = 1'b1;
+    for (int vc_queue = 0; vc_queue < VCS; vc_queue++) begin
+      void'(bench.send_in_epoch(LINK_N0, 12 + vc_queue % VCS_PER_SET, 63, vc_queue / VCS_PER_SET));
+    end
+    repeat (300) @(posedge clk);
+    for (int vc_queue = 0; vc_queue < VCS; vc_queue++) begin
+      int held;
+      held = bench.senders[LINK_N0].sent[vc_queue] - bench.receivers[LINK_W0].received[vc_queue];
+      $display("fill: VC %0d sent %0d, %0d at w0, %0d held in the quad, credits left %0d", vc_queue, bench.senders[LINK_N0].sent[vc_queue],
+               bench.receivers[LINK_W0].received[vc_queue], held, bench.senders[LINK_N0].credits[vc_queue]);
+      if (bench.receivers[LINK_W0].received[vc_queue] != queue_depth(vc_queue)) begin
+        fail($sformatf("fill: w0 VC %0d received %0d flits on %0d credits", vc_queue, bench.receivers[LINK_W0].received[vc_queue], queue_depth(vc_queue)));
+      end
+      if (bench.senders[LINK_N0].credits[vc_queue] != 0 || held != queue_depth(vc_queue)) begin
+        fail($sformatf("fill: n0 VC %0d holds %0d flits with %0d credits left, expected %0d and 0", vc_queue, held,
+                       bench.senders[LINK_N0].credits[vc_queue], queue_depth(vc_queue)));
+      end
+    end
+    bench.receivers[LINK_W0].hold = 1'b0;
+    wait_idle(2000);
+
+    // a core that stops in mid-packet holds no other core's ejection
+    bench.injectors[CORE_SW - LINKS].pause_at = 3;
+    paused = bench.send(CORE_SW, destination_of(CORE_SE, 0), 9);
+    repeat (60) @(posedge clk);
+    others.push_back(bench.send(CORE_NE, destination_of(CORE_SE, 0), 9));
+    others.push_back(bench.send(CORE_NW, destination_of(CORE_SE, 0), 5));
+    others.push_back(bench.send(LINK_N1, destination_of(CORE_SE, 0), 5));
+    foreach (others[index]) begin
+      wait_packet(others[index], 600);
+    end
+    if (paused.state != PACKET_PENDING) begin
+      fail("the paused core's packet reached core se before its last word was written");
+    end
+    bench.injectors[CORE_SW - LINKS].pause_at = -1;
+    wait_packet(paused, 600);
+    wait_idle(1000);
+    check_counters();
+  endtask
+
+  initial begin
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 16'd0;
+    apb_pwdata = 32'd0;
+    link_fault = 12'd0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    cycle = 1;
+    pclk_cycle = 1;
+    apb_requests = 0;
+    apb_served = 0;
+    watchdog_cycles = 200000;
+    agents_from = NEVER;
+    quiet_from = NEVER;
+    quiet_to = NEVER;
+    apb_quiet_from = NEVER;
+    apb_quiet_to = NEVER;
+    injection_closed = 1'b1;
+    begin
+      int seed;
+      if (!$value$plusargs("test=%s", test)) begin
+        test = "workload";
+      end
+      if (!$value$plusargs("seed=%d", seed)) begin
+        seed = 1;
+      end
+      bench = new(seed);
+    end
+
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "heads": run_heads();
+      "random": run_random();
+      "fault_repair": run_fault_repair();
+      "apb": run_apb();
+      "resets": run_resets();
+      "fill": run_fill();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    check_errors();
+    $display("test %s: %0d packets delivered, %0d aborted, %0d discarded, %0d cycles", test, bench.board.delivered,
+             bench.board.aborted_at_cores + bench.board.aborted_at_links, bench.board.vanished, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
