@@ -9,7 +9,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_CO
 
 # The flow does not see its hook scripts, so a changed script clears its stage and every later one.
 floorplan_scripts = flow/scan_swap.tcl flow/trace.tcl flow/edge_pins.tcl
-place_scripts = flow/scan_stitch.tcl
+place_scripts = flow/scan_stitch.tcl flow/repair.tcl
 
 # router
 router_work = $(CURDIR)/build/router
@@ -17,16 +17,15 @@ router_results = $(router_work)/results/asap7/router/base
 router_orfs = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/router/config.mk WORK_HOME=$(router_work)
 router_netlist ?= $(router_work)/synth/router.v
 
-# The synthesized netlist stands in for the flow's own synthesis. A new netlist clears every later
-# stage, since make is told not to look past these two files.
-$(router_results)/1_2_yosys.v: $(router_netlist)
-	rm -rf $(router_results) $(router_work)/logs $(router_work)/reports $(router_work)/objects
-	mkdir -p $(@D)
-	cp $< $@
+# The synthesized netlist stands in for the flow's own synthesis. A netlist whose content changed
+# clears every later stage, since make is told not to look past these two files.
+$(router_results)/1_2_yosys.v: $(router_netlist) flow-always
+	cmp -s $< $@ || { rm -rf $(router_results) $(router_work)/logs $(router_work)/reports $(router_work)/objects; \
+	  mkdir -p $(@D) && cp $< $@; }
 
-$(router_results)/1_2_yosys.sdc: constraints/router.sdc
+$(router_results)/1_2_yosys.sdc: constraints/router.sdc flow-always
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 router_synth = $(router_results)/1_2_yosys.v $(router_results)/1_2_yosys.sdc
 router_skip = $(foreach file,$(router_synth),-o $(file))
@@ -70,14 +69,13 @@ quad_results = $(quad_work)/results/asap7/quad/base
 quad_orfs = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/quad/config.mk WORK_HOME=$(quad_work)
 quad_netlist ?= $(quad_work)/synth/quad.v
 
-$(quad_results)/1_2_yosys.v: $(quad_netlist)
-	rm -rf $(quad_results) $(quad_work)/logs $(quad_work)/reports $(quad_work)/objects
-	mkdir -p $(@D)
-	cp $< $@
+$(quad_results)/1_2_yosys.v: $(quad_netlist) flow-always
+	cmp -s $< $@ || { rm -rf $(quad_results) $(quad_work)/logs $(quad_work)/reports $(quad_work)/objects; \
+	  mkdir -p $(@D) && cp $< $@; }
 
-$(quad_results)/1_2_yosys.sdc: constraints/quad.sdc
+$(quad_results)/1_2_yosys.sdc: constraints/quad.sdc flow-always
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 quad_synth = $(quad_results)/1_2_yosys.v $(quad_results)/1_2_yosys.sdc
 quad_skip = $(foreach file,$(quad_synth),-o $(file))
@@ -88,7 +86,7 @@ $(quad_work)/floorplan.stamp: flow/quad/config.mk flow/quad/macros.tcl flow/quad
 	$(quad_orfs) clean_floorplan clean_place
 	touch $@
 
-$(quad_work)/place.stamp: $(quad_work)/floorplan.stamp $(place_scripts)
+$(quad_work)/place.stamp: $(quad_work)/floorplan.stamp $(place_scripts) flow/quad/global_place.tcl
 	$(quad_orfs) clean_place
 	touch $@
 
@@ -106,6 +104,9 @@ quad-timing: quad-place
 quad-def: quad-place
 	$(quad_run) RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_def \
 	  DEF_DB=$(quad_results)/3_place.odb DEF_OUT=$(quad_work)/quad_placed.def
+
+.PHONY: flow-always
+flow-always:
 
 # floorplan and scan targets on the placed designs
 asap7_lef = $(FLOW_HOME)/platforms/asap7/lef
@@ -142,3 +143,17 @@ $(EARLY_quad): quad-def
 
 .PHONY: flow-ci
 flow-ci: router-timing quad-timing floorplan-check floorplan-check-bad
+
+# Pictures are drawn at a scale where cells still show, then reduced for the documents.
+picture = QT_QPA_PLATFORM=offscreen openroad -gui -exit $(CURDIR)/flow/picture.tcl > /dev/null
+reduce = convert -resize 640x -colors 32 -strip
+
+.PHONY: pictures
+pictures: router-def quad-def
+	mkdir -p doc/images
+	PICTURE_LEFS="$(check_lefs)" PICTURE_DEF=$(router_work)/router_placed.def \
+	  PICTURE_PNG=$(router_work)/router_placed.png PICTURE_WIDTH=800 $(picture)
+	$(reduce) $(router_work)/router_placed.png doc/images/router_placed.png
+	PICTURE_LEFS="$(check_lefs) $(router_work)/views/router.lef" PICTURE_DEF=$(quad_work)/quad_placed.def \
+	  PICTURE_PNG=$(quad_work)/quad_placed.png PICTURE_WIDTH=1500 $(picture)
+	$(reduce) $(quad_work)/quad_placed.png doc/images/quad_placed.png

@@ -24,9 +24,14 @@ set block [ord::get_db_block]
 set cells 0
 set flops 0
 set area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} {
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight]}]
+    continue
+  }
+  if {[$master isFiller] || [string match TAPCELL* [$master getName]]} {
     continue
   }
   incr cells
@@ -37,14 +42,36 @@ foreach inst [$block getInsts] {
 }
 set dbu [$block getDbUnitsPerMicron]
 set area [expr {$area / double($dbu) / $dbu}]
+set macro_area [expr {$macro_area / double($dbu) / $dbu}]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] / double($dbu) * [$core dy] / double($dbu)}]
 set fd [open $out/size.txt w]
 puts $fd "cells $cells"
 puts $fd "scan_flops $flops"
 puts $fd [format "cell_area_um2 %.0f" $area]
+puts $fd [format "utilization_pct %.1f" [expr {100.0 * ($area + $macro_area) / $core_area}]]
 close $fd
-report_design_area >> $out/size.txt
 
 # congestion by a trial global route, which is not saved
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FASTROUTE_TCL)
+file delete $out/congestion.rpt
 global_route -allow_congestion -congestion_report_file $out/congestion.rpt
+
+# The report lists only gcell edges over capacity, so its absence means none.
+set edges 0
+set overflow 0
+if {[file exists $out/congestion.rpt]} {
+  set handle [open $out/congestion.rpt]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+      incr edges
+      incr overflow [expr {$usage - $capacity}]
+    }
+  }
+  close $handle
+}
+set handle [open $out/size.txt a]
+puts $handle "overflow_edges $edges"
+puts $handle "overflow_tracks $overflow"
+close $handle

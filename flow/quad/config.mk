@@ -21,8 +21,8 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
 # Two routers, the 40 um arm and a 5 um ring across; two routers, the 12 um channel and the ring down.
-export DIE_AREA = 0 0 309.2 309.2
-export CORE_AREA = 1.08 1.08 308.12 308.12
+export DIE_AREA = 0 0 359.424 359.424
+export CORE_AREA = 1.08 1.08 358.344 358.344
 export QUAD_RING = 5.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -38,4 +38,6 @@ export POST_PDN_TCL = $(quad_flow)/pins.tcl
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = clk 4 pclk 1
 export SCAN_ASYNC_INPUTS = link_fault* rst_n presetn
-export POST_GLOBAL_PLACE_TCL = $(quad_flow)/../scan_stitch.tcl
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(quad_flow)/global_place.tcl
+export POST_RESIZE_TCL = $(quad_flow)/../repair.tcl

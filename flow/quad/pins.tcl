@@ -124,7 +124,7 @@ foreach core {nw ne sw se} {
     set begin [expr {$arm_middle + 0.5}]
     set end [expr {$arm_right - 0.5}]
   }
-  set on_m5 [expr {min([llength $names], [llength [free_tracks M5 $begin $end]] / 2)}]
+  set on_m5 [expr {min([llength $names], ([llength [free_tracks M5 $begin $end]] - 1) / 2)}]
   place_group $edge M5 $begin $end {} [lrange $names 0 [expr {$on_m5 - 1}]]
   place_group $edge M7 $begin $end {} [lrange $names $on_m5 end]
 }

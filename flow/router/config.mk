@@ -20,9 +20,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# 129.6 x 143.64 um holds the cells and memories of the first synthesis at 56 %.
-export DIE_AREA = 0 0 129.6 143.64
-export CORE_AREA = 1.08 1.08 128.52 142.56
+# The core holds the first synthesis with its scan flops and memories, 14,222 um2, at 56 %, and is
+# 14 um taller than wide so that the quad comes out square.
+export DIE_AREA = 0 0 154.71 168.75
+export CORE_AREA = 1.08 1.08 153.63 167.67
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = $(router_flow)/macros.tcl
@@ -37,3 +38,4 @@ export POST_PDN_TCL = $(router_flow)/pins.tcl
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = clk 8
 export POST_GLOBAL_PLACE_TCL = $(router_flow)/../scan_stitch.tcl
+export POST_RESIZE_TCL = $(router_flow)/../repair.tcl

@@ -15,6 +15,12 @@ set core_height [expr {$core_top - $core_bottom}]
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
 
 # memory pairs by port
 set pairs [dict create]
@@ -43,34 +49,37 @@ set memory_width [expr {[[$sample getMaster] getWidth] / double($dbu)}]
 set memory_height [expr {[[$sample getMaster] getHeight] / double($dbu)}]
 
 proc place_memory {inst x y orientation} {
-  set location [list [snap $x 0.054] [snap $y 0.048]]
-  place_macro -macro_name [$inst getName] -location $location -orientation $orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
 
 # xo column on the west edge, pins east, low half below
-set middle [expr {$core_bottom + 0.5 * $core_height}]
+set left [snap_up $core_left 0.054]
+set middle [snap [expr {$core_bottom + 0.5 * $core_height}] 0.048]
 lassign [dict get $pairs xo] low high
-place_memory $low $core_left [expr {$middle - $memory_height}] MY
-place_memory $high $core_left $middle MY
+place_memory $low $left [expr {$middle - $memory_height}] MY
+place_memory $high $left $middle MY
 
 # xi column on the east edge, pins west, above the local port pins at the inner corner
-set middle [expr {$core_bottom + 0.66 * $core_height}]
+set left [snap_down [expr {$core_right - $memory_width}] 0.054]
+set middle [snap [expr {$core_bottom + 0.66 * $core_height}] 0.048]
 lassign [dict get $pairs xi] low high
-place_memory $low [expr {$core_right - $memory_width}] [expr {$middle - $memory_height}] R0
-place_memory $high [expr {$core_right - $memory_width}] $middle R0
+place_memory $low $left [expr {$middle - $memory_height}] R0
+place_memory $high $left $middle R0
 
 # yo pair back to back on the north edge, pins west and east
-set centre [expr {$core_left + 0.5 * $core_width}]
+set centre [snap [expr {$core_left + 0.5 * $core_width}] 0.054]
+set bottom [snap_down [expr {$core_top - $memory_height}] 0.048]
 lassign [dict get $pairs yo] low high
-place_memory $low [expr {$centre - $memory_width}] [expr {$core_top - $memory_height}] R0
-place_memory $high $centre [expr {$core_top - $memory_height}] MY
+place_memory $low [snap_down [expr {$centre - $memory_width}] 0.054] $bottom R0
+place_memory $high $centre $bottom MY
 
 # yi pair back to back on the south edge, west of the control pins at the inner corner
-set centre [expr {$core_left + 0.375 * $core_width}]
+set centre [snap [expr {$core_left + 0.375 * $core_width}] 0.054]
+set bottom [snap_up $core_bottom 0.048]
 lassign [dict get $pairs yi] low high
-place_memory $low [expr {$centre - $memory_width}] $core_bottom R0
-place_memory $high $centre $core_bottom MY
+place_memory $low [snap_down [expr {$centre - $memory_width}] 0.054] $bottom R0
+place_memory $high $centre $bottom MY
 
 # route tables in the middle, facing each other across the lookup logic
 set tables {}
@@ -87,6 +96,6 @@ set table_width [expr {[[[lindex $tables 0] getMaster] getWidth] / double($dbu)}
 set table_height [expr {[[[lindex $tables 0] getMaster] getHeight] / double($dbu)}]
 set table_gap 20.0
 set centre [expr {$core_left + 0.5 * $core_width}]
-set bottom [expr {$core_bottom + 0.5 * ($core_height - $table_height)}]
-place_memory [lindex $tables 0] [expr {$centre - 0.5 * $table_gap - $table_width}] $bottom MY
-place_memory [lindex $tables 1] [expr {$centre + 0.5 * $table_gap}] $bottom R0
+set bottom [snap [expr {$core_bottom + 0.5 * ($core_height - $table_height)}] 0.048]
+place_memory [lindex $tables 0] [snap_down [expr {$centre - 0.5 * $table_gap - $table_width}] 0.054] $bottom MY
+place_memory [lindex $tables 1] [snap_up [expr {$centre + 0.5 * $table_gap}] 0.054] $bottom R0

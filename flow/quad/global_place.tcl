@@ -1,0 +1,30 @@
+# port buffers
+# The quad's ports get their buffers only now, each at its pin. Placed with the rest, the buffers of
+# the boundary links left the 5 um ring, whose rows fill only a sliver of the placer's bins, and
+# drew their wires along the die edge into the arm.
+buffer_ports
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set inset [expr {[$block getDbUnitsPerMicron] / 2}]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+    continue
+  }
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max([$pin yMin], [$core yMin] + $inset), [$core yMax] - $inset)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+source [file join [file dirname [info script]] .. scan_stitch.tcl]
