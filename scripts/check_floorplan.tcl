@@ -497,8 +497,9 @@ if {$level eq "router"} {
 }
 
 if {$level eq "quad"} {
-  check [expr {abs($die_width - $die_height) < 0.1 && $die_width > 290 && $die_width < 330}] \
-    [format "square outline of about 310 um (%.2f x %.2f um)" $die_width $die_height]
+  lassign [dict get $settings DIE_AREA] x0 y0 x1 y1
+  check [expr {abs($die_width - $die_height) < 0.1 && abs($die_width - ($x1 - $x0)) < 0.01}] \
+    [format "square outline of the flow's %.2f um (%.2f x %.2f um)" [expr {$x1 - $x0}] $die_width $die_height]
 
   # routers in the corners, mirrored so that their outer edges face the die edge
   set routers [of_master $macros router]
