@@ -64,6 +64,7 @@ package quad_ref_pkg;
   localparam int ROUTE_SINK = 0;
   localparam int ROUTE_DISCARD = 1;
   localparam int ROUTE_WAIT = 2;
+  localparam int ROUTE_NO_ENTRY = 3;
 
   // packet states
   localparam int PACKET_PENDING = 0;
@@ -387,7 +388,7 @@ package quad_ref_pkg;
 
         forever begin
           if (!written[packet_epoch][router][destination]) begin
-            result.kind = ROUTE_WAIT;
+            result.kind = ROUTE_NO_ENTRY;
             result.reason = $sformatf("destination %0d has no entry in T%0d of router %s", destination, packet_epoch, router_name(router));
             return result;
           end

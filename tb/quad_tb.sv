@@ -240,6 +240,10 @@ module quad_tb;
     $finish;
   endfunction
 
+  function automatic void note(string text);
+    $display("%s: cycle %0d: %s", test, cycle, text);
+  endfunction
+
   function automatic void check_errors();
     if (bench.board.errors.size() > 0) begin
       fail(bench.first_error());
@@ -307,6 +311,9 @@ module quad_tb;
       for (int link = 0; link < LINKS; link++) begin
         link_in_next[link] = bench.senders[link].step(cycle);
         credit_in_next[link] = bench.receivers[link].drain(cycle);
+        if (link_in_next[link].valid) begin
+          bench.last_activity = cycle;
+        end
       end
     end else begin
       for (int link = 0; link < LINKS; link++) begin
@@ -344,11 +351,13 @@ module quad_tb;
     longint start;
     start = cycle;
     forever begin
+      longint quiet;
       @(posedge clk);
-      if (bench.agents_idle() && cycle - bench.last_activity > 16 && bench.board.outstanding() == 0) begin
+      quiet = cycle - ((bench.last_activity > start) ? bench.last_activity : start);
+      if (bench.agents_idle() && quiet > 16 && bench.board.outstanding() == 0) begin
         break;
       end
-      if (bench.agents_idle() && cycle - bench.last_activity > quiet_cycles) begin
+      if (bench.agents_idle() && quiet > quiet_cycles) begin
         break;
       end
       if (cycle - start > limit) begin
@@ -362,7 +371,7 @@ module quad_tb;
   task automatic wait_quiet(int quiet_cycles, int limit);
     longint start;
     start = cycle;
-    while (cycle - bench.last_activity <= quiet_cycles) begin
+    while (cycle - ((bench.last_activity > start) ? bench.last_activity : start) <= quiet_cycles) begin
       @(posedge clk);
       if (cycle - start > limit) begin
         fail("traffic did not go quiet");
@@ -591,9 +600,11 @@ module quad_tb;
     link_fault = 12'd0;
   endtask
 
+  // The expectations change before the write, as heads can be promoted and delivered
+  // before its PREADY returns.
   task automatic advance();
+    bench.mark_advance(!bench.registers.epoch);
     apb_write(REG_ADVANCE, 32'h1);
-    bench.mark_advance();
   endtask
 
   // reads STATUS until the old set has been empty for two reads running, then clears draining
@@ -895,6 +906,7 @@ module quad_tb;
     write_table(0);
     enable_routing();
 
+    note("unreachable entries");
     // unreachable entries are discarded while draining is clear
     void'(bench.send(CORE_SW, UNREACHABLE_DESTINATION, 4));
     void'(bench.send(LINK_N1, UNREACHABLE_DESTINATION, 6));
@@ -902,6 +914,7 @@ module quad_tb;
     wait_idle(1000);
     check_counters();
 
+    note("fault behind a stalled packet");
     // A packet stalls across the nw-ne link with a second one queued behind it, and both
     // chose xi at nw before the link dies. The second must take yi instead. A core packet
     // across the same link reaches core ne padded.
@@ -945,6 +958,7 @@ module quad_tb;
     check_status(1'b0, 2'b01);
     apb_read(REG_FAULTS, value);
 
+    note("first repair");
     // repair: T1 without the nw-ne link, with n1 reached through n0 from nw, then advance
     fault_tables(1);
     bench.tables.set(1, ROUTER_NW, destination_of(LINK_N1, 0), 4'b0000, 4'b0010);
@@ -964,7 +978,7 @@ module quad_tb;
     // new-epoch traffic, self-addressed packets and unreachable ones while draining
     for (int core = 0; core < CORES; core++) begin
       void'(bench.send(LINKS + core, destination_of(LINKS + core, 0), 5));
-      void'(bench.send(LINKS + core, destination_of(core * 2, 1), 5));
+      void'(bench.send(LINKS + core, destination_of(core * 2, 0), 5));
     end
     void'(bench.send(LINK_E0, UNREACHABLE_DESTINATION, 4));
     void'(bench.send(CORE_SE, UNREACHABLE_DESTINATION, 4));
@@ -979,6 +993,7 @@ module quad_tb;
                      promoted[1].head_out_cycle - promoted[0].done_cycle));
     end
 
+    note("open packet during the drain");
     // An old-set packet paused after its head holds set 0 busy although none of its flits
     // is queued. Its link dies, the abort leaves, and only then can draining be cleared.
     bench.senders[LINK_S1].pause_at = 3;
@@ -999,6 +1014,7 @@ module quad_tb;
     finish_drain(30);
     check_counters();
 
+    note("fault under full load");
     // A second fault under full load on set 1, then the repair back to set 0. The neighbour
     // on w1 goes on sending after its link dies, and the quad drops and counts those heads.
     bench.random_choices(4'b0011, 1'b0, -1, 20);
@@ -1108,6 +1124,7 @@ module quad_tb;
     wait_idle(3000);
     check_counters();
 
+    note("drain with the old set held");
     // a set 0 packet held at w0 keeps the old set occupied over the advance
     bench.receivers[LINK_W0].hold = 1'b1;
     void'(bench.send(CORE_SW, destination_of(LINK_W0, 0), 40));
@@ -1162,12 +1179,14 @@ module quad_tb;
   // After a core reset: the first flit on a mesh link is taken, a core word offered at once
   // is held off, the first access after RESET_STATUS shows the reset over is served, the
   // tables kept their words, and T0 can be written although it is T[E].
-  task automatic after_core_reset();
-    logic [31:0] value;
-    packet_record early;
-    packet_record offered;
+  // a flit for the first cycle after reset and a core word offered at once
+  function automatic void first_packets(output packet_record early, output packet_record offered);
     early = bench.send(LINK_N0, destination_of(LINK_W0, 0), 4);
     offered = bench.send(CORE_NE, destination_of(CORE_SW, 0), 4);
+  endfunction
+
+  task automatic after_core_reset(packet_record early, packet_record offered);
+    logic [31:0] value;
     wait_core_running();
     apb_read(REG_STATUS, value);
     apb_read(REG_FAULTS, value);
@@ -1197,20 +1216,24 @@ module quad_tb;
     logic [31:0] value;
     logic error;
     int waited;
+    packet_record early;
+    packet_record offered;
+    repeat (2) @(posedge pclk);
     fork
       begin
         apb_access(1'b1, table_address(ROUTER_SE, 1, 3), 32'h1111_2222, value, error, waited);
       end
       begin
-        @(posedge apb_psel);
+        wait (apb_psel === 1'b1);
         core_reset(low_cycles);
+        first_packets(early, offered);
       end
     join
     if (error !== 1'b1) begin
       fail($sformatf("a table access across a %0d-cycle rst_n pulse did not end with PSLVERR", low_cycles));
     end
     bench.table_known[1][ROUTER_SE][3] = 1'b0;
-    after_core_reset();
+    after_core_reset(early, offered);
   endtask
 
   task automatic run_resets();
@@ -1219,12 +1242,15 @@ module quad_tb;
     int waited;
     longint start;
     longint edge_number;
+    packet_record early;
+    packet_record offered;
     watchdog_cycles = 40000;
     boot();
     bench.standard_tables(0, 12'd0, 4'b0001);
     write_table(0);
     enable_routing();
 
+    note("rst_n alone in mid-packet");
     // rst_n alone with words in flight at an injection and an ejection port
     bench.random_choices(4'b0001, 1'b0);
     bench.stream_min_length = 20;
@@ -1248,8 +1274,10 @@ module quad_tb;
     apb_read(REG_ID, value);
     apb_write(table_address(ROUTER_SW, 1, 0), 32'h0);
     core_reset_end();
-    after_core_reset();
+    first_packets(early, offered);
+    after_core_reset(early, offered);
 
+    note("presetn alone");
     // presetn alone leaves the traffic alone, and an access waiting on it is abandoned
     bench.stream_min_length = 2;
     bench.stream_max_length = 12;
@@ -1292,6 +1320,7 @@ module quad_tb;
     wait_idle(3000);
     check_counters();
 
+    note("rst_n after repairs");
     // rst_n after one repair and after two
     for (int repairs = 1; repairs <= 2; repairs++) begin
       for (int repair = 0; repair < repairs; repair++) begin
@@ -1309,18 +1338,22 @@ module quad_tb;
       clear_fault_inputs();
       repeat (8) @(posedge clk);
       core_reset(40);
-      after_core_reset();
+      first_packets(early, offered);
+      after_core_reset(early, offered);
     end
 
+    note("short rst_n pulses");
     // short rst_n pulses of one and five cycles while a table access waits
     pulse_during_access(1);
     pulse_during_access(5);
 
+    note("fault held through rst_n");
     // a fault input held through a core reset is dead again after it
     fault(LINK_W1);
     repeat (20) @(posedge clk);
     core_reset(40);
-    after_core_reset();
+    first_packets(early, offered);
+    after_core_reset(early, offered);
   endtask
 
   // credits and buffers

@@ -620,7 +620,9 @@ package quad_tb_pkg;
       route_result result;
       record = board.create(source, destination, length, phase, epoch);
       result = route_now(source, destination, epoch, phase);
-      if (result.kind == ROUTE_WAIT) begin
+      if (result.kind == ROUTE_NO_ENTRY) begin
+        board.error($sformatf("bench: %s sent to a destination the tables do not hold: %s", record.describe(), result.reason));
+      end else if (result.kind == ROUTE_WAIT) begin
         record.exact = 1'b0;
         record.sink = -1;
         record.route = result;
@@ -830,7 +832,7 @@ package quad_tb_pkg;
     // simulator can read them before the step has run.
     function core_drive_t sample_core(int core, logic ej_valid, logic [127:0] ej_data, logic inj_ready, longint cycle);
       core_drive_t drive;
-      if (ej_valid === 1'b1) begin
+      if (ej_valid === 1'b1 || (injectors[core].valid && inj_ready === 1'b1)) begin
         last_activity = cycle;
       end
       ejectors[core].step(ej_valid, ej_data, cycle);
@@ -947,9 +949,10 @@ package quad_tb_pkg;
       end
     endfunction
 
-    // After an advance, heads that waited for a dead port are promoted or discarded, and a
-    // core's packet whose head may not have left its interface can carry either epoch.
-    function void mark_advance();
+    // After an advance to new_epoch, heads that waited for a dead port are promoted or
+    // discarded, and a core's packet whose head may not have left its interface can
+    // carry either epoch.
+    function void mark_advance(bit new_epoch);
       foreach (board.packets[id]) begin
         packet_record record;
         route_result result;
@@ -958,14 +961,14 @@ package quad_tb_pkg;
           continue;
         end
         if (!record.exact && record.sink < 0 && record.allowed_sinks.size() == 0) begin
-          board.expect_route(record, route_now(record.source, record.destination, record.epoch_in, record.phase_in));
+          board.expect_route(record, tables.route(record.source, record.destination, record.epoch_in, record.phase_in, faults, new_epoch, 1'b1));
           record.order_free = 1'b1;
           continue;
         end
         if (is_core(record.source)) begin
           record.order_free = 1'b1;
           record.epoch_open = 1'b1;
-          result = route_now(record.source, record.destination, registers.epoch, 1'b0);
+          result = tables.route(record.source, record.destination, new_epoch, 1'b0, faults, new_epoch, 1'b1);
           if (result.kind != ROUTE_SINK || !record.sink_allowed(result.sink)) begin
             int sinks [$];
             if (result.kind == ROUTE_SINK) begin
@@ -975,7 +978,7 @@ package quad_tb_pkg;
           end
         end
         if (!record.exact) begin
-          result = route_now(record.source, record.destination, record.epoch_in, record.phase_in);
+          result = tables.route(record.source, record.destination, record.epoch_in, record.phase_in, faults, new_epoch, 1'b1);
           if (result.kind == ROUTE_SINK) begin
             record.allowed_sinks.push_back(result.sink);
           end else begin
