@@ -133,6 +133,7 @@ module router
   logic [VCS-1:0]      route_force;
   logic [VCS-1:0]      route_value;
   logic [VCS-1:0]      route_discard;
+  logic [VCS-1:0]      route_coming;
 
   logic [VCS-1:0]       alloc_valid;
   logic [VCS-1:0]       alloc_sink;
@@ -324,7 +325,8 @@ module router
       .route_epoch         (route_epoch[port*VCS_PER_PORT +: VCS_PER_PORT]),
       .route_force         (route_force[port*VCS_PER_PORT +: VCS_PER_PORT]),
       .route_value         (route_value[port*VCS_PER_PORT +: VCS_PER_PORT]),
-      .route_discard       (route_discard[port*VCS_PER_PORT +: VCS_PER_PORT])
+      .route_discard       (route_discard[port*VCS_PER_PORT +: VCS_PER_PORT]),
+      .route_coming        (route_coming[port*VCS_PER_PORT +: VCS_PER_PORT])
     );
   end
 
@@ -369,6 +371,7 @@ module router
     .route_port      (route_port),
     .route_epoch     (route_epoch),
     .route_discard   (route_discard),
+    .route_coming    (route_coming),
     .pop_head        (pop_head),
     .pop_tail        (pop_tail),
     .alloc_valid     (alloc_valid),
@@ -398,6 +401,7 @@ module router
     .route_valid        (route_valid),
     .route_take         (route_take),
     .route_port         (route_port),
+    .route_epoch        (route_epoch),
     .route_force        (route_force),
     .route_value        (route_value),
     .credit_in          (credit_in),

@@ -33,7 +33,8 @@ module router_route_state
   output logic [VCS_PER_PORT-1:0]           route_epoch,
   output logic [VCS_PER_PORT-1:0]           route_force,
   output logic [VCS_PER_PORT-1:0]           route_value,
-  output logic [VCS_PER_PORT-1:0]           route_discard
+  output logic [VCS_PER_PORT-1:0]           route_discard,
+  output logic [VCS_PER_PORT-1:0]           route_coming
 );
 
   localparam int QUEUES = VCS_PER_PORT;
@@ -199,6 +200,7 @@ module router_route_state
     end
 
     assign pending[queue] = state == SLOT_PENDING;
+    assign route_coming[queue] = state == SLOT_PENDING || state == SLOT_LOOKUP;
     assign pending_age[queue] = age;
     assign pending_destination[queue] = header[9:0];
 

@@ -17,6 +17,7 @@ module router_switch_alloc
   input  logic [VCS-1:0]                            route_valid,
   input  logic [VCS-1:0]                            route_take,
   input  logic [VCS-1:0][4:0]                       route_port,
+  input  logic [VCS-1:0]                            route_epoch,
   input  logic [VCS-1:0]                            route_force,
   input  logic [VCS-1:0]                            route_value,
   input  logic [MESH_PORTS-1:0][VCS_PER_PORT-1:0]   credit_in,
@@ -87,7 +88,7 @@ module router_switch_alloc
       end
 
       assign is_head[queue] = next_type[VC] == FLIT_HEAD;
-      assign head_ok = !is_head[queue] || alloc_sink[VC] || (route_valid[VC] && route_take[VC] && route_port[VC] == alloc_port[VC]);
+      assign head_ok = !is_head[queue] || alloc_sink[VC] || (route_valid[VC] && route_take[VC] && route_port[VC] == alloc_port[VC] && route_epoch[VC] == alloc_epoch[VC]);
       assign dead_block = !alloc_sink[VC] && |(alloc_port[VC][3:0] & port_dead);
       assign request[queue] = next_valid[VC] && alloc_valid[VC] && !tail_release[VC] && head_ok && !dead_block;
 

@@ -12,6 +12,7 @@ module router_vc_alloc
   input  logic [VCS-1:0][4:0]     route_port,
   input  logic [VCS-1:0]          route_epoch,
   input  logic [VCS-1:0]          route_discard,
+  input  logic [VCS-1:0]          route_coming,
   input  logic [VCS-1:0]          pop_head,
   input  logic [VCS-1:0]          pop_tail,
   output logic [VCS-1:0]          alloc_valid,
@@ -36,7 +37,13 @@ module router_vc_alloc
   logic [RESOURCES-1:0]          requested;
   logic [RESOURCES-1:0]          other_request;
   logic [VCS-1:0]                in_packet;
+  logic [VCS-1:0]                held;
   logic [VCS-1:0]                keep;
+  logic [VCS-1:0]                hold;
+  logic [VCS-1:0]                route_matches;
+  logic [VCS-1:0]                held_fails;
+  logic [VCS-1:0]                release_now;
+  logic [RESOURCES-1:0]          releasing;
   logic [VCS-1:0]                dead_alloc;
   logic [VCS-1:0]                discard_wanted;
   logic                          discard_seen;
@@ -71,6 +78,7 @@ module router_vc_alloc
     end
 
     assign resource_busy[resource] = |owner;
+    assign releasing[resource] = |(owner & release_now);
     assign requested[resource] = |wanted;
 
     always_ff @(posedge clk) begin
@@ -81,10 +89,11 @@ module router_vc_alloc
   end
 
   for (genvar resource = 0; resource < LOCAL_RESOURCE; resource++) begin : g_mesh_free
-    assign resource_free[resource] = !resource_busy[resource] && !port_dead[resource / VCS_PER_PORT];
+    assign resource_free[resource] = (!resource_busy[resource] || releasing[resource]) && !port_dead[resource / VCS_PER_PORT];
   end
 
-  assign resource_free[LOCAL_RESOURCE] = !resource_busy[LOCAL_RESOURCE];
+  // a resource released by a tail in this cycle can be granted in the same cycle
+  assign resource_free[LOCAL_RESOURCE] = !resource_busy[LOCAL_RESOURCE] || releasing[LOCAL_RESOURCE];
 
   // mesh output vcs: ten candidates each, one per input port and epoch set
   for (genvar resource = 0; resource < LOCAL_RESOURCE; resource++) begin : g_mesh_arbiter
@@ -147,11 +156,19 @@ module router_vc_alloc
     end
   end
 
-  // output vc kept past a tail for the next packet of the same vc
+  // Output vc kept past a tail for the next packet of the same vc. When that packet's lookup is
+  // still under way at the tail, the vc is held until its route is decoded, then kept or released.
   for (genvar vc = 0; vc < VCS; vc++) begin : g_state
-    assign keep[vc] = pop_tail[vc] && alloc_valid[vc] && !alloc_sink[vc] && route_valid[vc] && route_take[vc] && route_port[vc] == alloc_port[vc] && route_epoch[vc] == alloc_epoch[vc] && !(|(alloc_resource[vc] & other_request)) && !(|(alloc_port[vc][3:0] & port_dead));
-    assign tail_release[vc] = pop_tail[vc] && !keep[vc];
+    logic unwanted;
+
+    assign route_matches[vc] = route_valid[vc] && route_take[vc] && route_port[vc] == alloc_port[vc] && route_epoch[vc] == alloc_epoch[vc];
+    assign unwanted = !(|(alloc_resource[vc] & other_request)) && !(|(alloc_port[vc][3:0] & port_dead));
+    assign keep[vc] = pop_tail[vc] && alloc_valid[vc] && !alloc_sink[vc] && route_matches[vc] && unwanted;
+    assign hold[vc] = pop_tail[vc] && alloc_valid[vc] && !alloc_sink[vc] && !route_valid[vc] && route_coming[vc] && unwanted;
+    assign tail_release[vc] = pop_tail[vc] && !keep[vc] && !hold[vc];
+    assign held_fails[vc] = held[vc] && !route_matches[vc] && (route_valid[vc] || !route_coming[vc]);
     assign dead_alloc[vc] = alloc_valid[vc] && !alloc_sink[vc] && |(alloc_port[vc][3:0] & port_dead);
+    assign release_now[vc] = alloc_valid[vc] && !alloc_sink[vc] && (tail_release[vc] || held_fails[vc] || dead_alloc[vc]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -160,12 +177,16 @@ module router_vc_alloc
         alloc_port[vc] <= '0;
         alloc_epoch[vc] <= 1'b0;
         in_packet[vc] <= 1'b0;
+        held[vc] <= 1'b0;
       end else begin
+        held[vc] <= hold[vc] || (held[vc] && !route_valid[vc] && route_coming[vc] && !dead_alloc[vc]);
         if (pop_tail[vc]) begin
-          if (!keep[vc]) begin
+          if (!keep[vc] && !hold[vc]) begin
             alloc_valid[vc] <= 1'b0;
             alloc_sink[vc] <= 1'b0;
           end
+        end else if (held_fails[vc]) begin
+          alloc_valid[vc] <= 1'b0;
         end else if (dead_alloc[vc]) begin
           if (in_packet[vc] || pop_head[vc]) begin
             alloc_sink[vc] <= 1'b1;
