@@ -185,10 +185,15 @@ takes its VC to the sink instead, one VC a cycle.
 When a tail leaves, its VC keeps the resource for its next packet if that
 packet's route is registered, names the same port and the same set, the
 port is live and no other VC requested the resource in the previous cycle.
-The next head is then sent in the cycle after the tail. Otherwise the
-resource is released. Packets of three or more flits on one VC stream with
-no idle cycle. Packets of two flits leave idle cycles between them, because
-the next head's lookup is made only when the head in front leaves.
+The next head is then sent in the cycle after the tail. If the next head is
+still waiting for or in its lookup, the resource is held under the same
+conditions until the route is decoded, and is then kept or released. A
+resource released in a cycle can be granted to another VC in that cycle.
+Packets of three or more flits on one VC stream with no idle cycle when
+their lookups are not delayed. Packets of two flits leave idle cycles
+between them, because the next head's lookup is made only when the head in
+front leaves, and so does a packet whose lookup waits behind other heads
+for longer than its predecessor takes to send.
 
 Switch allocation
 -----------------
@@ -307,11 +312,10 @@ Design decisions
 Size and timing
 ---------------
 
-A trial synthesis of the router alone with the project's synthesis script
-(at commit 1b59969, before the three-flit streaming check was added to the
-smoke testbench) gave 57,338 cells, 19,912 of them registers, and
-12,721 um2 of cells. Its estimate of the layout met the 952 ps clock with
-1 ps to spare. The tightest paths were switch allocation into the credit
-counters and the crossbar to the flit output pins. These figures rest on
-the typical-only memory models and are estimates. No layout of this RTL had
-been run at that point.
+A trial synthesis of the router alone with the project's synthesis script,
+on the RTL of commit 41d9045, gave 57,459 cells, 19,942 of them registers
+and 921 clock gates, and 12,729 um2 of cells. Its estimate of the layout
+met the 952 ps clock with 3 ps to spare. The tightest paths were VC
+allocation into the allocation registers and the crossbar to the flit
+output pins. These figures rest on the typical-only memory models and are
+estimates. No layout of this RTL had been run at that point.
