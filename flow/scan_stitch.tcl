@@ -124,12 +124,17 @@ foreach bterm [$block getBTerms] {
 }
 set free_ports [lsort -integer $free_ports]
 
-# Chains by location: a serpentine over bands of the die, cut into runs of equal length.
-proc serpentine {members band} {
+# Chains by location: a serpentine over bands of the die, cut into runs of equal length. The bands
+# run toward the edge with the scan pins, columns for a pin on the north or south edge and rows for
+# one on the east or west edge, so that every run has an end near the pins.
+proc serpentine {members band across} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set keyed {}
   foreach inst $members {
     lassign [$inst getLocation] x y
+    if {$across eq "columns"} {
+      lassign [list $y $x] x y
+    }
     set row [expr {int($y / ($band * $dbu))}]
     set along [expr {$row % 2 == 0 ? $x : -$x}]
     lappend keyed [list $row $along $inst]
@@ -235,12 +240,28 @@ foreach {root count} $chains_by_domain {
   if {![dict exists $flops $root]} {
     error "no scan flops on clock $root"
   }
-  set order [serpentine [dict get $flops $root] $band]
+  set pin [[lindex [[$block findBTerm "scan_out\[[lindex $free_ports 0]\]"] getBPins] 0] getBBox]
+  set die [$block getDieArea]
+  set to_edge [lsort -real -index 1 [list \
+    [list columns [expr {min([$pin yMin] - [$die yMin], [$die yMax] - [$pin yMax])}]] \
+    [list rows [expr {min([$pin xMin] - [$die xMin], [$die xMax] - [$pin xMax])}]]]]
+  set order [serpentine [dict get $flops $root] $band [lindex $to_edge 0 0]]
   set total [llength $order]
   for {set chain 0} {$chain < $count} {incr chain} {
     set index [lindex $free_ports 0]
     set free_ports [lrange $free_ports 1 end]
     set members [lrange $order [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+
+    # The end nearer the scan output pin ends the chain, since the last flop's clock-to-output
+    # and wire count against that port's budget.
+    set pin [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+    lassign [[lindex $members 0] getLocation] first_x first_y
+    lassign [[lindex $members end] getLocation] last_x last_y
+    set first_distance [expr {abs($first_x - [$pin xMin]) + abs($first_y - [$pin yMin])}]
+    set last_distance [expr {abs($last_x - [$pin xMin]) + abs($last_y - [$pin yMin])}]
+    if {$first_distance < $last_distance} {
+      set members [lreverse $members]
+    }
 
     # no first stage last
     for {set last [expr {[llength $members] - 1}]} {$last > 0} {incr last -1} {
