@@ -1,4 +1,7 @@
 module router_smoke_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import ikaite_pkg::*;
 
   localparam int PORTS = ROUTER_PORTS;
