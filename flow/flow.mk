@@ -15,7 +15,7 @@ place_scripts = flow/scan_stitch.tcl flow/repair.tcl
 router_work = $(CURDIR)/build/router
 router_results = $(router_work)/results/asap7/router/base
 router_orfs = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/router/config.mk WORK_HOME=$(router_work)
-router_netlist ?= $(router_work)/synth/router.v
+router_netlist ?= build/router/synth/router.v
 
 # The synthesized netlist stands in for the flow's own synthesis. A netlist whose content changed
 # clears every later stage, since make is told not to look past these two files.
@@ -67,7 +67,7 @@ router-def: router-place
 quad_work = $(CURDIR)/build/quad
 quad_results = $(quad_work)/results/asap7/quad/base
 quad_orfs = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/quad/config.mk WORK_HOME=$(quad_work)
-quad_netlist ?= $(quad_work)/synth/quad.v
+quad_netlist ?= build/quad/synth/quad.v
 
 $(quad_results)/1_2_yosys.v: $(quad_netlist) flow-always
 	cmp -s $< $@ || { rm -rf $(quad_results) $(quad_work)/logs $(quad_work)/reports $(quad_work)/objects; \
