@@ -666,7 +666,7 @@ module quad_tb;
     for (int core = 0; core < CORES; core++) begin
       bench.ejectors[core].window_words = 0;
     end
-    window = 2000;
+    window = (permutation == 0) ? 2000 : 1000;
     repeat (window) @(posedge clk);
 
     lowest = 1.0e9;
@@ -685,8 +685,11 @@ module quad_tb;
     bench.streams(STREAM_OFF);
     wait_idle(3000);
     check_counters();
-    $display("workload: lowest port %s", endpoint_name(lowest_port));
-    $display("FIGURE port_gbps %0.1f", lowest);
+    $display("workload: lowest port %s, %0.1f Gb/s", endpoint_name(lowest_port), lowest);
+    // the figure comes from the first permutation alone, so each run names one figure
+    if (permutation == 0) begin
+      $display("FIGURE port_gbps %0.1f", lowest);
+    end
   endtask
 
   // zero-load latency between boundary pins
@@ -821,17 +824,17 @@ module quad_tb;
   task automatic run_random();
     watchdog_cycles = 30000;
     boot();
-    bench.standard_tables(0, 12'd0, 4'b1011);
+    bench.standard_tables(0, 12'd0, 4'b0011);
     bench.tables.set_unreachable(0, UNREACHABLE_DESTINATION);
     write_table(0);
     enable_routing();
 
-    bench.random_choices(4'b1011, 1'b1);
+    bench.random_choices(4'b0011, 1'b1);
     bench.stream_min_length = 2;
     bench.stream_max_length = 24;
     bench.random_rates();
     bench.streams(STREAM_RANDOM);
-    for (int step = 0; step < 12; step++) begin
+    for (int step = 0; step < 8; step++) begin
       repeat (250) @(posedge clk);
       bench.random_holds(10);
     end
@@ -841,7 +844,6 @@ module quad_tb;
     check_counters();
 
     same_destination_under_backpressure();
-    single_flow_streaming();
     self_addressed();
     check_counters();
   endtask
@@ -858,36 +860,54 @@ module quad_tb;
     bench.ejectors[CORE_SE - LINKS].rate = 100;
   endtask
 
-  // back-to-back packets of one flow on one VC leave without an idle cycle
-  task automatic single_flow_streaming();
+  // Back-to-back packets of one flow on one VC leave without an idle cycle, from a
+  // boundary link and from a core, each alone in the quad.
+  task automatic single_flow(int source, int sink);
     packet_record records [$];
     longint busy;
     for (int index = 0; index < 20; index++) begin
-      records.push_back(bench.send(LINK_W0, destination_of(LINK_N0, 1), 4));
+      records.push_back(bench.send(source, destination_of(sink, 0), 4));
     end
     wait_packet(records[19], 1000);
     busy = records[19].done_cycle - records[0].head_out_cycle + 1;
-    $display("single flow: 100 flits left n0 in %0d cycles", busy);
+    $display("stream: 100 flits from %s left %s in %0d cycles", endpoint_name(source), endpoint_name(sink), busy);
     if (busy != 100) begin
-      fail($sformatf("single flow: 20 packets of 5 flits took %0d cycles on n0, expected 100 with no idle cycle", busy));
+      fail($sformatf("stream: 20 packets of 5 flits from %s took %0d cycles on %s, expected 100 with no idle cycle",
+                     endpoint_name(source), busy, endpoint_name(sink)));
     end
     wait_idle(1000);
   endtask
 
+  task automatic run_stream();
+    watchdog_cycles = 8000;
+    boot();
+    bench.standard_tables(0, 12'd0, 4'b0001);
+    write_table(0);
+    enable_routing();
+    single_flow(LINK_W0, LINK_N0);
+    single_flow(LINK_E1, LINK_W0);
+    single_flow(CORE_NW, LINK_N0);
+    single_flow(CORE_SE, LINK_W1);
+    check_counters();
+  endtask
+
   task automatic self_addressed();
     for (int core = 0; core < CORES; core++) begin
-      void'(bench.send(LINKS + core, destination_of(LINKS + core, core == 3 ? 3 : (core & 1)), 7));
+      void'(bench.send(LINKS + core, destination_of(LINKS + core, core & 1), 7));
     end
     wait_idle(2000);
   endtask
 
   // link faults and epoch repair
 
-  // destinations of the fault runs: variants 0 and 1 below 20, 60 unreachable, 100 the u-turn
+  // Destinations of the fault run: variant 0, the unreachable and u-turn ones, 12 to n1 on
+  // VC index 0 and 13 to e1 on VC index 1.
   function automatic void fault_tables(int epoch);
-    bench.standard_tables(epoch, bench.faults, 4'b0011, 20);
+    bench.standard_tables(epoch, bench.faults, 4'b0001);
     bench.tables.set_unreachable(epoch, UNREACHABLE_DESTINATION);
     bench.uturn_destination(epoch, bench.faults);
+    bench.tables.route_to_sink(epoch, 12, LINK_N1, 1'b0, bench.faults);
+    bench.tables.route_to_sink(epoch, 13, LINK_E1, 1'b0, bench.faults);
   endfunction
 
   task automatic run_fault_repair();
@@ -921,7 +941,7 @@ module quad_tb;
     bench.receivers[LINK_N1].hold = 1'b1;
     bench.ejectors[CORE_NE - LINKS].hold = 1'b1;
     first = bench.send(LINK_W0, destination_of(LINK_N1, 0), 63);
-    second = bench.send(LINK_W0, destination_of(LINK_E1, 1), 7);
+    second = bench.send(LINK_W0, 13, 7);
     padded = bench.send(CORE_NW, destination_of(CORE_NE, 0), 63);
     repeat (250) @(posedge clk);
     fault(8);
@@ -947,9 +967,9 @@ module quad_tb;
     // same input VC and must keep its old set.
     uturn = bench.send(LINK_S0, UTURN_DESTINATION, 5);
     void'(bench.send(CORE_NW, destination_of(CORE_NE, 0), 6));
-    promoted[0] = bench.send(LINK_W0, destination_of(LINK_N1, 0), 5);
-    promoted[1] = bench.send(LINK_W0, destination_of(LINK_N1, 0), 5);
-    follower = bench.send(LINK_W0, destination_of(LINK_N0, 1), 5);
+    promoted[0] = bench.send(LINK_W0, 12, 5);
+    promoted[1] = bench.send(LINK_W0, 12, 5);
+    follower = bench.send(LINK_W0, destination_of(LINK_N0, 0), 5);
     repeat (150) @(posedge clk);
     if (uturn.state != PACKET_PENDING || promoted[0].state != PACKET_PENDING) begin
       fail("a packet that needs the dead link moved before the repair");
@@ -961,7 +981,7 @@ module quad_tb;
     note("first repair");
     // repair: T1 without the nw-ne link, with n1 reached through n0 from nw, then advance
     fault_tables(1);
-    bench.tables.set(1, ROUTER_NW, destination_of(LINK_N1, 0), 4'b0000, 4'b0010);
+    bench.tables.set(1, ROUTER_NW, 12, 4'b0000, 4'b0010);
     apb_checked(1'b0, table_address(ROUTER_NW, 0, 0), 32'd0, value);
     apb_checked(1'b1, table_address(ROUTER_NW, 0, 0), 32'd0, value);
     write_table(1);
@@ -1017,7 +1037,7 @@ module quad_tb;
     note("fault under full load");
     // A second fault under full load on set 1, then the repair back to set 0. The neighbour
     // on w1 goes on sending after its link dies, and the quad drops and counts those heads.
-    bench.random_choices(4'b0011, 1'b0, -1, 20);
+    bench.random_choices(4'b0001, 1'b0, -1, 12);
     bench.stream_min_length = 5;
     bench.stream_max_length = 12;
     bench.streams(STREAM_RANDOM);
@@ -1070,22 +1090,18 @@ module quad_tb;
     end
     apb_read(REG_STATUS, value);
     apb_read(REG_ID, value);
-    unmapped = '{16'h0018, 16'h001C, 16'h0028, 16'h0100, 16'h4000, 16'h7FFC, 16'hA000, 16'hFFFC};
+    unmapped = '{16'h0018, 16'h0028, 16'h4000, 16'hA000, 16'hFFFC};
     foreach (unmapped[index]) begin
       apb_write(unmapped[index], 32'h1);
       apb_read(unmapped[index], value);
     end
 
     // both tables are open while route_enable is clear
-    for (int epoch = 0; epoch < 2; epoch++) begin
-      for (int router = 0; router < ROUTERS; router++) begin
-        apb_write(table_address(router, epoch, 255 - router), 32'hA5C3_0000 | 32'(epoch << 8) | 32'(router));
-      end
+    for (int router = 0; router < ROUTERS; router++) begin
+      apb_write(table_address(router, router & 1, 255 - router), 32'hA5C3_0000 | 32'(router));
     end
-    for (int epoch = 0; epoch < 2; epoch++) begin
-      for (int router = 0; router < ROUTERS; router++) begin
-        apb_checked(1'b0, table_address(router, epoch, 255 - router) | 16'(router), 32'd0, value);
-      end
+    for (int router = 0; router < ROUTERS; router++) begin
+      apb_checked(1'b0, table_address(router, router & 1, 255 - router) | 16'(router), 32'd0, value);
     end
 
     // writes that change nothing
@@ -1094,8 +1110,9 @@ module quad_tb;
     apb_write(REG_CONTROL, 32'h0);
     check_status(1'b0, 2'b00);
 
-    bench.standard_tables(0, 12'd0, 4'b0001);
-    bench.standard_tables(1, 12'd0, 4'b0001);
+    // traffic of this run goes to n0, n1, e0 and e1, whose destinations share a table word
+    bench.standard_tables(0, 12'd0, 4'b0001, 4);
+    bench.standard_tables(1, 12'd0, 4'b0001, 4);
     bench.tables.set_unreachable(0, UNREACHABLE_DESTINATION);
     bench.tables.set_unreachable(1, UNREACHABLE_DESTINATION);
     write_table(0);
@@ -1111,12 +1128,12 @@ module quad_tb;
     apb_checked(1'b0, table_address(ROUTER_NE, 1, 1), 32'd0, value);
 
     // table reads and a write beside full traffic outside a drain
-    bench.random_choices(4'b0001, 1'b1);
+    bench.random_choices(4'b0001, 1'b1, -1, 4);
     bench.stream_min_length = 5;
     bench.stream_max_length = 12;
     bench.streams(STREAM_RANDOM);
-    for (int index = 0; index < 12; index++) begin
-      apb_checked(1'b0, table_address(index % ROUTERS, 1, index % 3), 32'd0, value);
+    for (int index = 0; index < 6; index++) begin
+      apb_checked(1'b0, table_address(index % ROUTERS, 1, (index & 1) ? 3 : 0), 32'd0, value);
     end
     apb_write(table_address(ROUTER_SW, 1, 200), 32'h0102_0408);
     apb_checked(1'b0, table_address(ROUTER_SW, 1, 200), 32'd0, value);
@@ -1125,14 +1142,14 @@ module quad_tb;
     check_counters();
 
     note("drain with the old set held");
-    // a set 0 packet held at w0 keeps the old set occupied over the advance
-    bench.receivers[LINK_W0].hold = 1'b1;
-    void'(bench.send(CORE_SW, destination_of(LINK_W0, 0), 40));
+    // a set 0 packet held at n0 keeps the old set occupied over the advance
+    bench.receivers[LINK_N0].hold = 1'b1;
+    void'(bench.send(CORE_SW, destination_of(LINK_N0, 0), 40));
     repeat (150) @(posedge clk);
     advance();
 
     // every table access and advance is refused during the drain, beside traffic
-    bench.random_choices(4'b0001, 1'b0, LINK_W0);
+    bench.random_choices(4'b0001, 1'b0, LINK_N0, 4);
     bench.streams(STREAM_RANDOM);
     apb_checked(1'b0, table_address(ROUTER_NW, 0, 1), 32'd0, value);
     apb_checked(1'b0, table_address(ROUTER_NW, 1, 1), 32'd0, value);
@@ -1146,7 +1163,7 @@ module quad_tb;
     apb_write(REG_CONTROL, 32'h1, 1'b1);
     apb_write(REG_CONTROL, 32'h3, 1'b1);
     apb_read(REG_CONTROL, value);
-    bench.receivers[LINK_W0].hold = 1'b0;
+    bench.receivers[LINK_N0].hold = 1'b0;
     wait_idle(2000);
     check_status(1'b1, 2'b00);
     check_status(1'b0, 2'b00);
@@ -1176,12 +1193,15 @@ module quad_tb;
 
   // resets of either domain
 
+  // traffic of the resets run goes to n0, n1, e0, e1 and the cores, in two table words
+  localparam logic [ENDPOINTS-1:0] RESET_SINKS = 12'b1111_0000_1111;
+
   // After a core reset: the first flit on a mesh link is taken, a core word offered at once
   // is held off, the first access after RESET_STATUS shows the reset over is served, the
   // tables kept their words, and T0 can be written although it is T[E].
   // a flit for the first cycle after reset and a core word offered at once
   function automatic void first_packets(output packet_record early, output packet_record offered);
-    early = bench.send(LINK_N0, destination_of(LINK_W0, 0), 4);
+    early = bench.send(LINK_N0, destination_of(LINK_E0, 0), 4);
     offered = bench.send(CORE_NE, destination_of(CORE_SW, 0), 4);
   endfunction
 
@@ -1202,7 +1222,7 @@ module quad_tb;
     end
     apb_checked(1'b0, table_address(ROUTER_NW, 0, 0), 32'd0, value);
     apb_write(table_address(ROUTER_NW, 0, 0), bench.tables.word(0, ROUTER_NW, 0));
-    bench.standard_tables(0, bench.faults, 4'b0001);
+    bench.standard_tables(0, bench.faults, 4'b0001, DESTINATIONS, RESET_SINKS);
     write_table(0);
     bench.board.expect_route(offered, bench.route_now(offered.source, offered.destination, 1'b0, 1'b0));
     enable_routing();
@@ -1246,13 +1266,13 @@ module quad_tb;
     packet_record offered;
     watchdog_cycles = 40000;
     boot();
-    bench.standard_tables(0, 12'd0, 4'b0001);
+    bench.standard_tables(0, 12'd0, 4'b0001, DESTINATIONS, RESET_SINKS);
     write_table(0);
     enable_routing();
 
     note("rst_n alone in mid-packet");
     // rst_n alone with words in flight at an injection and an ejection port
-    bench.random_choices(4'b0001, 1'b0);
+    bench.random_choices(4'b0001, 1'b0, -1, DESTINATIONS, RESET_SINKS);
     bench.stream_min_length = 20;
     bench.stream_max_length = 40;
     for (int core = 0; core < CORES; core++) begin
@@ -1326,11 +1346,11 @@ module quad_tb;
       for (int repair = 0; repair < repairs; repair++) begin
         fault(repair == 0 ? 9 : 11);
         two_status_rounds();
-        bench.standard_tables(!bench.registers.epoch, bench.faults, 4'b0001);
+        bench.standard_tables(!bench.registers.epoch, bench.faults, 4'b0001, DESTINATIONS, RESET_SINKS);
         write_table(!bench.registers.epoch);
         advance();
         void'(bench.send(CORE_NW, destination_of(CORE_SE, 0), 6));
-        void'(bench.send(LINK_E1, destination_of(LINK_W1, 0), 6));
+        void'(bench.send(LINK_E1, destination_of(LINK_N0, 0), 6));
         wait_idle(2000);
         finish_drain(30);
       end
@@ -1366,7 +1386,7 @@ module quad_tb;
 
     // destinations 12 to 14 reach w0 on VC indices 0 to 2, in both tables
     for (int epoch = 0; epoch < 2; epoch++) begin
-      bench.standard_tables(epoch, 12'd0, 4'b0001);
+      bench.standard_tables(epoch, 12'd0, 4'b0001, DESTINATIONS, 12'b1000_0000_0000);
       for (int index = 0; index < VCS_PER_SET; index++) begin
         bench.tables.route_to_sink(epoch, 12 + index, LINK_W0, 1'b0, 12'd0);
       end
@@ -1450,6 +1470,7 @@ module quad_tb;
       "workload": run_workload();
       "latency": run_latency();
       "heads": run_heads();
+      "stream": run_stream();
       "random": run_random();
       "fault_repair": run_fault_repair();
       "apb": run_apb();

@@ -25,8 +25,9 @@ package quad_tb_pkg;
   localparam int STREAM_FIXED = 1;
   localparam int STREAM_RANDOM = 2;
 
-  localparam int UNREACHABLE_DESTINATION = 60;
-  localparam int UTURN_DESTINATION = 100;
+  // spare destinations between variants 0 and 1
+  localparam int UNREACHABLE_DESTINATION = 14;
+  localparam int UTURN_DESTINATION = 15;
 
   // link_fault to port_dead, in cycles after the edge that drives link_fault
   localparam int FAULT_REACTION = 5;
@@ -672,9 +673,9 @@ package quad_tb_pkg;
         end else begin
           destination = stream_choices[source][random.below(stream_choice_count[source])];
         end
-        // variant 3 turns down at its first router, so a neighbour may send it down already
+        // variant 1 turns down at its first router, so a neighbour may send it down already
         void'(send(source, destination, random.range(stream_min_length, stream_max_length) - 1,
-                   !is_core(source) && destination / 16 == 3 && random.chance(50)));
+                   !is_core(source) && destination / 16 == 1 && random.chance(50)));
       end
     endfunction
 
@@ -684,13 +685,14 @@ package quad_tb_pkg;
       end
     endfunction
 
-    // destinations of the variants in the mask below the limit, leaving out one sink
-    function void random_choices(logic [3:0] variants, bit with_unreachable, int excluded = -1, int limit = DESTINATIONS);
+    // destinations of the variants in the mask below the limit, for the sinks in the mask
+    function void random_choices(logic [3:0] variants, bit with_unreachable, int excluded = -1, int limit = DESTINATIONS,
+                                 logic [ENDPOINTS-1:0] sinks = '1);
       for (int source = 0; source < ENDPOINTS; source++) begin
         int count;
         count = 0;
         for (int sink = 0; sink < ENDPOINTS; sink++) begin
-          if ((sink == source && !is_core(source)) || sink == excluded) begin
+          if ((sink == source && !is_core(source)) || sink == excluded || !sinks[sink]) begin
             continue;
           end
           for (int variant = 0; variant < 4; variant++) begin
@@ -721,9 +723,9 @@ package quad_tb_pkg;
           stream_destination[endpoint_at(router, PORT_LC)] = destination_of(endpoint_at(counter, PORT_XO), 0);
           stream_destination[endpoint_at(router, PORT_YO)] = destination_of(endpoint_at(router, PORT_LC), 0);
         end else begin
-          stream_destination[endpoint_at(router, PORT_XO)] = destination_of(endpoint_at(neighbour_of(router, PORT_XI), PORT_XO), 1);
-          stream_destination[endpoint_at(router, PORT_YO)] = destination_of(endpoint_at(neighbour_of(router, PORT_YI), PORT_YO), 1);
-          stream_destination[endpoint_at(router, PORT_LC)] = destination_of(endpoint_at(router, PORT_LC), 2);
+          stream_destination[endpoint_at(router, PORT_XO)] = destination_of(endpoint_at(neighbour_of(router, PORT_XI), PORT_XO), 0);
+          stream_destination[endpoint_at(router, PORT_YO)] = destination_of(endpoint_at(neighbour_of(router, PORT_YI), PORT_YO), 0);
+          stream_destination[endpoint_at(router, PORT_LC)] = destination_of(endpoint_at(router, PORT_LC), 0);
         end
       end
     endfunction
@@ -787,21 +789,22 @@ package quad_tb_pkg;
       return injecting && ejecting;
     endfunction
 
-    // Every sink has destinations sink + 16 * variant, and variant 3 turns down at once. Only
-    // the variants in the mask and the destinations below the limit are written, to keep
-    // the table writes of a run short.
-    function void standard_tables(int epoch, logic [11:0] avoid, logic [3:0] variants, int limit = DESTINATIONS);
+    // Every sink has destinations sink + 16 * variant, and variant 1 turns down at once. Only
+    // the variants and sinks in the masks and the destinations below the limit are written,
+    // because every table word costs a run about 60 cycles of APB3 access.
+    function void standard_tables(int epoch, logic [11:0] avoid, logic [3:0] variants, int limit = DESTINATIONS,
+                                  logic [ENDPOINTS-1:0] sinks = '1);
       for (int sink = 0; sink < ENDPOINTS; sink++) begin
         for (int variant = 0; variant < 4; variant++) begin
-          if (variants[variant] && destination_of(sink, variant) < limit) begin
-            tables.route_to_sink(epoch, destination_of(sink, variant), sink, variant == 3, avoid);
+          if (variants[variant] && sinks[sink] && destination_of(sink, variant) < limit) begin
+            tables.route_to_sink(epoch, destination_of(sink, variant), sink, variant == 1, avoid);
           end
         end
       end
     endfunction
 
-    // Destination 100 reaches n1 from s0 through nw in T0. Once the nw-ne link is dead, the
-    // repaired table sends it from nw back out of the port it came in on.
+    // The u-turn destination reaches n1 from s0 through nw in T0. Once the nw-ne link is
+    // dead, the repaired table sends it from nw back out of the port it came in on.
     function void uturn_destination(int epoch, logic [11:0] avoid);
       if (epoch == 0) begin
         tables.set(0, ROUTER_SW, UTURN_DESTINATION, 4'b1000, 4'b0000);
