@@ -1,6 +1,7 @@
 # Free tracks of a layer along one stretch of an edge, in microns. A track is free when it keeps a
-# pitch clear of every supply strap on that layer, because the pin's wire leaves along the track.
-proc free_tracks {layer_name begin end} {
+# pitch clear of every supply strap on that layer, because the pin's wire leaves along the track,
+# and when no pin stands on it yet on the same edge.
+proc free_tracks {layer_name begin end edge} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
@@ -23,6 +24,28 @@ proc free_tracks {layer_name begin end} {
           lappend straps [list [$wire yMin] [$wire yMax]]
         } else {
           lappend straps [list [$wire xMin] [$wire xMax]]
+        }
+      }
+    }
+  }
+
+  set die [$block getDieArea]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set on_edge [switch $edge {
+          west { expr {[$box xMin] == [$die xMin]} }
+          east { expr {[$box xMax] == [$die xMax]} }
+          south { expr {[$box yMin] == [$die yMin]} }
+          north { expr {[$box yMax] == [$die yMax]} }
+        }]
+        if {[[$box getTechLayer] getName] ne $layer_name || !$on_edge} {
+          continue
+        }
+        if {$horizontal} {
+          lappend straps [list [expr {[$box yMin] - $pitch / 2}] [expr {[$box yMax] + $pitch / 2}]]
+        } else {
+          lappend straps [list [expr {[$box xMin] - $pitch / 2}] [expr {[$box xMax] + $pitch / 2}]]
         }
       }
     }
@@ -54,7 +77,7 @@ proc place_group {edge layer begin end pairs singles} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set tracks [free_tracks $layer $begin $end]
+  set tracks [free_tracks $layer $begin $end $edge]
   set pitch [expr {[[[[ord::get_db] getTech] findLayer $layer] getPitch] / double($dbu)}]
   set groups [concat $pairs [lmap name $singles {list $name}]]
   set count [llength $groups]

@@ -52,12 +52,19 @@ router-timing: router-place
 	  TIMING_DB=$(router_results)/3_place.odb TIMING_REPORTS=$(router_work)/reports/place
 
 # One session a corner, because a session with both would give the fast view the slow
-# clock-to-output.
-router-views: router-place
+# clock-to-output. A view is replaced only when its content changed, so the quad is not placed
+# again for nothing.
+$(router_work)/views/router.lef: router-place
 	$(router_run) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNER=WC \
-	  VIEW_CORNER=slow VIEW_DB=$(router_results)/3_place.odb VIEW_DIR=$(router_work)/views
+	  VIEW_CORNER=slow VIEW_DB=$(router_results)/3_place.odb VIEW_DIR=$(router_work)/views_new
 	$(router_run) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNER=BC \
-	  VIEW_CORNER=fast VIEW_DB=$(router_results)/3_place.odb VIEW_DIR=$(router_work)/views
+	  VIEW_CORNER=fast VIEW_DB=$(router_results)/3_place.odb VIEW_DIR=$(router_work)/views_new
+	mkdir -p $(@D)
+	for view in router.lef router_slow.lib router_fast.lib; do \
+	  cmp -s $(router_work)/views_new/$$view $(@D)/$$view || cp $(router_work)/views_new/$$view $(@D)/$$view; \
+	done
+
+router-views: $(router_work)/views/router.lef
 
 router-def: router-place
 	$(router_run) RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_def \

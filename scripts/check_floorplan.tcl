@@ -461,8 +461,11 @@ if {$level eq "router"} {
   pins_on xi_* east [expr {0.33 * $die_height}] $die_height
   pins_on lc_* east 0 [expr {0.33 * $die_height}]
   pins_on yi_* south 0 [expr {0.76 * $die_width}]
-  foreach pattern {cfg_* clk rst_n epoch draining port_dead* set_busy* discard scan_* test_mode} {
+  foreach pattern {cfg_* clk rst_n epoch draining port_dead* set_busy* discard scan_en test_mode} {
     pins_on $pattern south [expr {0.76 * $die_width}] $die_width
+  }
+  for {set chain 0} {$chain < 8} {incr chain} {
+    pins_on "scan_*\\\[$chain\\\]" south [expr {$chain * $die_width / 8}] [expr {($chain + 1) * $die_width / 8}]
   }
   foreach port {xi yi} {
     set apart {}

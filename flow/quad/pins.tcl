@@ -54,7 +54,7 @@ foreach bterm [$block getBTerms] {
   if {![dict exists $used $edge]} {
     dict set used $edge [dict create]
     set length [expr {($edge in {north south} ? [$die dx] : [$die dy]) / double($dbu)}]
-    dict set tracks $edge [free_tracks $layer 0 $length]
+    dict set tracks $edge [free_tracks $layer 0 $length $edge]
   }
   set best ""
   foreach track [dict get $tracks $edge] {
@@ -124,7 +124,7 @@ foreach core {nw ne sw se} {
     set begin [expr {$arm_middle + 0.5}]
     set end [expr {$arm_right - 0.5}]
   }
-  set on_m5 [expr {min([llength $names], ([llength [free_tracks M5 $begin $end]] - 1) / 2)}]
+  set on_m5 [expr {min([llength $names], ([llength [free_tracks M5 $begin $end $edge]] - 1) / 2)}]
   place_group $edge M5 $begin $end {} [lrange $names 0 [expr {$on_m5 - 1}]]
   place_group $edge M7 $begin $end {} [lrange $names $on_m5 end]
 }

@@ -54,15 +54,24 @@ place_group east M6 [expr {0.35 * $die_height}] [expr {0.97 * $die_height}] $pai
 lassign [link_pairs lc] pairs singles
 place_group east M6 [expr {0.02 * $die_height}] [expr {0.31 * $die_height}] $pairs $singles
 
+# scan pins
+# Each chain's pins stand in its own eighth of the south edge, where the stitcher's column bands for
+# that chain begin and end, and where the quad's scan wires pass along the horizontal arm.
+set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set centre [expr {($chain + 0.5) * $die_width / $chains}]
+  place_group south M5 [expr {$centre - 1.0}] [expr {$centre + 1.0}] \
+    [list [list "scan_out\[$chain\]" "scan_in\[$chain\]"]] {}
+}
+
 # inner horizontal edge
 lassign [link_pairs yi] pairs singles
 place_group south M5 [expr {0.03 * $die_width}] [expr {0.74 * $die_width}] $pairs $singles
 
 # control at the inner corner
-# Scan pins come first, nearest the west channel of the quad, and the clock pin last, nearest the
-# centre of the quad where its tree branches.
+# The clock pin comes last, nearest the centre of the quad where its tree branches.
 set control {}
-foreach pattern {scan_in* scan_out* scan_en test_mode cfg_* epoch draining port_dead* set_busy* discard rst_n clk} {
+foreach pattern {scan_en test_mode cfg_* epoch draining port_dead* set_busy* discard rst_n clk} {
   set matched {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
