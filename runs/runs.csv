@@ -1,0 +1,15 @@
+run,commit,level,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization_pct
+router-s1,a44a1d3 without repair; die 153.36 x 167.4,router,scratch synthesis of the working tree after 001be9a (19509 registers),place,-264.2,-136080.6,19.3,12 edges / 13 tracks,not run,67957,11943,59.6
+router-s2,a44a1d3; die 153.36 x 167.4,router,scratch synthesis of the working tree after 001be9a (19509 registers),place,-111.5,-58770.5,19.3,9 edges / 9 tracks,not run,68954,12045,60.0
+router-01,a44a1d3,router,earlier synthesis (19509 registers),place,-83.9,-3879.2,17.7,25 edges / 22 tracks,not run,65484,11959,58.7
+router-02,a44a1d3,router,RTL 1b59969 (19912 registers),place,41.9,0.0,18.0,1 edge / 1 track,not run,64429,11945,58.6
+router-03,47c6ff4,router,RTL 1b59969 (19912 registers),place,44.2,0.0,15.5,2 edges / 2 tracks,not run,64749,12001,58.8
+quad-01,eb8e00c with the outline of a44a1d3,quad,earlier synthesis,place,11.7,0.0,23.9,10587 edges short of tracks,not run,24605,4786,88.0
+quad-02,a44a1d3,quad,earlier synthesis,place,-5.5,-5.5,24.7,0,not run,24472,4776,87.4
+quad-03,a44a1d3,quad,synthesized against router-02 views,place,-6.4,-16.8,9.9,0,not run,24443,4812,87.4
+quad-04,47c6ff4,quad,synthesized against router-02 views,place,26.0,0.0,20.9,0,not run,24408,4776,87.3
+quad-05,086924c,quad,synthesized against router-03 views,place,26.7,0.0,12.6,0,not run,24552,4810,87.4
+router-04,086924c,router,RTL 41d9045 (19942 registers),place,39.1,0.0,15.2,48 edges / 44 tracks,not run,65183,12030,58.9
+quad-06,086924c,quad,synthesized against router-03 views,place,-36.0,-69.2,22.7,0,not run,24766,4795,87.3
+router-05,87759c4,router,RTL 41d9045 (19942 registers),place,28.2,0.0,17.4,76 edges / 58 tracks,not run,65221,12054,59.0
+quad-07,87759c4,quad,synthesized against router-05 views,place,0.9,0.0,23.2,0,not run,24987,4810,87.4
