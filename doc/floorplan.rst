@@ -1,0 +1,303 @@
+Floorplan
+=========
+
+The quad is 359.42 um square. A router stands in each corner, 5 um in from
+the die edge, with its outer edges toward the edge of the die. The vertical
+arm between the west and east routers is 40 um wide and holds all of the
+top's logic and its eight queue memories. The horizontal arm between the
+north and south routers is a plain channel of 11.9 um, and so is the 5 um ring
+round the die. The router is 154.71 x 168.75 um, 14 um taller than it is
+wide, which is what keeps the outline square with arms of 40 and 12 um.
+
+.. image:: images/quad_placed.png
+   :width: 480
+
+The placed quad of run quad-07, with the routers drawn as their abstracts.
+
+.. image:: images/router_placed.png
+   :width: 400
+
+The placed router of run router-05, in its own frame.
+
+Router outline
+--------------
+
+The outline is sized from the first synthesis, at the specification's
+starting utilization of 56 %. Utilization is the area of the cells after
+the scan swap, with the memories, over the core. The swap is part of the
+floorplan step, so the scan flops count from the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Memories, 8 of 8.36 x 33.6 um and 2 of 8.36 x 42.0 um
+     - 2,949
+   * - Cells after the scan swap (RTL 1b59969, 57,338 cells)
+     - 11,273
+   * - Total
+     - 14,222
+
+At 56 % the core needs 14,222 / 0.56 = 25,396 um2. A core w wide and
+w + 14 tall with w (w + 14) = 25,396 um2 gives w = 152.5 um. On the site and
+row grid the core is 152.55 x 166.59 um (25,413 um2, 55.96 %), and a margin
+of 1.08 um on every side makes the die 154.71 x 168.75 um. The RTL of 41d9045
+fills the same core to 56.0 % at the floorplan and 59.0 % once placed.
+
+Router memories
+---------------
+
+Each mesh port's pair of flit memories stands against the edge of its link,
+with its pins toward the logic, so that the input register between pin and
+memory is short. The low half of the flit is in the memory nearer the low
+data pins. The pairs are found by tracing each memory's write data back to
+the flit inputs that feed it, so the script needs no instance names. The two
+route tables face each other across a 20 um gap in the middle of the core,
+where the shared lookup and the allocators sit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memories
+     - Edge
+     - Arrangement
+     - Orientation
+   * - ``xo`` pair
+     - West
+     - Stacked against the edge, centred on its height
+     - MY, pins east
+   * - ``yo`` pair
+     - North
+     - Back to back against the edge, centred on its width
+     - R0 and MY, pins west and east
+   * - ``xi`` pair
+     - East
+     - Stacked against the edge, centred at 66 % of its height, above the
+       local port's pins
+     - R0, pins west
+   * - ``yi`` pair
+     - South
+     - Back to back against the edge, centred at 37.5 % of its width,
+       west of the control pins
+     - R0 and MY, pins west and east
+   * - Tables T0 and T1
+     - None
+     - Middle of the core, 20 um apart
+     - MY and R0, pins toward each other
+
+Every memory's y is on the 48 nm grid, which puts its pins on M4 tracks in
+R0 and MY, and every x is on the placement site. A memory either touches the
+core edge or stands at least 14 um from anything else, because a row piece
+narrower than 14 um beside a macro gets no tap. The rows keep 2 um from every
+memory, and a soft margin keeps the placer's cells 4 um away.
+
+Router pins
+-----------
+
+Pins are named in the router's own frame, which is the north-west copy's.
+Pins on the west and east edges are on M6 and those on the north and south
+edges on M5, so that they can pass over the memories, whose obstructions
+reach M4. No pin stands within a track of a supply strap on its layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Stretch of the edge
+   * - ``xo_*``
+     - West
+     - 4 % to 96 % of the height
+   * - ``yo_*``
+     - North
+     - 4 % to 96 % of the width
+   * - ``xi_*``
+     - East
+     - 35 % to 97 % of the height
+   * - ``lc_*``
+     - East
+     - 2 % to 31 % of the height, at the inner corner
+   * - ``yi_*``
+     - South
+     - 3 % to 74 % of the width
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - South
+     - Within 1 um of (k + 0.5) / 8 of the width
+   * - ``cfg_*``, ``epoch``, ``draining``, ``port_dead``, ``set_busy``,
+       ``discard``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``
+     - South
+     - 78 % to 98 % of the width, ``clk`` last, nearest the inner corner
+
+On every link, each output bit and the input bit of the same name stand on
+neighbouring tracks, outputs first. A mirrored neighbour has its pins at the
+same places, so each inner-link wire across the arm or channel is offset by
+one track from a straight line. Low data bits come first along the edge,
+then the framing bits and credits, then the high data bits.
+
+Router power grid
+-----------------
+
+The core grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
+0.288 um, each net at a pitch of 10.8 um. The M6 straps are the router's
+supply pins, and the quad lands its M7 straps on them wherever they cross,
+so the router has no ring. Each memory gets M5 straps of 0.12 um at a pitch
+of 2.16 um, joined to its M4 rails, because the core straps are too sparse to
+be sure of crossing an 8.36 um macro. Signals route on M2 to M6.
+
+Router scan
+-----------
+
+Every flop is swapped for its scan twin after the floorplan. The kit's scan
+flops have only a QN output, so each stage of a chain inverts. The eight
+chains are stitched after global placement along a serpentine of 5.4 um
+column bands, cut into runs of equal length, one run to each eighth of the
+width, so that every chain begins and ends near its own pins on the south
+edge. Each run ends on the flop nearer its output pin.
+
+Quad outline
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Sum
+     - Size (um)
+   * - Across
+     - 5 + 154.71 + 40.0 + 154.71 + 5
+     - 359.42
+   * - Up
+     - 5 + 168.75 + 11.92 + 168.75 + 5
+     - 359.42
+
+The routers are placed R0 in the north-west corner, MY in the north-east,
+MX in the south-west and R180 in the south-east, and each is known by the
+boundary link on its ``xo`` port (``w0``, ``e0``, ``w1`` and ``e1``). Placed
+on the routing tracks, the arm is 40.00 um, the channel 11.94 um and the ring
+4.95 to 5.04 um.
+
+Vertical arm
+------------
+
+The arm's width is set by the core ports. The NW and NE core ports have 260
+pins each, all on the north edge of the arm, and the SW and SE ports as many
+on the south edge. A core's pins take the half of the arm on its own side,
+about 19 um. There M5 holds 172 of them two tracks apart, once the supply
+straps are kept clear, and M7 the other 88. A narrower arm would push the
+pins onto single tracks.
+
+Each network interface's pair of queue memories stands against its router's
+inner edge, beside the router's local port pins, with its own pins toward the
+middle of the arm. Standing flush leaves no row piece between memory and
+router, and the 23.2 um between the two columns holds the logic. The north
+pairs start at the bottom of their routers and the south pairs end at the
+top of theirs, so the epoch controller, APB3 slave and fault synchronisers
+fill the middle of the arm at the level of the channel.
+
+Channels and ring
+-----------------
+
+The horizontal arm carries the inner links between the north and south
+routers and the wires from the west edge to the centre. A soft blockage keeps
+the placer's logic out of it and leaves room for buffers. The ring holds the
+port buffers of the boundary links. These are inserted after global
+placement, each at its own pin, because the placer moved them out of the
+thin ring (run record ``runs/quad-port-buffers.rst``).
+
+Quad pins
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge and place
+     - Layer
+   * - Boundary links ``n0``, ``n1`` / ``s0``, ``s1``
+     - North / south edge, each pin facing the router pin that it joins
+     - M5
+   * - Boundary links ``w0``, ``w1`` / ``e0``, ``e1``
+     - West / east edge, each pin facing its router pin
+     - M6
+   * - ``core_nw_*``, ``core_ne_*``
+     - North edge, in the arm, each core on its own side
+     - M5 and M7
+   * - ``core_sw_*``, ``core_se_*``
+     - South edge, in the arm
+     - M5 and M7
+   * - ``apb_*``, ``pclk``, ``presetn``
+     - West edge, from 5 um below to 5 um above the channel
+     - M4
+   * - ``link_fault``, ``scan_*``, ``test_mode``, ``rst_n``
+     - West edge, as the APB3 pins
+     - M6
+   * - ``clk``
+     - South edge, 1.5 to 3.5 um from the south-west corner
+     - M5
+
+The tile's clock spine taps the quad at the ``clk`` pin in the south-west
+corner. The clock tree is not built yet.
+
+Quad power grid
+---------------
+
+The grid has M1 and M2 rails, M5 and M6 straps as in the router for the
+arm's own cells, M7 straps of 0.544 um at 10.8 um, and M8 and M9 straps of
+1.6 um at 32.4 um. The M9 straps are the quad's supply pins. Each router is
+joined from the M7 straps to its M6 pins, and the queue memories get their
+own M5 straps as in the router. The kit's rules want 45 nm between V6 cuts,
+so the M6 to M7 vias use a cut pitch of 0.078 um, and the M8 to M9 vias a
+pitch of 0.114 um.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` reads each level's placed DEF and flow
+settings and holds them to this floorplan: outline, utilization between 50
+and 66 % once placed, memory edges, orientation and pin tracks, memories
+facing logic, keep-outs, a tap within 30 um of every cell in its row, pin
+sides and stretches, the one-track pairs of the inner edges, channel widths,
+routing and supply layers, and every scan chain traced from port to port,
+with none ending on a synchroniser's first stage. ``make floorplan-check``
+runs it on both levels, and ``make floorplan-check-bad`` runs it on a router
+with a memory turned outward, a pin on the wrong edge, a chain cut open and a
+cell in a keep-out, and fails unless the check names each fault.
+
+Results
+-------
+
+Setup and hold are at SS in ``func`` mode with ideal clocks and placement
+parasitics, and congestion is from a trial global route. The memories have a
+typical view only, so figures through them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Cells
+     - Utilization
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Gcell edges over capacity
+   * - Router
+     - router-05
+     - 65,221
+     - 59.0 %
+     - +28.2
+     - 0
+     - +17.4
+     - 76
+   * - Quad, own logic
+     - quad-07
+     - 24,987
+     - 87.4 % with routers
+     - +0.9
+     - 0
+     - +23.2
+     - 0
+
+Clock trees, routing, DRC, the power grid's drop and the timing corners
+other than SS have not been run on this floorplan.
