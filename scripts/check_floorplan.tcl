@@ -380,6 +380,58 @@ proc first_stage {flop async} {
   return 0
 }
 
+# The scan enable reaches every scan flop through a tree of buffers and inverter pairs, with no net
+# of the tree loading more than 64 flops.
+proc scan_enable_tree {flops} {
+  set bterm [$::block findBTerm scan_en]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    check 0 "scan_en drives a tree"
+    return
+  }
+  set reached 0
+  set inverted 0
+  set widest 0
+  set frontier [list [list [$bterm getNet] 0]]
+  set seen [dict create]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach item $frontier {
+      lassign $item net parity
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SE"} {
+          incr reached
+          incr loads
+          if {$parity} {
+            incr inverted
+          }
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+          set flip [expr {[string match *INV* $master] ? !$parity : $parity}]
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [list [$output getNet] $flip]
+            }
+          }
+        }
+      }
+      set widest [expr {max($widest, $loads)}]
+    }
+    set frontier $next
+  }
+  check [expr {$reached == [llength $flops] && $inverted == 0}] \
+    "scan_en reaches all [llength $flops] scan enables uninverted ($reached reached, $inverted inverted)"
+  check [expr {$widest <= 64}] "scan_en is a tree, at most 64 flops on a net ($widest)"
+}
+
 proc scan_chains {chains async} {
   set all_flops {}
   set plain {}
@@ -411,6 +463,7 @@ proc scan_chains {chains async} {
     incr stitched [llength $result]
   }
   check [expr {$stitched == [llength $all_flops]}] "all [llength $all_flops] scan flops are on a chain ($stitched are)"
+  scan_enable_tree $all_flops
 }
 
 if {$level eq "router"} {

@@ -22,10 +22,11 @@ set die [$block getDieArea]
 place_pin -pin_name {xo_flit_in_data[0]} -layer M5 -location [list 60.0 [expr {[$die yMax] / 1000.0}]] \
   -force_to_die_boundary
 
-# a chain cut open
+# a chain cut open, and the same flop taken off the scan enable
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     [$inst findITerm SI] disconnect
+    [$inst findITerm SE] disconnect
     break
   }
 }
