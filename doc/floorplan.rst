@@ -258,11 +258,13 @@ settings and holds them to this floorplan: outline, utilization between 50
 and 66 % once placed, memory edges, orientation and pin tracks, memories
 facing logic, keep-outs, a tap within 30 um of every cell in its row, pin
 sides and stretches, the one-track pairs of the inner edges, channel widths,
-routing and supply layers, and every scan chain traced from port to port,
-with none ending on a synchroniser's first stage. ``make floorplan-check``
+routing and supply layers, every scan chain traced from port to port, with
+none ending on a synchroniser's first stage, and the scan enable's buffer
+tree. ``make floorplan-check``
 runs it on both levels, and ``make floorplan-check-bad`` runs it on a router
-with a memory turned outward, a pin on the wrong edge, a chain cut open and a
-cell in a keep-out, and fails unless the check names each fault.
+with a memory turned outward, a pin on the wrong edge, a chain cut open, a
+flop off the scan enable and a cell in a keep-out, and fails unless the check
+names each fault.
 
 Results
 -------
