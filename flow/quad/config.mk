@@ -41,3 +41,6 @@ export SCAN_ASYNC_INPUTS = link_fault* rst_n presetn
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(quad_flow)/global_place.tcl
 export POST_RESIZE_TCL = $(quad_flow)/../repair.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(quad_flow)/layer_rc.tcl
