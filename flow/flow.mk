@@ -57,10 +57,12 @@ router-timing: router-place
 $(router_work)/views/router.lef: router-place
 	$(router_run) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNER=WC \
 	  VIEW_CORNER=slow VIEW_DB=$(router_results)/3_place.odb VIEW_DIR=$(router_work)/views_new
+	$(router_run) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typical CORNER=TC \
+	  VIEW_CORNER=typical VIEW_DB=$(router_results)/3_place.odb VIEW_DIR=$(router_work)/views_new
 	$(router_run) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNER=BC \
 	  VIEW_CORNER=fast VIEW_DB=$(router_results)/3_place.odb VIEW_DIR=$(router_work)/views_new
 	mkdir -p $(@D)
-	for view in router.lef router_slow.lib router_fast.lib; do \
+	for view in router.lef router_slow.lib router_typical.lib router_fast.lib; do \
 	  cmp -s $(router_work)/views_new/$$view $(@D)/$$view || cp $(router_work)/views_new/$$view $(@D)/$$view; \
 	done
 
