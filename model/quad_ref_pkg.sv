@@ -12,7 +12,7 @@ package quad_ref_pkg;
   localparam int DESTINATIONS = 1024;
   localparam int TABLE_WORDS = 256;
 
-  // endpoints: boundary links n0 n1 e0 e1 s0 s1 w0 w1, then cores nw ne sw se
+  // endpoints, boundary links then cores
   localparam int LINK_N0 = 0;
   localparam int LINK_N1 = 1;
   localparam int LINK_E0 = 2;
@@ -31,7 +31,7 @@ package quad_ref_pkg;
   localparam int ROUTER_SW = 2;
   localparam int ROUTER_SE = 3;
 
-  // router ports in the router's own frame, also the mask bit order
+  // router ports, also the mask bit order
   localparam int PORT_XO = 0;
   localparam int PORT_YO = 1;
   localparam int PORT_XI = 2;
@@ -75,7 +75,7 @@ package quad_ref_pkg;
   localparam int PACKET_RECEIVING = 5;
   localparam int PACKET_WITHDRAWN = 6;
 
-  // hop latency at zero load, input pin to output pin of one router
+  // hop latency at zero load
   localparam int HOP_CYCLES = 5;
 
   function automatic int queue_depth(int queue);
@@ -177,16 +177,6 @@ package quad_ref_pkg;
     endcase
   endfunction
 
-  function automatic int inner_port_toward(int router, int other);
-    if (neighbour_of(router, PORT_XI) == other) begin
-      return PORT_XI;
-    end
-    if (neighbour_of(router, PORT_YI) == other) begin
-      return PORT_YI;
-    end
-    return NO_PORT;
-  endfunction
-
   function automatic int fault_bit(int router, int port);
     case (port)
       PORT_XO, PORT_YO: return endpoint_at(router, port);
@@ -231,7 +221,7 @@ package quad_ref_pkg;
     return header;
   endfunction
 
-  // the top bit keeps every payload word non-zero, so zero padding is always seen
+  // The top bit keeps every payload word non-zero, so that padding is always seen.
   function automatic logic [127:0] payload_word(int id, int index);
     logic [127:0] word;
     word[127:96] = id;
@@ -361,7 +351,7 @@ package quad_ref_pkg;
       return 1'b0;
     endfunction
 
-    // route of one head through the quad, as the table rules give it
+    // route of one head through the quad
     function route_result route(int source, int destination, bit epoch, bit phase, logic [11:0] faults, bit current_epoch, bit draining);
       route_result result;
       int router;
@@ -452,11 +442,9 @@ package quad_ref_pkg;
       return result;
     endfunction
 
-    // Every router sends a destination toward its sink over the shortest live paths. The
-    // attached router exits through the down mask, the others list every inner port on a
-    // shortest path, xi first by port order. With down_early the inner ports sit in the
-    // down mask as well, so a head turns down at its first router. A router with no path,
-    // and every router when the sink's own link is dead, gets the unreachable entry.
+    // Shortest live paths toward the sink, every inner port of one in the mask. With
+    // down_early the inner ports sit in the down mask too, so a head turns down at once.
+    // Routers with no path, or all when the sink's own link is dead, get 0xFF.
     function void route_to_sink(int epoch, int destination, int sink, bit down_early, logic [11:0] avoid);
       int sink_router;
       int sink_port;
@@ -507,8 +495,7 @@ package quad_ref_pkg;
     endfunction
   endclass
 
-
-  // whether a route leaves any router over the link with this fault bit
+  // route leaves over the faulted link
   function automatic bit route_uses(route_result result, int link_bit);
     if (result == null) begin
       return 1'b0;
@@ -521,8 +508,8 @@ package quad_ref_pkg;
     return 1'b0;
   endfunction
 
-  // The shared lookup serves one head a cycle, the oldest first and heads of one age in
-  // port order xo yo xi yi lc. Returns the cycles that head which waits for the lookup.
+  // The shared lookup serves one head a cycle, oldest first and then in port order
+  // xo yo xi yi lc. Returns the cycles that head which waits.
   function automatic int lookup_wait(int arrival [$], int port [$], int which);
     int served [$];
     int free_cycle;
@@ -560,7 +547,6 @@ package quad_ref_pkg;
     int length;
     bit phase_in;
     bit epoch_in;
-    bit epoch_known;
     int vc;
     int state;
     longint not_before;
@@ -594,7 +580,6 @@ package quad_ref_pkg;
       this.length = length;
       phase_in = phase;
       epoch_in = epoch;
-      epoch_known = !is_core(source);
       vc = destination % VCS_PER_SET;
       state = PACKET_PENDING;
       not_before = 0;
@@ -711,7 +696,7 @@ package quad_ref_pkg;
       end
     endfunction
 
-    // a fault or an epoch change leaves the outcome and the order of packets in flight open
+    // outcome and order left open by a fault or an epoch change
     function void loosen(packet_record record, int sinks [$], bit may_discard);
       if (record.finished()) begin
         return;
@@ -805,7 +790,7 @@ package quad_ref_pkg;
       end
     endfunction
 
-    // a payload word at a sink; zero words after an abort are the interface's padding
+    // payload word at a sink, where zero words are padding after an abort
     function void packet_word(packet_record record, logic [127:0] data, bit padding_allowed, string where);
       logic [127:0] expected;
       int index;
@@ -860,7 +845,7 @@ package quad_ref_pkg;
       record.done_cycle = cycle;
     endfunction
 
-    // a head that a dying boundary link carried in its last cycles, which the neighbour drops
+    // head carried by a dying boundary link, which the neighbour drops
     function void lose_head(logic [127:0] header, int sink, longint cycle);
       packet_record record;
       record = lookup(header, sink, endpoint_name(sink));
@@ -898,8 +883,8 @@ package quad_ref_pkg;
       return count;
     endfunction
 
-    // At the end of a phase every injected packet is accounted for. Returns the number
-    // of packets that vanished, which the discard count must equal.
+    // Every injected packet is accounted for at the end of a phase. Returns the number
+    // that vanished, which DISCARDS must equal.
     function int settle(longint cycle);
       int count;
       count = 0;
@@ -926,7 +911,7 @@ package quad_ref_pkg;
     endfunction
   endclass
 
-  // offset map and refusals
+  // register map and refusals
 
   class register_model;
     bit epoch;
@@ -984,7 +969,7 @@ package quad_ref_pkg;
       endcase
     endfunction
 
-    // PSLVERR expected for an access; old_set_occupied is what the quad holds at the time
+    // PSLVERR expected for an access, with the old set's occupancy at the time
     function bit refused(bit write, logic [15:0] address, logic [31:0] data, bit old_set_occupied, output string reason);
       logic [15:0] offset;
       offset = {address[15:2], 2'b00};
@@ -994,7 +979,7 @@ package quad_ref_pkg;
         return 1'b1;
       end
       if (write && read_only(address)) begin
-        reason = "write to a read-only offset";
+        reason = "write to a read-only register";
         return 1'b1;
       end
       if (needs_core(address) && core_in_reset) begin
@@ -1051,7 +1036,7 @@ package quad_ref_pkg;
       endcase
     endfunction
 
-    // value of the fields that the model knows; mask marks them
+    // expected read value and the mask of the fields the model knows
     function void expected_read(logic [15:0] address, output logic [31:0] value, output logic [31:0] mask);
       logic [15:0] offset;
       offset = {address[15:2], 2'b00};

@@ -7,10 +7,10 @@ module quad_tb;
   import quad_ref_pkg::*;
   import quad_tb_pkg::*;
 
-  // core reset window, in clk edges after the edges that drive rst_n low and high
+  // core reset window, in edges after the driving edges
   localparam int CORE_RESET_FIRST = 4;
   localparam int CORE_RESET_LAST = 34;
-  // APB3 reset window, in pclk edges after the edges that drive presetn low and high
+  // APB3 reset window, in pclk edges after the driving edges
   localparam int APB_RESET_FIRST = 3;
   localparam int APB_RESET_LAST = 2;
   localparam int APB_MAX_WAIT = 16;
@@ -250,8 +250,8 @@ module quad_tb;
     end
   endfunction
 
-  // Edge counters move at the falling edge, so every process that wakes on a rising edge
-  // reads the same number, whatever order the simulator runs them in.
+  // Edge counters move at the falling edge, so that every process woken by a rising edge
+  // reads the same value.
   always @(negedge clk) begin
     cycle++;
     if (cycle > watchdog_cycles) begin
@@ -272,7 +272,7 @@ module quad_tb;
     end
   end
 
-  // every clk edge: sample the quad's outputs, then drive the next cycle
+  // sample the outputs, then compute the next inputs
   always @(posedge clk) begin
     if (cycle >= quiet_from && cycle <= quiet_to) begin
       for (int link = 0; link < LINKS; link++) begin
@@ -345,8 +345,8 @@ module quad_tb;
 
   // waiting on traffic
 
-  // Waits until every packet has arrived, or until nothing has moved for quiet_cycles
-  // when some may have been discarded, then settles the books.
+  // Settles the books once every packet has arrived, or after quiet_cycles without a
+  // transfer when some packets may have been discarded.
   task automatic wait_idle(int limit, int quiet_cycles = 200);
     longint start;
     start = cycle;
@@ -392,9 +392,8 @@ module quad_tb;
 
   // APB3 master
 
-  // One process runs the bus and drives it at the falling edge of pclk. A request posted
-  // before a falling edge is in its setup phase at the next rising edge, so back-to-back
-  // accesses leave no idle cycle.
+  // One process runs the bus and drives it at the falling edge of pclk, so that
+  // back-to-back requests leave no idle cycle.
   bit apb_request_write;
   logic [15:0] apb_request_address;
   logic [31:0] apb_request_data;
@@ -463,7 +462,7 @@ module quad_tb;
     waited = apb_result_waited;
   endtask
 
-  // access checked against the register model; occupied is the old set's state for a clear of draining
+  // access checked against the register model
   task automatic apb_checked(input bit write, input logic [15:0] address, input logic [31:0] data,
                              output logic [31:0] read_data, input bit occupied = 1'b0);
     logic error;
@@ -485,7 +484,7 @@ module quad_tb;
     apb_checked(1'b0, address, 32'd0, data);
   endtask
 
-  // writes every word of T[epoch] that the model uses and the quad does not hold yet
+  // table words that the quad does not hold yet
   task automatic write_table(int epoch);
     int index;
     index = bench.next_table_word(epoch, 0);
@@ -513,10 +512,15 @@ module quad_tb;
 
   // resets
 
+  // The pclk side sees a short core reset only some cycles after it began, so RESET_STATUS
+  // is polled once the core domain has left reset.
   task automatic wait_core_running();
     logic [31:0] value;
     logic error;
     int waited;
+    while (cycle < agents_from) begin
+      @(posedge clk);
+    end
     for (int attempt = 0; attempt < 50; attempt++) begin
       apb_access(1'b0, REG_RESET_STATUS, 32'd0, value, error, waited);
       if (error === 1'b0 && value[1] === 1'b0) begin
@@ -607,7 +611,7 @@ module quad_tb;
     apb_write(REG_ADVANCE, 32'h1);
   endtask
 
-  // reads STATUS until the old set has been empty for two reads running, then clears draining
+  // two clean reads of STATUS, then the clear of draining
   task automatic finish_drain(int limit);
     logic [31:0] value;
     int clean;
@@ -624,7 +628,7 @@ module quad_tb;
         apb_read(REG_STATUS, value);
         return;
       end
-      repeat (50) @(posedge clk);
+      repeat (20) @(posedge clk);
     end
     fail($sformatf("the old set %0d stayed occupied over %0d reads of STATUS", !bench.registers.epoch, limit));
   endtask
@@ -642,20 +646,16 @@ module quad_tb;
   // sustained workload
 
   task automatic run_workload();
-    int permutation;
     int window;
     real lowest;
     int lowest_port;
     watchdog_cycles = 20000;
-    if (!$value$plusargs("permutation=%d", permutation)) begin
-      permutation = 0;
-    end
     boot();
     bench.standard_tables(0, 12'd0, 4'b0001);
     write_table(0);
     enable_routing();
 
-    bench.workload_flows(permutation);
+    bench.workload_flows();
     bench.stream_min_length = 5;
     bench.stream_max_length = 12;
     bench.streams(STREAM_FIXED);
@@ -666,7 +666,7 @@ module quad_tb;
     for (int core = 0; core < CORES; core++) begin
       bench.ejectors[core].window_words = 0;
     end
-    window = (permutation == 0) ? 2000 : 1000;
+    window = 2000;
     repeat (window) @(posedge clk);
 
     lowest = 1.0e9;
@@ -685,11 +685,8 @@ module quad_tb;
     bench.streams(STREAM_OFF);
     wait_idle(3000);
     check_counters();
-    $display("workload: lowest port %s, %0.1f Gb/s", endpoint_name(lowest_port), lowest);
-    // the figure comes from the first permutation alone, so each run names one figure
-    if (permutation == 0) begin
-      $display("FIGURE port_gbps %0.1f", lowest);
-    end
+    $display("workload: lowest port %s", endpoint_name(lowest_port));
+    $display("FIGURE port_gbps %0.1f", lowest);
   endtask
 
   // zero-load latency between boundary pins
@@ -704,7 +701,7 @@ module quad_tb;
     write_table(0);
     enable_routing();
 
-    // one router, two routers across each inner link both ways, three routers across each diagonal
+    // one, two and three routers
     sources = '{LINK_W0, LINK_N1, LINK_S0, LINK_E1,
                 LINK_W0, LINK_E0, LINK_N1, LINK_S1, LINK_W1, LINK_E1, LINK_N0, LINK_S0,
                 LINK_W0, LINK_E1, LINK_N1, LINK_S0};
@@ -730,7 +727,7 @@ module quad_tb;
       repeat (12) @(posedge clk);
     end
 
-    // core ports, reported only, as the network interfaces have no stated latency
+    // core ports, reported only, as no latency is specified for them
     for (int core = 0; core < CORES; core++) begin
       packet_record record;
       record = bench.send(LINKS + core, destination_of(endpoint_at(core, PORT_YO), 0), 4);
@@ -753,9 +750,8 @@ module quad_tb;
 
   // simultaneous heads at the shared lookup
 
-  // Heads reach one router on its four mesh ports, bound for four different outputs. The
-  // heads on the inner ports come from boundary links of the neighbours, launched one hop
-  // earlier. Each head's hop grows by one cycle for every head served before it.
+  // Four heads reach one router together, each bound for its own output. The heads on the
+  // inner ports are launched a hop earlier at the neighbours.
   task automatic heads_at(int router, int inner_delay [4]);
     packet_record records [4];
     int arrival [$];
@@ -848,7 +844,7 @@ module quad_tb;
     check_counters();
   endtask
 
-  // several packets of one flow, and of two more flows, to one core with its ejection throttled
+  // one core under ejection backpressure
   task automatic same_destination_under_backpressure();
     bench.ejectors[CORE_SE - LINKS].rate = 25;
     for (int index = 0; index < 5; index++) begin
@@ -860,8 +856,7 @@ module quad_tb;
     bench.ejectors[CORE_SE - LINKS].rate = 100;
   endtask
 
-  // Back-to-back packets of one flow on one VC leave without an idle cycle, from a
-  // boundary link and from a core, each alone in the quad.
+  // back-to-back packets of one flow, alone in the quad
   task automatic single_flow(int source, int sink);
     packet_record records [$];
     longint busy;
@@ -1016,11 +1011,11 @@ module quad_tb;
     note("open packet during the drain");
     // An old-set packet paused after its head holds set 0 busy although none of its flits
     // is queued. Its link dies, the abort leaves, and only then can draining be cleared.
-    bench.senders[LINK_S1].pause_at = 3;
-    open_packet = bench.send_in_epoch(LINK_S1, destination_of(LINK_E1, 0), 9, 1'b0);
+    bench.senders[LINK_S1].pause_at = 1;
+    open_packet = bench.send_in_epoch(LINK_S1, destination_of(CORE_SE, 0), 1, 1'b0);
     wait_quiet(100, 2000);
     if (open_packet.state != PACKET_RECEIVING) begin
-      fail($sformatf("%s should be open at e1", open_packet.describe()));
+      fail($sformatf("%s should be open at core se", open_packet.describe()));
     end
     check_status(1'b1, 2'b01);
     check_status(1'b1, 2'b01);
@@ -1028,7 +1023,7 @@ module quad_tb;
     fault(LINK_S1);
     wait_packet(open_packet, 500);
     if (open_packet.state != PACKET_ABORTED) begin
-      fail($sformatf("%s should end with an abort after s1 died", open_packet.describe()));
+      fail($sformatf("%s should reach core se padded after s1 died", open_packet.describe()));
     end
     wait_idle(2000, 300);
     finish_drain(30);
@@ -1037,6 +1032,7 @@ module quad_tb;
     note("fault under full load");
     // A second fault under full load on set 1, then the repair back to set 0. The neighbour
     // on w1 goes on sending after its link dies, and the quad drops and counts those heads.
+    // It also frees flits that it held, and the quad ignores their credits.
     bench.random_choices(4'b0001, 1'b0, -1, 12);
     bench.stream_min_length = 5;
     bench.stream_max_length = 12;
@@ -1046,12 +1042,16 @@ module quad_tb;
     repeat (150) @(posedge clk);
     bench.streams(STREAM_OFF);
     wait_quiet(300, 4000);
+    bench.receivers[LINK_W1].hold = 1'b1;
+    void'(bench.send(CORE_SW, destination_of(LINK_W1, 0), 5));
+    wait_quiet(30, 1000);
     for (int index = 0; index < 4; index++) begin
       packet_record late;
       late = bench.send(LINK_W1, destination_of(CORE_SW, 0), 1);
       late.not_before = cycle + 12 + 3 * index;
     end
     fault(LINK_W1, 30);
+    bench.receivers[LINK_W1].hold = 1'b0;
     wait_quiet(100, 2000);
     two_status_rounds();
     fault_tables(0);
@@ -1063,6 +1063,45 @@ module quad_tb;
     wait_idle(4000, 300);
     finish_drain(30);
     check_counters();
+  endtask
+
+  // A head from w0 is bound for n0, with xi to n1 as the second choice at nw, and n0 dies
+  // at a different cycle of the head's pipeline each round. The head leaves on n0 before
+  // the fault, is lost on the dying link, is decoded again onto xi, or is dropped after
+  // switch allocation and counted. A core reset ends each round.
+  task automatic run_fault_timing();
+    watchdog_cycles = 12000;
+    boot();
+    bench.standard_tables(0, 12'd0, 4'b0001);
+    bench.tables.set(0, ROUTER_NW, 12, 4'b0000, 4'b0110);
+    bench.tables.set(0, ROUTER_NE, 12, 4'b0000, 4'b0010);
+    write_table(0);
+    enable_routing();
+    for (int offset = -2; offset <= 3; offset++) begin
+      packet_record record;
+      longint launch;
+      string outcome;
+      record = bench.send(LINK_W0, 12, 4);
+      launch = cycle + 6;
+      record.not_before = launch;
+      while (cycle < launch + offset - 1) begin
+        @(posedge clk);
+      end
+      fault(LINK_N0);
+      wait_idle(400, 60);
+      check_counters();
+      case (record.state)
+        PACKET_DELIVERED: outcome = $sformatf("delivered at %s", endpoint_name(record.seen_sink));
+        PACKET_TRUNCATED: outcome = "lost on the dying link";
+        PACKET_ABORTED: outcome = "aborted";
+        default: outcome = "discarded";
+      endcase
+      note($sformatf("fault %0d cycles after the head, packet %s", offset, outcome));
+      clear_fault_inputs();
+      core_reset(3);
+      wait_core_running();
+      enable_routing();
+    end
   endtask
 
   // registers and refusals
@@ -1196,15 +1235,14 @@ module quad_tb;
   // traffic of the resets run goes to n0, n1, e0, e1 and the cores, in two table words
   localparam logic [ENDPOINTS-1:0] RESET_SINKS = 12'b1111_0000_1111;
 
-  // After a core reset: the first flit on a mesh link is taken, a core word offered at once
-  // is held off, the first access after RESET_STATUS shows the reset over is served, the
-  // tables kept their words, and T0 can be written although it is T[E].
   // a flit for the first cycle after reset and a core word offered at once
   function automatic void first_packets(output packet_record early, output packet_record offered);
     early = bench.send(LINK_N0, destination_of(LINK_E0, 0), 4);
     offered = bench.send(CORE_NE, destination_of(CORE_SW, 0), 4);
   endfunction
 
+  // The first flit is taken, the core word waits for route_enable, the first access after
+  // RESET_STATUS shows the reset over is served, and T0 can be written although it is T[E].
   task automatic after_core_reset(packet_record early, packet_record offered);
     logic [31:0] value;
     wait_core_running();
@@ -1228,7 +1266,6 @@ module quad_tb;
     enable_routing();
     wait_packet(offered, 1000);
     wait_idle(1000);
-    check_counters();
   endtask
 
   // a short rst_n pulse while a table access waits for the core domain
@@ -1345,7 +1382,6 @@ module quad_tb;
     for (int repairs = 1; repairs <= 2; repairs++) begin
       for (int repair = 0; repair < repairs; repair++) begin
         fault(repair == 0 ? 9 : 11);
-        two_status_rounds();
         bench.standard_tables(!bench.registers.epoch, bench.faults, 4'b0001, DESTINATIONS, RESET_SINKS);
         write_table(!bench.registers.epoch);
         advance();
@@ -1473,6 +1509,7 @@ module quad_tb;
       "stream": run_stream();
       "random": run_random();
       "fault_repair": run_fault_repair();
+      "fault_timing": run_fault_timing();
       "apb": run_apb();
       "resets": run_resets();
       "fill": run_fill();

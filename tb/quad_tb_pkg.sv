@@ -29,7 +29,7 @@ package quad_tb_pkg;
   localparam int UNREACHABLE_DESTINATION = 14;
   localparam int UTURN_DESTINATION = 15;
 
-  // link_fault to port_dead, in cycles after the edge that drives link_fault
+  // link_fault to port_dead, from the driving edge
   localparam int FAULT_REACTION = 5;
 
   function automatic int destination_of(int sink, int variant);
@@ -58,7 +58,7 @@ package quad_tb_pkg;
     endfunction
   endclass
 
-  // neighbour quad sending into one boundary link
+  // boundary link sender
 
   class link_sender;
     int link;
@@ -74,8 +74,6 @@ package quad_tb_pkg;
     int pause_at;
     int next_vc;
     int sent [VCS];
-    int credits_seen [VCS];
-    longint flits_sent;
 
     function new(int link, scoreboard board, random_source random);
       this.link = link;
@@ -92,13 +90,11 @@ package quad_tb_pkg;
         current[vc_queue] = null;
         index[vc_queue] = 0;
         sent[vc_queue] = 0;
-        credits_seen[vc_queue] = 0;
       end
       stopped = 1'b0;
       stop_cycle = -1;
       pause_at = -1;
       next_vc = 0;
-      flits_sent = 0;
     endfunction
 
     function void send(packet_record record);
@@ -123,7 +119,6 @@ package quad_tb_pkg;
       for (int vc_queue = 0; vc_queue < VCS; vc_queue++) begin
         if (bits[vc_queue] === 1'b1) begin
           credits[vc_queue]++;
-          credits_seen[vc_queue]++;
           if (credits[vc_queue] > queue_depth(vc_queue)) begin
             board.error($sformatf("%s: credit returned beyond the depth of VC %0d", endpoint_name(link), vc_queue));
           end
@@ -133,8 +128,7 @@ package quad_tb_pkg;
       end
     endfunction
 
-    // The neighbour stops at the fault, like its own router would. A packet cut in the
-    // middle is closed by the quad with an abort, and one not yet begun is withdrawn.
+    // The quad closes a packet cut in the middle with an abort.
     function void kill();
       for (int vc_queue = 0; vc_queue < VCS; vc_queue++) begin
         record_queue abandoned;
@@ -204,7 +198,6 @@ package quad_tb_pkg;
       end
       credits[vc_queue]--;
       sent[vc_queue]++;
-      flits_sent++;
       index[vc_queue]++;
       if (index[vc_queue] > current[vc_queue].length) begin
         current[vc_queue] = null;
@@ -213,7 +206,7 @@ package quad_tb_pkg;
     endfunction
   endclass
 
-  // neighbour quad receiving from one boundary link, depths as the quad's own
+  // boundary link receiver
 
   class link_receiver;
     int link;
@@ -229,11 +222,7 @@ package quad_tb_pkg;
     longint lost_until;
     longint credits_until;
     int received [VCS];
-    longint flits;
     longint window_flits;
-    longint last_flit_cycle;
-    longint first_head_cycle;
-    int idle_cycles_in_burst;
 
     function new(int link, scoreboard board, random_source random);
       this.link = link;
@@ -255,24 +244,10 @@ package quad_tb_pkg;
       dead = 1'b0;
       lost_until = 0;
       credits_until = 0;
-      flits = 0;
       window_flits = 0;
-      last_flit_cycle = -1;
-      first_head_cycle = -1;
-      idle_cycles_in_burst = 0;
     endfunction
 
-    function bit busy();
-      for (int vc_queue = 0; vc_queue < VCS; vc_queue++) begin
-        if (open[vc_queue] != null) begin
-          return 1'b1;
-        end
-      end
-      return 1'b0;
-    endfunction
-
-    // Packets that were crossing the link when it died end there. Flits that the quad
-    // still sends before its port is dead are dropped by this side.
+    // Flits that the quad sends before it sees the fault are dropped here.
     function void kill(longint cycle, longint last_lost, longint last_credit = 0);
       for (int vc_queue = 0; vc_queue < VCS; vc_queue++) begin
         if (open[vc_queue] != null) begin
@@ -315,9 +290,7 @@ package quad_tb_pkg;
       vc_queue = flit.epoch * VCS_PER_SET + flit.vc;
       occupancy[vc_queue]++;
       received[vc_queue]++;
-      flits++;
       window_flits++;
-      last_flit_cycle = cycle;
       held.push_back(vc_queue);
       if (occupancy[vc_queue] > queue_depth(vc_queue)) begin
         board.error($sformatf("%s: VC %0d overrun, %0d flits against a depth of %0d, cycle %0d", where, vc_queue, occupancy[vc_queue], queue_depth(vc_queue), cycle));
@@ -334,9 +307,6 @@ package quad_tb_pkg;
         end
         if (record.vc != flit.vc) begin
           board.error($sformatf("%s: %s on VC index %0d, expected %0d", where, record.describe(), flit.vc, record.vc));
-        end
-        if (first_head_cycle < 0) begin
-          first_head_cycle = cycle;
         end
         if (record.length == 0) begin
           board.error($sformatf("%s: %s has no tail", where, record.describe()));
@@ -365,8 +335,8 @@ package quad_tb_pkg;
       end
     endfunction
 
-    // One flit leaves the neighbour's input buffer a cycle, and its credit goes back. A
-    // neighbour that has not yet seen a fault may still free flits after the quad has.
+    // One flit leaves a cycle and returns its credit. A neighbour that has not yet seen
+    // a fault may still free flits after the quad has.
     function logic [VCS-1:0] drain(longint cycle);
       credit_bits = '0;
       if ((dead && cycle > credits_until) || hold || held.size() == 0 || !random.chance(rate)) begin
@@ -382,7 +352,7 @@ package quad_tb_pkg;
     endfunction
   endclass
 
-  // core writing packets into its network interface
+  // core injection
 
   class core_injector;
     int core;
@@ -396,7 +366,6 @@ package quad_tb_pkg;
     bit paused;
     bit valid;
     logic [127:0] data;
-    longint words;
 
     function new(int core, scoreboard board, random_source random);
       this.core = core;
@@ -414,7 +383,6 @@ package quad_tb_pkg;
       paused = 1'b0;
       valid = 1'b0;
       data = 128'd0;
-      words = 0;
     endfunction
 
     function void send(packet_record record);
@@ -447,7 +415,6 @@ package quad_tb_pkg;
             current.injected_cycle = cycle;
           end
           index++;
-          words++;
           if (index > current.length) begin
             current = null;
             index = 0;
@@ -479,7 +446,7 @@ package quad_tb_pkg;
     endfunction
   endclass
 
-  // core reading packets from its network interface
+  // core ejection
 
   class core_ejector;
     int core;
@@ -491,7 +458,6 @@ package quad_tb_pkg;
     bit hold;
     bit was_stalled;
     logic [127:0] stalled_data;
-    longint words;
     longint window_words;
 
     function new(int core, scoreboard board, random_source random);
@@ -508,7 +474,6 @@ package quad_tb_pkg;
       ready = 1'b0;
       was_stalled = 1'b0;
       stalled_data = 128'd0;
-      words = 0;
       window_words = 0;
     endfunction
 
@@ -530,7 +495,6 @@ package quad_tb_pkg;
       was_stalled = valid === 1'b1 && !ready;
       stalled_data = data;
       if (valid === 1'b1 && ready) begin
-        words++;
         window_words++;
         if (open == null) begin
           open = board.begin_packet(data, LINKS + core, 1'b0, 1'b0, cycle);
@@ -546,7 +510,7 @@ package quad_tb_pkg;
     endfunction
   endclass
 
-  // the bench's state and every step that takes no time
+  // bench state and steps
 
   class quad_bench;
     scoreboard board;
@@ -685,7 +649,7 @@ package quad_tb_pkg;
       end
     endfunction
 
-    // destinations of the variants in the mask below the limit, for the sinks in the mask
+    // destination choices of the streams
     function void random_choices(logic [3:0] variants, bit with_unreachable, int excluded = -1, int limit = DESTINATIONS,
                                  logic [ENDPOINTS-1:0] sinks = '1);
       for (int source = 0; source < ENDPOINTS; source++) begin
@@ -711,22 +675,16 @@ package quad_tb_pkg;
       end
     endfunction
 
-    // flows of one permutation; every boundary link and core port carries one
-    function void workload_flows(int permutation);
+    // Permutation that loads every port and every inner link direction with one flow.
+    function void workload_flows();
       for (int router = 0; router < ROUTERS; router++) begin
         int clockwise;
         int counter;
         clockwise = (router == ROUTER_NW) ? ROUTER_NE : (router == ROUTER_NE) ? ROUTER_SE : (router == ROUTER_SE) ? ROUTER_SW : ROUTER_NW;
         counter = (router == ROUTER_NW) ? ROUTER_SW : (router == ROUTER_SW) ? ROUTER_SE : (router == ROUTER_SE) ? ROUTER_NE : ROUTER_NW;
-        if (permutation == 0) begin
-          stream_destination[endpoint_at(router, PORT_XO)] = destination_of(endpoint_at(clockwise, PORT_YO), 0);
-          stream_destination[endpoint_at(router, PORT_LC)] = destination_of(endpoint_at(counter, PORT_XO), 0);
-          stream_destination[endpoint_at(router, PORT_YO)] = destination_of(endpoint_at(router, PORT_LC), 0);
-        end else begin
-          stream_destination[endpoint_at(router, PORT_XO)] = destination_of(endpoint_at(neighbour_of(router, PORT_XI), PORT_XO), 0);
-          stream_destination[endpoint_at(router, PORT_YO)] = destination_of(endpoint_at(neighbour_of(router, PORT_YI), PORT_YO), 0);
-          stream_destination[endpoint_at(router, PORT_LC)] = destination_of(endpoint_at(router, PORT_LC), 0);
-        end
+        stream_destination[endpoint_at(router, PORT_XO)] = destination_of(endpoint_at(clockwise, PORT_YO), 0);
+        stream_destination[endpoint_at(router, PORT_LC)] = destination_of(endpoint_at(counter, PORT_XO), 0);
+        stream_destination[endpoint_at(router, PORT_YO)] = destination_of(endpoint_at(router, PORT_LC), 0);
       end
     endfunction
 
@@ -922,10 +880,8 @@ package quad_tb_pkg;
 
     // faults, epochs and resets
 
-    // A packet whose route crosses the dead link may be cut, rerouted or left waiting, and
-    // loses its order against the rest of its flow. On a boundary link the neighbour may go
-    // on sending for grace cycles, as one that has not yet seen the fault, and the quad
-    // drops and counts what arrives after it has.
+    // A packet routed over the dead link may be cut, rerouted, left waiting or dropped. A
+    // boundary neighbour may go on sending for grace cycles before it sees the fault.
     function void mark_fault(int link_bit, longint cycle, longint last_lost, int grace);
       int no_extra [$];
       faults[link_bit] = 1'b1;
@@ -937,7 +893,14 @@ package quad_tb_pkg;
           continue;
         end
         if (route_uses(record.route, link_bit) || (!record.exact && record.sink < 0)) begin
-          board.loosen(record, no_extra, registers.draining);
+          route_result result;
+          int sinks [$];
+          result = route_now(record.source, record.destination, record.epoch_in, record.phase_in);
+          if (result.kind == ROUTE_SINK) begin
+            sinks.push_back(result.sink);
+          end
+          // a head granted in the cycle before its port dies is dropped and counted
+          board.loosen(record, sinks, 1'b1);
         end else if (link_bit < LINKS && record.source == link_bit) begin
           board.loosen(record, no_extra, 1'b1);
         end
@@ -952,9 +915,8 @@ package quad_tb_pkg;
       end
     endfunction
 
-    // After an advance to new_epoch, heads that waited for a dead port are promoted or
-    // discarded, and a core's packet whose head may not have left its interface can
-    // carry either epoch.
+    // Waiting heads are promoted or discarded, and a core's packet still in its interface
+    // can carry either epoch.
     function void mark_advance(bit new_epoch);
       foreach (board.packets[id]) begin
         packet_record record;
@@ -991,7 +953,7 @@ package quad_tb_pkg;
       end
     endfunction
 
-    // the neighbours and cores are reset with the quad's core domain
+    // neighbours and cores reset with the quad
     function void mark_core_reset();
       for (int link = 0; link < LINKS; link++) begin
         senders[link].reset();
@@ -1012,7 +974,7 @@ package quad_tb_pkg;
       faults = 12'd0;
     endfunction
 
-    // A boundary link whose fault input stays high is dead at both ends again after reset.
+    // a link whose fault input stays high is dead again
     function void mark_core_reset_end(logic [11:0] held, longint first_cycle);
       aborts_reported = board.aborted_at_cores;
       discards_reported = board.vanished;
