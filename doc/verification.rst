@@ -1,0 +1,377 @@
+Verification
+============
+
+The quad is verified at its pins by one self-checking testbench, ``quad_tb``,
+which takes the place of the eight neighbouring quads, the four cores, the
+firmware on APB3 and the tile's fault inputs. A reference model, written
+from the interface specification and not from the RTL, predicts what every
+packet and every register access must give. The bench reads only the quad's
+ports. The same source runs in Verilator, which the sign-off command uses,
+and in the four-state simulator.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Contents
+   * - ``model/quad_ref_pkg.sv``
+     - Reference model: the wiring of routers, links and fault bits, the
+       route tables and the route rule, the order of the shared lookup,
+       the packet records and scoreboard, and the register map with its
+       refusals.
+   * - ``tb/quad_tb_pkg.sv``
+     - The agents that stand for the neighbours and cores, and a class
+       that holds the bench's state and every step that takes no time.
+   * - ``tb/quad_tb.sv``
+     - The quad as ``dut``, the clocks and resets, the sampling and
+       driving of the ports in every cycle, the APB3 master, and the runs.
+
+The state and checks live in classes, because Verilator copies a task or
+function into every place that calls it and a class method only once.
+
+.. list-table:: Agents
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Agent
+     - Behaviour and checks
+   * - Link sender, one for each boundary link
+     - A neighbour's output. Keeps a credit counter for each of the six
+       VCs, reset to the quad's depths of 22, 22, 21, 21, 21 and 21, and
+       sends at most one packet at a time on each VC, interleaving VCs
+       flit by flit. Fails when a credit would take a counter past its
+       depth, and when ``credit_out`` is unknown.
+   * - Link receiver, one for each boundary link
+     - A neighbour's input with buffers of the same depths. Fails on an
+       overrun. Frees at most one flit a cycle and returns its credit in
+       the next cycle, and can be held or slowed for backpressure. It
+       reassembles the packets of each VC and checks framing, VC index,
+       epoch and every data word.
+   * - Core injector, one for each core
+     - Offers words on ``inj_valid`` and holds each until it is taken. Can
+       leave gaps between words and pause in mid-packet.
+   * - Core ejector, one for each core
+     - Drives ``ej_ready`` with backpressure and fails when the quad
+       withdraws or changes a word that was offered and not taken.
+   * - APB3 master
+     - One process on ``pclk``. Fails when PREADY is unknown, does not
+       come within 16 cycles, or comes after a wait on a ``pclk``
+       register, an unmapped address or a write to a read-only register,
+       and when PSLVERR or PRDATA is not 0 without PREADY.
+
+The outputs are sampled at every rising edge of ``clk`` and the inputs for
+the next cycle change at the falling edge. Gated clocks inside the quad then
+never see an input change at the edge on which they sample it. The ``clk``
+period comes from ``+period_ns`` (0.952 ns when absent) and ``pclk`` runs at
+10 ns, started off the ``clk`` grid. Cycle numbers in messages count rising
+edges of ``clk``.
+
+The neighbours and cores are reset with the quad's core domain, as the
+integration notes require. The bench checks that every ``credit_out``,
+``flit_out_valid``, ``inj_ready`` and ``ej_valid`` is 0 from the fourth edge
+after ``rst_n`` is first sampled low to the last edge of the stretched
+reset, and its own agents send from the first cycle after it. While the
+APB3 domain is in reset, PREADY, PSLVERR and PRDATA must be 0. A fault is
+taken to reach ``port_dead`` within 4 cycles, and flits on a boundary link in
+those cycles are treated as lost, as the interface specification allows.
+
+Reference model
+---------------
+
+Routing
+~~~~~~~
+
+The model walks a head through the routers with the entries of its epoch.
+An entry of 0xFF discards the packet and 0x00 sends it to the local port. In
+the up phase the head takes the first live port of the down mask and turns
+down, or else the first live port of the up mask. In the down phase it takes
+the first live port of the down mask. A port is dead when its
+``link_fault`` bit has been raised. With no live port the head is promoted
+when ``draining`` is set and its epoch is not E (looked up again in T[E],
+phase up), is discarded when ``draining`` is set otherwise, and waits when
+``draining`` is clear. The result names the sink, the phase bit and epoch
+that the head carries there, the routers crossed and any promotion.
+
+The shared lookup serves one head a cycle, the oldest first and heads of one
+age in the port order ``xo yo xi yi lc``. The model gives each head its wait
+from the arrival cycles of the heads at one router, and a hop is 5 cycles
+plus that wait.
+
+Packets
+~~~~~~~
+
+Every packet is numbered. The header carries the destination and length in
+the fields of the specification, and bits 127 to 17 carry the packet's number
+and source. Each payload word carries the number and the word's index, and
+its top bit is set, so a padding word of zeros is always told apart from
+data. A packet's expected outcome is one of the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Outcome
+     - Check
+   * - Delivered
+     - At the predicted sink, header equal except bit 10, bit 10 equal to
+       the predicted phase, every word equal, length + 1 words. On a
+       boundary link every flit carries the packet's VC index and the
+       predicted epoch.
+   * - Aborted
+     - On a boundary link an abort flit ends the packet. At a core the
+       words received come first and zero words follow up to length + 1.
+       ABORTS must equal the packets padded at the cores.
+   * - Discarded
+     - The packet is never seen. When a phase settles, DISCARDS must equal
+       the number of packets that vanished.
+   * - Lost on a dying link
+     - The head left on a boundary link within 4 cycles of its fault.
+
+Where a fault or an advance makes the outcome depend on timing, the record
+lists every sink that the old and new routes allow and whether an abort or a
+discard is possible. A packet routed over a dead link may always be
+discarded, because a head granted in the cycle before its port dies is
+dropped and counted.
+
+Packets of one source and one destination must arrive in the order in which
+they were injected. The check is waived between two packets when either was
+routed over a link that died, was promoted, was in flight or still in a
+core's interface across an advance, or came from a link that died.
+
+Registers
+~~~~~~~~~
+
+The model keeps E, ``draining``, ``route_enable``, the fault bits, the
+reset-seen bit and every table word that was written. It predicts PSLVERR
+for each refusal of the interface specification, checks every field it
+knows and that a refused read returns 0, and applies an accepted write. The
+sticky and live occupancy bits of STATUS are checked where a run knows the
+state of the sets.
+
+Destinations and tables
+-----------------------
+
+Sink s (0 to 7 the links n0 to w1, 8 to 11 the cores nw to se) has
+destination s + 16v for variant v. Variant 0 goes up until the sink's router
+and variant 1 turns down at the first router. Every other router lists each
+inner port of a shortest live path, xi first. Destination 14 is unreachable
+(0xFF), 15 is the u-turn destination of the fault runs, and 12 and 13 are
+set by the run that uses them. A run writes only the table words that its
+traffic uses, because each APB3 access to the ``clk`` domain takes about 6
+``pclk`` cycles, about 60 ``clk`` cycles.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``workload``
+     - A permutation that loads all eight boundary links, the four core
+       ports and each direction of every inner link with one flow of
+       packets of 5 to 12 flits at one flit a cycle. Each flow uses one
+       VC. 400 cycles of warm-up and a window of 2,000 cycles.
+     - Every packet's data and order. Prints ``FIGURE port_gbps``, the
+       lowest port's rate in the window at the bench's period, and does
+       not fail on it.
+   * - ``latency``
+     - Single packets at zero load through one router, across each inner
+       link in both directions and across both diagonals, and from and to
+       each core.
+     - Boundary to boundary exactly 5 cycles for each router crossed.
+       Prints ``FIGURE hop_cycles``, the largest latency per router. Core
+       latencies are printed only.
+   * - ``heads``
+     - Four heads reaching every router in one cycle on its four mesh
+       ports, and at one router a head a cycle younger than three others.
+     - Each hop is 5 cycles plus the model's wait at the lookup (DR-8).
+   * - ``stream``
+     - 20 back-to-back packets of one flow on one VC, from two boundary
+       links and from two cores, each flow alone.
+     - 100 flits leave in 100 cycles, with no idle cycle (DR-13).
+   * - ``random``
+     - Random traffic from every source to every sink, both variants,
+       unreachable destinations, lengths 2 to 24, random source rates,
+       receiver and ejection backpressure with holds. Then packets of one
+       flow and two more to one core at a quarter of its ejection rate,
+       and a self-addressed packet at every core.
+     - Data, order, discards (DR-1, DR-9).
+   * - ``fault_repair``
+     - Unreachable entries with ``draining`` clear and set. A packet
+       stalled across the nw-ne link with another behind it, and a core
+       packet across the same link, when the link dies (DR-10). Heads
+       waiting for the dead link, two repairs with status rounds, T[!E]
+       writes, advance, drain and clear, a u-turn promotion, two promoted
+       packets followed by an old-set packet, a two-flit packet with only
+       its head across s1 during a drain, a fault under full load, and a
+       neighbour that goes on sending and frees held flits after its link
+       died.
+     - Rerouting, aborts and padding, the second promoted packet with no
+       idle cycle and the new epoch, the old-set packet on the old set,
+       STATUS bit 3 and a refused clear while the open packet lasts,
+       ABORTS, DISCARDS and ``credit_out`` 0 on dead links (DR-2, DR-9,
+       DR-10, R2-1, R2-4, M-1 to M-4, M-7, M-8).
+   * - ``fault_timing``
+     - A head bound for n0 with xi as its second port at nw, and the n0
+       link killed 2 cycles before to 3 cycles after the head reaches the
+       pins, with a core reset between rounds.
+     - The head is rerouted, dropped and counted, or lost on the dying
+       link, and DISCARDS agrees (M-5, M-6).
+   * - ``apb``
+     - Every register, unmapped addresses, writes to read-only registers,
+       both tables before ``route_enable``, T[E] after it, table reads
+       and a write beside full traffic, an advance with a set 0 packet
+       held, the refusals during the drain, counters and sticky bits.
+     - Every PSLVERR, read value and table word against the model (DR-4).
+   * - ``resets``
+     - ``rst_n`` alone with cores in mid-packet at injection and ejection,
+       ``presetn`` alone beside traffic with an access abandoned, ``rst_n``
+       after zero, one and two repairs, pulses of one and five cycles
+       during a waiting table access, and a fault input held through a
+       reset.
+     - Quiet ports in reset, a flit taken in the first cycle after it, no
+       injection before ``route_enable``, an access in the first cycle
+       after each reset, PSLVERR and RESET_STATUS, T0 written although it
+       is T[E], FAULTS set again (DR-3, DR-6, R2-2).
+   * - ``fill``
+     - Long packets on all six VCs of n0 toward a w0 that returns no
+       credits, then a core that pauses in mid-packet while three others
+       send to the same core.
+     - w0 receives exactly its depth on each VC, n0 holds exactly its
+       depth and its credits stay at 0 (DR-7). The paused packet does not
+       start before its last word, and the others arrive meanwhile (R2-3).
+
+Results
+-------
+
+On the RTL at 41d9045 every run passes in Verilator and in the four-state
+simulator. The times are wall-clock seconds on the project machine while
+other jobs ran, and Verilator's build of the bench takes about 3.5 minutes
+at four jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Verilator
+     - Four-state
+     - Figure
+   * - ``workload``
+     - 3,675
+     - 5.0 s
+     - 17.4 s
+     - ``port_gbps`` 126.4
+   * - ``latency``
+     - 1,690
+     - 1.9 s
+     - 2.7 s
+     - ``hop_cycles`` 5
+   * - ``heads``
+     - 1,322
+     - 1.5 s
+     - 1.6 s
+     -
+   * - ``stream``
+     - 1,627
+     - 1.8 s
+     - 2.7 s
+     -
+   * - ``random``
+     - 5,083
+     - 5.9 s
+     - 19.2 s
+     -
+   * - ``fault_repair``
+     - 7,184
+     - 8.1 s
+     - 11.2 s
+     -
+   * - ``fault_timing``
+     - 3,003
+     - 3.5 s
+     - 2.0 s
+     -
+   * - ``apb``
+     - 6,511
+     - 7.7 s
+     - 11.3 s
+     -
+   * - ``resets``
+     - 8,587
+     - 9.8 s
+     - 11.8 s
+     -
+   * - ``fill``
+     - 2,089
+     - 2.4 s
+     - 1.9 s
+     -
+
+The quad simulates at about 1,000 to 1,300 cycles a second in Verilator,
+whether idle or busy, so the runs are budgeted in cycles. Most of the time
+is the routers' combinational allocation logic and the triggers of the
+gated clocks. The sign-off command's own bench check measured 30.5 s for
+the seven runs it listed at that time.
+
+The ``workload`` run gives the following rates. Every flow that enters at a
+core runs at about 94% of a flit a cycle, and every flow that enters on a
+boundary link at the full rate. Traces show one idle cycle on the router's
+output between back-to-back packets from its local port, about every second
+packet, when other heads share the lookup. The specification's 134 Gb/s is
+therefore not reached at the local ports. In isolation, in the ``stream``
+run, a flow from a core has no idle cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Flow into it
+     - Flits in 2,000 cycles
+     - Gb/s
+   * - n0, n1, s0, s1
+     - from a boundary link, two routers
+     - 1,997 to 1,999
+     - 134.3 to 134.4
+   * - e0, e1, w0, w1
+     - from a core, two routers
+     - 1,880 to 1,892
+     - 126.4 to 127.2
+   * - cores
+     - from a boundary link, one router
+     - 2,000
+     - 134.5
+
+What is not checked
+-------------------
+
+* The scan ports, which carry no function in ``func``.
+* State inside the quad, such as credit counters, ``set_busy`` of one router
+  and the held output VC, which the bench cannot read. Their effects are
+  checked at the pins, for example through STATUS and through no idle
+  cycle between packets.
+* The exact outcome of a packet in flight when a link dies or an advance
+  takes effect, which depends on cycles that the pins do not show. Such a
+  packet must take one of the outcomes its record allows, and the counts
+  must agree.
+* Order between two packets of a flow when a fault or an epoch change
+  affects either, which the specification leaves free.
+* The latency of the network interfaces, which the specification does not
+  state. It is printed by the ``latency`` run.
+* A fifth head at the lookup from the local port, whose arrival at the
+  router is not visible at the pins.
+* The delay of one lookup by a table access outside a drain, which is a
+  single cycle that the pins do not show.
+* Sizing parameters other than the built ``VCS_PER_SET`` of 3. The model
+  takes the depth table for 1 and 2 as well, but no run was made with
+  them.
+* A second random seed and a second workload permutation, which did not fit
+  the 40 s that all runs may take together.
