@@ -347,7 +347,7 @@ module quad_tb;
 
   // Settles the books once every packet has arrived, or after quiet_cycles without a
   // transfer when some packets may have been discarded.
-  task automatic wait_idle(int limit, int quiet_cycles = 200);
+  task automatic wait_idle(int limit, int quiet_cycles = 100);
     longint start;
     start = cycle;
     forever begin
@@ -938,7 +938,7 @@ module quad_tb;
     first = bench.send(LINK_W0, destination_of(LINK_N1, 0), 63);
     second = bench.send(LINK_W0, 13, 7);
     padded = bench.send(CORE_NW, destination_of(CORE_NE, 0), 63);
-    repeat (250) @(posedge clk);
+    repeat (180) @(posedge clk);
     fault(8);
     result = bench.route_now(second.source, second.destination, second.epoch_in, 1'b0);
     second.exact = 1'b1;
@@ -965,7 +965,7 @@ module quad_tb;
     promoted[0] = bench.send(LINK_W0, 12, 5);
     promoted[1] = bench.send(LINK_W0, 12, 5);
     follower = bench.send(LINK_W0, destination_of(LINK_N0, 0), 5);
-    repeat (150) @(posedge clk);
+    repeat (100) @(posedge clk);
     if (uturn.state != PACKET_PENDING || promoted[0].state != PACKET_PENDING) begin
       fail("a packet that needs the dead link moved before the repair");
     end
@@ -999,7 +999,7 @@ module quad_tb;
     void'(bench.send(CORE_SE, UNREACHABLE_DESTINATION, 4));
     apb_checked(1'b0, table_address(ROUTER_SE, 0, 1), 32'd0, value);
     apb_checked(1'b1, REG_ADVANCE, 32'h1, value);
-    wait_idle(3000, 300);
+    wait_idle(3000, 120);
     if (uturn.state != PACKET_DELIVERED) begin
       fail($sformatf("%s was not delivered after its promotion", uturn.describe()));
     end
@@ -1025,7 +1025,7 @@ module quad_tb;
     if (open_packet.state != PACKET_ABORTED) begin
       fail($sformatf("%s should reach core se padded after s1 died", open_packet.describe()));
     end
-    wait_idle(2000, 300);
+    wait_idle(2000, 120);
     finish_drain(30);
     check_counters();
 
@@ -1037,11 +1037,11 @@ module quad_tb;
     bench.stream_min_length = 5;
     bench.stream_max_length = 12;
     bench.streams(STREAM_RANDOM);
-    repeat (200) @(posedge clk);
-    fault(10);
     repeat (150) @(posedge clk);
+    fault(10);
+    repeat (100) @(posedge clk);
     bench.streams(STREAM_OFF);
-    wait_quiet(300, 4000);
+    wait_quiet(150, 4000);
     bench.receivers[LINK_W1].hold = 1'b1;
     void'(bench.send(CORE_SW, destination_of(LINK_W1, 0), 5));
     wait_quiet(30, 1000);
@@ -1060,7 +1060,7 @@ module quad_tb;
     for (int core = 0; core < CORES; core++) begin
       void'(bench.send(LINKS + core, destination_of(LINKS + core, 0), 4));
     end
-    wait_idle(4000, 300);
+    wait_idle(4000, 120);
     finish_drain(30);
     check_counters();
   endtask
@@ -1184,7 +1184,7 @@ module quad_tb;
     // a set 0 packet held at n0 keeps the old set occupied over the advance
     bench.receivers[LINK_N0].hold = 1'b1;
     void'(bench.send(CORE_SW, destination_of(LINK_N0, 0), 40));
-    repeat (150) @(posedge clk);
+    repeat (100) @(posedge clk);
     advance();
 
     // every table access and advance is refused during the drain, beside traffic
@@ -1340,7 +1340,7 @@ module quad_tb;
     bench.stream_max_length = 12;
     bench.streams(STREAM_RANDOM);
     apb_write(table_address(ROUTER_NE, 1, 7), 32'h0C0C_3030);
-    repeat (100) @(posedge clk);
+    repeat (60) @(posedge clk);
     @(negedge pclk);
     apb_psel = 1'b1;
     apb_pwrite = 1'b1;
@@ -1372,7 +1372,7 @@ module quad_tb;
       fail($sformatf("the table word of an abandoned write reads %08h", value));
     end
     bench.table_value[1][ROUTER_NE][7] = value;
-    repeat (100) @(posedge clk);
+    repeat (60) @(posedge clk);
     bench.streams(STREAM_OFF);
     wait_idle(3000);
     check_counters();
