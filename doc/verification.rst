@@ -253,9 +253,9 @@ Results
 -------
 
 On the RTL at 41d9045 every run passes in Verilator and in the four-state
-simulator. The times are wall-clock seconds on the project machine while
-other jobs ran, and Verilator's build of the bench takes about 3.5 minutes
-at four jobs.
+simulator. The cycle counts are those of the bench at 9a65323. The times are
+wall-clock seconds on the project machine while other jobs ran, and
+Verilator's build of the bench takes about 3.5 minutes at four jobs.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +267,7 @@ at four jobs.
      - Figure
    * - ``workload``
      - 3,675
-     - 5.0 s
+     - 4.7 s
      - 17.4 s
      - ``port_gbps`` 126.4
    * - ``latency``
@@ -277,50 +277,53 @@ at four jobs.
      - ``hop_cycles`` 5
    * - ``heads``
      - 1,322
-     - 1.5 s
+     - 1.6 s
      - 1.6 s
      -
    * - ``stream``
      - 1,627
-     - 1.8 s
+     - 1.9 s
      - 2.7 s
      -
    * - ``random``
      - 5,083
-     - 5.9 s
+     - 5.7 s
      - 19.2 s
      -
    * - ``fault_repair``
-     - 7,184
-     - 8.1 s
+     - 6,606
+     - 7.7 s
      - 11.2 s
      -
    * - ``fault_timing``
      - 3,003
-     - 3.5 s
+     - 3.8 s
      - 2.0 s
      -
    * - ``apb``
      - 6,511
-     - 7.7 s
+     - 6.8 s
      - 11.3 s
      -
    * - ``resets``
-     - 8,587
-     - 9.8 s
+     - 8,577
+     - 9.0 s
      - 11.8 s
      -
    * - ``fill``
      - 2,089
-     - 2.4 s
+     - 2.2 s
      - 1.9 s
      -
 
 The quad simulates at about 1,000 to 1,300 cycles a second in Verilator,
-whether idle or busy, so the runs are budgeted in cycles. Most of the time
-is the routers' combinational allocation logic and the triggers of the
-gated clocks. The sign-off command's own bench check measured 30.5 s for
-the seven runs it listed at that time.
+whether idle or busy, so the runs are budgeted in cycles. The ten runs take
+40,200 cycles, 31 to 45 s as the machine's load varies, against the 40 s
+that all runs may take together. Most of the time goes to the routers'
+combinational allocation logic and to the triggers of the gated clocks. The
+sign-off command's own bench check of the seven runs then listed in the
+design description took 36.0 s of run time at f84ea26, with the machine
+loaded.
 
 The ``workload`` run gives the following rates. Every flow that enters at a
 core runs at about 94% of a flit a cycle, and every flow that enters on a
