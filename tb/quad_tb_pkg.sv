@@ -363,7 +363,6 @@ package quad_tb_pkg;
     int index;
     int rate;
     int pause_at;
-    bit paused;
     bit valid;
     logic [127:0] data;
 
@@ -380,7 +379,6 @@ package quad_tb_pkg;
       current = null;
       index = 0;
       pause_at = -1;
-      paused = 1'b0;
       valid = 1'b0;
       data = 128'd0;
     endfunction
@@ -435,7 +433,6 @@ package quad_tb_pkg;
         return;
       end
       if (pause_at >= 0 && index == pause_at) begin
-        paused = 1'b1;
         return;
       end
       if (!random.chance(rate)) begin
