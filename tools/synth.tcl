@@ -14,7 +14,7 @@ foreach vt $::env(SYNTH_VT) {
 # Macro views come last, because the first library sets the units.
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_liberty $lib_dir/fakeram7_256x32.lib
-if {$level eq "quad" && [file exists $::env(ROUTER_LIB)]} {
+if {$level eq "quad"} {
   read_liberty $::env(ROUTER_LIB)
 }
 set_dont_use $::env(SYNTH_DONT_USE)

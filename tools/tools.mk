@@ -30,7 +30,8 @@ build/router/synth/router.v: $(call stamp,synth-router,$(RTL_router) tools/synth
 	  || { tail -20 build/router/synth/synth.log; exit 1; }
 	cat build/router/synth/time.txt
 
-build/quad/synth/quad.v: $(call stamp,synth-quad,$(RTL_quad) tools/synth.tcl constraints/quad.sdc $(wildcard $(ROUTER_LIB)),$(SYNTH_VERSION) $(SYNTH_VT) $(SYNTH_DONT_USE))
+# The quad is timed against the router's slow view, so a new router layout synthesizes it again.
+build/quad/synth/quad.v: $(call stamp,synth-quad,$(RTL_quad) tools/synth.tcl constraints/quad.sdc,$(SYNTH_VERSION) $(SYNTH_VT) $(SYNTH_DONT_USE)) $(ROUTER_LIB)
 	rm -rf build/quad/synth && mkdir -p build/quad/synth
 	/usr/bin/time -f "synthesis %e s, %M KB" -o build/quad/synth/time.txt \
 	  $(GATESYN) tools/synth.tcl quad build/quad/synth $(RTL_quad) > build/quad/synth/synth.log 2>&1 \
@@ -69,16 +70,16 @@ open(sys.argv[2], "w").write(head + close + body)
 endef
 export unport_scan_out
 
-eqcheck-%: build/$$*/synth/$$*.v
-	rm -rf build/$*/eqcheck && mkdir -p build/$*/eqcheck/in
+equivalence-%: build/$$*/synth/$$*.v
+	rm -rf build/$*/equivalence && mkdir -p build/$*/equivalence/in
 	$(if $(filter 1,$(EQ_STITCHED_$*)), \
-	  python3 -c "$$unport_scan_out" $(EQ_NETLIST_$*) build/$*/eqcheck/in/netlist.v, \
-	  cp $(EQ_NETLIST_$*) build/$*/eqcheck/in/netlist.v)
-	cp -r build/$*/synth/stages build/$*/eqcheck/in/stages
+	  python3 -c "$$unport_scan_out" $(EQ_NETLIST_$*) build/$*/equivalence/in/netlist.v, \
+	  cp $(EQ_NETLIST_$*) build/$*/equivalence/in/netlist.v)
+	cp -r build/$*/synth/stages build/$*/equivalence/in/stages
 	$(GATESYN) ref --top $* $(EQ_BOXES_$*) $(if $(filter 1,$(EQ_STITCHED_$*)),--remove-port scan_out) \
-	  $(addprefix --lib ,$(SYNTH_LIBS)) --findings build/$*/eqcheck/in/findings.txt \
-	  -o build/$*/eqcheck/in/reference.v $(RTL_$*) > build/$*/eqcheck/reference.log 2>&1 \
-	  || { tail -20 build/$*/eqcheck/reference.log; exit 1; }
+	  $(addprefix --lib ,$(SYNTH_LIBS)) --findings build/$*/equivalence/in/findings.txt \
+	  -o build/$*/equivalence/in/reference.v $(RTL_$*) > build/$*/equivalence/reference.log 2>&1 \
+	  || { tail -20 build/$*/equivalence/reference.log; exit 1; }
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
@@ -95,10 +96,10 @@ eqcheck-%: build/$$*/synth/$$*.v
 	  echo "threads: 4"; \
 	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
 	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > build/$*/eqcheck/job.yaml
-	cd $$(realpath build/$*/eqcheck) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  echo "log_file: 'eqcheck.log'"; } > build/$*/equivalence/job.yaml
+	cd $$(realpath build/$*/equivalence) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; echo "equivalence of $* exit $$status"; exit $$status
 
-eqcheck: eqcheck-router eqcheck-quad
+equivalence: equivalence-router equivalence-quad
 
-.PHONY: synth-router synth-quad eqcheck
+.PHONY: synth-router synth-quad equivalence
