@@ -57,7 +57,7 @@ ci-checks: $(CI_CHECK_TARGETS)
 # include provides flow-ci, so a checkout without it fails here.
 ci:
 	status=0; \
-	for goal in ci-checks flow-ci early eqcheck; do \
+	for goal in ci-checks flow-ci early equivalence; do \
 	  $(MAKE) $$goal || status=1; \
 	done; \
 	exit $$status
