@@ -17,8 +17,9 @@ module quad_tb;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   real period_ns;
-  logic clk;
-  logic pclk;
+  // initialised in the declaration, so that no edge is seen at time 0
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
   logic rst_n;
   logic presetn;
 
@@ -210,7 +211,6 @@ module quad_tb;
   bit injection_closed;
 
   initial begin
-    clk = 1'b0;
     period_ns = 0.952;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       if (period_ns <= 0.0) begin
@@ -225,7 +225,6 @@ module quad_tb;
 
   // pclk starts off the clk grid, as the two are asynchronous
   initial begin
-    pclk = 1'b0;
     #3.3;
     forever begin
       #5.0;
