@@ -23,9 +23,10 @@ $(BENCH_DIR)/obj/quad_tb: $(BENCH_DIR)/quad.f
 	  --top-module quad_tb -f $(BENCH_DIR)/quad.f --Mdir $(BENCH_DIR)/obj -o quad_tb > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 
-# A run passes when its last line is BENCH PASS and no line reports a failure.
+# A run passes when its last line is BENCH PASS and no line reports a failure. Verilator's
+# closing report, whose lines begin with a dash, comes after the bench's last line.
 define bench_verdict
-if tail -1 $(1) | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' $(1); then verdict=pass; else verdict=FAIL; status=1; fi
+if grep -v '^- ' $(1) | tail -1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' $(1); then verdict=pass; else verdict=FAIL; status=1; fi
 endef
 
 bench-sim: $(BENCH_DIR)/obj/quad_tb $(BENCH_DIR)/runs.txt
