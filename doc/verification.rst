@@ -79,6 +79,11 @@ APB3 domain is in reset, PREADY, PSLVERR and PRDATA must be 0. A fault is
 taken to reach ``port_dead`` within 4 cycles, and flits on a boundary link in
 those cycles are treated as lost, as the interface specification allows.
 
+``make bench-sim`` builds the bench once and runs every run that the design
+description lists, and prints each run's verdict, time and figures. The
+four-state runs have a target of their own in the same make include, which
+is kept with the tools.
+
 Reference model
 ---------------
 
