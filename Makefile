@@ -20,7 +20,7 @@ stamp = $(shell mkdir -p build/stamps; \
   [ "$$(cat build/stamps/$(1) 2> /dev/null)" = "$$sum" ] || echo $$sum > build/stamps/$(1))build/stamps/$(1)
 
 include tools/tools.mk
--include tb/bench.mk
+include tools/bench.mk
 -include flow/flow.mk
 
 all: synth-router synth-quad

@@ -66,8 +66,11 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=heads",
+      "+test=stream",
       "+test=random +seed=1",
       "+test=fault_repair",
+      "+test=fault_timing",
       "+test=apb",
       "+test=resets",
       "+test=fill"
