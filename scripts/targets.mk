@@ -21,15 +21,13 @@ targets_lefs = $(targets_platform)/lef/asap7_tech_1x_201209.lef \
   $(targets_platform)/lef/fakeregfile_128x64.lef $(targets_platform)/lef/fakeram7_256x32.lef
 
 # netlists and parasitics
-# Sign-off's final netlist and extracted parasitics are taken once a whole run has made them, and
-# the flow's final netlist and parasitics before that. A level that is only placed is written out
-# here, with its wires estimated from the placement.
+# Sign-off's final netlist and extracted parasitics are taken once a whole run has made them. Before
+# that each level is written out here from its routed DEF, or from its placed DEF with the wires
+# estimated from the placement.
 targets_signoff_ready = $(and $(wildcard build/signoff/$(1)/layout/final.v), \
   $(wildcard build/signoff/$(1)/parasitics/slow.spef),$(wildcard build/signoff/$(1)/parasitics/fast.spef))
-targets_results = build/$(1)/results/asap7/$(1)/base
-targets_flow_ready = $(and $(wildcard $(targets_results)/6_final.v),$(wildcard $(targets_results)/6_final.spef))
-TARGETS_DEF_router ?= build/router/router_placed.def
-TARGETS_DEF_quad ?= build/quad/quad_placed.def
+TARGETS_DEF_router ?= $(firstword $(wildcard build/router/layout/router.def) build/router/router_placed.def)
+TARGETS_DEF_quad ?= $(firstword $(wildcard build/quad/layout/quad.def) build/quad/quad_placed.def)
 
 define targets_level
 ifneq ($$(call targets_signoff_ready,$(1)),)
@@ -37,19 +35,20 @@ targets_netlist_$(1) := build/signoff/$(1)/layout/final.v
 targets_spef_$(1)_slow := build/signoff/$(1)/parasitics/slow.spef
 targets_spef_$(1)_fast := build/signoff/$(1)/parasitics/fast.spef
 targets_source_$(1) := $(1) from its sign-off run
-else ifneq ($$(call targets_flow_ready,$(1)),)
-targets_netlist_$(1) := $$(call targets_results,$(1))/6_final.v
-targets_spef_$(1)_slow := $$(call targets_results,$(1))/6_final.spef
-targets_spef_$(1)_fast := $$(call targets_results,$(1))/6_final.spef
-targets_source_$(1) := $(1) routed by the flow
 else
 targets_netlist_$(1) := $(TARGETS_DIR)/$(1)/$(1).v
 targets_spef_$(1)_slow := $(TARGETS_DIR)/$(1)/$(1).spef
 targets_spef_$(1)_fast := $(TARGETS_DIR)/$(1)/$(1).spef
+targets_written += $(1)
+ifneq ($$(filter %_placed.def,$$(TARGETS_DEF_$(1))),)
 targets_source_$(1) := $(1) placed, wires estimated
 targets_placed += $(1)
+else
+targets_source_$(1) := $(1) routed, extracted from $$(TARGETS_DEF_$(1))
+endif
 endif
 endef
+targets_written :=
 targets_placed :=
 $(foreach level,router quad,$(eval $(call targets_level,$(level))))
 
@@ -60,22 +59,22 @@ targets_extra_libs_quad = build/router/views/router_slow.lib
 # a flow step. A missing input fails the check instead.
 targets_need = for file in $(1); do test -s $$file || { echo "FAIL $$file is missing"; exit 1; }; done
 
-# A placed level is written out again only when its DEF, or the router view that the quad's DEF
-# places, has changed.
+# A level is written out again only when its DEF, or the router view that the quad's DEF places,
+# has changed.
 .PHONY: targets-views
 targets-views:
-	@$(call targets_need,scripts/placed_parasitics.tcl $(foreach level,$(targets_placed),$(TARGETS_DEF_$(level))))
-	@for level in $(targets_placed); do \
+	@$(call targets_need,$(foreach level,$(targets_written),$(TARGETS_DEF_$(level))))
+	@for level in $(targets_written); do \
 	  case $$level in router) def=$(TARGETS_DEF_router); extra_lefs=; extra_libs=;; \
 	    quad) def=$(TARGETS_DEF_quad); extra_lefs="$(targets_extra_lefs_quad)"; extra_libs="$(targets_extra_libs_quad)";; esac; \
 	  out=$(TARGETS_DIR)/$$level; \
-	  stamp="$$def $$(cat $$def $$extra_lefs | sha256sum | cut -c1-16)"; \
+	  stamp="$$def $$(cat $$def $$extra_lefs scripts/layout_parasitics.tcl | sha256sum | cut -c1-16)"; \
 	  if [ "$$(cat $$out/source.txt 2> /dev/null)" = "$$stamp" ] && [ -s $$out/$$level.v ] && [ -s $$out/$$level.spef ]; then continue; fi; \
 	  mkdir -p $$out; rm -f $$out/source.txt; \
 	  echo "writing $$level from $$def"; \
 	  TARGETS_LEFS="$(targets_lefs) $$extra_lefs" TARGETS_LIBS="$(targets_corner_libs_slow) $$extra_libs" \
 	    TARGETS_DEF=$$def TARGETS_SPEF=$$out/$$level.spef TARGETS_NETLIST=$$out/$$level.v \
-	    openroad -no_init -no_splash -threads $(TARGETS_THREADS) -exit scripts/placed_parasitics.tcl > $$out/views.log 2>&1 \
+	    openroad -no_init -no_splash -threads $(TARGETS_THREADS) -exit scripts/layout_parasitics.tcl > $$out/views.log 2>&1 \
 	    || { tail -5 $$out/views.log; exit 1; }; \
 	  echo "$$stamp" > $$out/source.txt; \
 	done
