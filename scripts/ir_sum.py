@@ -87,6 +87,7 @@ def main():
                 rows.append((net, copy, router[net][0], top_share, router[net][0] + top_share))
             rows.append((net, "top cells", 0.0, quad[net][0], quad[net][0]))
     except CannotRun as error:
+        print(f"pending: quad_ir_sum_pct  not measured, {error}")
         print(f"FAIL ir sum: cannot run, {error}")
         return 1
 

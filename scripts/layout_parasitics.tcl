@@ -7,10 +7,21 @@ foreach file $::env(TARGETS_LIBS) {
 read_def $::env(TARGETS_DEF)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
+# A net that has a port's name but is not the port's net is renamed, because write_verilog would
+# join it to the port. The scan stitching leaves such a net where it takes a tied port over.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    puts "renamed the inner net [$net getName], which is not the port's"
+    $net rename "inner_[regsub -all {\W} [$bterm getName] _]"
+  }
+}
+
 # A routed DEF is extracted with the platform's rules. A placed one has no wires, so they are
 # estimated from the placement, and every figure timed from it is an estimate.
 set routed 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
     set routed 1
     break
@@ -26,7 +37,7 @@ if {$routed} {
 puts "wires [expr {$routed ? "extracted" : "estimated"}]"
 
 set physical_only {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isFiller] || [string match TAPCELL* [$master getName]]} {
     lappend physical_only [$master getName]

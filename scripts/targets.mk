@@ -153,13 +153,13 @@ targets:
 .PHONY: targets-flat-bad targets-clock-bad targets-vt-bad targets-ir-bad
 targets-flat-bad: targets-views
 	@$(call targets_need,$(targets_inputs))
-	$(call targets_session,$(TARGETS_DIR)/bad/flat,func_slow_A,tests/cases/flat_timing_tight.sdc)
+	@$(call targets_session,$(TARGETS_DIR)/bad/flat,func_slow_A,tests/cases/flat_timing_tight.sdc)
 	grep '^pending:\|^budget router register\|^FAIL' $(TARGETS_DIR)/bad/flat/timing.txt
 	tail -1 $(TARGETS_DIR)/bad/flat/timing.txt | grep -q '^FAIL flat timing'
 
 targets-clock-bad: targets-views
 	@$(call targets_need,$(targets_inputs))
-	$(call targets_session,$(TARGETS_DIR)/bad/clock,func_slow_A,,tests/cases/clock_tree_late_ne.tcl)
+	@$(call targets_session,$(TARGETS_DIR)/bad/clock,func_slow_A,,tests/cases/clock_tree_late_ne.tcl)
 	grep 'u_router_ne\|^pending:\|^FAIL\|^cannot' $(TARGETS_DIR)/bad/clock/clock.txt
 	tail -1 $(TARGETS_DIR)/bad/clock/clock.txt | grep -q '^FAIL clock tree'
 	grep -q '^pending: quad_clk_skew_slow_ps' $(TARGETS_DIR)/bad/clock/clock.txt

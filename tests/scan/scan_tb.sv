@@ -125,7 +125,7 @@ module scan_tb;
     if (failures == 0) begin
       $display("SCAN PASS %0d chains, every loaded bit checked", CHAINS);
     end else begin
-      $display("pending: %s_scan_shift  %0d faults in %0d chains in the shift simulation of the final netlist",
+      $display("pending: %s_scan_shift  %0d faults in %0d chains in the shift simulation of the stitched netlist",
                LEVEL, failures, CHAINS);
       $display("SCAN FAIL %0d faults in %0d chains", failures, CHAINS);
     end
