@@ -22,6 +22,7 @@ stamp = $(shell mkdir -p build/stamps; \
 include tools/tools.mk
 include tools/bench.mk
 -include flow/flow.mk
+-include scripts/targets.mk
 
 all: synth-router synth-quad
 
