@@ -545,6 +545,7 @@ package quad_ref_pkg;
     int source;
     int destination;
     int length;
+    int header_length;
     bit phase_in;
     bit epoch_in;
     int vc;
@@ -578,6 +579,7 @@ package quad_ref_pkg;
       this.source = source;
       this.destination = destination;
       this.length = length;
+      header_length = length;
       phase_in = phase;
       epoch_in = epoch;
       vc = destination % VCS_PER_SET;
@@ -603,7 +605,7 @@ package quad_ref_pkg;
 
     function logic [127:0] word(int index);
       if (index == 0) begin
-        return header_word(id, source, destination, length, phase_in);
+        return header_word(id, source, destination, header_length, phase_in);
       end
       return payload_word(id, index);
     endfunction

@@ -690,6 +690,20 @@ module quad_tb;
 
   // zero-load latency between boundary pins
 
+  task automatic zero_load_latency(packet_record record, output real per_router);
+    int latency;
+    wait_packet(record, 200);
+    latency = int'(record.head_out_cycle - record.head_in_cycle);
+    per_router = real'(latency) / real'(record.routers);
+    $display("latency: %s to %s in set %0d over %0d routers, head in cycle %0d and out in cycle %0d, %0d cycles", endpoint_name(record.source),
+             endpoint_name(record.sink), record.epoch_in, record.routers, record.head_in_cycle, record.head_out_cycle, latency);
+    if (latency != HOP_CYCLES * record.routers) begin
+      fail($sformatf("latency: %s to %s in set %0d took %0d cycles over %0d routers, expected %0d", endpoint_name(record.source),
+                     endpoint_name(record.sink), record.epoch_in, latency, record.routers, HOP_CYCLES * record.routers));
+    end
+    repeat (12) @(posedge clk);
+  endtask
+
   task automatic run_latency();
     int sources [$];
     int sinks [$];
@@ -709,21 +723,11 @@ module quad_tb;
               LINK_E1, LINK_W0, LINK_S0, LINK_N1};
     worst = 0.0;
     foreach (sources[index]) begin
-      packet_record record;
-      int latency;
-      record = bench.send(sources[index], destination_of(sinks[index], 0), 4);
-      wait_packet(record, 200);
-      latency = int'(record.head_out_cycle - record.head_in_cycle);
-      $display("latency: %s to %s over %0d routers, head in cycle %0d and out in cycle %0d, %0d cycles", endpoint_name(sources[index]),
-               endpoint_name(sinks[index]), record.routers, record.head_in_cycle, record.head_out_cycle, latency);
-      if (real'(latency) / real'(record.routers) > worst) begin
-        worst = real'(latency) / real'(record.routers);
+      real per_router;
+      zero_load_latency(bench.send(sources[index], destination_of(sinks[index], 0), 4), per_router);
+      if (per_router > worst) begin
+        worst = per_router;
       end
-      if (latency != HOP_CYCLES * record.routers) begin
-        fail($sformatf("latency: %s to %s took %0d cycles over %0d routers, expected %0d", endpoint_name(sources[index]),
-                       endpoint_name(sinks[index]), latency, record.routers, HOP_CYCLES * record.routers));
-      end
-      repeat (12) @(posedge clk);
     end
 
     // core ports, reported only, as no latency is specified for them
@@ -750,8 +754,9 @@ module quad_tb;
   // simultaneous heads at the shared lookup
 
   // Four heads reach one router together, each bound for its own output. The heads on the
-  // inner ports are launched a hop earlier at the neighbours.
-  task automatic heads_at(int router, int inner_delay [4]);
+  // inner ports are launched a hop earlier at the neighbours. The two boundary heads turn at
+  // the next router, or with straight go on through it on other VC indices.
+  task automatic heads_at(int router, int inner_delay [4], bit straight = 1'b0);
     packet_record records [4];
     int arrival [$];
     int port [$];
@@ -761,8 +766,8 @@ module quad_tb;
     int across_yi;
     across_xi = neighbour_of(router, PORT_XI);
     across_yi = neighbour_of(router, PORT_YI);
-    records[0] = bench.send(endpoint_at(router, PORT_XO), destination_of(endpoint_at(across_xi, PORT_YO), 0), 4);
-    records[1] = bench.send(endpoint_at(router, PORT_YO), destination_of(endpoint_at(across_yi, PORT_XO), 0), 4);
+    records[0] = bench.send(endpoint_at(router, PORT_XO), destination_of(endpoint_at(across_xi, straight ? PORT_XO : PORT_YO), 0), 4);
+    records[1] = bench.send(endpoint_at(router, PORT_YO), destination_of(endpoint_at(across_yi, straight ? PORT_YO : PORT_XO), 0), 4);
     records[2] = bench.send(endpoint_at(across_xi, PORT_XO), destination_of(endpoint_at(router, PORT_XO), 0), 4);
     records[3] = bench.send(endpoint_at(across_yi, PORT_YO), destination_of(endpoint_at(router, PORT_YO), 0), 4);
     launch = cycle + 4;
@@ -798,7 +803,7 @@ module quad_tb;
     int staggered [4];
     watchdog_cycles = 8000;
     boot();
-    bench.standard_tables(0, 12'd0, 4'b0001);
+    bench.standard_tables(0, 12'd0, 4'b0001, DESTINATIONS, 12'h0FF);
     write_table(0);
     enable_routing();
 
@@ -811,12 +816,17 @@ module quad_tb;
     // the xo head a cycle younger than the others waits for both older heads still queued
     staggered = '{1, 0, 0, 0};
     heads_at(ROUTER_NE, staggered);
+
+    // at se the yo head a cycle younger than the others, and the boundary heads on VC index 1
+    staggered = '{0, 1, 0, 0};
+    heads_at(ROUTER_SE, staggered, 1'b1);
     check_counters();
   endtask
 
   // random contended traffic and the directed cases beside it
 
   task automatic run_random();
+    packet_record zero_length;
     watchdog_cycles = 30000;
     boot();
     bench.standard_tables(0, 12'd0, 4'b0011);
@@ -840,6 +850,12 @@ module quad_tb;
 
     same_destination_under_backpressure();
     self_addressed();
+
+    // the illegal length 0 in a header is taken as 1
+    zero_length = bench.send(CORE_SW, destination_of(CORE_NE, 0), 1);
+    zero_length.header_length = 0;
+    wait_packet(zero_length, 500);
+    wait_idle(1000);
     check_counters();
   endtask
 
@@ -855,33 +871,64 @@ module quad_tb;
     bench.ejectors[CORE_SE - LINKS].rate = 100;
   endtask
 
-  // back-to-back packets of one flow, alone in the quad
-  task automatic single_flow(int source, int sink);
+  // Back-to-back packets of each flow on one VC. The flows of one call share no router, so
+  // each is alone where it runs.
+  task automatic stream_flows(int sources [$], int sinks [$], bit epochs [$]);
     packet_record records [$];
-    longint busy;
-    for (int index = 0; index < 20; index++) begin
-      records.push_back(bench.send(source, destination_of(sink, 0), 4));
+    foreach (sources[flow]) begin
+      for (int index = 0; index < 20; index++) begin
+        if (is_core(sources[flow])) begin
+          records.push_back(bench.send(sources[flow], destination_of(sinks[flow], 0), 4));
+        end else begin
+          records.push_back(bench.send_in_epoch(sources[flow], destination_of(sinks[flow], 0), 4, epochs[flow]));
+        end
+      end
     end
-    wait_packet(records[19], 1000);
-    busy = records[19].done_cycle - records[0].head_out_cycle + 1;
-    $display("stream: 100 flits from %s left %s in %0d cycles", endpoint_name(source), endpoint_name(sink), busy);
-    if (busy != 100) begin
-      fail($sformatf("stream: 20 packets of 5 flits from %s took %0d cycles on %s, expected 100 with no idle cycle",
-                     endpoint_name(source), busy, endpoint_name(sink)));
+    foreach (sources[flow]) begin
+      packet_record first;
+      packet_record last;
+      longint busy;
+      first = records[flow * 20];
+      last = records[flow * 20 + 19];
+      wait_packet(last, 1000);
+      busy = last.done_cycle - first.head_out_cycle + 1;
+      $display("stream: 100 flits from %s in set %0d left %s in %0d cycles", endpoint_name(sources[flow]), first.epoch_in,
+               endpoint_name(sinks[flow]), busy);
+      if (busy != 100) begin
+        fail($sformatf("stream: 20 packets of 5 flits from %s in set %0d took %0d cycles on %s, expected 100 with no idle cycle",
+                       endpoint_name(sources[flow]), first.epoch_in, busy, endpoint_name(sinks[flow])));
+      end
     end
     wait_idle(1000);
   endtask
 
   task automatic run_stream();
+    int sources [$];
+    int sinks [$];
+    bit epochs [$];
     watchdog_cycles = 8000;
     boot();
-    bench.standard_tables(0, 12'd0, 4'b0001);
+    bench.standard_tables(0, 12'd0, 4'b0001, DESTINATIONS, 12'b0000_1100_0001);
+    bench.tables.set(1, ROUTER_NE, destination_of(CORE_NE, 0), 4'b0000, 4'b0000);
     write_table(0);
+    write_table(1);
     enable_routing();
-    single_flow(LINK_W0, LINK_N0);
-    single_flow(LINK_E1, LINK_W0);
-    single_flow(CORE_NW, LINK_N0);
-    single_flow(CORE_SE, LINK_W1);
+
+    // a flow in set 1 at ne beside one at nw
+    sources = '{LINK_W0, LINK_N1};
+    sinks = '{LINK_N0, CORE_NE};
+    epochs = '{1'b0, 1'b1};
+    stream_flows(sources, sinks, epochs);
+
+    sources = '{LINK_E1};
+    sinks = '{LINK_W0};
+    epochs = '{1'b0};
+    stream_flows(sources, sinks, epochs);
+
+    sources = '{CORE_NW, CORE_SE};
+    sinks = '{LINK_N0, LINK_W1};
+    epochs = '{1'b0, 1'b0};
+    stream_flows(sources, sinks, epochs);
     check_counters();
   endtask
 
@@ -895,7 +942,8 @@ module quad_tb;
   // link faults and epoch repair
 
   // Destinations of the fault run: variant 0, the unreachable and u-turn ones, 12 to n1 on
-  // VC index 0 and 13 to e1 on VC index 1.
+  // VC index 0 and 13 to e1 on VC index 1. The run sets 16 (VC index 1), 17 and 20 (VC
+  // index 2) entry by entry.
   function automatic void fault_tables(int epoch);
     bench.standard_tables(epoch, bench.faults, 4'b0001);
     bench.tables.set_unreachable(epoch, UNREACHABLE_DESTINATION);
@@ -907,16 +955,28 @@ module quad_tb;
   task automatic run_fault_repair();
     packet_record first;
     packet_record second;
+    packet_record third;
     packet_record padded;
     packet_record uturn;
     packet_record promoted [2];
     packet_record follower;
+    packet_record stranded;
     packet_record open_packet;
+    packet_record stalled;
+    packet_record turned;
+    packet_record overtaking;
+    packet_record core_stream [$];
+    int latency_sources [$];
+    int latency_sinks [$];
     route_result result;
     logic [31:0] value;
     watchdog_cycles = 40000;
     boot();
     fault_tables(0);
+    bench.tables.set(0, ROUTER_NW, 16, 4'b0100, 4'b0000);
+    bench.tables.set(0, ROUTER_SW, 17, 4'b1000, 4'b0000);
+    bench.tables.set(0, ROUTER_NW, 17, 4'b0100, 4'b0000);
+    bench.tables.set(0, ROUTER_NE, 17, 4'b0000, 4'b0010);
     write_table(0);
     enable_routing();
 
@@ -931,12 +991,14 @@ module quad_tb;
     note("fault behind a stalled packet");
     // A packet stalls across the nw-ne link with a second one queued behind it, and both
     // chose xi at nw before the link dies. The second must take yi instead. A core packet
-    // across the same link reaches core ne padded.
+    // across the same link reaches core ne padded. A third long packet, from s0 through the
+    // yi input of nw, stalls across the link too.
     bench.receivers[LINK_N1].hold = 1'b1;
     bench.ejectors[CORE_NE - LINKS].hold = 1'b1;
     first = bench.send(LINK_W0, destination_of(LINK_N1, 0), 63);
     second = bench.send(LINK_W0, 13, 7);
     padded = bench.send(CORE_NW, destination_of(CORE_NE, 0), 63);
+    third = bench.send(LINK_S0, 17, 63);
     repeat (180) @(posedge clk);
     fault(8);
     result = bench.route_now(second.source, second.destination, second.epoch_in, 1'b0);
@@ -949,8 +1011,12 @@ module quad_tb;
     wait_packet(second, 1000);
     wait_packet(first, 1000);
     wait_packet(padded, 1000);
+    wait_packet(third, 1000);
     if (first.state != PACKET_ABORTED) begin
       fail($sformatf("%s should end with an abort flit after the nw-ne link died under it", first.describe()));
+    end
+    if (third.state != PACKET_ABORTED) begin
+      fail($sformatf("%s should end with an abort flit after the nw-ne link died under it", third.describe()));
     end
     if (padded.state != PACKET_ABORTED) begin
       fail($sformatf("%s should reach core ne padded after the nw-ne link died under it", padded.describe()));
@@ -958,9 +1024,11 @@ module quad_tb;
 
     // Heads that need the dead link wait while draining is clear. Two packets to n1 from w0
     // will be promoted at nw onto n0, and a third of the old set to n0 follows them in the
-    // same input VC and must keep its old set.
+    // same input VC and must keep its old set. The core packet to 16 has only the dead link
+    // at nw in both tables, so its promotion discards it.
     uturn = bench.send(LINK_S0, UTURN_DESTINATION, 5);
     void'(bench.send(CORE_NW, destination_of(CORE_NE, 0), 6));
+    stranded = bench.send(CORE_NW, 16, 4);
     promoted[0] = bench.send(LINK_W0, 12, 5);
     promoted[1] = bench.send(LINK_W0, 12, 5);
     follower = bench.send(LINK_W0, destination_of(LINK_N0, 0), 5);
@@ -976,6 +1044,10 @@ module quad_tb;
     // repair: T1 without the nw-ne link, with n1 reached through n0 from nw, then advance
     fault_tables(1);
     bench.tables.set(1, ROUTER_NW, 12, 4'b0000, 4'b0010);
+    bench.tables.set(1, ROUTER_NW, 16, 4'b0100, 4'b0000);
+    bench.tables.set(1, ROUTER_NW, 17, 4'b1000, 4'b0000);
+    bench.tables.set(1, ROUTER_SW, 17, 4'b0100, 4'b0000);
+    bench.tables.set(1, ROUTER_NE, 20, 4'b0100, 4'b0000);
     apb_checked(1'b0, table_address(ROUTER_NW, 0, 0), 32'd0, value);
     apb_checked(1'b1, table_address(ROUTER_NW, 0, 0), 32'd0, value);
     write_table(1);
@@ -989,11 +1061,13 @@ module quad_tb;
       fail("the model does not promote the two w0 packets onto n0 and keep the follower in set 0");
     end
 
-    // new-epoch traffic, self-addressed packets and unreachable ones while draining
+    // new-epoch traffic, self-addressed packets and unreachable ones while draining, and a
+    // set 1 packet from core se that turns down at its own router
     for (int core = 0; core < CORES; core++) begin
       void'(bench.send(LINKS + core, destination_of(LINKS + core, 0), 5));
       void'(bench.send(LINKS + core, destination_of(core * 2, 0), 5));
     end
+    void'(bench.send(CORE_SE, 13, 4));
     void'(bench.send(LINK_E0, UNREACHABLE_DESTINATION, 4));
     void'(bench.send(CORE_SE, UNREACHABLE_DESTINATION, 4));
     apb_checked(1'b0, table_address(ROUTER_SE, 0, 1), 32'd0, value);
@@ -1001,6 +1075,9 @@ module quad_tb;
     wait_idle(3000, 120);
     if (uturn.state != PACKET_DELIVERED) begin
       fail($sformatf("%s was not delivered after its promotion", uturn.describe()));
+    end
+    if (stranded.state != PACKET_DISCARDED) begin
+      fail($sformatf("%s was not discarded at its promotion", stranded.describe()));
     end
     if (promoted[1].head_out_cycle != promoted[0].done_cycle + 1) begin
       fail($sformatf("the second promoted packet left n0 in cycle %0d, %0d cycles after the first one's tail", promoted[1].head_out_cycle,
@@ -1028,19 +1105,87 @@ module quad_tb;
     finish_drain(30);
     check_counters();
 
+    note("set 1 latency");
+    // zero-load hops in set 1 around the dead nw-ne link, through every router
+    latency_sources = '{LINK_E1, LINK_W0, LINK_N1, LINK_S0};
+    latency_sinks = '{LINK_W0, LINK_E1, LINK_S0, LINK_N1};
+    foreach (latency_sources[index]) begin
+      real per_router;
+      zero_load_latency(bench.send(latency_sources[index], destination_of(latency_sinks[index], 0), 4), per_router);
+    end
+
+    note("short packets behind held outputs");
+    // Two-flit packets to alternating sinks back up behind held outputs, so that the queued
+    // heads of set 1 VC index 1 at e1 and at s0 fill their route slots' queues and wrap.
+    bench.receivers[LINK_N1].hold = 1'b1;
+    bench.receivers[LINK_S0].hold = 1'b1;
+    bench.receivers[LINK_W1].hold = 1'b1;
+    bench.ejectors[CORE_SW - LINKS].hold = 1'b1;
+    for (int index = 0; index < 64; index++) begin
+      void'(bench.send(LINK_E1, destination_of((index % 2 == 0) ? LINK_N1 : LINK_S0, 0), 1));
+      if (index < 40) begin
+        void'(bench.send(LINK_S0, destination_of((index % 2 == 0) ? LINK_W1 : CORE_SW, 0), 1));
+      end
+    end
+    repeat (160) @(posedge clk);
+    bench.full_rate();
+    wait_idle(2000);
+    check_counters();
+
     note("fault under full load");
-    // A second fault under full load on set 1, then the repair back to set 0. The neighbour
-    // on w1 goes on sending after its link dies, and the quad drops and counts those heads.
-    // It also frees flits that it held, and the quad ignores their credits.
+    // A second fault under full load on set 1, with a long s0 packet stalled across the sw-se
+    // link, then the repair back to set 0. Its flits still at sw are dropped there. A set 1
+    // head that waits at sw for the dead link is promoted onto w1. During the drain a set 1
+    // head from n1 is promoted at ne onto the e0 VC that a stream from core ne holds, and
+    // must not wait for the end of the stream.
+    bench.receivers[LINK_E1].hold = 1'b1;
+    stalled = bench.send(LINK_S0, destination_of(LINK_E1, 0), 63);
     bench.random_choices(4'b0001, 1'b0, -1, 12);
     bench.stream_min_length = 5;
     bench.stream_max_length = 12;
     bench.streams(STREAM_RANDOM);
     repeat (150) @(posedge clk);
+    if (stalled.state != PACKET_RECEIVING) begin
+      fail($sformatf("%s should be open at e1", stalled.describe()));
+    end
     fault(10);
-    repeat (100) @(posedge clk);
+    repeat (20) @(posedge clk);
+    bench.receivers[LINK_E1].hold = 1'b0;
+    repeat (80) @(posedge clk);
     bench.streams(STREAM_OFF);
     wait_quiet(150, 4000);
+    if (stalled.state != PACKET_ABORTED) begin
+      fail($sformatf("%s should end with an abort flit after the sw-se link died under it", stalled.describe()));
+    end
+    turned = bench.send(LINK_N0, 17, 4);
+    wait_quiet(30, 1000);
+    two_status_rounds();
+    fault_tables(0);
+    bench.tables.set(0, ROUTER_SW, 17, 4'b0000, 4'b0001);
+    bench.tables.set(0, ROUTER_NE, 20, 4'b0000, 4'b0001);
+    write_table(0);
+    advance();
+    for (int core = 0; core < CORES; core++) begin
+      void'(bench.send(LINKS + core, destination_of(LINKS + core, 0), 4));
+    end
+    for (int index = 0; index < 20; index++) begin
+      core_stream.push_back(bench.send(CORE_NE, destination_of(LINK_E0, 0), 4));
+    end
+    wait_packet(core_stream[2], 500);
+    overtaking = bench.send_in_epoch(LINK_N1, 20, 4, 1'b1);
+    wait_idle(4000, 120);
+    if (turned.state != PACKET_DELIVERED || turned.seen_sink != LINK_W1) begin
+      fail($sformatf("%s was not promoted onto w1", turned.describe()));
+    end
+    if (overtaking.state != PACKET_DELIVERED || overtaking.head_out_cycle > core_stream[19].head_out_cycle) begin
+      fail($sformatf("%s left e0 in cycle %0d, after the last packet of the stream from core ne", overtaking.describe(), overtaking.head_out_cycle));
+    end
+    finish_drain(30);
+    check_counters();
+
+    note("neighbour sending after its fault");
+    // The neighbour on w1 goes on sending after its link dies, and the quad drops and counts
+    // those heads. It also frees flits that it held, and the quad ignores their credits.
     bench.receivers[LINK_W1].hold = 1'b1;
     void'(bench.send(CORE_SW, destination_of(LINK_W1, 0), 5));
     wait_quiet(30, 1000);
@@ -1051,16 +1196,7 @@ module quad_tb;
     end
     fault(LINK_W1, 30);
     bench.receivers[LINK_W1].hold = 1'b0;
-    wait_quiet(100, 2000);
-    two_status_rounds();
-    fault_tables(0);
-    write_table(0);
-    advance();
-    for (int core = 0; core < CORES; core++) begin
-      void'(bench.send(LINKS + core, destination_of(LINKS + core, 0), 4));
-    end
-    wait_idle(4000, 120);
-    finish_drain(30);
+    wait_idle(2000, 120);
     check_counters();
   endtask
 
@@ -1069,6 +1205,7 @@ module quad_tb;
   // the fault, is lost on the dying link, is decoded again onto xi, or is dropped after
   // switch allocation and counted. A core reset ends each round.
   task automatic run_fault_timing();
+    packet_record open_packet;
     watchdog_cycles = 12000;
     boot();
     bench.standard_tables(0, 12'd0, 4'b0001);
@@ -1101,11 +1238,27 @@ module quad_tb;
       wait_core_running();
       enable_routing();
     end
+
+    // an open packet from n0 is closed by the fault and padded at core nw
+    bench.senders[LINK_N0].pause_at = 1;
+    open_packet = bench.send(LINK_N0, destination_of(CORE_NW, 0), 4);
+    wait_quiet(40, 1000);
+    if (open_packet.state != PACKET_RECEIVING) begin
+      fail($sformatf("%s should be open at core nw", open_packet.describe()));
+    end
+    fault(LINK_N0);
+    wait_packet(open_packet, 500);
+    if (open_packet.state != PACKET_ABORTED) begin
+      fail($sformatf("%s should reach core nw padded after n0 died", open_packet.describe()));
+    end
+    wait_idle(400, 60);
+    check_counters();
   endtask
 
   // registers and refusals
 
   task automatic run_apb();
+    packet_record paced [$];
     logic [31:0] value;
     logic [15:0] unmapped [$];
     logic [15:0] read_only [$];
@@ -1165,6 +1318,27 @@ module quad_tb;
     apb_checked(1'b1, table_address(ROUTER_NE, 0, 1), 32'd0, value);
     apb_checked(1'b0, table_address(ROUTER_NE, 1, 1), 32'd0, value);
 
+    // Table reads at nw beside single heads through it, one every 6 cycles. Outside a drain
+    // an access delays a lookup by at most one cycle.
+    for (int index = 0; index < 44; index++) begin
+      packet_record record;
+      record = bench.send(LINK_W0, destination_of(LINK_N0, 0), 1);
+      record.not_before = cycle + 6 * index;
+      paced.push_back(record);
+    end
+    for (int index = 0; index < 4; index++) begin
+      apb_checked(1'b0, table_address(ROUTER_NW, 1, 0), 32'd0, value);
+    end
+    foreach (paced[index]) begin
+      int latency;
+      wait_packet(paced[index], 500);
+      latency = int'(paced[index].head_out_cycle - paced[index].head_in_cycle);
+      if (latency != HOP_CYCLES && latency != HOP_CYCLES + 1) begin
+        fail($sformatf("apb: %s took %0d cycles at nw beside table reads, expected %0d or %0d", paced[index].describe(), latency,
+                       HOP_CYCLES, HOP_CYCLES + 1));
+      end
+    end
+
     // table reads and a write beside full traffic outside a drain
     bench.random_choices(4'b0001, 1'b1, -1, 4);
     bench.stream_min_length = 5;
@@ -1217,8 +1391,10 @@ module quad_tb;
     check_counters();
     apb_read(REG_DISCARDS, value);
 
-    // a fault bit is sticky after its input falls
-    fault(LINK_S1);
+    // every fault bit is sticky after its input falls
+    for (int link_bit = 0; link_bit < 12; link_bit++) begin
+      fault(link_bit);
+    end
     repeat (20) @(posedge clk);
     clear_fault_inputs();
     repeat (20) @(posedge clk);
@@ -1300,6 +1476,7 @@ module quad_tb;
     longint edge_number;
     packet_record early;
     packet_record offered;
+    packet_record stalled;
     watchdog_cycles = 40000;
     boot();
     bench.standard_tables(0, 12'd0, 4'b0001, DESTINATIONS, RESET_SINKS);
@@ -1377,10 +1554,20 @@ module quad_tb;
     check_counters();
 
     note("rst_n after repairs");
-    // rst_n after one repair and after two
+    // rst_n after one repair and after two, the first fault cutting a core se packet stalled
+    // across the ne-se link
     for (int repairs = 1; repairs <= 2; repairs++) begin
       for (int repair = 0; repair < repairs; repair++) begin
+        if (repairs == 1) begin
+          bench.receivers[LINK_N1].hold = 1'b1;
+          stalled = bench.send(CORE_SE, destination_of(LINK_N1, 0), 63);
+          repeat (160) @(posedge clk);
+          if (stalled.state != PACKET_RECEIVING) begin
+            fail($sformatf("%s should be open at n1", stalled.describe()));
+          end
+        end
         fault(repair == 0 ? 9 : 11);
+        bench.receivers[LINK_N1].hold = 1'b0;
         bench.standard_tables(!bench.registers.epoch, bench.faults, 4'b0001, DESTINATIONS, RESET_SINKS);
         write_table(!bench.registers.epoch);
         advance();
