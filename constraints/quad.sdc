@@ -85,18 +85,27 @@ set_budget input 5000 [get_ports apb_* -filter "direction == input"] outside_pcl
 set_budget output 5000 [get_ports apb_* -filter "direction == output"] outside_pclk
 
 # scan
-# Chain 36 holds the register clock's flops and the others the core clock's. The chains carry nothing in
-# functional mode, where they get half the cycle each way so that the last flop of each chain stays constrained.
+# Chains 0 to 31 pass into the routers, 32 to 35 hold the top's core clock flops and 36 the register
+# clock's. The chains carry nothing in functional mode, where a top chain gets half the cycle each way
+# so that its last flop stays constrained. A router's chain already spends half the cycle inside the
+# router, so its ports at the top get a quarter each way, and the wires between the west edge and the
+# router keep the rest.
 set scan_external [expr {$mode eq "shift" ? 4000 : $clk_period / 2}]
-set core_scan_in {}
-set core_scan_out {}
+set router_scan_external [expr {$mode eq "shift" ? 4000 : $clk_period / 4}]
+foreach kind {router top} {
+  set ${kind}_scan_in {}
+  set ${kind}_scan_out {}
+}
 for {set chain 0} {$chain < 36} {incr chain} {
-  lappend core_scan_in "scan_in\[$chain\]"
-  lappend core_scan_out "scan_out\[$chain\]"
+  set kind [expr {$chain < 32 ? "router" : "top"}]
+  lappend ${kind}_scan_in "scan_in\[$chain\]"
+  lappend ${kind}_scan_out "scan_out\[$chain\]"
 }
 set_budget input 0 [get_ports {scan_en test_mode}]
-set_budget input $scan_external [get_ports $core_scan_in]
-set_budget output $scan_external [get_ports $core_scan_out]
+set_budget input $router_scan_external [get_ports $router_scan_in]
+set_budget output $router_scan_external [get_ports $router_scan_out]
+set_budget input $scan_external [get_ports $top_scan_in]
+set_budget output $scan_external [get_ports $top_scan_out]
 set_budget input 4000 [get_ports {scan_in[36]}] outside_pclk
 set_budget output 4000 [get_ports {scan_out[36]}] outside_pclk
 
@@ -115,6 +124,14 @@ if {$mode ne "shift"} {
   # The register side bounds what it takes from the core side in the same way.
   set_max_delay -ignore_clock_latency 952 -from [get_clocks pclk] -to [get_clocks clk]
   # Hold is not checked on a crossing between asynchronous clocks.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+  # The same holds in the other direction.
+  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+}
+# In shift mode the two clocks are related, so that every chain is timed.
+if {$mode eq "shift"} {
+  # Each flop takes its scan input in shift and no chain passes between the clocks, so hold is not
+  # checked on the functional crossings, whose data inputs are not selected then.
   set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
   # The same holds in the other direction.
   set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -110,7 +110,11 @@ constraint files write them.
      - ``pclk``
      - 5,000 ps
      - 4,970 ps
-   * - ``scan_in``, ``scan_out`` bits 0 to 35
+   * - ``scan_in``, ``scan_out`` bits 0 to 31
+     - ``clk``
+     - ``func`` 238 ps, ``shift`` 4,000 ps
+     - ``func`` 684 ps, ``shift`` 5,970 ps
+   * - ``scan_in``, ``scan_out`` bits 32 to 35
      - ``clk``
      - ``func`` 476 ps, ``shift`` 4,000 ps
      - ``func`` 446 ps, ``shift`` 5,970 ps
@@ -168,9 +172,11 @@ clock (12.5 ps). On an inner link the flit leaves one router by 390 ps and the
 next router expects it by 485 ps, which leaves 95 ps for the wire across the
 arm, and a credit leaves by 248 ps and is expected by 437 ps.
 
-The scan chains carry nothing in ``func``. Their ports are given half the
-cycle each way there, so that the last flop of each chain stays
-constrained. In ``shift`` the tester takes 4 ns of the 10 ns outside the
+The scan chains carry nothing in ``func``. The ports of the top's own chains
+are given half the cycle each way there, so that the last flop of each chain
+stays constrained. Chains 0 to 31 pass into the routers, whose ports already
+take half the cycle inside the router, so their ports at the quad are given a
+quarter each way and the top's wires to the routers keep the rest. In ``shift`` the tester takes 4 ns of the 10 ns outside the
 quad, and of the 5.97 ns left the top keeps 1 ns for its wires from the west
 edge to a router's inner corner, which gives the router's scan ports 5 ns
 outside. ``scan_en`` and ``test_mode`` are static in both modes and are
@@ -218,6 +224,12 @@ Exceptions
        synchroniser (request, acknowledge and each domain's reset) or is a
        word held steady while the synchronised request or acknowledge takes
        it. One core period bounds the skew between the bits of a word.
+   * - quad, ``shift``
+     - ``set_false_path -hold`` between ``clk`` and ``pclk`` both ways
+     - Every flop takes its scan input in shift, and no chain passes between
+       the clocks, so the crossings' data inputs are not selected. The
+       clocks stay related there, so every chain and the crossings' setup
+       are timed.
 
 No multicycle path is used, and no false path lies inside one clock. The
 crossings are listed with their schemes in ``signoff/quad.toml``.

@@ -138,9 +138,9 @@ then the framing bits and credits, then the high data bits.
 Router power grid
 -----------------
 
-The core grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
-0.288 um, each net at a pitch of 10.8 um. The M6 straps are the router's
-supply pins, and the quad lands its M7 straps on them wherever they cross,
+The core grid has M1 and M2 rails, M5 straps of 0.12 um at a pitch of
+5.4 um for each net, and M6 straps of 0.288 um at 10.8 um. The M6 straps are
+the router's supply pins, and the quad lands its M7 straps on them wherever they cross,
 so the router has no ring. Each memory gets M5 straps of 0.12 um at a pitch
 of 2.16 um, joined to its M4 rails, because the core straps are too sparse to
 be sure of crossing an 8.36 um macro. Signals route on M2 to M6.
@@ -154,6 +154,71 @@ chains are stitched after global placement along a serpentine of 5.4 um
 column bands, cut into runs of equal length, one run to each eighth of the
 width, so that every chain begins and ends near its own pins on the south
 edge. Each run ends on the flop nearer its output pin.
+
+Router clock tree
+-----------------
+
+The tree is built from the clock pin at the inner corner in LVT ``BUFx12``,
+with a bound of 30 ps on its skew, because the registers on port paths must
+lie within 30 ps of the mean arrival and the tree builder otherwise spends
+skew on timing. Clock wires are estimated at M5's resistance (19 ohm/um)
+rather than the platform's 51 ohm/um, and the tree is routed on M4 to M6.
+The memories' clock pins are taken off the clock before the tree is built.
+Each memory then gets a buffer of its own beside its clock pins, fed from the
+net that feeds the nearest leaf buffer, so that it is clocked with the
+registers around it without loading a leaf.
+
+The constraints are read again once the tree is built, because port budgets
+count from the mean arrival at the registers, and setup and hold are then
+repaired at SS and FF together, hold to 5 ps. Most shift paths need a hold
+buffer at FF, since the 8 ps hold uncertainty and the derates on the
+unshared clock path exceed a flop's clock-to-output, so the hold buffers
+``HB1xp67`` to ``HB4xp67`` are allowed, unlike the platform's other small
+cells.
+
+Quad clock tree
+---------------
+
+A trunk of SLVT ``BUFx16f`` runs from the ``clk`` pin in the south-west
+corner up the west ring to the horizontal channel and along the channel to
+the centre of the cross, a buffer at the pin and then one every 60 um, seven
+in all over 357 um. At the centre four branch buffers, one offset toward each
+router, drive the routers' clock pins, which sit at their inner corners, so
+the four branches are alike and the north-east router is as far from the tap
+as the others. A fifth buffer at the centre starts the tree of the top's own
+registers. The trunk and branches are kept as built, and the tree builder
+builds the top's tree below the fifth buffer. LVT ``BUFx12`` took 318 ps to
+the routers' pins, which left their registers near the 650 ps limit.
+
+A router's registers are clocked its own insertion after its clock pin. The
+insertion is taken from the router's slow timing view, and delay cells are
+put ahead of the top's tree until the mean arrival at the top's registers is
+within 10 ps of the routers' registers at SS. The queue memories' clock pins
+are handled as in the router.
+
+Ring straps
+-----------
+
+The boundary links cross the ring straight from their die pins to the
+routers' outer edges, on M5 to the north and south and on M6 to the west and
+east. Where a core strap of the same layer lay on a router pin's track in the
+ring, the link had no way into the pin, and detailed routing left 18
+violations there. Those pieces of strap are taken out after the grid is built,
+with the vias to them, and the ring's rails stay fed by the straps beside
+them. Keeping the straps out of the ring altogether cut the rails off from
+the grid and dropped 23 % of the supply at the clock buffers in the
+south-west corner in the flow's own analysis.
+
+Queue memory columns
+--------------------
+
+The memories' M4 pins are 24 nm wide at the memory's edge and their supply
+stripes start 48 nm in. Where an M5 track crosses a pin column, the router
+reaches the pins by vias whose M4 enclosure comes within the end-of-line
+keep-out of the stripes. The east column, flush against its routers, left
+1,364 such violations, so each column stands the fewest sites from flush
+that keep its pin column clear of the M5 tracks (three sites for the east
+column, none for the west).
 
 Quad outline
 ------------
@@ -237,14 +302,15 @@ Quad pins
      - M5
 
 The tile's clock spine taps the quad at the ``clk`` pin in the south-west
-corner. The clock tree is not built yet.
+corner.
 
 Quad power grid
 ---------------
 
 The grid has M1 and M2 rails, M5 and M6 straps as in the router for the
 arm's own cells, M7 straps of 0.544 um at 10.8 um, and M8 and M9 straps of
-1.6 um at 32.4 um. The M9 straps are the quad's supply pins. Each router is
+1.6 um at 16.2 um. The flow's own drop analysis gave 7 to 10 % in the arm
+with M5 at 10.8 um and M8 and M9 at 32.4 um, so both pitches were halved. The M9 straps are the quad's supply pins. Each router is
 joined from the M7 straps to its M6 pins, and the queue memories get their
 own M5 straps as in the router. The kit's rules want 45 nm between V6 cuts,
 so the M6 to M7 vias use a cut pitch of 0.078 um, and the M8 to M9 vias a

@@ -1,19 +1,25 @@
-FLOW_CORES ?= 4
+FLOW_CORES ?= 8
 
 # The platform's own list would bar the scan flops from resizing and let DFFHQx4 in, which has no
-# scan twin. Make's command line is the only place that overrides it.
-flow_dont_use = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+# scan twin. Make's command line is the only place that overrides it. The small cells stay barred
+# as in the platform's list, except the hold buffers HB*xp67, which take half as many cells as
+# plain buffers to mend hold on the shift paths.
+flow_dont_use = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* \
+  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS="$(flow_dont_use)" SKIP_REPORT_METRICS=1
 
 # The flow does not see its hook scripts, so a changed script clears its stage and every later one.
-floorplan_scripts = flow/scan_swap.tcl flow/trace.tcl flow/edge_pins.tcl
+floorplan_scripts = flow/scan_swap.tcl flow/trace.tcl flow/edge_pins.tcl flow/parasitics.tcl
 place_scripts = flow/scan_stitch.tcl flow/repair.tcl
+cts_scripts = flow/cts_detach.tcl flow/cts_attach.tcl
 
 # router
 router_work = $(CURDIR)/build/router
 router_results = $(router_work)/results/asap7/router/base
+router_logs = $(router_work)/logs/asap7/router/base
 router_orfs = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/router/config.mk WORK_HOME=$(router_work)
 router_netlist ?= build/router/synth/router.v
 
@@ -40,31 +46,53 @@ $(router_work)/place.stamp: $(router_work)/floorplan.stamp $(place_scripts)
 	$(router_orfs) clean_place
 	touch $@
 
-.PHONY: router-floorplan router-place router-timing router-views router-def
+.PHONY: router-floorplan router-place router-cts router-grt router-route router-final router-timing router-views router-def
 router-floorplan: $(router_work)/floorplan.stamp
 	$(router_orfs) $(router_skip) floorplan
 
 router-place: router-floorplan $(router_work)/place.stamp
 	$(router_orfs) $(router_skip) place
 
+$(router_work)/cts.stamp: $(router_work)/place.stamp $(cts_scripts) constraints/router.sdc
+	$(router_orfs) clean_cts clean_route clean_finish
+	touch $@
+
+router-cts: router-place $(router_work)/cts.stamp
+	$(router_orfs) $(router_skip) cts
+
+router-grt: router-cts
+	$(router_orfs) $(router_skip) grt
+
+router-route: router-grt
+	$(router_orfs) $(router_skip) route
+
+# The final stage writes the DEF, netlist and parasitics, and the GDS follows.
+router-final: router-route
+	$(router_orfs) $(router_skip) finish
+	mkdir -p build/router/layout
+	cmp -s $(router_results)/6_final.def build/router/layout/router.def || cp $(router_results)/6_final.def build/router/layout/router.def
+	cmp -s $(router_results)/6_final.gds build/router/layout/router.gds || cp $(router_results)/6_final.gds build/router/layout/router.gds
+
 router-timing: router-place
 	$(router_run) RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing \
 	  TIMING_DB=$(router_results)/3_place.odb TIMING_REPORTS=$(router_work)/reports/place
 
-# One session a corner, because a session with both would give the fast view the slow
-# clock-to-output. A view is replaced only when its content changed, so the quad is not placed
-# again for nothing.
-$(router_work)/views/router.lef: router-place
-	$(router_run) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNER=WC \
-	  VIEW_CORNER=slow VIEW_DB=$(router_results)/3_place.odb VIEW_DIR=$(router_work)/views_new
-	$(router_run) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typical CORNER=TC \
-	  VIEW_CORNER=typical VIEW_DB=$(router_results)/3_place.odb VIEW_DIR=$(router_work)/views_new
-	$(router_run) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNER=BC \
-	  VIEW_CORNER=fast VIEW_DB=$(router_results)/3_place.odb VIEW_DIR=$(router_work)/views_new
+# Views of the routed router, one session a corner, because a session with both would give the
+# fast view the slow clock-to-output. A view is replaced only when its content changed, so the quad
+# is not synthesized and placed again for nothing.
+router_view = $(router_run) RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_DB=$(router_results)/6_final.odb \
+  VIEW_SPEF=$(router_results)/6_final.spef VIEW_DIR=$(router_work)/views_new
+$(router_work)/views/router.lef: router-final
+	$(router_view) RUN_LOG_NAME_STEM=views_slow CORNER=WC VIEW_CORNER=slow
+	$(router_view) RUN_LOG_NAME_STEM=views_typical CORNER=TC VIEW_CORNER=typical
+	$(router_view) RUN_LOG_NAME_STEM=views_fast CORNER=BC VIEW_CORNER=fast
 	mkdir -p $(@D)
 	for view in router.lef router_slow.lib router_typical.lib router_fast.lib; do \
 	  cmp -s $(router_work)/views_new/$$view $(@D)/$$view || cp $(router_work)/views_new/$$view $(@D)/$$view; \
 	done
+
+# The quad's synthesis reads the slow view.
+build/router/views/router_slow.lib: $(router_work)/views/router.lef ;
 
 router-views: $(router_work)/views/router.lef
 
@@ -75,6 +103,7 @@ router-def: router-place
 # quad
 quad_work = $(CURDIR)/build/quad
 quad_results = $(quad_work)/results/asap7/quad/base
+quad_logs = $(quad_work)/logs/asap7/quad/base
 quad_orfs = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/quad/config.mk WORK_HOME=$(quad_work)
 quad_netlist ?= build/quad/synth/quad.v
 
@@ -99,12 +128,32 @@ $(quad_work)/place.stamp: $(quad_work)/floorplan.stamp $(place_scripts) flow/qua
 	$(quad_orfs) clean_place
 	touch $@
 
-.PHONY: quad-floorplan quad-place quad-timing quad-def
+.PHONY: quad-floorplan quad-place quad-cts quad-grt quad-route quad-final quad-timing quad-def
 quad-floorplan: $(quad_work)/floorplan.stamp
 	$(quad_orfs) $(quad_skip) floorplan
 
 quad-place: quad-floorplan $(quad_work)/place.stamp
 	$(quad_orfs) $(quad_skip) place
+
+$(quad_work)/cts.stamp: $(quad_work)/place.stamp $(cts_scripts) flow/quad/clock_tree.tcl constraints/quad.sdc
+	$(quad_orfs) clean_cts clean_route clean_finish
+	touch $@
+
+quad-cts: quad-place $(quad_work)/cts.stamp
+	$(quad_orfs) $(quad_skip) cts
+
+quad-grt: quad-cts
+	$(quad_orfs) $(quad_skip) grt
+
+quad-route: quad-grt
+	$(quad_orfs) $(quad_skip) route
+
+# The final GDS holds the router's own GDS in each of the four places.
+quad-final: quad-route router-final
+	$(quad_orfs) $(quad_skip) finish
+	mkdir -p build/quad/layout
+	cmp -s $(quad_results)/6_final.def build/quad/layout/quad.def || cp $(quad_results)/6_final.def build/quad/layout/quad.def
+	cmp -s $(quad_results)/6_final.gds build/quad/layout/quad.gds || cp $(quad_results)/6_final.gds build/quad/layout/quad.gds
 
 quad-timing: quad-place
 	$(quad_run) RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing \
@@ -144,20 +193,88 @@ floorplan-check-bad: router-def
 	done < tests/cases/check_floorplan_bad.expected
 	grep '^FAIL' $(router_work)/check_floorplan_bad.txt
 
-# continuous integration runs each level as far as the flow goes
+# final checks of the routed levels
+# One session a mode reads the constraints and times the extracted layout at both corners. The
+# functional session also checks macros, supplies and wiring. The verdict is the script's, so a
+# session that stops leaves a report missing, and that fails too.
+final_checks = RUN_SCRIPT=$(CURDIR)/flow/final_checks.tcl
+check_verdict = python3 scripts/check_layout.py --modes func shift
+
+.PHONY: router-checks quad-checks layout-check-bad
+router-checks: router-final
+	rm -rf $(router_work)/checks
+	status=0; \
+	for mode in func shift; do \
+	  $(router_run) $(final_checks) RUN_LOG_NAME_STEM=checks_$$mode CHECK_MODE=$$mode \
+	    CHECK_DB=$(router_results)/6_final.odb CHECK_SDC=$(CURDIR)/constraints/router.sdc \
+	    CHECK_REPORTS=$(router_work)/checks > /dev/null || status=1; \
+	done; \
+	$(check_verdict) --level router --reports $(router_work)/checks \
+	  --logs $(router_logs)/checks_func.log $(router_logs)/checks_shift.log \
+	  --drc $(router_work)/reports/asap7/router/base/5_route_drc.rpt || status=1; \
+	exit $$status
+
+quad-checks: quad-final
+	rm -rf $(quad_work)/checks
+	status=0; \
+	for mode in func shift; do \
+	  $(quad_run) $(final_checks) RUN_LOG_NAME_STEM=checks_$$mode CHECK_MODE=$$mode \
+	    CHECK_DB=$(quad_results)/6_final.odb CHECK_SDC=$(CURDIR)/constraints/quad.sdc \
+	    CHECK_REPORTS=$(quad_work)/checks > /dev/null || status=1; \
+	done; \
+	$(check_verdict) --level quad --reports $(quad_work)/checks \
+	  --logs $(quad_logs)/checks_func.log $(quad_logs)/checks_shift.log \
+	  --drc $(quad_work)/reports/asap7/quad/base/5_route_drc.rpt || status=1; \
+	exit $$status
+
+# The checks must fail on a router with a memory left free to move, a flop off its supply, a net
+# without wires and a port without a budget, and on the good router read with a constraint on a
+# missing port and a setup margin that no path meets, with a violation of the detailed router and
+# nothing pending. They must name each fault. The bad layout cannot be extracted, so its slack
+# check fails as well.
+layout-check-bad: router-final
+	rm -rf $(router_work)/checks_bad_layout $(router_work)/checks_bad_timing
+	$(router_run) RUN_SCRIPT=$(CURDIR)/tests/cases/check_layout_bad.tcl RUN_LOG_NAME_STEM=checks_bad_db \
+	  GOOD_DB=$(router_results)/6_final.odb BAD_DB=$(router_work)/router_bad.odb > /dev/null
+	-$(router_run) $(final_checks) RUN_LOG_NAME_STEM=checks_bad_layout CHECK_MODE=func \
+	  CHECK_DB=$(router_work)/router_bad.odb CHECK_SDC=$(CURDIR)/constraints/router.sdc \
+	  CHECK_REPORTS=$(router_work)/checks_bad_layout > /dev/null
+	-$(router_run) $(final_checks) RUN_LOG_NAME_STEM=checks_bad_timing CHECK_MODE=func \
+	  CHECK_DB=$(router_results)/6_final.odb CHECK_SDC=$(CURDIR)/tests/cases/check_layout_bad.sdc \
+	  CHECK_REPORTS=$(router_work)/checks_bad_timing > /dev/null
+	for case in layout timing; do \
+	  ! python3 scripts/check_layout.py --level router --modes func --reports $(router_work)/checks_bad_$$case \
+	    --logs $(router_logs)/checks_bad_$$case.log --drc tests/cases/check_layout_bad_drc.rpt \
+	    --pending tests/cases/check_layout_bad.pending || exit 1; \
+	done > $(router_work)/checks_bad.txt
+	while read -r expected; do \
+	  grep -q -E "^$$expected" $(router_work)/checks_bad.txt || { echo "not reported: $$expected"; exit 1; }; \
+	done < tests/cases/check_layout_bad.expected
+	grep '^FAIL' $(router_work)/checks_bad.txt
+
+# continuous integration runs both levels through detailed routing
 EARLY_router = build/router/router_placed.def
 EARLY_quad = build/quad/quad_placed.def
 $(EARLY_router): router-def
 $(EARLY_quad): quad-def
 
 .PHONY: flow-ci
-flow-ci: router-timing quad-timing floorplan-check floorplan-check-bad
+flow-ci: router-checks quad-checks layout-check-bad floorplan-check floorplan-check-bad
 
 # Pictures are drawn at a scale where cells still show, then reduced for the documents.
 picture = QT_QPA_PLATFORM=offscreen openroad -gui -exit $(CURDIR)/flow/picture.tcl > /dev/null
 reduce = convert -resize 640x -colors 32 -strip
 
-.PHONY: pictures
+.PHONY: pictures routed-pictures
+routed-pictures: router-final quad-final
+	mkdir -p doc/images
+	PICTURE_LEFS="$(check_lefs)" PICTURE_DEF=$(router_results)/6_final.def \
+	  PICTURE_PNG=$(router_work)/router_routed.png PICTURE_WIDTH=800 $(picture)
+	$(reduce) $(router_work)/router_routed.png doc/images/router_routed.png
+	PICTURE_LEFS="$(check_lefs) $(router_work)/views/router.lef" PICTURE_DEF=$(quad_results)/6_final.def \
+	  PICTURE_PNG=$(quad_work)/quad_routed.png PICTURE_WIDTH=1500 $(picture)
+	$(reduce) $(quad_work)/quad_routed.png doc/images/quad_routed.png
+
 pictures: router-def quad-def
 	mkdir -p doc/images
 	PICTURE_LEFS="$(check_lefs)" PICTURE_DEF=$(router_work)/router_placed.def \

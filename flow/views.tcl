@@ -4,12 +4,12 @@ foreach file $::env(LIB_FILES) {
 read_db $::env(VIEW_DB)
 
 # The views are written without port drivers, because a driver on the clock port would be counted
-# into every arc of the model.
+# into every arc of the model. The tree is built, so clocks are propagated.
+set ::clock_tree_built 1
 set ::env(SDC_MODE) func
 set ::env(SDC_NO_DRIVERS) 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(VIEW_SPEF)
 
 set out $::env(VIEW_DIR)
 file mkdir $out

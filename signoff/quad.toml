@@ -129,12 +129,12 @@ input_ns = [0.0, 0.0]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.476]
+input_ns = [0.0, 0.238]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.476]
+output_ns = [0.0, 0.238]
 
 [[timing.port]]
 name = "scan_in*"

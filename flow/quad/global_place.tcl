@@ -1,8 +1,9 @@
 # port buffers
 # The quad's ports get their buffers only now, each at its pin. Placed with the rest, the buffers of
 # the boundary links left the 5 um ring, whose rows fill only a sliver of the placer's bins, and
-# drew their wires along the die edge into the arm.
-buffer_ports
+# drew their wires along the die edge into the arm. The cell is named, because the smallest buffer
+# that the cell list allows is a hold buffer.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set inset [expr {[$block getDbUnitsPerMicron] / 2}]

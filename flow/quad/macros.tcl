@@ -69,9 +69,48 @@ proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
 }
 
+# The x of a memory whose M4 pins lie across no M5 track, found by stepping one site at a time
+# away from the router. A track over a pin column draws the router to a via there, whose M4
+# enclosure reaches the memory's own supply stripes 48 nm in, and the east column flush against
+# its routers left 1,300 spacing violations so.
+proc clear_of_tracks {inst x orientation step} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set edges {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$orientation eq "MY"} {
+          lappend edges [expr {$width - [$box xMax]}] [expr {$width - [$box xMin]}]
+        } else {
+          lappend edges [$box xMin] [$box xMax]
+        }
+      }
+    }
+  }
+  set low [tcl::mathfunc::min {*}$edges]
+  set high [tcl::mathfunc::max {*}$edges]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+  lassign [$grid getGridPatternX 0] origin count pitch
+  for {set tries 0} {$tries < 8} {incr tries} {
+    set left [expr {round($x * $dbu)}]
+    set first [expr {int(ceil(double($left + $low - $origin) / $pitch))}]
+    if {$origin + $first * $pitch > $left + $high} {
+      return $x
+    }
+    set x [expr {$x + $step}]
+  }
+  error "no place for [$inst getName] with its pins clear of the M5 tracks"
+}
+
 # Each network interface's pair stands against its router's inner edge, next to the local port's
-# pins, with its own pins toward the middle of the arm. Standing flush leaves no row piece between
-# memory and router.
+# pins, with its own pins toward the middle of the arm. Standing at most a few sites off flush leaves
+# no row piece between memory and router.
 foreach corner {nw ne sw se} {
   if {![dict exists $queues $corner] || [llength [dict get $queues $corner]] != 2} {
     error "core $corner needs exactly two queue memories"
@@ -82,11 +121,11 @@ foreach corner {nw ne sw se} {
   set width [expr {[[$low getMaster] getWidth] / double($dbu)}]
   set height [expr {[[$low getMaster] getHeight] / double($dbu)}]
   if {$corner in {nw sw}} {
-    set x [snap_up [expr {[$box xMax] / double($dbu)}] 0.054]
     set orientation MY
+    set x [clear_of_tracks $low [snap_up [expr {[$box xMax] / double($dbu)}] 0.054] $orientation 0.054]
   } else {
-    set x [snap_down [expr {[$box xMin] / double($dbu) - $width}] 0.054]
     set orientation R0
+    set x [clear_of_tracks $low [snap_down [expr {[$box xMin] / double($dbu) - $width}] 0.054] $orientation -0.054]
   }
   if {$corner in {nw ne}} {
     set y_low [snap_up [expr {[$box yMin] / double($dbu)}] 0.048]

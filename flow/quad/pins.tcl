@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] ring_straps.tcl]
 source [file join [file dirname [info script]] .. edge_pins.tcl]
 
 set block [ord::get_db_block]

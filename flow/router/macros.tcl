@@ -67,18 +67,24 @@ lassign [dict get $pairs xi] low high
 place_memory $low $left [expr {$middle - $memory_height}] R0
 place_memory $high $left $middle R0
 
+# In each back-to-back pair the low memory stands 0.432 um west of flush, eight sites, which keeps
+# its pins on the same M3 and M5 tracks. Flush, the site grid left 10 nm between the two memories,
+# which broke the metal spacing rule on M1 to M3. A shift of two sites, the other memory's way,
+# left its pins where the router could not reach them cleanly.
+set pair_shift 0.432
+
 # yo pair back to back on the north edge, pins west and east
 set centre [snap [expr {$core_left + 0.5 * $core_width}] 0.054]
 set bottom [snap_down [expr {$core_top - $memory_height}] 0.048]
 lassign [dict get $pairs yo] low high
-place_memory $low [snap_down [expr {$centre - $memory_width}] 0.054] $bottom R0
+place_memory $low [expr {[snap_down [expr {$centre - $memory_width}] 0.054] - $pair_shift}] $bottom R0
 place_memory $high $centre $bottom MY
 
 # yi pair back to back on the south edge, west of the control pins at the inner corner
 set centre [snap [expr {$core_left + 0.375 * $core_width}] 0.054]
 set bottom [snap_up $core_bottom 0.048]
 lassign [dict get $pairs yi] low high
-place_memory $low [snap_down [expr {$centre - $memory_width}] 0.054] $bottom R0
+place_memory $low [expr {[snap_down [expr {$centre - $memory_width}] 0.054] - $pair_shift}] $bottom R0
 place_memory $high $centre $bottom MY
 
 # route tables in the middle, facing each other across the lookup logic
