@@ -45,6 +45,16 @@ module router_lookup
   endfunction
 
   localparam logic [VCS-1:0] SET_ONE = set_one_mask();
+  localparam logic [VCS-1:0] LOCAL_VCS = {VCS_PER_PORT{1'b1}} << (PORT_LC * VCS_PER_PORT);
+
+  // fresh request order: the local refill and arrival, then mesh refills and arrivals in port order
+  function automatic int refill_rank(int port);
+    return (port == PORT_LC) ? 0 : 2 + port;
+  endfunction
+
+  function automatic int arrival_rank(int port);
+    return (port == PORT_LC) ? 1 : 2 + MESH_PORTS + port;
+  endfunction
 
   logic [FRESH-1:0]          fresh;
   logic [FRESH-1:0][VCS-1:0] fresh_vc;
@@ -56,12 +66,15 @@ module router_lookup
   logic [FRESH-1:0]          left_first;
 
   logic           waiting_valid;
+  logic           waiting_local;
   logic [VCS-1:0] waiting_vc;
   logic [9:0]     waiting_destination;
 
   logic           cfg_seen;
   logic           cfg_taken;
   logic           cfg_go;
+  logic           local_fresh;
+  logic           local_first;
   logic           serve_waiting;
   logic           serve_fresh;
   logic           lookup_go;
@@ -70,6 +83,8 @@ module router_lookup
   logic           lookup_epoch;
 
   logic [VCS-1:0] remaining;
+  logic [VCS-1:0] remaining_local;
+  logic [VCS-1:0] contenders;
   logic [3:0]     age_present;
   logic [1:0]     oldest_age;
   logic [VCS-1:0] oldest;
@@ -78,6 +93,8 @@ module router_lookup
   logic [9:0]     oldest_destination;
   logic [VCS-1:0] left_vc;
   logic [9:0]     left_destination;
+  logic           left_local;
+  logic           take_left;
 
   logic           table_enable [2];
   logic [7:0]     table_address;
@@ -94,18 +111,21 @@ module router_lookup
   logic           cfg_issued_read;
   logic           cfg_clk;
 
-  // fresh requests, older heads first: refills, then arrivals, each in port order
+  // fresh requests, older heads first within each port class
   for (genvar port = 0; port < ROUTER_PORTS; port++) begin : g_fresh
-    assign fresh[port] = refill_request[port];
-    assign fresh[ROUTER_PORTS + port] = arrival_request[port];
-    assign fresh_destination[port] = refill_destination[port];
-    assign fresh_destination[ROUTER_PORTS + port] = arrival_destination[port];
+    localparam int REFILL = refill_rank(port);
+    localparam int ARRIVAL = arrival_rank(port);
+
+    assign fresh[REFILL] = refill_request[port];
+    assign fresh[ARRIVAL] = arrival_request[port];
+    assign fresh_destination[REFILL] = refill_destination[port];
+    assign fresh_destination[ARRIVAL] = arrival_destination[port];
 
     always_comb begin
-      fresh_vc[port] = '0;
-      fresh_vc[ROUTER_PORTS + port] = '0;
-      fresh_vc[port][port*VCS_PER_PORT +: VCS_PER_PORT] = refill_queue[port];
-      fresh_vc[ROUTER_PORTS + port][port*VCS_PER_PORT +: VCS_PER_PORT] = arrival_queue[port];
+      fresh_vc[REFILL] = '0;
+      fresh_vc[ARRIVAL] = '0;
+      fresh_vc[REFILL][port*VCS_PER_PORT +: VCS_PER_PORT] = refill_queue[port];
+      fresh_vc[ARRIVAL][port*VCS_PER_PORT +: VCS_PER_PORT] = arrival_queue[port];
     end
   end
 
@@ -117,11 +137,15 @@ module router_lookup
     end
   end
 
-  // the table port: a cfg access first, then the oldest waiting request, then fresh ones
+  // the table port: a cfg access first, then local heads, then the oldest waiting request, then fresh ones
   // cfg_valid is registered first, which keeps the pin out of the lookup choice; the access itself is slow
+  // The local port's credits cover only its own loop, so it holds no backlog to hide a wait behind,
+  // and a local head that waits one cycle leaves an idle cycle on its output. Mesh queues absorb the wait.
   assign cfg_go = cfg_seen && !cfg_taken;
-  assign serve_waiting = waiting_valid && !cfg_go;
-  assign serve_fresh = !waiting_valid && !cfg_go && |fresh;
+  assign local_fresh = fresh[refill_rank(PORT_LC)] || fresh[arrival_rank(PORT_LC)];
+  assign local_first = local_fresh && !(waiting_valid && waiting_local);
+  assign serve_waiting = waiting_valid && !cfg_go && !local_first;
+  assign serve_fresh = !cfg_go && (local_first || (!waiting_valid && |fresh));
   assign lookup_go = serve_waiting || serve_fresh;
 
   always_comb begin
@@ -138,8 +162,8 @@ module router_lookup
   assign lookup_epoch = |(lookup_vc & SET_ONE);
 
   for (genvar port = 0; port < ROUTER_PORTS; port++) begin : g_served
-    assign refill_served[port] = serve_fresh && fresh_first[port];
-    assign arrival_served[port] = serve_fresh && fresh_first[ROUTER_PORTS + port];
+    assign refill_served[port] = serve_fresh && fresh_first[refill_rank(port)];
+    assign arrival_served[port] = serve_fresh && fresh_first[arrival_rank(port)];
   end
 
   assign pending_served = serve_waiting ? waiting_vc : '0;
@@ -160,14 +184,16 @@ module router_lookup
 
   assign table_address = cfg_go ? cfg_addr : lookup_destination[9:2];
 
-  // next waiting request, chosen a cycle ahead
+  // next waiting request, chosen a cycle ahead, local heads first
   assign remaining = pending & ~pending_served;
+  assign remaining_local = remaining & LOCAL_VCS;
+  assign contenders = (|remaining_local) ? remaining_local : remaining;
 
   always_comb begin
     for (int level = 0; level < 4; level++) begin
       age_present[level] = 1'b0;
       for (int vc = 0; vc < VCS; vc++) begin
-        age_present[level] = age_present[level] | (remaining[vc] && pending_age[vc] == 2'(level));
+        age_present[level] = age_present[level] | (contenders[vc] && pending_age[vc] == 2'(level));
       end
     end
   end
@@ -185,7 +211,7 @@ module router_lookup
   end
 
   for (genvar vc = 0; vc < VCS; vc++) begin : g_oldest
-    assign oldest[vc] = remaining[vc] && pending_age[vc] == oldest_age;
+    assign oldest[vc] = contenders[vc] && pending_age[vc] == oldest_age;
   end
 
   always_comb begin
@@ -222,9 +248,14 @@ module router_lookup
     end
   end
 
+  // a local head left over goes ahead of mesh heads still waiting
+  assign left_local = |(left_vc & LOCAL_VCS);
+  assign take_left = (left_local && !(|remaining_local)) || !(|remaining);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting_valid <= 1'b0;
+      waiting_local <= 1'b0;
       waiting_vc <= '0;
       tag_valid <= 1'b0;
       cfg_seen <= 1'b0;
@@ -233,7 +264,8 @@ module router_lookup
       cfg_done <= 1'b0;
     end else begin
       waiting_valid <= |remaining || |fresh_left;
-      waiting_vc <= (|remaining) ? oldest_first : left_vc;
+      waiting_local <= take_left ? left_local : |remaining_local;
+      waiting_vc <= take_left ? left_vc : oldest_first;
       tag_valid <= lookup_go;
       cfg_seen <= cfg_valid;
       cfg_taken <= cfg_seen && (cfg_taken || cfg_go);
@@ -243,7 +275,7 @@ module router_lookup
   end
 
   always_ff @(posedge clk) begin
-    waiting_destination <= (|remaining) ? oldest_destination : left_destination;
+    waiting_destination <= take_left ? left_destination : oldest_destination;
     tag_vc <= lookup_vc;
     tag_byte <= lookup_destination[1:0];
     tag_epoch <= lookup_epoch;
