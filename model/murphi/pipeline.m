@@ -254,6 +254,20 @@ begin
   return false;
 end;
 
+function LocalPacket(p: PacketId): boolean;
+begin
+  return p = NPACKET;
+end;
+
+procedure Unqueue(k: 0..NPACKET-1);
+begin
+  for j: 0..NPACKET-2 do
+    if j >= k & j + 1 < lookupcount then lookups[j] := lookups[j + 1]; endif;
+  endfor;
+  lookupcount := lookupcount - 1;
+  undefine lookups[lookupcount];
+end;
+
 procedure QueueLookup(p: PacketId);
 begin
   if Queued(p) then return; endif;
@@ -393,6 +407,7 @@ var f: Flit;
 var p: PacketId;
 var v: VcId;
 var served: boolean;
+var localserved: boolean;
 var keep: boolean;
 var keepset: SetId;
 begin
@@ -542,7 +557,7 @@ begin
     endif;
   endfor;
 
-  -- shared lookup, one a cycle, a table access first, then the oldest head
+  -- shared lookup, one a cycle: a table access, a local head, then the oldest head
   if cfgvalid then
     table[1 - epoch][cfgdest] := cfgentry;
     written[cfgdest] := true;
@@ -554,13 +569,26 @@ begin
   else
     served := false;
   endif;
+  for k: 0..NPACKET-1 do
+    if !served & k < lookupcount then
+      if LocalPacket(lookups[k]) then
+        Lookup(lookups[k]);
+        Unqueue(k);
+        served := true;
+      endif;
+    endif;
+  endfor;
+  localserved := false;
+  if !served & ir[1].valid then
+    if ir[1].flit.kind = HEAD then
+      Lookup(ir[1].flit.packet);
+      served := true;
+      localserved := true;
+    endif;
+  endif;
   if !served & lookupcount > 0 then
     Lookup(lookups[0]);
-    for k: 0..NPACKET-2 do
-      if k + 1 < lookupcount then lookups[k] := lookups[k + 1]; endif;
-    endfor;
-    lookupcount := lookupcount - 1;
-    undefine lookups[lookupcount];
+    Unqueue(0);
     served := true;
   endif;
 
@@ -569,7 +597,7 @@ begin
     if ir[x].valid then
       f := ir[x].flit;
       v := VcOf(x, ir[x].set);
-      if f.kind = HEAD then
+      if f.kind = HEAD & !(x = 1 & localserved) then
         if !served then
           Lookup(f.packet);
           served := true;
