@@ -821,12 +821,14 @@ is refused, so the two never meet.
 Simultaneous heads at the lookup
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The five input ports share the lookup. It serves the oldest waiting head
-first, age being the cycle in which the head was at the router's input pins.
-Heads of equal age are served in port order ``xo``, ``yo``, ``xi``, ``yi``,
-``lc``. Each head served ahead of a head adds one cycle to that head's hop.
-With k heads at the pins in one cycle and no other contention, head i in
-this order (i from 0) leaves in cycle 5 + i.
+The five input ports share the lookup. A head from ``lc`` is served first,
+ahead of older mesh heads, and local heads among themselves in order of
+age. Mesh heads are then served oldest first, age being the cycle in which
+the head was at the router's input pins, and heads of equal age in port
+order ``xo``, ``yo``, ``xi``, ``yi``. Each head served ahead of a head adds
+one cycle to that head's hop. With k mesh heads at the pins in one cycle
+and no other contention, head i in this order (i from 0) leaves in cycle
+5 + i, and one cycle later for each local head served in between.
 
 Allocation
 ~~~~~~~~~~

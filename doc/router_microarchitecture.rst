@@ -116,15 +116,34 @@ slot and is looked up at once, while the packet in front is still being
 sent. Its route is decoded two cycles later, before its head reaches the
 head register.
 
-The lookup serves one request a cycle. A table access from ``cfg_*`` goes
-first. Next comes the waiting request chosen in the previous cycle, which
-is the one with the largest two-bit wait count, ties in port order and then
-VC order. Last come the requests made in this cycle: heads moving up from a
-FIFO in port order, then heads arriving in the input registers in port
-order. A request that is not served waits in its slot, and a head moved up
-from a FIFO starts with the largest wait count, because it is older than
-any head that has just arrived. With several heads at the pins in one cycle
-and nothing else waiting, they are served in port order, one a cycle.
+The lookup serves one request a cycle, in the following order.
+
+#. A table access from ``cfg_*``.
+#. The waiting request chosen in the previous cycle, if it is a local head.
+#. A local head made in this cycle, moving up from its FIFO before one
+   arriving in the input register.
+#. The waiting request chosen in the previous cycle, if it is a mesh head.
+#. Mesh heads made in this cycle: heads moving up from a FIFO in port
+   order, then heads arriving in the input registers in port order.
+
+The waiting request is chosen a cycle ahead from the requests left over.
+A local head goes first, else the head with the largest two-bit wait count,
+ties in port order and then VC order. A request that is not served waits in
+its slot, and a head moved up from a FIFO starts with the largest wait
+count, because it is older than any head that has just arrived. With several
+mesh heads at the pins in one cycle and nothing else waiting, they are
+served in port order, one a cycle.
+
+Local heads go first because the local port cannot hide a wait. Its
+credits cover only the six-cycle loop to the network interface, so no
+backlog builds up behind a stream and a local head reaches the input
+register just in time to be looked up. A wait of one cycle then leaves an
+idle cycle on the output. A mesh VC has 21 or 22 credits, so while its
+sender keeps sending, a wait that costs an idle cycle also leaves one more
+flit queued, and later heads of the stream are looked up that much earlier.
+The network interface sends one flit a cycle and a packet has at least two
+flits, so local heads take at most every second lookup and cannot shut out
+the mesh heads.
 
 While ``draining`` is set both tables are read, and the slot keeps the
 entry of T[E] beside that of the head's own table. The flag is cleared
@@ -193,7 +212,9 @@ Packets of three or more flits on one VC stream with no idle cycle when
 their lookups are not delayed. Packets of two flits leave idle cycles
 between them, because the next head's lookup is made only when the head in
 front leaves, and so does a packet whose lookup waits behind other heads
-for longer than its predecessor takes to send.
+for longer than its predecessor takes to send. On a mesh VC such a wait
+leaves a flit queued and so gives later heads time in hand. On the local
+port it cannot, which is why local heads are looked up first.
 
 Switch allocation
 -----------------
@@ -303,6 +324,10 @@ Design decisions
    * - Waiting lookups ordered by a two-bit wait count
      - The order is exact for heads that wait up to three cycles, which
        covers five heads arriving together.
+   * - Local heads ahead of older mesh heads at the lookup
+     - The local port's credits cover only its loop, so a wait there is an
+       idle cycle on the output. Oldest first held the workload's local
+       flows to 126.4 Gb/s.
    * - Certain requests first in both arbiters
      - The credit input then changes only the final valid and the counter,
        never the choice.
@@ -313,9 +338,11 @@ Size and timing
 ---------------
 
 A trial synthesis of the router alone with the project's synthesis script,
-on the RTL of commit 41d9045, gave 57,459 cells, 19,942 of them registers
-and 921 clock gates, and 12,729 um2 of cells. Its estimate of the layout
-met the 952 ps clock with 3 ps to spare. The tightest paths were VC
-allocation into the allocation registers and the crossbar to the flit
-output pins. These figures rest on the typical-only memory models and are
-estimates. No layout of this RTL had been run at that point.
+on the RTL of commit 95e8089, gave 57,854 cells, 19,943 of them registers
+and 921 clock gates, and 12,751 um2 of cells. Its estimate of the layout
+met the 952 ps clock with 1 ps to spare. The tightest paths were the
+crossbar to the flit output pins and VC allocation into the allocation
+registers. The RTL of commit 41d9045, before local heads went first at the
+lookup, gave 57,459 cells and 3 ps to spare. These figures rest on the
+typical-only memory models and are estimates. No layout of this RTL had
+been run at that point.

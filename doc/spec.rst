@@ -305,12 +305,16 @@ the flit into its input register, a head at the input port in cycle 0 is on
 the output link in cycle 5. A hop is therefore 5 cycles at zero load,
 against the specification's limit of 6 cycles without contention.
 
-The five input ports share one lookup a cycle, which serves the oldest head
-first and breaks ties in the port order ``xo yo xi yi lc``. When k heads
-reach a router in one cycle and nothing else contends, head i in that order
-(i from 0 to k-1) waits i cycles at the lookup and its hop is 5 + i cycles.
-A wait at the lookup counts as contention. A head that is delayed by a
-table access waits one more cycle.
+The five input ports share one lookup a cycle. It serves a head from the
+local port first, then the oldest mesh head, and breaks ties in the port
+order ``xo yo xi yi``. When k mesh heads reach a router in one cycle and
+nothing else contends, head i in that order (i from 0 to k-1) waits i
+cycles at the lookup and its hop is 5 + i cycles. A wait at the lookup
+counts as contention. A head that is delayed by a table access or a local
+head waits one more cycle for each. Local heads go first because the local
+port's credits cover only the loop to the network interface, so a local
+head that waits leaves an idle cycle on its output, while a mesh queue
+takes up the wait.
 
 Top logic
 ---------
