@@ -11,10 +11,12 @@ flow_dont_use = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS="$(flow_dont_use)" SKIP_REPORT_METRICS=1
 
-# The flow does not see its hook scripts, so a changed script clears its stage and every later one.
+# The flow does not see its settings and hook scripts, so a change in their content clears its
+# stage and every later one. A content stamp changes date only when its inputs' content changes.
 floorplan_scripts = flow/scan_swap.tcl flow/trace.tcl flow/edge_pins.tcl flow/parasitics.tcl
 place_scripts = flow/scan_stitch.tcl flow/repair.tcl
 cts_scripts = flow/cts_detach.tcl flow/cts_attach.tcl
+route_scripts = flow/eco_hold.tcl
 
 # router
 router_work = $(CURDIR)/build/router
@@ -37,12 +39,12 @@ router_synth = $(router_results)/1_2_yosys.v $(router_results)/1_2_yosys.sdc
 router_skip = $(foreach file,$(router_synth),-o $(file))
 router_run = $(router_orfs) $(router_skip) run
 
-$(router_work)/floorplan.stamp: flow/router/config.mk flow/router/macros.tcl flow/router/pdn.tcl \
-  flow/router/pins.tcl $(floorplan_scripts) $(router_synth)
+$(router_work)/floorplan.stamp: $(call stamp,router-floorplan,flow/router/config.mk flow/router/macros.tcl \
+  flow/router/pdn.tcl flow/router/pins.tcl $(floorplan_scripts)) $(router_synth)
 	$(router_orfs) clean_floorplan clean_place
 	touch $@
 
-$(router_work)/place.stamp: $(router_work)/floorplan.stamp $(place_scripts)
+$(router_work)/place.stamp: $(router_work)/floorplan.stamp $(call stamp,router-place,$(place_scripts))
 	$(router_orfs) clean_place
 	touch $@
 
@@ -53,7 +55,7 @@ router-floorplan: $(router_work)/floorplan.stamp
 router-place: router-floorplan $(router_work)/place.stamp
 	$(router_orfs) $(router_skip) place
 
-$(router_work)/cts.stamp: $(router_work)/place.stamp $(cts_scripts) constraints/router.sdc
+$(router_work)/cts.stamp: $(router_work)/place.stamp $(call stamp,router-cts,$(cts_scripts) constraints/router.sdc)
 	$(router_orfs) clean_cts clean_route clean_finish
 	touch $@
 
@@ -119,12 +121,13 @@ quad_synth = $(quad_results)/1_2_yosys.v $(quad_results)/1_2_yosys.sdc
 quad_skip = $(foreach file,$(quad_synth),-o $(file))
 quad_run = $(quad_orfs) $(quad_skip) run
 
-$(quad_work)/floorplan.stamp: flow/quad/config.mk flow/quad/macros.tcl flow/quad/pdn.tcl \
-  flow/quad/pins.tcl $(floorplan_scripts) $(quad_synth) $(router_work)/views/router.lef
+$(quad_work)/floorplan.stamp: $(call stamp,quad-floorplan,flow/quad/config.mk flow/quad/macros.tcl \
+  flow/quad/pdn.tcl flow/quad/pins.tcl flow/quad/ring_straps.tcl $(floorplan_scripts)) $(quad_synth) \
+  $(router_work)/views/router.lef
 	$(quad_orfs) clean_floorplan clean_place
 	touch $@
 
-$(quad_work)/place.stamp: $(quad_work)/floorplan.stamp $(place_scripts) flow/quad/global_place.tcl
+$(quad_work)/place.stamp: $(quad_work)/floorplan.stamp $(call stamp,quad-place,$(place_scripts) flow/quad/global_place.tcl)
 	$(quad_orfs) clean_place
 	touch $@
 
@@ -135,7 +138,8 @@ quad-floorplan: $(quad_work)/floorplan.stamp
 quad-place: quad-floorplan $(quad_work)/place.stamp
 	$(quad_orfs) $(quad_skip) place
 
-$(quad_work)/cts.stamp: $(quad_work)/place.stamp $(cts_scripts) flow/quad/clock_tree.tcl constraints/quad.sdc
+$(quad_work)/cts.stamp: $(quad_work)/place.stamp $(call stamp,quad-cts,$(cts_scripts) flow/quad/clock_tree.tcl \
+  flow/quad/clock_balance.tcl constraints/quad.sdc)
 	$(quad_orfs) clean_cts clean_route clean_finish
 	touch $@
 
@@ -145,7 +149,11 @@ quad-cts: quad-place $(quad_work)/cts.stamp
 quad-grt: quad-cts
 	$(quad_orfs) $(quad_skip) grt
 
-quad-route: quad-grt
+$(quad_work)/route.stamp: $(quad_work)/cts.stamp $(call stamp,quad-route,$(route_scripts))
+	$(quad_orfs) clean_route clean_finish
+	touch $@
+
+quad-route: quad-grt $(quad_work)/route.stamp
 	$(quad_orfs) $(quad_skip) route
 
 # The final GDS holds the router's own GDS in each of the four places.
