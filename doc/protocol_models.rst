@@ -50,8 +50,8 @@ the link in cycle 5.
 
 The tables T0 and T1 each hold an entry for two destinations, with an up mask
 and a down mask over Y and Z. The lookup is shared, serves one head a cycle,
-gives a table access the slot first and then the oldest waiting head, and
-reads both tables while ``draining`` is set. A head that needs T[E] for
+gives a table access the slot first, then a head at the local port L, then
+the oldest waiting head, and reads both tables while ``draining`` is set. A head that needs T[E] for
 promotion and was not looked up during the drain waits for a new lookup.
 Route decode is repeated every cycle until VC allocation, against the current
 ``port_dead``, E and ``draining``. VC allocation uses the requests registered
