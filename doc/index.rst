@@ -19,9 +19,15 @@ epoch-marker controller and the APB3 slave between them, on ASAP7 at
      - Ports, flit and header format, credits, register map, refusals,
        the outcome wherever requests meet, and resets as seen at the
        pins.
+   * - `Router microarchitecture <router_microarchitecture.rst>`_
+     - The router's pipeline, buffers, shared lookup, allocators,
+       crossbar, credits and epoch tracking.
    * - `Top-level microarchitecture <top_microarchitecture.rst>`_
      - How the network interfaces, epoch control, APB3 slave and resets
        of the top produce what the interface specification defines.
+   * - `Floorplan <floorplan.rst>`_
+     - Outlines, macro and pin placement, power grids, scan chains and
+       clock trees of both levels.
    * - `Constraints <constraints.rst>`_
      - Modes, derates, external delays, budgets and exceptions of both
        levels.
@@ -34,3 +40,9 @@ epoch-marker controller and the APB3 slave between them, on ASAP7 at
    * - `Design review <design_review.rst>`_
      - The review findings and protocol model findings, their fixes and
        the bench runs that cover them.
+   * - `Verification <verification.rst>`_
+     - The testbench, its runs and checks, mutants and coverage.
+   * - `Block targets <targets.rst>`_
+     - Checks of the targets that the sign-off command does not measure
+       on the block as a whole: flat timing, clock tree, Vt share, supply
+       drop sum, scan shift and reset from an unknown state.

@@ -86,6 +86,3 @@ foreach inst $changed {
 puts "eco: $rerouted nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
-
-eco_extract $spef
-puts "eco: worst hold after the repair [format %.1f [eco_worst_hold]] ps"

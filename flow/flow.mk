@@ -16,7 +16,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_CO
 floorplan_scripts = flow/scan_swap.tcl flow/trace.tcl flow/edge_pins.tcl flow/parasitics.tcl
 place_scripts = flow/scan_stitch.tcl flow/repair.tcl
 cts_scripts = flow/cts_detach.tcl flow/cts_attach.tcl
-route_scripts = flow/eco_hold.tcl
+route_scripts = flow/post_route.tcl flow/eco_hold.tcl flow/drc_repair.tcl
 
 # router
 router_work = $(CURDIR)/build/router
@@ -65,7 +65,11 @@ router-cts: router-place $(router_work)/cts.stamp
 router-grt: router-cts
 	$(router_orfs) $(router_skip) grt
 
-router-route: router-grt
+$(router_work)/route.stamp: $(router_work)/cts.stamp $(call stamp,router-route,$(route_scripts))
+	$(router_orfs) clean_route clean_finish
+	touch $@
+
+router-route: router-grt $(router_work)/route.stamp
 	$(router_orfs) $(router_skip) route
 
 # The final stage writes the DEF, netlist and parasitics, and the GDS follows.

@@ -72,7 +72,7 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_CLK_ROUTING_LAYER = M4
 # Hold into a router's input pins read 11 ps worse once extracted than at global route, so the
 # routed database is timed on its own extraction and any hold under 2 ps is repaired there.
-export POST_DETAIL_ROUTE_TCL = $(quad_flow)/../eco_hold.tcl
+export POST_DETAIL_ROUTE_TCL = $(quad_flow)/../post_route.tcl
 export ECO_HOLD_MARGIN = 2
 
 # final report

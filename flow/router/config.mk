@@ -63,3 +63,4 @@ export HOLD_SLACK_MARGIN = 5
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
+export POST_DETAIL_ROUTE_TCL = $(router_flow)/../post_route.tcl
