@@ -63,7 +63,7 @@ export HOLD_SLACK_MARGIN = 5
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
-# Hold at the port registers read up to 7 ps worse once extracted than at global route, so the
+# Hold at the port registers read 6 ps worse once extracted than at global route, so the
 # routed database is timed on its own extraction and any hold under 5 ps is repaired there, which
 # keeps the margin that flat timing in the quad takes away.
 export POST_DETAIL_ROUTE_TCL = $(router_flow)/../post_route.tcl
