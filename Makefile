@@ -46,6 +46,12 @@ early-quad: $(EARLY_quad)
 
 early: early-router early-quad
 
+# equivalence of the routed netlists with the RTL
+# The flow has stitched the scan chains by then, so scan_out is left out of the comparison.
+equivalence-final: router-final quad-final
+	$(MAKE) equivalence EQ_NETLIST_router=$(router_results)/6_final.v EQ_STITCHED_router=1 \
+	  EQ_NETLIST_quad=$(quad_results)/6_final.v EQ_STITCHED_quad=1
+
 # checks of every landing
 ci-checks: $(CI_CHECK_TARGETS)
 	status=0; \
@@ -58,9 +64,9 @@ ci-checks: $(CI_CHECK_TARGETS)
 # include provides flow-ci, so a checkout without it fails here.
 ci:
 	status=0; \
-	for goal in ci-checks flow-ci early equivalence; do \
+	for goal in ci-checks flow-ci early equivalence-final; do \
 	  $(MAKE) $$goal || status=1; \
 	done; \
 	exit $$status
 
-.PHONY: all bench model early early-router early-quad ci-checks ci
+.PHONY: all bench model early early-router early-quad equivalence-final ci-checks ci
