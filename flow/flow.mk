@@ -72,9 +72,11 @@ $(router_work)/route.stamp: $(router_work)/cts.stamp $(call stamp,router-route,$
 router-route: router-grt $(router_work)/route.stamp
 	$(router_orfs) $(router_skip) route
 
-# The final stage writes the DEF, netlist and parasitics, and the GDS follows.
+# The final stage writes the DEF, netlist and parasitics, and the GDS follows. The flow merges the
+# GDS again on every call, with a new date in it, so the stage runs only after a new routing, and
+# the level keeps one GDS until its layout changes.
 router-final: router-route
-	$(router_orfs) $(router_skip) finish
+	[ $(router_results)/6_final.gds -nt $(router_results)/5_2_route.odb ] || $(router_orfs) $(router_skip) finish
 	mkdir -p build/router/layout
 	cmp -s $(router_results)/6_final.def build/router/layout/router.def || cp $(router_results)/6_final.def build/router/layout/router.def
 	cmp -s $(router_results)/6_final.gds build/router/layout/router.gds || cp $(router_results)/6_final.gds build/router/layout/router.gds
@@ -162,7 +164,7 @@ quad-route: quad-grt $(quad_work)/route.stamp
 
 # The final GDS holds the router's own GDS in each of the four places.
 quad-final: quad-route router-final
-	$(quad_orfs) $(quad_skip) finish
+	[ $(quad_results)/6_final.gds -nt $(quad_results)/5_2_route.odb ] || $(quad_orfs) $(quad_skip) finish
 	mkdir -p build/quad/layout
 	cmp -s $(quad_results)/6_final.def build/quad/layout/quad.def || cp $(quad_results)/6_final.def build/quad/layout/quad.def
 	cmp -s $(quad_results)/6_final.gds build/quad/layout/quad.gds || cp $(quad_results)/6_final.gds build/quad/layout/quad.gds

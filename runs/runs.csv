@@ -13,3 +13,9 @@ router-04,086924c,router,RTL 41d9045 (19942 registers),place,39.1,0.0,15.2,48 ed
 quad-06,086924c,quad,synthesized against router-03 views,place,-36.0,-69.2,22.7,0,not run,24766,4795,87.3
 router-05,87759c4,router,RTL 41d9045 (19942 registers),place,28.2,0.0,17.4,76 edges / 58 tracks,not run,65221,12054,59.0
 quad-07,87759c4,quad,synthesized against router-05 views,place,0.9,0.0,23.2,0,not run,24987,4810,87.4
+router-10a,4804970,router,RTL 41d9045 (rerun of router-10 flow as committed),route,26.8,0.0,4.5,not read,0,not counted,not measured,not measured
+quad-08,4804970,quad,synthesized against router-10a views,route,71.2,0.0,-1.2,not read,0,not counted,not measured,not measured
+router-11,318c9d5,router,RTL 95e8089,route,not timed,not timed,not timed,not read,3 (extraction refused),not counted,not measured,not measured
+router-12,934edfd,router,RTL 95e8089,route,29.0,0.0,-1.3,not read,0,not counted,not measured,not measured
+router-13,e914e74,router,RTL 95e8089,route,29.0,0.0,6.9,119 edges after global route,0,78068,16163,64
+quad-09,e914e74,quad,synthesized against router-13 views,route,45.0,0.0,8.2,0,0,31187,112187,88
