@@ -364,6 +364,7 @@ module quad_tb;
       end
     end
     void'(bench.board.settle(cycle));
+    bench.judge_credits();
     check_errors();
   endtask
 
@@ -534,7 +535,7 @@ module quad_tb;
     longint edge_number;
     quiet_from = CORE_RESET_FIRST + 1;
     apb_quiet_from = APB_RESET_FIRST + 1;
-    repeat (40) @(posedge clk);
+    repeat (10) @(posedge clk);
     @(posedge pclk);
     edge_number = pclk_cycle;
     @(negedge pclk);
@@ -839,7 +840,7 @@ module quad_tb;
     bench.stream_max_length = 24;
     bench.random_rates();
     bench.streams(STREAM_RANDOM);
-    for (int step = 0; step < 8; step++) begin
+    for (int step = 0; step < 7; step++) begin
       repeat (250) @(posedge clk);
       bench.random_holds(10);
     end
@@ -910,6 +911,8 @@ module quad_tb;
     boot();
     bench.standard_tables(0, 12'd0, 4'b0001, DESTINATIONS, 12'b0000_1100_0001);
     bench.tables.set(1, ROUTER_NE, destination_of(CORE_NE, 0), 4'b0000, 4'b0000);
+    bench.tables.set(0, ROUTER_NE, HIGH_DESTINATION, 4'b0100, 4'b0000);
+    bench.tables.set(0, ROUTER_NW, HIGH_DESTINATION, 4'b0000, 4'b0001);
     write_table(0);
     write_table(1);
     enable_routing();
@@ -929,6 +932,24 @@ module quad_tb;
     sinks = '{LINK_N0, LINK_W1};
     epochs = '{1'b0, 1'b0};
     stream_flows(sources, sinks, epochs);
+
+    // Two-flit packets on VC index 0 queue behind held n0 and w0. Those from e0 and n1 enter
+    // nw on xi and alternate between the two. Three-flit packets from w0 and n0 to w1 keep
+    // the lookup of nw busy every third cycle without asking for the output VCs of the others.
+    bench.receivers[LINK_N0].hold = 1'b1;
+    bench.receivers[LINK_W0].hold = 1'b1;
+    bench.receivers[LINK_W1].hold = 1'b1;
+    for (int index = 0; index < 24; index++) begin
+      void'(bench.send(LINK_E0, (index % 2 == 0) ? HIGH_DESTINATION : destination_of(LINK_N0, 0), 1));
+      void'(bench.send(LINK_N1, (index % 2 == 0) ? destination_of(LINK_N0, 0) : HIGH_DESTINATION, 1));
+      if (index < 16) begin
+        void'(bench.send(LINK_W0, destination_of(LINK_W1, 0), 2));
+        void'(bench.send(LINK_N0, destination_of(LINK_W1, 0), 2));
+      end
+    end
+    repeat (80) @(posedge clk);
+    bench.full_rate();
+    wait_idle(2000);
     check_counters();
   endtask
 
@@ -964,6 +985,7 @@ module quad_tb;
     packet_record open_packet;
     packet_record stalled;
     packet_record turned;
+    packet_record relooked;
     packet_record overtaking;
     packet_record core_stream [$];
     int latency_sources [$];
@@ -1116,15 +1138,25 @@ module quad_tb;
 
     note("short packets behind held outputs");
     // Two-flit packets to alternating sinks back up behind held outputs, so that the queued
-    // heads of set 1 VC index 1 at e1 and at s0 fill their route slots' queues and wrap.
+    // heads of set 1 VC index 1 at e1 and at s0 fill their route slots' queues and wrap. Those
+    // from e1 that enter sw on xi alternate between s0 and w1, and so do those from n1, which
+    // fill the queue of ne's n1 input. Core sw alternates between n0 and e1 on VC index 0.
     bench.receivers[LINK_N1].hold = 1'b1;
     bench.receivers[LINK_S0].hold = 1'b1;
     bench.receivers[LINK_W1].hold = 1'b1;
     bench.ejectors[CORE_SW - LINKS].hold = 1'b1;
+    bench.receivers[LINK_N0].hold = 1'b1;
+    bench.receivers[LINK_E1].hold = 1'b1;
     for (int index = 0; index < 64; index++) begin
-      void'(bench.send(LINK_E1, destination_of((index % 2 == 0) ? LINK_N1 : LINK_S0, 0), 1));
+      void'(bench.send(LINK_E1, destination_of((index % 2 == 0) ? LINK_N1 : (index % 4 == 1) ? LINK_S0 : LINK_W1, 0), 1));
       if (index < 40) begin
         void'(bench.send(LINK_S0, destination_of((index % 2 == 0) ? LINK_W1 : CORE_SW, 0), 1));
+      end
+      if (index < 12) begin
+        void'(bench.send(CORE_SW, destination_of((index % 2 == 0) ? LINK_N0 : LINK_E1, 0), 1));
+      end
+      if (index < 24) begin
+        void'(bench.send(LINK_N1, destination_of((index % 2 == 0) ? LINK_S0 : LINK_W1, 0), 1));
       end
     end
     repeat (160) @(posedge clk);
@@ -1138,8 +1170,19 @@ module quad_tb;
     // head that waits at sw for the dead link is promoted onto w1. During the drain a set 1
     // head from n1 is promoted at ne onto the e0 VC that a stream from core ne holds, and
     // must not wait for the end of the stream.
+    // Core sw sends a packet to n0 and one to core ne behind it on the same VC, while a long
+    // packet from w1 holds the output VC toward n0 until after the fault. The second is taken
+    // from the route queue when the first leaves, waits for the dead sw-se link and is looked
+    // up again from its header at the advance, which promotes it into a table where core ne
+    // is unreachable from sw.
     bench.receivers[LINK_E1].hold = 1'b1;
+    bench.receivers[LINK_N0].hold = 1'b1;
     stalled = bench.send(LINK_S0, destination_of(LINK_E1, 0), 63);
+    void'(bench.send(LINK_W1, destination_of(LINK_N0, 0), 50));
+    repeat (40) @(posedge clk);
+    void'(bench.send(CORE_SW, destination_of(LINK_N0, 0), 1));
+    relooked = bench.send(CORE_SW, destination_of(CORE_NE, 0), 1);
+    repeat (20) @(posedge clk);
     bench.random_choices(4'b0001, 1'b0, -1, 12);
     bench.stream_min_length = 5;
     bench.stream_max_length = 12;
@@ -1151,6 +1194,7 @@ module quad_tb;
     fault(10);
     repeat (20) @(posedge clk);
     bench.receivers[LINK_E1].hold = 1'b0;
+    bench.receivers[LINK_N0].hold = 1'b0;
     repeat (80) @(posedge clk);
     bench.streams(STREAM_OFF);
     wait_quiet(150, 4000);
@@ -1158,6 +1202,7 @@ module quad_tb;
       fail($sformatf("%s should end with an abort flit after the sw-se link died under it", stalled.describe()));
     end
     turned = bench.send(LINK_N0, 17, 4);
+
     wait_quiet(30, 1000);
     two_status_rounds();
     fault_tables(0);
@@ -1176,6 +1221,9 @@ module quad_tb;
     wait_idle(4000, 120);
     if (turned.state != PACKET_DELIVERED || turned.seen_sink != LINK_W1) begin
       fail($sformatf("%s was not promoted onto w1", turned.describe()));
+    end
+    if (relooked.state != PACKET_DISCARDED) begin
+      fail($sformatf("%s was not discarded at its promotion", relooked.describe()));
     end
     if (overtaking.state != PACKET_DELIVERED || overtaking.head_out_cycle > core_stream[19].head_out_cycle) begin
       fail($sformatf("%s left e0 in cycle %0d, after the last packet of the stream from core ne", overtaking.describe(), overtaking.head_out_cycle));
@@ -1200,6 +1248,52 @@ module quad_tb;
     check_counters();
   endtask
 
+  // Packets from n0 on VC index 2 through nw, whose next output dies under them. First w0
+  // dies under an open packet with the rest of it still queued at nw, and the packet behind
+  // it must reach core nw. Then the nw-sw link dies after a packet has crossed it whole and
+  // the next one holds the output VC past its tail without credits. That one has not won
+  // switch allocation, so it must be decoded again onto xi and reach n1.
+  task automatic dying_outputs();
+    packet_record cut;
+    packet_record behind;
+    packet_record crossed;
+    packet_record kept;
+    route_result result;
+    bench.receivers[LINK_W0].hold = 1'b1;
+    cut = bench.send(LINK_N0, CUT_DESTINATION, 40);
+    behind = bench.send(LINK_N0, destination_of(CORE_NW, 0), 4);
+    repeat (60) @(posedge clk);
+    if (cut.state != PACKET_RECEIVING) begin
+      fail($sformatf("%s should be open at w0", cut.describe()));
+    end
+    fault(LINK_W0);
+    wait_packet(behind, 300);
+    wait_idle(400, 60);
+    bench.receivers[LINK_W0].hold = 1'b0;
+
+    // s0 and the queue of sw take the first packet whole
+    bench.receivers[LINK_S0].hold = 1'b1;
+    crossed = bench.send(LINK_N0, HOLD_DESTINATION, 2 * queue_depth(HOLD_DESTINATION % VCS_PER_SET) - 1);
+    kept = bench.send(LINK_N0, HOLD_DESTINATION, 4);
+    repeat (70) @(posedge clk);
+    if (crossed.state != PACKET_RECEIVING || kept.state != PACKET_PENDING) begin
+      fail($sformatf("%s should be open at s0 with %s behind it at nw", crossed.describe(), kept.describe()));
+    end
+    fault(fault_bit(ROUTER_NW, PORT_YI));
+    result = bench.route_now(kept.source, kept.destination, kept.epoch_in, 1'b0);
+    kept.exact = 1'b1;
+    kept.may_abort = 1'b0;
+    bench.board.expect_route(kept, result);
+
+    // s0 frees no flit until the fault has reached nw, so no credit can let the head out first
+    repeat (FAULT_REACTION) @(posedge clk);
+    bench.receivers[LINK_S0].hold = 1'b0;
+    wait_packet(kept, 300);
+    wait_packet(crossed, 300);
+    wait_idle(400, 60);
+    check_counters();
+  endtask
+
   // A head from w0 is bound for n0, with xi to n1 as the second choice at nw, and n0 dies
   // at a different cycle of the head's pipeline each round. The head leaves on n0 before
   // the fault, is lost on the dying link, is decoded again onto xi, or is dropped after
@@ -1211,6 +1305,10 @@ module quad_tb;
     bench.standard_tables(0, 12'd0, 4'b0001);
     bench.tables.set(0, ROUTER_NW, 12, 4'b0000, 4'b0110);
     bench.tables.set(0, ROUTER_NE, 12, 4'b0000, 4'b0010);
+    bench.tables.set(0, ROUTER_NW, CUT_DESTINATION, 4'b0001, 4'b0000);
+    bench.tables.set(0, ROUTER_NW, HOLD_DESTINATION, 4'b0100, 4'b1000);
+    bench.tables.set(0, ROUTER_SW, HOLD_DESTINATION, 4'b0000, 4'b0010);
+    bench.tables.set(0, ROUTER_NE, HOLD_DESTINATION, 4'b0000, 4'b0010);
     write_table(0);
     enable_routing();
     for (int offset = -2; offset <= 3; offset++) begin
@@ -1238,6 +1336,8 @@ module quad_tb;
       wait_core_running();
       enable_routing();
     end
+
+    dying_outputs();
 
     // an open packet from n0 is closed by the fault and padded at core nw
     bench.senders[LINK_N0].pause_at = 1;

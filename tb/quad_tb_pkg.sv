@@ -29,6 +29,13 @@ package quad_tb_pkg;
   localparam int UNREACHABLE_DESTINATION = 14;
   localparam int UTURN_DESTINATION = 15;
 
+  // VC index 2 at nw, one to w0 and one to s0 or, once yi is dead, to n1 through xi
+  localparam int CUT_DESTINATION = 20;
+  localparam int HOLD_DESTINATION = 23;
+
+  // above 512, so that the top destination bit reaches the lookup
+  localparam int HIGH_DESTINATION = 531;
+
   // link_fault to port_dead, from the driving edge
   localparam int FAULT_REACTION = 5;
 
@@ -856,6 +863,27 @@ package quad_tb_pkg;
         return index;
       end
       return -1;
+    endfunction
+
+    // Once every packet is accounted for, the quad holds no flit, so every live link has
+    // all its credits back, also those of flits dropped behind a dead output.
+    function void judge_credits();
+      foreach (board.packets[id]) begin
+        if (!board.packets[id].finished() && board.packets[id].injected_cycle >= 0) begin
+          return;
+        end
+      end
+      for (int link = 0; link < LINKS; link++) begin
+        if (senders[link].stopped) begin
+          continue;
+        end
+        for (int vc_queue = 0; vc_queue < VCS; vc_queue++) begin
+          if (senders[link].credits[vc_queue] != queue_depth(vc_queue)) begin
+            board.error($sformatf("%s: %0d of %0d credits of VC %0d returned with the quad idle", endpoint_name(link),
+                                  senders[link].credits[vc_queue], queue_depth(vc_queue), vc_queue));
+          end
+        end
+      end
     endfunction
 
     function void judge_counters(logic [31:0] aborts, logic [31:0] discards);
