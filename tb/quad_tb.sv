@@ -535,7 +535,7 @@ module quad_tb;
     longint edge_number;
     quiet_from = CORE_RESET_FIRST + 1;
     apb_quiet_from = APB_RESET_FIRST + 1;
-    repeat (10) @(posedge clk);
+    repeat (40) @(posedge clk);
     @(posedge pclk);
     edge_number = pclk_cycle;
     @(negedge pclk);
@@ -947,7 +947,7 @@ module quad_tb;
         void'(bench.send(LINK_N0, destination_of(LINK_W1, 0), 2));
       end
     end
-    repeat (80) @(posedge clk);
+    repeat (120) @(posedge clk);
     bench.full_rate();
     wait_idle(2000);
     check_counters();
