@@ -44,7 +44,9 @@ function into every place that calls it and a class method only once.
        VCs, reset to the quad's depths of 22, 22, 21, 21, 21 and 21, and
        sends at most one packet at a time on each VC, interleaving VCs
        flit by flit. Fails when a credit would take a counter past its
-       depth, and when ``credit_out`` is unknown.
+       depth, and when ``credit_out`` is unknown. Once every packet is
+       accounted for, each live link must have all its credits back, also
+       those of flits that a router dropped behind a dead output.
    * - Link receiver, one for each boundary link
      - A neighbour's input with buffers of the same depths. Fails on an
        overrun. Frees at most one flit a cycle and returns its credit in
@@ -200,8 +202,12 @@ Runs
      - Each hop is 5 cycles plus the model's wait at the lookup (DR-8).
    * - ``stream``
      - 20 back-to-back packets of one flow on one VC, from two boundary
-       links and from two cores, each flow alone.
-     - 100 flits leave in 100 cycles, with no idle cycle (DR-13).
+       links and from two cores, each flow alone. Then two-flit packets
+       from e0 and n1 that enter nw on xi and alternate between n0 and w0
+       behind held outputs, one of the two destinations above 512, beside
+       three-flit packets from w0 and n0 to w1.
+     - 100 flits leave in 100 cycles, with no idle cycle (DR-13). Every
+       queued packet reaches its own sink.
    * - ``random``
      - Random traffic from every source to every sink, both variants,
        unreachable destinations, lengths 2 to 24, random source rates,
@@ -216,9 +222,11 @@ Runs
        waiting for the dead link, two repairs with status rounds, T[!E]
        writes, advance, drain and clear, a u-turn promotion, two promoted
        packets followed by an old-set packet, a two-flit packet with only
-       its head across s1 during a drain, a fault under full load, and a
-       neighbour that goes on sending and frees held flits after its link
-       died.
+       its head across s1 during a drain, two-flit packets behind held
+       outputs from e1, s0, n1 and core sw, a fault under full load with a
+       core packet that waits for the dead link behind another one and is
+       promoted at the advance, and a neighbour that goes on sending and
+       frees held flits after its link died.
      - Rerouting, aborts and padding, the second promoted packet with no
        idle cycle and the new epoch, the old-set packet on the old set,
        STATUS bit 3 and a refused clear while the open packet lasts,
@@ -227,9 +235,14 @@ Runs
    * - ``fault_timing``
      - A head bound for n0 with xi as its second port at nw, and the n0
        link killed 2 cycles before to 3 cycles after the head reaches the
-       pins, with a core reset between rounds.
+       pins, with a core reset between rounds. Then w0 killed under an
+       open packet from n0 with another packet behind it, and the nw-sw
+       link killed while a packet from n0 holds its output VC past the
+       tail in front without credits.
      - The head is rerouted, dropped and counted, or lost on the dying
-       link, and DISCARDS agrees (M-5, M-6).
+       link, and DISCARDS agrees (M-5, M-6). The packet behind the cut one
+       reaches core nw, and the held one is decoded again onto xi and
+       reaches n1.
    * - ``apb``
      - Every register, unmapped addresses, writes to read-only registers,
        both tables before ``route_enable``, T[E] after it, table reads
@@ -257,10 +270,11 @@ Runs
 Results
 -------
 
-On the RTL at 41d9045 every run passes in Verilator and in the four-state
-simulator. The cycle counts are those of the bench at 9a65323. The times are
-wall-clock seconds on the project machine while other jobs ran, and
-Verilator's build of the bench takes about 3.5 minutes at four jobs.
+On the RTL and bench of 47fbcb8 every run passes in Verilator and in the
+four-state simulator. The times are wall-clock seconds on the project
+machine while other jobs ran (a load average of about 11 on 15 cores, and
+the four-state runs beside four sign-off jobs). Verilator's build of the
+bench takes about 4 minutes at four jobs.
 
 .. list-table::
    :header-rows: 1
@@ -271,64 +285,71 @@ Verilator's build of the bench takes about 3.5 minutes at four jobs.
      - Four-state
      - Figure
    * - ``workload``
-     - 3,675
-     - 4.7 s
-     - 17.4 s
+     - 3,654
+     - 5.4 s
+     - 19.0 s
      - ``port_gbps`` 126.4
    * - ``latency``
-     - 1,690
-     - 1.9 s
-     - 2.7 s
+     - 1,669
+     - 1.7 s
+     - 2.9 s
      - ``hop_cycles`` 5
    * - ``heads``
-     - 1,322
+     - 1,091
      - 1.6 s
-     - 1.6 s
+     - 1.8 s
      -
    * - ``stream``
      - 1,627
-     - 1.9 s
-     - 2.7 s
+     - 1.6 s
+     - 3.8 s
      -
    * - ``random``
-     - 5,083
-     - 5.7 s
-     - 19.2 s
+     - 5,303
+     - 5.6 s
+     - 19.0 s
      -
    * - ``fault_repair``
-     - 6,606
-     - 7.7 s
-     - 11.2 s
+     - 8,245
+     - 7.6 s
+     - 16.2 s
      -
    * - ``fault_timing``
-     - 3,003
-     - 3.8 s
-     - 2.0 s
+     - 3,896
+     - 3.2 s
+     - 4.2 s
      -
    * - ``apb``
-     - 6,511
-     - 6.8 s
-     - 11.3 s
+     - 6,753
+     - 8.4 s
+     - 26.8 s
      -
    * - ``resets``
-     - 8,577
-     - 9.0 s
-     - 11.8 s
+     - 8,650
+     - 10.8 s
+     - 19.4 s
      -
    * - ``fill``
-     - 2,089
-     - 2.2 s
-     - 1.9 s
+     - 2,068
+     - 3.3 s
+     - 8.3 s
      -
 
 The quad simulates at about 1,000 to 1,300 cycles a second in Verilator,
 whether idle or busy, so the runs are budgeted in cycles. The ten runs take
-40,200 cycles, 31 to 45 s as the machine's load varies, against the 40 s
-that all runs may take together. Most of the time goes to the routers'
-combinational allocation logic and to the triggers of the gated clocks. The
-sign-off command's own bench check of the seven runs then listed in the
-design description took 36.0 s of run time at f84ea26, with the machine
-loaded.
+42,357 cycles at 47fbcb8, 599 more than at 289af45 for the cases that the
+mutants asked for, after the boot was shortened by 30 cycles in every run
+and the random traffic by one step of 250 cycles. Commit d4562d9 restores
+the boot and the 120-cycle hold of the new ``stream`` case, because router
+mutant 25 survived their shorter forms, which adds about 340 cycles and
+was not timed. The Verilator time of the runs at 47fbcb8 was 49.2 s in
+the measurement above, against the 40 s that all runs may take
+together, and has varied by a fifth between measurements as the machine's
+load changed. Most of the time goes to the routers'
+combinational allocation logic and to the triggers of the gated clocks.
+The sign-off command's own bench check of the seven runs then listed in
+the design description took 36.0 s of run time at f84ea26, with the
+machine loaded.
 
 The ``workload`` run gives the following rates. Every flow that enters at a
 core runs at about 94% of a flit a cycle, and every flow that enters on a
@@ -357,6 +378,162 @@ run, a flow from a core has no idle cycle.
      - from a boundary link, one router
      - 2,000
      - 134.5
+
+Mutants and coverage
+--------------------
+
+The sign-off command draws mutants from the RTL and counts those that make
+some run fail or hang, and it measures line and branch coverage over all
+runs. At the router level the router is mutated where it stands in the
+quad, in all four instances, and the same ten runs are used. The figures
+below come from ``signoff run signoff/NAME.toml --only mutants`` and
+``--only coverage`` on commit 47fbcb8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Lines
+     - Branches
+   * - router
+     - 25 of 30
+     - 17 of 20
+     - 100.0 % (560 of 560)
+     - 100.0 % (201 of 201)
+   * - quad
+     - 27 of 30
+     - 17 of 20
+     - 99.8 % (944 of 946)
+     - 98.9 % (358 of 362)
+   * - required
+     - 26 of 30
+     - 14 of 20
+     - 90 %
+     - 90 %
+
+The router falls one mutant short of its bar over all modules, and the
+quad meets both bars. At 289af45 the same draws gave 23 and 15 at the router
+and 28 and 16 at the quad, and the coverage was the same.
+
+Each mutant that survived the first runs on 289af45 was read. A test was
+added where the mutant changes what the ports show under inputs that the
+specification allows. The others are listed here with the reason. The new
+check that every live link has its credits back was seen to fail on router
+mutant 102 of that draw in ``fault_timing``, where w0 had 17 of 22 credits
+of VC 0 back.
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - Handling
+   * - router 0, 97
+     - A VC of nw's n0 input whose output dies. The allocation is dropped
+       in mid-packet, or kept between packets.
+     - Caught by the dying outputs of ``fault_timing``.
+   * - router 23
+     - Bit 9 of a destination taken from the route queue of an xi input
+       reads as 0.
+     - Caught in ``stream`` by destination 531.
+   * - router 98
+     - The hold of an output VC past a tail never starts on xi inputs.
+     - Caught in ``fault_repair`` by two-flit packets that alternate
+       between outputs.
+   * - router 25
+     - The hold of an output VC past a tail on xi inputs ends after one
+       cycle.
+     - Survived at 47fbcb8. The ``stream`` case catches it only when the
+       lookup of nw is busy in the cycle the next head is taken from the
+       route queue, and the shorter boot of 47fbcb8 moved that cycle.
+       With the boot and the hold of that case as before, the mutant fails
+       ``stream`` again.
+   * - router 6
+     - The clock of the framing register of entry 64 of a yo input is
+       inverted, so the entry is written half a cycle early.
+     - Equivalent under the credit rule. The entry is read early only
+       when its queue reads and writes entry 64 in one cycle, which takes
+       a write into a full queue.
+   * - router 7
+     - Two grants for output VC 5 of xo when candidates 0 and 1 ask in the
+       same cycle.
+     - Not reached. It needs a promoted set 0 packet and a set 1 packet
+       from one xo input to turn back onto xo in one cycle.
+   * - router 20
+     - A waiting head of xi VC index 1 counts as age 3 instead of 1 at the
+       shared lookup.
+     - Not reached. Such a head is served late only when it waits at age 1
+       and every other waiting head is younger, which takes a refill and
+       three heads at the pins in one cycle.
+   * - router 22
+     - Bit 0 of a local set 1 VC index 0 header taken from the route queue
+       is inverted.
+     - Not reached. The stored header is read only when the lookup waits
+       or is repeated. The ``fault_repair`` run repeats such a lookup at an
+       advance, but the mutant still survived, and the reason was not
+       found.
+   * - router 100, 109
+     - A promoted head on xi VC index 2 always finds its new entry
+       unreachable, or one on yi set 1 VC index 0 always finds a live up
+       port.
+     - Not reached. No packet on these two VCs is promoted.
+   * - router 103, quad 97
+     - A switch arbiter keeps a fixed order instead of round-robin.
+     - The order between flows is free at the ports, and no run holds two
+       VCs of one input busy long enough to show starvation.
+   * - quad 2
+     - Flits of set 1 VC index 0 on sw's xi input never bypass the
+       memories.
+     - The memory path adds two cycles that the lookup and allocation
+       hide. The set 1 latency case crosses this input at 5 cycles a hop
+       with and without the mutant.
+   * - quad 24
+     - The room for an abort in a 21-entry queue of ne's xi input is
+       raised from 20 to 22 entries.
+     - Equivalent under the credit rule. The memory part of a queue holds
+       at most 19 flits while the head and prefetch registers hold two, so
+       neither limit is reached.
+   * - quad 93, 106
+     - A refilled head of nw's yi input is looked up twice, or a VC of
+       sw's yi input is released at a tail while the next lookup waits.
+     - Only timing changes, by a cycle that the hold or the packet in
+       front covers. No run measures that cycle.
+   * - quad 94
+     - The framing register of entry 103 of ne's n1 input is written in
+       every cycle.
+     - Caught in ``fault_repair`` by two-flit packets from n1 behind held
+       outputs.
+   * - quad 7
+     - Entry 6 of the route queue of se's e1 input, set 1 VC index 1, is
+       written at every push.
+     - Caught at 289af45 and survived at 47fbcb8, after the e1 packets of
+       ``fault_repair`` changed from two sinks to three. The entry probably
+       holds a later head for the same output port of se when it is read,
+       which was not checked.
+
+The lines and branches that no run reaches are these, and none of them can
+be reached in the time that the runs may take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Place
+     - Reason
+   * - ``quad_apb.sv`` line 283, the arm that stays in ``WAIT_IDLE``
+     - The request synchroniser is cleared by the same reset as the state,
+       so the synchronised request is 0 in the first cycle after the reset
+       and the state always moves on.
+   * - ``quad_epoch.sv`` line 36, the saturated sum
+     - ABORTS and DISCARDS saturate at 65,535 events between reads, far
+       more packets than the runs can send.
+   * - ``quad_epoch.sv`` lines 129 and 139, the ``default`` items
+     - The register side answers unmapped addresses and writes to
+       read-only registers itself, so only the six mapped indices and
+       writes to CONTROL and ADVANCE reach the core side.
 
 What is not checked
 -------------------
