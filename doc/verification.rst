@@ -103,8 +103,8 @@ phase up), is discarded when ``draining`` is set otherwise, and waits when
 ``draining`` is clear. The result names the sink, the phase bit and epoch
 that the head carries there, the routers crossed and any promotion.
 
-The shared lookup serves one head a cycle, the oldest first and heads of one
-age in the port order ``xo yo xi yi lc``. The model gives each head its wait
+The shared lookup serves one head a cycle, a head from the local port first,
+then the oldest, and heads of one age in the port order ``xo yo xi yi lc``. The model gives each head its wait
 from the arrival cycles of the heads at one router, and a hop is 5 cycles
 plus that wait.
 
@@ -351,13 +351,16 @@ The sign-off command's own bench check of the seven runs then listed in
 the design description took 36.0 s of run time at f84ea26, with the
 machine loaded.
 
-The ``workload`` run gives the following rates. Every flow that enters at a
-core runs at about 94% of a flit a cycle, and every flow that enters on a
-boundary link at the full rate. Traces show one idle cycle on the router's
-output between back-to-back packets from its local port, about every second
-packet, when other heads share the lookup. The specification's 134 Gb/s is
-therefore not reached at the local ports. In isolation, in the ``stream``
-run, a flow from a core has no idle cycle.
+The RTL with the local heads first at the lookup (95e8089) was run with
+the bench of a5f5751 and the reference model's new lookup order by ``make
+bench-sim`` in Verilator. Every run passed, and the ten runs took 47.3 s
+with the machine loaded, against the 40 s that all runs may take together.
+The four-state runs were not repeated on this RTL.
+
+In that run the ``workload`` run gave the following rates, and its lowest
+port, n0, 134.3 Gb/s. Before the lookup order changed, the flows that enter
+at a core ran at about 94% of a flit a cycle (126.4 Gb/s at w0), because a
+local head that waited at the lookup left an idle cycle on its output.
 
 .. list-table::
    :header-rows: 1
@@ -368,16 +371,16 @@ run, a flow from a core has no idle cycle.
      - Gb/s
    * - n0, n1, s0, s1
      - from a boundary link, two routers
-     - 1,997 to 1,999
-     - 134.3 to 134.4
+     - 1,998 to 2,000
+     - 134.3 to 134.5
    * - e0, e1, w0, w1
      - from a core, two routers
-     - 1,880 to 1,892
-     - 126.4 to 127.2
+     - 1,999 to 2,000
+     - 134.4 to 134.5
    * - cores
      - from a boundary link, one router
-     - 2,000
-     - 134.5
+     - 1,999 to 2,000
+     - 134.4 to 134.5
 
 Mutants and coverage
 --------------------

@@ -508,32 +508,45 @@ package quad_ref_pkg;
     return 1'b0;
   endfunction
 
-  // The shared lookup serves one head a cycle, oldest first and then in port order
-  // xo yo xi yi lc. Returns the cycles that head which waits.
+  // The shared lookup serves one head a cycle, a head from the local port first, then the oldest,
+  // and heads of one age in port order xo yo xi yi lc. Returns the cycles that head which waits.
   function automatic int lookup_wait(int arrival [$], int port [$], int which);
     int served [$];
-    int free_cycle;
+    int cycle;
     for (int index = 0; index < arrival.size(); index++) begin
       served.push_back(0);
     end
-    free_cycle = -1000000;
+    cycle = -1000000;
     for (int round = 0; round < arrival.size(); round++) begin
+      int earliest;
       int next;
+      earliest = -1;
+      for (int index = 0; index < arrival.size(); index++) begin
+        if (served[index] == 0 && (earliest < 0 || arrival[index] < arrival[earliest])) begin
+          earliest = index;
+        end
+      end
+      cycle = (arrival[earliest] > cycle) ? arrival[earliest] : cycle;
       next = -1;
       for (int index = 0; index < arrival.size(); index++) begin
-        if (served[index] != 0) begin
+        if (served[index] != 0 || arrival[index] > cycle) begin
           continue;
         end
-        if (next < 0 || arrival[index] < arrival[next] || (arrival[index] == arrival[next] && port[index] < port[next])) begin
+        if (next < 0) begin
+          next = index;
+        end else if ((port[index] == PORT_LC) != (port[next] == PORT_LC)) begin
+          if (port[index] == PORT_LC) begin
+            next = index;
+          end
+        end else if (arrival[index] < arrival[next] || (arrival[index] == arrival[next] && port[index] < port[next])) begin
           next = index;
         end
       end
-      free_cycle = (arrival[next] > free_cycle) ? arrival[next] : free_cycle;
       served[next] = 1;
       if (next == which) begin
-        return free_cycle - arrival[next];
+        return cycle - arrival[next];
       end
-      free_cycle++;
+      cycle++;
     end
     return 0;
   endfunction
