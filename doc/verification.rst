@@ -352,8 +352,8 @@ the design description took 36.0 s of run time at f84ea26, with the
 machine loaded.
 
 The RTL with the local heads first at the lookup (95e8089) was run with
-the bench of a5f5751 and the reference model's new lookup order by ``make
-bench-sim`` in Verilator. Every run passed, and the ten runs took 47.3 s
+the bench and reference model of baffc00, which has the new lookup order,
+by ``make bench-sim`` in Verilator. Every run passed, and the ten runs took 47.3 s
 with the machine loaded, against the 40 s that all runs may take together.
 The four-state runs were not repeated on this RTL.
 
