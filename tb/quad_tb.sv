@@ -756,8 +756,9 @@ module quad_tb;
 
   // Four heads reach one router together, each bound for its own output. The heads on the
   // inner ports are launched a hop earlier at the neighbours. The two boundary heads turn at
-  // the next router, or with straight go on through it on other VC indices.
-  task automatic heads_at(int router, int inner_delay [4], bit straight = 1'b0);
+  // the next router, or with straight go on through it on other VC indices. With inner_vc set,
+  // the two inner heads take that VC index.
+  task automatic heads_at(int router, int inner_delay [4], bit straight = 1'b0, int inner_vc = -1);
     packet_record records [4];
     int arrival [$];
     int port [$];
@@ -769,8 +770,8 @@ module quad_tb;
     across_yi = neighbour_of(router, PORT_YI);
     records[0] = bench.send(endpoint_at(router, PORT_XO), destination_of(endpoint_at(across_xi, straight ? PORT_XO : PORT_YO), 0), 4);
     records[1] = bench.send(endpoint_at(router, PORT_YO), destination_of(endpoint_at(across_yi, straight ? PORT_YO : PORT_XO), 0), 4);
-    records[2] = bench.send(endpoint_at(across_xi, PORT_XO), destination_of(endpoint_at(router, PORT_XO), 0), 4);
-    records[3] = bench.send(endpoint_at(across_yi, PORT_YO), destination_of(endpoint_at(router, PORT_YO), 0), 4);
+    records[2] = bench.send(endpoint_at(across_xi, PORT_XO), inner_destination(endpoint_at(router, PORT_XO), inner_vc), 4);
+    records[3] = bench.send(endpoint_at(across_yi, PORT_YO), inner_destination(endpoint_at(router, PORT_YO), inner_vc), 4);
     launch = cycle + 4;
     port = '{PORT_XO, PORT_YO, PORT_XI, PORT_YI};
     for (int index = 0; index < 4; index++) begin
@@ -799,12 +800,27 @@ module quad_tb;
     wait_idle(1000);
   endtask
 
+  // the destination of a sink on a given VC index, or its first destination, from the
+  // variants 0 and 2 that the heads run's tables hold
+  function automatic int inner_destination(int sink, int vc);
+    if (vc < 0) begin
+      return destination_of(sink, 0);
+    end
+    for (int variant = 0; variant < 4; variant += 2) begin
+      if (destination_of(sink, variant) % VCS_PER_SET == vc) begin
+        return destination_of(sink, variant);
+      end
+    end
+    fail("heads: no destination of the sink on the VC index");
+    return destination_of(sink, 0);
+  endfunction
+
   task automatic run_heads();
     int together [4];
     int staggered [4];
     watchdog_cycles = 8000;
     boot();
-    bench.standard_tables(0, 12'd0, 4'b0001, DESTINATIONS, 12'h0FF);
+    bench.standard_tables(0, 12'd0, 4'b0101, DESTINATIONS, 12'h0FF);
     write_table(0);
     enable_routing();
 
@@ -821,6 +837,9 @@ module quad_tb;
     // at se the yo head a cycle younger than the others, and the boundary heads on VC index 1
     staggered = '{0, 1, 0, 0};
     heads_at(ROUTER_SE, staggered, 1'b1);
+
+    // at ne the inner heads on VC index 1, where the xi head waits two cycles
+    heads_at(ROUTER_NE, together, 1'b0, 1);
     check_counters();
   endtask
 
@@ -939,9 +958,14 @@ module quad_tb;
     bench.receivers[LINK_N0].hold = 1'b1;
     bench.receivers[LINK_W0].hold = 1'b1;
     bench.receivers[LINK_W1].hold = 1'b1;
+    // Core nw queues two-flit packets for the same two held outputs behind each other on its
+    // local port, so that their heads wait in the local input's destination queue.
     for (int index = 0; index < 24; index++) begin
       void'(bench.send(LINK_E0, (index % 2 == 0) ? HIGH_DESTINATION : destination_of(LINK_N0, 0), 1));
       void'(bench.send(LINK_N1, (index % 2 == 0) ? destination_of(LINK_N0, 0) : HIGH_DESTINATION, 1));
+      if (index < 6) begin
+        void'(bench.send(CORE_NW, (index % 2 == 0) ? destination_of(LINK_N0, 0) : HIGH_DESTINATION, 1));
+      end
       if (index < 16) begin
         void'(bench.send(LINK_W0, destination_of(LINK_W1, 0), 2));
         void'(bench.send(LINK_N0, destination_of(LINK_W1, 0), 2));
