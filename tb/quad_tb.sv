@@ -974,6 +974,23 @@ module quad_tb;
     repeat (120) @(posedge clk);
     bench.full_rate();
     wait_idle(2000);
+
+    // The same from core nw in set 1 once the epoch has advanced, where its heads wait in the
+    // destination queue of the local input's set 1.
+    bench.standard_tables(1, 12'd0, 4'b0001, DESTINATIONS, 12'b0000_1100_0001);
+    bench.tables.set(1, ROUTER_NE, HIGH_DESTINATION, 4'b0100, 4'b0000);
+    bench.tables.set(1, ROUTER_NW, HIGH_DESTINATION, 4'b0000, 4'b0001);
+    write_table(1);
+    advance();
+    finish_drain(100);
+    bench.receivers[LINK_N0].hold = 1'b1;
+    bench.receivers[LINK_W0].hold = 1'b1;
+    for (int index = 0; index < 6; index++) begin
+      void'(bench.send(CORE_NW, (index % 2 == 0) ? destination_of(LINK_N0, 0) : HIGH_DESTINATION, 1));
+    end
+    repeat (120) @(posedge clk);
+    bench.full_rate();
+    wait_idle(2000);
     check_counters();
   endtask
 
