@@ -56,7 +56,7 @@ equivalence-final: router-final quad-final
 ci-checks: $(CI_CHECK_TARGETS)
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff_ci/$$level -j 4 || status=1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/$$level -j 4 || status=1; \
 	done; \
 	exit $$status
 
