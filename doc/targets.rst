@@ -214,12 +214,11 @@ Bad inputs
 Results
 -------
 
-The figures below come from the first routed databases of both levels,
-made by the flow of the working tree after ``79c5b33`` and extracted here
-(router DEF ``df370d45c511``, quad DEF ``57578054bef5``), with propagated
-clocks and the working tree's ``constraints/quad.sdc``. The memories have
-typical-only models, so every timing figure through them is an estimate. No
-sign-off run has been made, so the supply drop check cannot run yet.
+The figures below come from ``make targets`` on the routed databases of
+runs ``router-13`` and ``quad-09`` (flow of e914e74, RTL 95e8089), each
+level written out from its DEF and extracted here, with propagated clocks.
+The memories have typical-only models, so every timing figure through them
+is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -230,51 +229,51 @@ sign-off run has been made, so the supply drop check cannot run yet.
      - Limit
      - Verdict
    * - Flat setup and hold, ``func``, SS
-     - +38.7 ps, +15.9 ps
+     - +36.0 ps, +12.9 ps
      - 0
      - Pass
    * - Flat hold, ``func``, FF
-     - +5.2 ps (setup +181.7 ps)
+     - +7.0 ps (setup +181.6 ps)
      - 0
      - Pass
    * - Flat setup and hold, ``shift``, SS
-     - +646.6 ps, +15.9 ps
+     - +550.8 ps, +12.9 ps
      - 0
      - Pass
    * - Flat hold, ``shift``, FF
-     - +5.2 ps (setup +801.4 ps)
+     - +7.0 ps (setup +765.2 ps)
      - 0
      - Pass
    * - Flat setup, revision B, ``func``, SS
-     - +29.8 ps
+     - +36.0 ps
      - 0
      - Pass
    * - Router register to flit output, A and B
-     - +124.8 ps and +29.8 ps
+     - +131.0 ps and +36.0 ps
      - 0
      - Pass
    * - Credit input to router register, A and B
-     - +145.7 ps and +98.7 ps
+     - +133.5 ps and +86.5 ps
      - 0
      - Pass
    * - Flit input to router register
-     - +52.4 ps
+     - +44.6 ps
      - 0
      - Pass
    * - ``clk`` insertion and skew, SS
-     - 543.8 ps, 32.0 ps
+     - 551.5 ps, 39.0 ps
      - 650 ps, 120 ps
      - Pass
    * - ``clk`` insertion and skew, FF
-     - 356.4 ps, 33.0 ps
+     - 364.5 ps, 41.4 ps
      - 650 ps, 120 ps
      - Pass
    * - ``pclk`` insertion and skew, SS
-     - 216.3 ps, 3.4 ps
+     - 172.9 ps, 10.1 ps
      - 650 ps, 120 ps
      - Pass
    * - SLVT share, router, top, block
-     - 18.91 %, 4.41 %, 17.54 %
+     - 21.09 %, 4.18 %, 19.56 %
      - 25 %
      - Pass
    * - Scan shift, router
@@ -282,8 +281,7 @@ sign-off run has been made, so the supply drop check cannot run yet.
      - Report
      - Pass
    * - Scan shift, quad
-     - 37 chains, 32 through the routers, 4 of 2,245 and 2,246 flops and
-       the ``pclk`` chain of 89
+     - 37 chains of 89 to 2,493 flops
      - Report
      - Pass
    * - Reset from X, RTL and synthesized netlists
@@ -291,16 +289,20 @@ sign-off run has been made, so the supply drop check cannot run yet.
      - None unknown
      - Pass
    * - Supply drop sum
-     - Not measured
+     - @@IR@@
      - 3 %
-     - Fail, no sign-off run
+     - @@IRV@@
 
-The NE router's registers are clocked at 512.2 to 542.3 ps at SS, within
-2 ps of the other copies. The top's registers lie at 521.9 to 542.0 ps. The
-tightest crossing is a flit input (``flit_in_w1_valid``) into the SW
-router's open-packet register, at +52.4 ps. In revision B the flit outputs are the
-tightest paths of the block, at +29.8 ps from the SW router's crossbar
-select, so the router's pin split holds for B.
+The NE router's registers are clocked at 519.8 to 550.2 ps at SS, within
+2 ps of the other copies, and the top's registers at 512.6 to 548.0 ps. The
+tightest crossing in revision A is a flit input (``flit_in_e1_vc[0]``) into
+the SE router's open-packet register, at +44.6 ps. In revision B the flit
+outputs are the tightest paths of the block, at +36.0 ps from the SW
+router's crossbar select, so the router's pin split holds for B.
+
+The first routed databases (flow of the working tree after ``79c5b33``)
+gave +38.7 ps of flat setup at SS, +5.2 ps of hold at FF and 543.8 ps of
+insertion with 32.0 ps of skew.
 
 The same checks on the placed databases of runs ``router-05`` and
 ``quad-07``, with ideal clocks and estimated wires, gave a setup WNS of

@@ -417,7 +417,25 @@ below come from ``signoff run signoff/NAME.toml --only mutants`` and
      - 90 %
 
 The router falls one mutant short of its bar over all modules, and the
-quad meets both bars. At 289af45 the same draws gave 23 and 15 at the router
+quad meets both bars.
+
+With the local heads first at the lookup (RTL 95e8089) the router's draw
+was run again with the bench of 7c22709, in ``make ci-checks`` on a clean
+checkout. It caught 24 of 30 over all modules and 17 of 20 in control
+logic, so the router misses its bar by two mutants, and the miss is listed
+in ``signoff/pending``. The survivors were 6, 7, 17, 19, 20 and 22. Router
+mutant 25 was caught. Mutant 17 inverts one VC's bit in the output VC
+ownership mask, so that an allocation on one port also marks the same VC
+index as owned on the other mesh ports, which only delays other heads.
+Mutant 19 holds ``alloc_sink`` at 0 after reset, which is already its reset
+value, so it is equivalent. Two directed cases were added for 20 and 22
+(inner heads on VC index 1 in ``heads``, and local packets queued in set 1
+after an advance in ``stream``). Neither catches its mutant. A hand-made
+copy of mutant 20 that inverts the age bit in all four compares was caught
+by ``heads`` at sw, so the drawn mutant is the narrower compare described
+below. A hand-made copy of mutant 22 on the local input's set 1 queue still
+passed ``stream``, so the stored header of that queue is not read there, and
+the reason was not found. At 289af45 the same draws gave 23 and 15 at the router
 and 28 and 16 at the quad, and the coverage was the same.
 
 Each mutant that survived the first runs on 289af45 was read. A test was
@@ -563,3 +581,22 @@ What is not checked
   them.
 * A second random seed and a second workload permutation, which did not fit
   the 40 s that all runs may take together.
+
+Listed misses
+-------------
+
+* The bench takes longer than the 40 s that all runs may take together:
+  47.3 s to 55.3 s in Verilator for the ten runs of ``make bench-sim`` on
+  the RTL of 95e8089, with the machine loaded by layout and sign-off runs.
+  It was not timed on an idle machine.
+* The local-first order at the lookup is not checked directly. The
+  ``heads`` run has no local head, since the arrival of a local head at the
+  router is not visible at the pins, so a mutant in that order would be
+  seen only through the ``workload`` rates.
+* The router's smoke testbench (``tests/quad/run_smoke.sh router``), kept
+  from the first RTL, fails on the RTL of 95e8089. It starts every flop at
+  a random value, and in the first clock cycle, before the synchronous
+  reset has passed the reset synchroniser and the reset stretch, the
+  assertion on output VC ownership in ``router_vc_alloc.sv`` fires on the
+  random state. The quad's bench starts from reset and does not show it.
+  The smoke testbenches are not run in CI.
