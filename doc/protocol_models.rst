@@ -126,15 +126,17 @@ written and fails unless every one of them gives a counterexample.
    * - message
      - 4,441,124
      - 18,719,983
-     - 111 s
+     - 107 s
    * - pipeline
-     - 10,971,212
-     - 29,032,824
-     - 88 s
+     - 10,967,388
+     - 28,997,358
+     - 84 s
 
-These figures come from one ``make -C model/murphi -j2`` run on this machine,
-with 4 threads for each model and the two models side by side. That run took
-2 min 9 s in all, code generation and the C compile included. With 14
+These figures come from one ``make -C model/murphi -j2`` run on this machine
+at 84d20ec, with the local head first at the lookup, 4 threads for each
+model and the two models side by side, while sign-off runs shared the
+machine. That run took 2 min 2 s in all, code generation and the C compile
+included. With 14
 threads the same models took 48 s and 36 s.
 
 What the models leave out
