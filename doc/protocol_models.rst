@@ -136,8 +136,8 @@ These figures come from one ``make -C model/murphi -j2`` run on this machine
 at 84d20ec, with the local head first at the lookup, 4 threads for each
 model and the two models side by side, while sign-off runs shared the
 machine. That run took 2 min 2 s in all, code generation and the C compile
-included. With 14
-threads the same models took 48 s and 36 s.
+included. With 14 threads each on an idle machine, the models as they
+were before the lookup order changed took 48 s and 36 s.
 
 What the models leave out
 -------------------------
