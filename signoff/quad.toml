@@ -18,6 +18,16 @@ name = "shift"
 sdc = ["constraints/quad.sdc"]
 vars = { SDC_MODE = "shift" }
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are words, so the two low bits of the byte address are ignored, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave starts a transfer at the setup phase from PSEL and counts the access phase itself, and APB3 raises PENABLE exactly in the cycle after the setup phase, so PENABLE carries nothing that the slave needs"
+
 [[macro]]
 name = "router"
 lef = "build/router/views/router.lef"

@@ -29,3 +29,15 @@ foreach bterm [$block getBTerms] {
 }
 
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
+
+# A port's old net keeps the port's name once the chains take the port, here the tie that fed
+# scan_out[32] and a register's constant input. A netlist writer joins nets to ports by name, so
+# such a net is renamed.
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    set name "[regsub -all {\W+} [$net getName] _]_net"
+    puts "scan: net [$net getName] is no longer on its port and is renamed $name"
+    $net rename $name
+  }
+}
