@@ -97,3 +97,23 @@ repair.
 
 The router-13 layout holds 11,652 hold buffers, 15 % of its cells, most of
 them on scan shift paths (``runs/router-clock-tree.rst``).
+
+Quad netlist structure
+----------------------
+
+The first whole sign-off run of the quad on quad-09's layout (tree of
+1c73515) stopped on its structure check::
+
+  fail unread_input: 3 unread inputs not listed under [[allow]] what = "unread_input": apb_paddr[0], apb_paddr[1], apb_penable
+  fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[32]
+
+The RTL ties the scan outputs low until the flow stitches the chains, and
+synthesis shared the tie of ``scan_out[32]`` with a constant register input
+in ``u_epoch``. Stitching moved the port to the chain's last buffer and left
+the old net with the port's name, so the netlist writer joined the tie to
+the port as a second driver. The quad's global placement hook now renames
+any net that keeps a port's name once it has left the port. The two low
+address bits and ``apb_penable`` are not read by the APB3 slave, which
+counts its access phase itself, and are listed under ``[[allow]]`` with that
+reason. Run quad-10 (3c17d74) repeated quad-09 from placement with the
+rename and gave the same final checks.
