@@ -81,7 +81,7 @@ repair.
      - 0
      - +29.0
      - +6.9
-     - 78,068
+     - 78,058
    * - quad-08
      - quad
      - 0
@@ -93,7 +93,7 @@ repair.
      - 0
      - +45.0
      - +8.2
-     - 31,187
+     - 31,175
 
 The router-13 layout holds 11,652 hold buffers, 15 % of its cells, most of
 them on scan shift paths (``runs/router-clock-tree.rst``).

@@ -17,6 +17,6 @@ router-10a,4804970,router,RTL 41d9045 (rerun of router-10 flow as committed),rou
 quad-08,4804970,quad,synthesized against router-10a views,route,71.2,0.0,-1.2,not read,0,not counted,not measured,not measured
 router-11,318c9d5,router,RTL 95e8089,route,not timed,not timed,not timed,not read,3 (extraction refused),not counted,not measured,not measured
 router-12,934edfd,router,RTL 95e8089,route,29.0,0.0,-1.3,not read,0,not counted,not measured,not measured
-router-13,e914e74,router,RTL 95e8089,route,29.0,0.0,6.9,119 edges after global route,0,78068,16163,64
-quad-09,e914e74,quad,synthesized against router-13 views,route,45.0,0.0,8.2,0,0,31187,112187,88
+router-13,e914e74,router,RTL 95e8089,route,29.0,0.0,6.9,119 edges after global route,0,78058,16163,64
+quad-09,e914e74,quad,synthesized against router-13 views,route,45.0,0.0,8.2,0,0,31175,112187,88
 quad-10,3c17d74,quad,synthesized against router-13 views,route,45.0,0.0,8.2,0,0,31175,not measured,not measured
