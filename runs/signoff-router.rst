@@ -1,0 +1,52 @@
+Router sign-off run
+===================
+
+The whole sign-off of the router ran on the layout of run router-13 (flow
+of e914e74, RTL 95e8089), with the bench and configuration of a5f5751, by
+``signoff run signoff/router.toml -j 4``. It took 6,702 s. The verdict
+lines, with the failing items::
+
+  PASS  placement    4 of 4 items passed, 76 s
+  PASS  size         2 of 2 items passed, 89 s
+  PASS  design       14 of 14 items passed, 93 s
+  PASS  grid         7 of 7 items passed, 102 s
+  PASS  structure    6 of 6 items passed, 106 s
+  PASS  crossings    2 of 2 items passed, 260 s
+  PASS  lvs          7 of 7 items passed, 535 s
+  PASS  equiv        6 of 6 items passed, 984 s
+  PASS  rtl          6 of 6 items passed, 1469 s
+  PASS  coverage     3 of 3 items passed, 1471 s
+  PASS  bench        13 of 13 items passed, 1577 s
+  PASS  macros       11 of 11 items passed, 1942 s
+  PASS  electrical   13 of 13 items passed, 2106 s
+  PASS  parasitics   3 of 3 items passed, 2112 s
+  PASS  slack        36 of 36 items passed, 2120 s
+  PASS  corners      11 of 11 items passed, 2120 s
+  PASS  power        3 of 3 items passed, 3009 s
+  PASS  routing      6 of 6 items passed, 3590 s
+  FAIL  ir           1 of 2 items passed, 4175 s
+          fail drop/VDD: 1.0349 % (at most 1), 7.24 mV at memory_clock_g_mesh_input_1_u_input_u_high_u_macro_buffer (88.236, 166.05)
+  PASS  gatesim      20 of 20 items passed, 4408 s
+  PASS  drc          3 of 3 items passed, 4592 s
+  FAIL  mutants      1 of 2 items passed, 5274 s
+          fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+  PASS  exceptions   3 of 3 items passed, 6697 s
+  PASS  constrained  19 of 19 items passed, 6700 s
+  PASS  clocks       10 of 10 items passed, 6700 s
+  PASS  sdc          20 of 20 items passed, 6702 s
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for router: run once with --record, and commit it
+  figures: bench_port_gbps=134.3 bench_hop_cycles=5 synth_cells=57844 die_area_um2=26107
+    core_area_um2=25413 cell_area_um2=13106 wire_length_um=6.1702e+05 power_mw=82.872
+    period_ns=0.952 setup_slack_ns=0.042484 hold_slack_ns=0.006967 timed_endpoints=84550
+    exceptions=2 excepted_endpoints=0
+  SIGNOFF FAIL router (not signed off): 25 passed; failed: mutants, ir, record
+
+The supply drop on VDD exceeds the router's share by 0.035 points at the
+clock buffer of a memory of the north pair, 2.7 um below the north edge.
+The grid around it was not analysed in this pass. The mutant miss is described in the
+verification document. The run was made without ``--record``, so its
+figures have no row in ``runs/signoff.csv``. Two later runs with
+``--record --only size,placement`` and ``--record --only bench`` wrote the
+size, area and bench figures. The timing, power and wire figures of this
+run are not recorded there.
