@@ -65,12 +65,6 @@ modes = ["func"]
 reason = "each reset enters a two-flop synchroniser in its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift the reset synchronisers are plain links of the chains and the resets are held inactive"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request", "u_apb.acknowledge"]
 gated_by = ["u_reset_stretch.reset_out_n", "u_apb.u_apb_reset_sync.second_stage", "u_apb.u_core_reset_sync.second_stage"]
@@ -78,9 +72,9 @@ reason = "request and acknowledge of the register port's four-phase handshake, w
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_stretch.reset_out_n", "u_apb_reset.second_stage"]
+from = ["u_reset_stretch.in_reset", "u_apb_reset.second_stage"]
 gated_by = ["u_reset_stretch.reset_out_n"]
-reason = "each domain's synchronised reset, seen by the other side of the handshake, and the register side's copy clears with the core reset"
+reason = "each domain's synchronised reset, seen by the other side of the handshake; the core side's is the stretch's own copy of its reset, a flop with no gate before the synchroniser, and the register side's copy clears with the core reset"
 
 [[crossing]]
 scheme = "qualified"
