@@ -289,9 +289,11 @@ is an estimate.
      - None unknown
      - Pass
    * - Supply drop sum
-     - @@IR@@
+     - Not measured. The router alone drops 1.0349 % on VDD and
+       0.912 % on VSS in its sign-off run, and the quad's drop check stops
+       on the locked power of a memory that lies only inside the router
      - 3 %
-     - @@IRV@@
+     - Fail, cannot run
 
 The NE router's registers are clocked at 519.8 to 550.2 ps at SS, within
 2 ps of the other copies, and the top's registers at 512.6 to 548.0 ps. The
