@@ -600,3 +600,10 @@ Listed misses
   assertion on output VC ownership in ``router_vc_alloc.sv`` fires on the
   random state. The quad's bench starts from reset and does not show it.
   The smoke testbenches are not run in CI.
+* The quad's gate-level runs in sign-off fail from the all-ones start, at
+  the router's assertion in ``router_epoch_tracker.sv`` line 78, while the
+  three random starts pass. The routers are simulated as RTL there, their
+  assertions are gated by the router's ``rst_n`` alone, and from all ones
+  that input is the reset stretch's arbitrary output until the core reset
+  has passed the synchroniser and the stretch. It is the same cause as the
+  smoke testbench's failure above.
