@@ -1,0 +1,69 @@
+Quad sign-off run
+=================
+
+The whole sign-off of the quad ran on the layout of run quad-10 (flow of
+3c17d74, RTL 95e8089, views of router-13), by ``signoff run
+signoff/quad.toml -j 4 --record``. It was stopped after 67 minutes in its
+DRC check, which had finished 38 of its 260 windows in about 45 minutes.
+At four jobs the windows took 3 to 18 minutes each, so the check alone
+would have needed about five hours at that rate. Mutants, levels, goals and the record had not run. The
+verdict lines that the run printed, with the failing items (the first of
+the twenty gate-level items only)::
+
+  PASS  placement    4 of 4 items passed, 55 s
+  PASS  size         2 of 2 items passed, 74 s
+  PASS  structure    7 of 7 items passed, 83 s
+  PASS  design       14 of 14 items passed, 89 s
+  PASS  equiv        6 of 6 items passed, 223 s
+  FAIL  crossings    6 of 9 items passed, 1034 s
+          fail unlisted/func: 1 crossings with no [[crossing]] entry: u_reset_stretch.in_reset (clk) to u_apb.u_core_reset_sync.first_stage (pclk)
+          fail other/rst_n: rst_n, presetn: matches no crossing that an earlier entry has not taken
+          fail synchroniser/u_reset_stretch.reset_out_n: u_reset_stretch.reset_out_n: matches no crossing that an earlier entry has not taken
+  PASS  rtl          6 of 6 items passed, 1101 s
+  PASS  routing      6 of 6 items passed, 1286 s
+  PASS  grid         7 of 7 items passed, 1330 s
+  PASS  bench        14 of 14 items passed, 1340 s
+  PASS  parasitics   3 of 3 items passed, 1363 s
+  PASS  electrical   13 of 13 items passed, 1364 s
+  PASS  slack        36 of 36 items passed, 1366 s
+  PASS  corners      11 of 11 items passed, 1366 s
+  ERROR power        0 of 1 items passed, 1369 s
+          error run: power.macro_mw: fakeram7_256x32 must be a macro of the layout, with a power above zero
+  ERROR ir           0 of 1 items passed, 1369 s
+          error run: power.macro_mw: fakeram7_256x32 must be a macro of the layout, with a power above zero
+  PASS  macros       11 of 11 items passed, 1773 s
+  PASS  lvs          7 of 7 items passed, 1804 s
+  PASS  coverage     3 of 3 items passed, 3272 s
+  PASS  exceptions   3 of 3 items passed, 3302 s
+  PASS  clocks       16 of 16 items passed, 3303 s
+  PASS  constrained  19 of 19 items passed, 3304 s
+  FAIL  gatesim      0 of 20 items passed, 3305 s
+          fail synth/test=workload: fails from ones: %Error: router_epoch_tracker.sv:78: Assertion failed in quad_tb.dut.u_u_router_ne.u_epoch_tracker
+  PASS  sdc          21 of 21 items passed, 3311 s
+
+The crossings entries named the core reset's copy that the stretch no
+longer sends to the register side, and held an entry for ``shift``, which
+the check does not search. With the entries of 5e34bb9 the check passes on
+the same layout::
+
+  PASS  crossings    8 of 8 items passed, 105 s
+
+The power and drop checks stop because the locked limits of the quad give a
+power for ``fakeram7_256x32``, which lies only inside the router. Every
+gate-level run fails from the all-ones start at a router assertion, and
+passes from the three random starts, for the cause given in the
+verification document. The quad's coverage and mutants were measured by
+``make ci-checks`` on a clean checkout of 84d20ec: 99.79 % of lines (951
+of 953), 98.919 % of branches (366 of 370), 26 of 30 mutants over all
+modules and 17 of 20 in control logic, all passing.
+
+A later run of ``--only bench,goals,levels --record`` on the same tree gave::
+
+  PASS  goals        2 of 2 items passed, 0 s
+  figures: bench_port_gbps=134.3 bench_hop_cycles=5
+  SIGNOFF PARTIAL quad (not signed off): 2 passed; open: levels
+
+The level check is open under its pending row, because the router's whole
+run failed. ``runs/signoff.csv`` is written by sign-off's ``--record`` runs
+and holds the router's size, area and bench figures and the quad's bench
+figures.
