@@ -44,7 +44,10 @@ lines, with the failing items::
 
 The supply drop on VDD exceeds the router's share by 0.035 points at the
 clock buffer of a memory of the north pair, 2.7 um below the north edge.
-The grid around it was not analysed in this pass. The mutant miss is described in the
+The router's DEF holds 15 VDD and 16 VSS straps on M6 at 10.8 um: the
+topmost VDD strap lies at 160.3 um, 8.4 um below the north edge, and the
+topmost VSS strap at 165.7 um. VSS drops 0.912 %. The grid was not changed
+in this pass. The mutant miss is described in the
 verification document. The run was made without ``--record``, so its
 figures have no row in ``runs/signoff.csv``. Two later runs with
 ``--record --only size,placement`` and ``--record --only bench`` wrote the
