@@ -71,7 +71,8 @@ Closed:
 Open, each with its figure in `signoff/pending` or in the documents:
 
 - The router's static drop on VDD is 1.0349 % against its 1 % share, at the
-  clock buffer of the north memory pair.
+  clock buffer of the north memory pair. Its topmost VDD strap on M6 lies
+  8.4 um below the north edge, against 3 um for VSS, which passes.
 - The router's mutants: 24 of 30 caught against 26 needed. Two directed
   cases for survivors 20 and 22 did not reach them (doc/verification.rst).
 - The quad's whole sign-off has not completed. Its DRC had finished 38 of
