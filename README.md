@@ -64,9 +64,8 @@ Closed:
   budgets, the clock tree across the block, the SLVT share, scan shift
   through all chains and a reset from an unknown state, each by a project
   script seen to fail on a bad input.
-- CI (`.ci/run`, which runs `make ci`). Its parts were run from clean
-  checkouts of 7c22709 (everything but coverage and mutants, 38 min) and
-  84d20ec (`make ci-checks` with coverage and mutants, 39 min).
+- CI (`.ci/run`, which runs `make ci`). A clean checkout of 1f0efaa ran it
+  to exit 0 in 72 min with an empty home folder.
 
 Open, each with its figure in `signoff/pending` or in the documents:
 
