@@ -5,7 +5,8 @@ quad_b_reports = $(quad_b_work)/reports/asap7/quad/base
 quad_b_logs = $(quad_b_work)/logs/asap7/quad/base
 quad_b_orfs = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/quad/config.mk WORK_HOME=$(quad_b_work)
 quad_b_start = $(quad_results)/6_final.odb
-ECO_THREADS ?= 8
+# The ECO's builds in runs/ ran at four threads; the count is pinned so that the layout repeats.
+ECO_THREADS ?= 4
 
 eco_libs = $(call targets_libs,$(1)) $(CURDIR)/build/router/views/router_$(2).lib
 
@@ -15,7 +16,8 @@ $(quad_b_start):
 
 # The ECO writes the filled database of a flow of its own, and the flow's final stage then writes the
 # views and the GDS from it, as it does for revision A.
-$(quad_b_results)/6_1_fill.odb: $(quad_b_start) eco/quad_b.tcl flow/edge_pins.tcl constraints/quad.sdc
+$(quad_b_results)/6_1_fill.odb: $(quad_b_start) $(call stamp,quad-b-eco,eco/quad_b.tcl flow/edge_pins.tcl \
+  flow/parasitics.tcl constraints/quad.sdc,$(ECO_THREADS))
 	mkdir -p $(quad_b_results) $(quad_b_reports) $(quad_b_logs)
 	SDC_MODE=layout SDC_REVISION=B PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ECO_THREADS=$(ECO_THREADS) \
 	  ECO_START_DB=$(quad_b_start) ECO_RESULTS=$(quad_b_results) ECO_REPORTS=$(quad_b_reports) \
@@ -54,11 +56,16 @@ quad-b-checks: quad-b
 # the top; revision B places revision A's router unchanged
 eco_count = python3 scripts/eco_count.py --lef $(check_lefs) build/router/views/router.lef
 
-# The count must also refuse a pair of DEFs with too many moved cells, and name the level.
+# The count also holds every macro instance (the four routers and the eight queue memories) to its
+# master, place and orientation in revision A. It must refuse a pair of DEFs with too many moved
+# cells, and one with a macro turned, and name the level.
 eco-count: quad-b
 	$(eco_count) --level quad build/quad/layout/quad.def build/quad_b/layout/quad.def 3 \
 	  --level router build/router/layout/router.def build/router/layout/router.def 2
 	! python3 scripts/eco_count.py --lef tests/cases/eco_count/cells.lef \
 	  --level quad tests/cases/eco_count/start.def tests/cases/eco_count/moved.def 3 > build/quad_b/eco_count_bad.txt
+	! python3 scripts/eco_count.py --lef tests/cases/eco_count/cells.lef \
+	  --level quad tests/cases/eco_count/start.def tests/cases/eco_count/macro_flipped.def 3 >> build/quad_b/eco_count_bad.txt
 	cat build/quad_b/eco_count_bad.txt
 	grep -q '^FAIL eco count quad: 3 added or moved, 15.00 %' build/quad_b/eco_count_bad.txt
+	grep -q '^FAIL macro places quad: 1 of 1 macro instances changed: queue ' build/quad_b/eco_count_bad.txt

@@ -5,6 +5,8 @@ import sys
 
 # Fill, decap and tap cells and macros are not counted, as in the tables of runs.
 SKIPPED_CLASSES = {"CORE SPACER", "CORE WELLTAP", "BLOCK", "PAD", "ENDCAP"}
+# Macros are frozen instead: each must keep its master, place and orientation.
+MACRO_CLASSES = {"BLOCK", "PAD"}
 
 
 def lef_classes(paths):
@@ -62,6 +64,10 @@ def count(level, before_path, after_path, classes, limit_pct):
     def counted(cells):
         return {name: value for name, value in cells.items() if classes[value[0]] not in SKIPPED_CLASSES}
 
+    def macros(cells):
+        return {name: value for name, value in cells.items() if classes[value[0]] in MACRO_CLASSES}
+
+    macros_ok = compare_macros(level, macros(before), macros(after))
     before = counted(before)
     after = counted(after)
     added = [name for name in after if name not in before]
@@ -78,7 +84,28 @@ def count(level, before_path, after_path, classes, limit_pct):
     verdict = "PASS" if changed <= limit else "FAIL"
     print(f"{verdict} eco count {level}: {changed} added or moved, {share:.2f} % against {limit_pct:g} % "
           f"({limit} instances)")
-    return verdict == "PASS"
+    return verdict == "PASS" and macros_ok
+
+
+def compare_macros(level, before, after):
+    """Every macro instance of the start keeps its master, place and orientation, and none is added."""
+    if not before:
+        print(f"FAIL macro places {level}: the start has no macro instance")
+        return False
+    changes = []
+    for name in sorted(set(before) | set(after)):
+        if name not in after:
+            changes.append(f"{name} removed")
+        elif name not in before:
+            changes.append(f"{name} added")
+        elif after[name] != before[name]:
+            changes.append(f"{name} {before[name][0]} at {before[name][1]} is now {after[name][0]} at {after[name][1]}")
+    if changes:
+        print(f"FAIL macro places {level}: {len(changes)} of {len(before)} macro instances changed: "
+              + "; ".join(changes[:10]))
+        return False
+    print(f"PASS macro places {level}: all {len(before)} macro instances keep master, place and orientation")
+    return True
 
 
 def main():
