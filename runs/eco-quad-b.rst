@@ -9,6 +9,10 @@ repeater on each net behind a port buffer and repairs setup on the moved
 paths by resizing. The ECO itself took under a minute, and the flow's final
 stage and GDS two more.
 
+Runs quad-b-02 to quad-b-04 repeated the ECO on revision A's layout of
+quad-11, and run quad-b-05 on quad-12 (f510d07) is the final build. The
+results give quad-b-05's figures, with a row for each earlier build.
+
 Gate at the old pins
 --------------------
 
@@ -76,85 +80,150 @@ order.
 Results
 -------
 
+The figures are those of the final build, quad-b-05, against revision A's
+layout of quad-12 that it starts from.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Revision A
-     - Revision B
+     - Revision A, quad-12
+     - Revision B, quad-b-05
    * - Standard cells (no fill, taps or macros)
-     - 31,175
-     - 31,435
+     - 32,959
+     - 33,219
    * - Cells added, removed, resized, moved
      -
-     - 260, 0, 640, 360
+     - 260, 0, 599, 350
    * - Added or moved against 3 %
      -
-     - 620, 1.99 %
+     - 610 of 988, 1.85 %
    * - Router instances added or moved against 2 %
      -
-     - 0 of 78,058
+     - 0 of 78,452
+   * - Macro instances changed in master, place or orientation
+     -
+     - 0 of 12
    * - Nets routed again
      -
-     - 1,291
+     - 1,219
    * - Wire length
-     - not measured
-     - 444,096 um
+     - 363,882 um
+     - 446,589 um
    * - SLVT cells of the top, counted in the DEF
-     - 1,303, 4.18 %
-     - 1,426, 4.54 %
+     - 1,240, 3.76 %
+     - 1,367, 4.12 %
    * - Router violations
      - 0
      - 0
    * - Setup at SS, ``func``, quad level
-     - +45.0 ps (A's budgets)
-     - +12.9 ps (B's budgets, ``flit_out_e1_data[120]``)
+     - +23.5 ps (A's budgets)
+     - +13.3 ps (B's budgets, ``core_se_inj_data[120]``)
    * - Hold at FF, ``func``, quad level
-     - +8.2 ps
-     - +8.2 ps
+     - +7.1 ps
+     - +8.3 ps
    * - Setup at SS, ``shift``
-     - not read
-     - +540.1 ps
+     - +645.3 ps
+     - +645.1 ps
    * - Worst moved path, setup at SS
-     - +74.2 ps
-     - +14.4 ps
+     - +56.8 ps (``core_se_inj_valid``)
+     - +13.3 ps (``core_se_inj_data[120]``)
    * - Worst moved path, hold at FF
-     - +15.2 ps
-     - +83.7 ps
+     - +19.8 ps
+     - +62.5 ps
 
 The cells added, removed, resized and moved and the nets routed again are
 the frozen check's figures, and the counts against the limits are
-``make eco-count``'s, which agree with them. Revision A's moved-path figures
-were timed on its own flow's extraction, and revision B's on an extraction
-of its final database with the same rules.
+``make eco-count``'s, which agree with them. The quad-level slacks are the final
+checks' on each layout's extraction. Cells, SLVT cells and wire were
+counted in each DEF, and the wire length equals sign-off's figure for both
+layouts. Revision B's worst moved path is also the quad's worst path in its
+final checks. The other moved-path figures were read for every
+``core_se_*`` port with OpenROAD's timer on the final checks' extraction of
+each layout and each revision's budgets. That timer reads the quad's worst
+setup path 0.1 ps higher than the final checks on quad-12 and 0.4 ps higher
+on quad-b-05.
 
 Report lines::
 
-  PASS eco count quad: 620 added or moved, 1.99 % against 3 % (935 instances)
-  PASS eco count router: 0 added or moved, 0.00 % against 2 % (1561 instances)
+  PASS macro places quad: all 12 macro instances keep master, place and orientation
+  quad: 32959 instances in the start, 260 added, 350 moved, 0 removed, 599 resized (275 in place)
+  PASS eco count quad: 610 added or moved, 1.85 % against 3 % (988 instances)
+  PASS macro places router: all 10 macro instances keep master, place and orientation
+  PASS eco count router: 0 added or moved, 0.00 % against 2 % (1569 instances)
   FAIL eco count quad: 3 added or moved, 15.00 % against 3 % (0 instances)
-  pass  setup/func/SS slack +12.9 ps
-  pass  hold/func/FF slack +8.2 ps
-  pass  0 violations left by the detailed router
-  quad: final checks pass
-  PASS  placement    4 of 4 items passed, 43 s
-  PASS  frozen       6 of 6 items passed, 180 s
-  PASS  routing      6 of 6 items passed, 489 s
-  SIGNOFF PARTIAL quad_b (not signed off): 3 passed; not run: lock, design, bench, ...
+  FAIL macro places quad: 1 of 1 macro instances changed: queue fakeregfile_128x64 at ('5000', '5000', 'N') is now fakeregfile_128x64 at ('5000', '5000', 'FN')
+  PASS  frozen       10 of 10 items passed, 102 s
+          note: pins: frozen.except allows 260 changes
+  SIGNOFF PARTIAL quad_b (not signed off): 1 passed; not run: lock, design, bench, ...
 
-The third count line is the bad input (``tests/cases/eco_count/``), which
-the count must refuse. Sign-off was run with ``--only
-frozen,routing,placement``. Two builds of the ECO at 8 threads wrote the
-same DEF.
+The two FAIL lines are the count's bad inputs (``tests/cases/eco_count/``),
+one with too many cells moved and one with a queue memory turned, which the
+count must refuse. The frozen check was run again on its own once its table
+also held the supply-only layers above the ECO's routing (V7, M8, V8 and
+M9). Ports, clock tree, outline, pins, logic and each of the four layers
+read 0 changes. The pins' count leaves out the 260 changes that the except
+list allows, and every name on that list matched a change. A second build
+of the ECO at 4 threads wrote the same filled database
+(MD5 618e4ceb34d47eeec5acd0ecf764a4df), DEF and netlist, byte for byte.
+
+The earlier builds gave these figures. The moved-path figures are from an
+extraction of each final database with the flow's rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Start
+     - Added or moved
+     - Setup at SS, quad level
+     - Hold at FF, quad level
+     - Worst moved path, setup at SS
+   * - quad-b-01
+     - quad-10
+     - 620 of 935, 1.99 %
+     - +12.9 ps
+     - +8.2 ps
+     - +14.4 ps
+   * - quad-b-02
+     - quad-11
+     - 584 of 963, 1.82 %
+     - -15.9 ps
+     - +6.3 ps
+     - -15.9 ps
+   * - quad-b-03
+     - quad-11
+     - not counted
+     - -1.3 ps
+     - +6.3 ps
+     - +13.2 ps
+   * - quad-b-04
+     - quad-11
+     - 608 of 963, 1.89 %
+     - +13.4 ps
+     - +6.3 ps
+     - +27.7 ps
+
+Run quad-b-01 started from 31,175 standard cells, 1,303 of them SLVT
+(4.18 %), and ended with 31,435 and 1,426 (4.54 %) and 444,096 um of wire. Its
+frozen check counted 260 cells added, none removed, 640 resized and 360
+moved, and 1,291 nets routed again, and no router instance was added or
+moved. Its moved paths had +83.7 ps or more of hold at FF. The same paths
+of quad-10 had +74.2 ps of setup and +15.2 ps of hold with revision A's
+budgets. Setup in shift mode read +540.1 ps. Sign-off's frozen, routing and
+placement checks passed on it, and two builds at 8 threads wrote the same
+DEF. The builds on quad-11 are described below.
 
 Not run
 -------
 
-Only the frozen, routing and placement checks of sign-off were run on
-revision B. Its equivalence with the RTL, the flat timing of the block
-with four routers (``make targets``), the clock tree's insertion and skew,
-the block's SLVT share, the supply drop, DRC and LVS of its GDS, and the
-rest of its sign-off are not run yet.
+Sign-off was run on quad-b-05 with ``--only
+frozen,routing,placement,equiv``, and its frozen check once more on its
+own. The rest of revision B's sign-off (timing at every corner on
+sign-off's own extraction, DRC and LVS of its GDS, the supply drop and the
+others), the flat timing of the block with four routers (``make targets``),
+the clock tree's insertion and skew and the block's SLVT share were not run
+on revision B.
 
 Rerun on quad-11
 ----------------
@@ -361,4 +430,5 @@ passed every group it ran::
   SIGNOFF PARTIAL quad_b (not signed off): 4 passed
 
 The frozen check counted 260 cells added, 0 removed, 599 resized and 350
-moved, and 1,219 nets rerouted. Revision B's whole sign-off was not run.
+moved, and 1,219 nets rerouted. Its figures are in the results above, and
+revision B's whole sign-off was not run.

@@ -20,11 +20,11 @@ router-12,934edfd,router,RTL 95e8089,route,29.0,0.0,-1.3,not read,0,not counted,
 router-13,e914e74,router,RTL 95e8089,route,29.0,0.0,6.9,119 edges after global route,0,78058,16163,64
 quad-09,e914e74,quad,synthesized against router-13 views,route,45.0,0.0,8.2,0,0,31175,112187,88
 quad-10,3c17d74,quad,synthesized against router-13 views,route,45.0,0.0,8.2,0,0,31175,not measured,not measured
-router-14,9431528,router,RTL 95e8089 (synthesized netlist unchanged),route,24.7,0.0,5.5,5 edges after global route,0,not counted,not measured,not measured
+router-14,9431528,router,RTL 95e8089 (synthesized netlist unchanged),route,24.7,0.0,5.5,5 edges after global route,0,78452,16175,64
 quad-11,9431528,quad,synthesized against router-14 views,route,20.7,0.0,4.3,not read,0,not counted,not measured,not measured
 quad-b-01,working tree after 0e3a6d5,quad,revision B as an ECO on the routed quad-10 (31175 cells),route,12.9,0.0,8.2,93 edges after the ECO's global route,0,31435,5328 without macros,88
 quad-b-02,working tree after e347864,quad,revision B as an ECO on the routed quad-11,route,-15.9,not read,6.3,not read,0,not counted,not measured,not measured
 quad-b-03,working tree after 29905be,quad,revision B as an ECO on the routed quad-11 (32116 cells),route,-1.3,not read,6.3,not read,0,not counted,not measured,not measured
 quad-b-04,working tree after 29905be,quad,revision B as an ECO on the routed quad-11 (32116 cells),route,13.4,0.0,6.3,2394 edges over the derated capacity after the ECO's global route (none over the tracks),0,32376,5385 without macros,88
-quad-12,f510d07,quad,synthesized against router-14 views,route,23.5,0.0,7.1,not read,0,not counted,not measured,not measured
-quad-b-05,f510d07,quad,revision B as an ECO on the routed quad-12,route,13.3,0.0,8.3,not read,0,32959 in the start,not measured,not measured
+quad-12,f510d07,quad,synthesized against router-14 views,route,23.5,0.0,7.1,0,0,32959,112394,88
+quad-b-05,f510d07,quad,revision B as an ECO on the routed quad-12 (32959 cells),route,13.3,0.0,8.3,2076 edges over the derated capacity after the ECO's global route (none over the tracks),0,33219,112458 (5533 without macros or taps),88
