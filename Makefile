@@ -50,49 +50,91 @@ early: early-router early-quad
 
 # equivalence of the routed netlists with the RTL
 # The flow has stitched the scan chains by then, so scan_out is left out of the comparison.
-equivalence-final: router-final quad-final
-	$(MAKE) equivalence EQ_NETLIST_router=$(router_results)/6_final.v EQ_STITCHED_router=1 \
-	  EQ_NETLIST_quad=$(quad_results)/6_final.v EQ_STITCHED_quad=1
+equivalence-final-router: router-final
+	$(MAKE) equivalence-router EQ_NETLIST_router=$(router_results)/6_final.v EQ_STITCHED_router=1
+
+equivalence-final-quad: quad-final
+	$(MAKE) equivalence-quad EQ_NETLIST_quad=$(quad_results)/6_final.v EQ_STITCHED_quad=1
+
+equivalence-final: equivalence-final-router equivalence-final-quad
 
 # checks of every landing
+CI_JOBS ?= 3
+ci-checks-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/$* -j $(CI_JOBS)
+
 ci-checks: $(CI_CHECK_TARGETS)
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/$$level -j 4 || status=1; \
+	  $(MAKE) --no-print-directory ci-checks-$$level || status=1; \
 	done; \
 	exit $$status
 
-# Every step runs even after one fails, and the run fails if any did. The flow's
-# include provides flow-ci, so a checkout without it fails here.
+# The checks run in lanes side by side: each level's sign-off subset (CI_JOBS jobs each), and both
+# levels' flows through detailed routing (FLOW_CORES threads), after which the early runs and the
+# two equivalence proofs run side by side. At most 2 x CI_JOBS + FLOW_CORES threads run at once. Every
+# lane runs even after another fails, each writes its own log, which is printed whole at the end,
+# and the run fails if any lane did. The flow's include provides flow-ci, so a checkout without it
+# fails here.
+CI_DIR := build/ci
+ci_lanes = checks-router checks-quad flow early equivalence-router equivalence-quad
+ci_lane = start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $(2) > $(CI_DIR)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+  echo "$(1): $$verdict ($$(( $$(date +%s) - start )) s, make $(2))" > $(CI_DIR)/$(1).verdict
+
 ci:
-	status=0; \
-	for goal in ci-checks flow-ci early equivalence-final; do \
-	  $(MAKE) $$goal || status=1; \
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	start=$$(date +%s); \
+	{ $(call ci_lane,checks-router,ci-checks-router); } & \
+	{ $(call ci_lane,checks-quad,ci-checks-quad); } & \
+	{ $(call ci_lane,flow,flow-ci); \
+	  { $(call ci_lane,early,early); } & \
+	  { $(call ci_lane,equivalence-router,equivalence-final-router); } & \
+	  { $(call ci_lane,equivalence-quad,equivalence-final-quad); } & \
+	  wait; } & \
+	wait; \
+	for lane in $(ci_lanes); do \
+	  echo "=== $$lane"; cat $(CI_DIR)/$$lane.log; \
 	done; \
-	exit $$status
+	echo "=== lanes"; \
+	for lane in $(ci_lanes); do \
+	  cat $(CI_DIR)/$$lane.verdict 2> /dev/null || echo "$$lane: FAIL (no verdict)"; \
+	done | tee $(CI_DIR)/verdicts.txt; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	! grep -v ': PASS ' $(CI_DIR)/verdicts.txt > /dev/null
 
-.PHONY: all bench model early early-router early-quad equivalence-final ci-checks ci
+.PHONY: all bench model early early-router early-quad equivalence-final equivalence-final-router \
+  equivalence-final-quad ci-checks ci
 
 # release
 # Every level and revision is built to GDS, each sign-off run writes its own folder, and the
-# project's own checks follow. Every step runs even after one fails, and each adds its verdict to
-# one list, which decides the target's exit.
+# project's own checks follow. Every step runs even after one fails, and each adds its verdict and
+# wall time to one list, which decides the target's exit. Each whole sign-off runs with --release,
+# so nothing may stand open, and without --record, so that its record check holds the run's figures
+# to runs/signoff.csv: the release reproduces the recorded runs or fails. Sign-off's jobs follow
+# the machine's cores; the flows' thread counts stay pinned (FLOW_CORES, ECO_THREADS), so that the
+# layouts repeat exactly.
 RELEASE_DIR := build/release
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= $(shell nproc)
 release_verdicts = $(RELEASE_DIR)/verdicts.txt
 
 # The steps reach make through a variable, so that make -n lists them without dry runs of the flow.
-release_make = if $(MAKE) --no-print-directory $(1); then verdict=PASS; else verdict=FAIL; fi; \
-  echo "make $(1): $$verdict" | tee -a $(release_verdicts)
-release_signoff = signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_JOBS) \
+release_make = start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $(1); then verdict=PASS; else verdict=FAIL; fi; \
+  echo "make $(1): $$verdict ($$(( $$(date +%s) - start )) s)" | tee -a $(release_verdicts)
+release_signoff = start=$$(date +%s); \
+  signoff run signoff/$(1).toml --release --out build/signoff/$(1) -j $(SIGNOFF_JOBS) \
   2>&1 | tee $(RELEASE_DIR)/signoff_$(1).log; \
   line=$$(tail -1 $(RELEASE_DIR)/signoff_$(1).log); \
-  case "$$line" in "SIGNOFF PASS "*) verdict=PASS;; *) verdict=FAIL;; esac; \
-  echo "signoff $(1): $$verdict ($$line)" | tee -a $(release_verdicts)
+  case "$$line" in "SIGNOFF PASS "*|"SIGNOFF PASS") verdict=PASS;; *) verdict=FAIL;; esac; \
+  echo "signoff $(1): $$verdict ($$line; $$(( $$(date +%s) - start )) s)" | tee -a $(release_verdicts)
 
 signoff:
 	rm -rf $(RELEASE_DIR)
 	mkdir -p $(RELEASE_DIR)
+	echo "release of $$(git rev-parse HEAD 2> /dev/null || echo 'an unknown commit'), SIGNOFF_JOBS = $(SIGNOFF_JOBS)," \
+	  "FLOW_CORES = $(FLOW_CORES), ECO_THREADS = $(ECO_THREADS), started $$(date -u +%FT%TZ)" | tee $(RELEASE_DIR)/settings.txt
 	$(call release_make,router-views)
 	$(call release_make,quad-final)
 	$(call release_make,quad-b)
