@@ -297,8 +297,8 @@ The ECO plan for revision B was reviewed in the same way, on the
 requirements and the plan's first text alone. The plan was then changed as
 the fixes below state, and the specification's and the floorplan
 document's sections Revision B give the result. Runs quad-b-01 (on the
-layout of quad-10) and quad-b-02 to quad-b-04 (on quad-11) are recorded in
-``runs/eco-quad-b.rst``.
+layout of quad-10), quad-b-02 to quad-b-04 (on quad-11) and the final
+build quad-b-05 (on quad-12) are recorded in ``runs/eco-quad-b.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +387,12 @@ layout of quad-10) and quad-b-02 to quad-b-04 (on quad-11) are recorded in
      - Revision B's frozen table holds neither the macros' places nor the
        supply grid.
      - low
-     - Not fixed. The frozen check holds ports, clock tree, outline, pins
-       and logic. Macros and the grid are compared by the placement and
-       grid checks only.
-     - Open.
+     - Fixed. The frozen table also holds the supply-only layers above the
+       ECO's routing (V7, M8, V8 and M9). The ECO moves standard cells, so
+       the placement cannot be frozen whole, and ``make eco-count`` holds
+       each macro instance (four routers and eight queue memories) to its
+       master, place and orientation in revision A instead.
+     - Sign-off's frozen check on quad-b-05 (10 of 10 items, 0 changes on
+       each layer) and ``make eco-count`` on quad-b-05 (all 12 macro
+       instances in place), with the turned macro of the count's bad
+       input refused.

@@ -11,6 +11,7 @@ gds = "build/quad_b/layout/quad.gds"
 [frozen]
 start = "build/quad/layout/quad.def"
 keep = ["ports", "clock_tree", "outline", "pins", "logic"]
+layers = ["V7", "M8", "V8", "M9"]
 except = ["core_se_*"]
 reason = "revision B moves the SE core port's pins from the south edge of the vertical arm to the east edge in front of the horizontal arm"
 
