@@ -499,6 +499,10 @@ puts "eco: [llength $mesh_swapped] cells on flit outputs under $margin ps took t
 # and in later rounds the other cells take the SLVT twin of their size, from the third round also the
 # register at the end of the path, for its shorter setup time. None of this adds a cell. Clock gates
 # and the launching registers keep their cells.
+# A path misses under 25 ps on the global route's estimate, because sign-off's extraction reads the
+# long repeater nets of the moved inputs up to 20 ps slower (core_se_inj_data[120] had +15.3 ps here
+# and -8.8 ps in sign-off).
+set margin 25.0
 set resized {}
 for {set round 1} {$round <= 4} {incr round} {
   set failing {}
