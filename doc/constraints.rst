@@ -182,6 +182,28 @@ edge to a router's inner corner, which gives the router's scan ports 5 ns
 outside. ``scan_en`` and ``test_mode`` are static in both modes and are
 given the whole cycle in ``layout``.
 
+Port limits in sign-off
+-----------------------
+
+Sign-off holds the port delays of each SDC to the limits in its
+configuration, and for each port the first entry that matches binds.
+Revision B's configuration includes revision A's locked limits, whose
+``func`` entries for ``credit_in_*`` (333 ps) and ``flit_out_*`` (381 ps)
+come first and so bind for revision B too. A probe run of the SDC check with
+revision B's own ``credit_in_*`` entry raised to 400 ps, above the 380 ps
+that the SDC sets, still passed its input delays, so an entry after the
+locked ones binds nothing in ``func``. Those entries were removed from
+revision B's configuration. Revision B's 380 ps and 476 ps are held by its
+SDC alone (``SDC_REVISION = B``), which sign-off times revision B's layout
+with, and by the flat timing of ``make targets``, which times revision B's
+budgets on revision A's block with all four routers.
+
+The locked limits have no ``shift`` entries, so the configurations' own
+``shift`` entries bind there. The SDC keeps the functional port delays in
+``shift``, and these entries hold them no lower than each revision's
+functional budgets, so that the data ports stay constrained while the chains
+shift.
+
 Drivers and loads
 -----------------
 

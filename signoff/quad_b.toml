@@ -102,6 +102,10 @@ load_ff = 5
 name = "credit_out_*"
 output_ns = [0.0, 0.619]
 
+# The locked limits' port entries are for func alone, and for each port the first entry that matches
+# binds, so revision A's credit input and flit output entries bind in func here too and revision B's
+# 380 ps and 476 ps stand in its SDC. The SDC keeps the functional port delays in shift, and these
+# entries hold them no lower than revision B's functional budgets there.
 [[timing.port]]
 name = "flit_in_*"
 modes = ["shift"]
@@ -129,6 +133,7 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# static in both modes
 [[timing.port]]
 name = "scan_en"
 input_ns = [0.0, 0.0]
@@ -137,6 +142,8 @@ input_ns = [0.0, 0.0]
 name = "test_mode"
 input_ns = [0.0, 0.0]
 
+# The chains carry nothing in func. Their ports get a quarter of the cycle each way there, since
+# chains 0 to 31 pass into the routers, and the tester's 4 ns in shift.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -156,13 +163,3 @@ input_ns = [0.0, 4.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "credit_in_*"
-modes = ["func"]
-input_ns = [0.0, 0.380]
-
-[[timing.port]]
-name = "flit_out_*"
-modes = ["func"]
-output_ns = [0.0, 0.476]

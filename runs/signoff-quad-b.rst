@@ -1,0 +1,121 @@
+Revision B sign-off run
+=======================
+
+Revision B's whole sign-off runs ``signoff run signoff/quad_b.toml``, with
+revision A's limits, the SDC with ``SDC_REVISION = B`` and the frozen table
+that starts from revision A's routed DEF. The router's whole run
+(router-14) and revision A's quad run (quad-12) had passed and written
+their reports before each run below started, so the level check read the
+router's run.
+
+Run on quad-b-05
+----------------
+
+The first whole run, ``signoff run signoff/quad_b.toml --record -j 13``, ran
+on quad-b-05, the ECO on quad-12 at 4 threads (setup +13.3 ps at SS and hold
++8.3 ps at FF in the final checks). It took 3,692 s. Every check passed but
+one::
+
+  FAIL  slack        35 of 36 items passed, 245 s
+          fail setup/func/SS: -0.008778 ns (at least 0), core_se_inj_data[120] to u_ni_se.u_inject.word_data[120]$_DFF_P_/D; 2 of 22086 endpoints miss, by 0.01495 ns in all
+  PASS  frozen       10 of 10 items passed, 278 s
+  PASS  ir           2 of 2 items passed, 1579 s
+  PASS  drc          3 of 3 items passed, 3692 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF FAIL quad_b (not signed off): 29 passed; failed: slack; not applicable: antenna, rebuilt, faults, record
+
+The two endpoints are bits 120 and 31 of the SE core's injection data. Each
+path runs from the port buffer at the new east pins through the ECO's
+repeater and the two hold buffers that revision A had put in front of the
+register::
+
+  Fanout    Cap     Slew    Delay    Time   Description
+       1  36.0129  0.1545  0.0502  0.9866 ^ input3463/Y (BUFx4f_ASAP7_75t_R)
+       1  37.9942  0.1643  0.1580  1.1446 ^ eco_repeater_153/Y (BUFx4f_ASAP7_75t_R)
+       1   0.5185  0.0317  0.1746  1.3191 ^ hold8354/Y (HB3xp67_ASAP7_75t_R)
+       1   0.5540  0.0222  0.0506  1.3698 ^ hold8355/Y (HB2xp67_ASAP7_75t_R)
+                                  1.3698   data arrival time
+                                 -0.0088   slack (VIOLATED)
+
+The ECO repaired each moved path that read under 10 ps on the global
+route's estimate, and this one read +15.3 ps there and +13.3 ps on the final
+checks' extraction. Timed again with OpenROAD on the same DEF and SDC, it
+read +11.7 ps with the final checks' SPEF and -4.7 ps with sign-off's, whose
+caps on the two long nets are within 4 % of the flow's. The difference lies
+in the wire delay of the long nets. On sign-off's parasitics the repeater's
+stage is 23 ps slower and the first hold buffer's 11 ps slower, and the port
+buffer's 17 ps faster. The same OpenROAD session timed all 271 moved paths
+with sign-off's SPEF. Its launch reference lies 4.1 ps earlier than
+sign-off's, so its slacks read that much better. Against it, the global
+route's estimate was up to 20 ps better on the paths within 30 ps of a miss,
+and up to 49 ps better on paths with over 40 ps of slack.
+
+The ECO now repairs each moved path under 25 ps on the global route's
+estimate (88369c0). Built again as quad-b-06, the moved paths have +30.9 ps
+or more on the final checks' extraction (``core_se_inj_data[38]``), and the
+quad's final checks give setup +14.3 ps at SS and hold +7.0 ps at FF. The
+ECO count is 611 added or moved against 988.
+
+Run on quad-b-06
+----------------
+
+The whole run, ``signoff run signoff/quad_b.toml --record -j 14``, ran on
+quad-b-06 and took 3,067 s. Every check passed::
+
+  PASS  slack        36 of 36 items passed, 213 s
+  PASS  frozen       10 of 10 items passed, 253 s
+  PASS  coverage     3 of 3 items passed, 351 s
+  PASS  gatesim      20 of 20 items passed, 516 s
+  PASS  routing      6 of 6 items passed, 629 s
+  PASS  power        4 of 4 items passed, 1102 s
+  PASS  ir           2 of 2 items passed, 1320 s
+  PASS  sdc          21 of 21 items passed, 1693 s
+  PASS  lvs          7 of 7 items passed, 1822 s
+  PASS  mutants      2 of 2 items passed, 1849 s
+  PASS  drc          3 of 3 items passed, 3067 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS quad_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The frozen check read 0 changes on ports, clock tree, outline, pins, logic
+and the layers V7, M8, V8 and M9, and counted 260 cells added, 0 removed,
+615 resized, 351 moved and 1,273 nets rerouted. The level check read the
+router's run (``build/signoff/router/report.json says PASS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - quad-b-05
+     - quad-b-06
+   * - Setup at SS, ``func``
+     - -8.8 ps (``core_se_inj_data[120]``)
+     - +15.0 ps
+   * - Hold at FF, ``func``
+     - +8.5 ps
+     - +6.8 ps
+   * - Drop, VDD and VSS
+     - passed, figures not kept
+     - 1.385 %, 1.517 % (at most 2 %)
+   * - Power on the workload at TT
+     - 400.3 mW
+     - 400.4 mW
+   * - Cell area, wire
+     - 5,533.3 um2, 446,589 um
+     - 5,538.3 um2, 446,246 um
+   * - Lines and branches covered
+     - 99.79 %, 98.97 %
+     - 99.79 %, 98.97 %
+   * - Mutants, all and control
+     - 26 of 30, 17 of 20
+     - 26 of 30, 17 of 20
+   * - Checks passed
+     - 29, slack failed
+     - 30
+
+``runs/signoff.csv`` holds this run's 15 figures under ``quad_b``. The
+configuration then lost revision B's ``func`` entries for ``credit_in_*``
+and ``flit_out_*``, which bind nothing after the locked entries
+(constraints document, section Port limits in sign-off). The release run
+signs off the configuration without them.
