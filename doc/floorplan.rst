@@ -362,7 +362,9 @@ Revision B moves the SE core port's 260 pins from the south edge of the
 vertical arm to the east edge, in front of the horizontal arm, and leaves
 every other pin, cell and wire of revision A where it is except those
 listed in the specification, section Revision B. The positions below were
-read from revision A's routed quad DEF.
+read from revision A's routed quad DEF of run quad-12, and those of the
+moved pins, nets and cells from revision B's DEF of run quad-b-06, the ECO
+of quad-12.
 
 East edge pins
 ~~~~~~~~~~~~~~
@@ -418,48 +420,52 @@ west through the east half of the horizontal arm to its mouth at the
 vertical arm (x = 199.75 um), about 155 um. It then turns south in the east
 half of the vertical arm, over the SE queue memories (x = 191.21 to
 199.57 um, obstructions up to M4) or beside them, and reaches the SE NI's
-cells. On quad-10 these lay at x = 180.1 to 198.5 um and 1.1 to 92.9 um
-above the south edge, and a routed moved path measured 277 to 393 um from
-pin to NI cell, 343 um on average. On quad-11 the NI's port registers lie
-up to 123.4 um above the south edge.
+cells. On quad-12 the NI cells at the ends of the moved paths lie at
+x = 179.9 to 198.5 um and 4.6 to 123.7 um above the south edge. In
+quad-b-06 a moved path, counted as the routed length of its nets from pin
+to NI cell, measures 245 to 442 um, 345 um on average.
 
-In revision A the east half of the horizontal arm carries wire equal to
-about 14 full tracks on M4 and 12 on M6, mostly the one-track offsets of
-the inner links between the NE and SE routers. The 260 nets take 260 of
-the 421 tracks that M4 (249) and M6 (172, clear of the straps) have there,
-62 %. Between the memories of the south arm and its middle (x = 179.75 to
-199.75 um) revision A uses about 115 full tracks of the 410 on M5 and 73 of
-the 307 on M7. The new nets add about 250 full-length tracks there, which
-leaves M5 and M7 together at about 62 % of their tracks.
+In revision A (quad-12) the east half of the horizontal arm carries wire
+equal to about 15 full tracks on M4 and 14 on M6, mostly the one-track
+offsets of the inner links between the NE and SE routers. The 260 nets were
+planned to take 260 of the 421 tracks that M4 (249) and M6 (172, clear of
+the straps) have there. In quad-b-06 the arm carries about 116 full tracks
+on M4 and 153 on M6, 269 of the 421 tracks or 64 %. Between the memories of
+the south arm and its middle (x = 179.75 to 199.75 um) revision A uses
+about 115 full tracks of the 410 on M5 and 72 of the 307 on M7, and
+quad-b-06 about 164 and 189, which leaves M5 and M7 together at 49 % of
+their tracks.
 
 The ECO routes the nets that it changes on M4 to M7, because M2 has four
 times the resistance of M6. Kept off M2 and M3, these nets overfill the
 global router's derated capacity (a quarter of each layer held back) on
-2,492 gcell edges by 3,007 tracks after the edit, with free tracks left on
-every edge, against 119 edges on the whole layer range in run quad-b-02.
-The global router names the mouth of the horizontal arm (199.5, 172.1 um)
-as the tightest area. The detailed router left no violation on the changed
-nets, but it still took parts of some of them down to M2, and 5.6 % of the
-wire of the nets over 100 um lies on M2 and M3, against 8.2 % with the
-whole layer range open. A trial with ``inj_data`` and the control pins on
-M6 and ``ej_data`` on M4 left 5.2 % there and gave no timing gain, so the
+2,289 gcell edges by 2,722 tracks after the edit of quad-b-06, with free
+tracks left on every edge, against 119 edges on the whole layer range in
+run quad-b-02 on quad-11. The edges most over that capacity, by 5 tracks,
+lie at the mouth of the horizontal arm (x = 202.9 to 213.8 um). The
+detailed router left no violation on the changed nets, but it still took
+parts of some of them down to M2, and 5.9 % of the wire of the nets over
+100 um lies on M2 and M3, against 8.2 % with the whole layer range open in
+run quad-b-03 on quad-11. A trial of quad-b-04 on quad-11 with
+``inj_data`` and the control pins on M6 and ``ej_data`` on M4 left 5.2 %
+there, against 5.6 % in quad-b-04 itself, and gave no timing gain, so the
 pin layers stand.
 
 Cells
 ~~~~~
 
 Each port buffer is moved to its pin, into the ring or the mouth of the
-horizontal arm at the pin's height (x = 354.8 to 357.4 um). The repeater
+horizontal arm at the pin's height (x = 354.7 to 357.4 um). The repeater
 and any buffer with a single load that stood at the old pins are spaced
 evenly along the net's path, the repeater no further west than the mouth
-of the horizontal arm. The legaliser put the repeaters between x = 193.9
-and 299.9 um and y = 175.0 and 184.4 um, in the arm's own rows, and the 26
-buffers from the old pins between x = 185.6 and 243.4 um and y = 163.1 and
-180.4 um, in the arm and at the top of the vertical arm. The 62 resized
-cells that the legaliser shifted moved by 0.76 um at most. Only the new,
-moved and reshaped cells are legalised. Every other instance is locked
-during legalisation, and the fillers are removed before it and placed again
-after routing.
+of the horizontal arm. In quad-b-06 the legaliser put the repeaters between
+x = 193.0 and 300.0 um and y = 175.0 and 184.4 um, in the arm's own rows,
+and the 27 buffers from the old pins between x = 183.9 and 243.1 um and
+y = 167.4 and 175.2 um, in the arm and at the top of the vertical arm. The
+64 resized cells that the legaliser shifted moved by 0.54 um at most. Only
+the new, moved and reshaped cells are legalised. Every other instance is
+locked during legalisation, and the fillers are removed before it and
+placed again after routing.
 
 Checks
 ------

@@ -220,14 +220,15 @@ input pin to its register, so revision B needed no router change.
      - +27.9 ps, flat
      - As A
    * - Moved core port ``se``
-     - +53.6 ps or more
-     - +27.7 ps or more, at ``core_se_inj_data[77]``
+     - +56.8 ps or more, at ``core_se_inj_valid``
+     - +31.5 ps or more, at ``core_se_inj_data[38]``
 
 The flat figures come from ``make targets`` on runs router-14 and quad-12.
-The figures of the moved core port come from run quad-b-04 (the ECO of
-quad-11) and, for revision A's core port, from an extraction of quad-11.
-On quad-12 the ECO (quad-b-05) gives +13.3 ps of setup at SS and +8.3 ps of
-hold at FF at the quad level.
+The figures of the core port come from the final checks' extraction of
+quad-12 and of run quad-b-06, the ECO of quad-12, each timed with its own
+revision's budgets. In the final checks quad-b-06 has +14.3 ps of setup at
+SS and +7.0 ps of hold at FF at the quad level, and its whole sign-off
+gives +15.0 ps and +6.8 ps.
 
 Resets
 ------
@@ -448,7 +449,7 @@ Changes in revision B
 Revision B changes only what the tile sees at the SE core port and the
 budgets of the mesh links. Its netlist differs from revision A's only in
 sizes, buffers and places, and sign-off's equivalence check passed on it
-(run quad-b-04).
+(run quad-b-06).
 
 .. list-table::
    :header-rows: 1
@@ -470,9 +471,9 @@ sizes, buffers and places, and sign-off's equivalence check passed on it
      - ``flit_in_s1_data[127]`` and ``flit_out_e0_data[0]`` have new
        neighbours beside the moved pins
    * - Standard cells of the top
-     - 32,116 (quad-11)
-     - 260 repeaters added and 348 cells moved, 1.89 % against the 3 %
-       limit (quad-b-04)
+     - 32,959 (quad-12)
+     - 260 repeaters added and 351 cells moved, 1.85 % against the 3 %
+       limit (quad-b-06)
    * - Routers, macros, clock tree, supply grid, outline, other pins
      - As built
      - Unchanged
@@ -489,18 +490,17 @@ Revision A is signed off at both levels: the router's whole run on
 router-14 and the quad's on quad-12 both gave ``SIGNOFF PASS``
 (runs/signoff-router.rst, runs/signoff-quad.rst), and the drops of both
 levels add up to at most 1.915 % on VDD and 2.284 % on VSS at the routers.
-Revision B is not signed off. What stays open is listed here with its
-figure.
+Revision B's whole sign-off gave ``SIGNOFF PASS`` on quad-b-06, the ECO of
+quad-12 (run record Revision B sign-off run), after the run on quad-b-05
+had failed setup by 8.8 ps. Revision B is still not signed off, because
+its block targets have not been measured. What stays open is listed here
+with its figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Miss
      - Figure and cause
-   * - Whole sign-off of revision B
-     - Not run. The frozen, routing, placement and equivalence checks
-       passed on quad-b-05, the ECO of quad-12, which also meets its final
-       checks.
    * - Revision B's block targets
      - Flat timing with the four routers, clock insertion and skew, the
        SLVT share and the supply drop were not run on revision B.

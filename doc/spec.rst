@@ -728,11 +728,13 @@ change must serve all four copies. Revision B is proved equivalent to the
 frozen RTL and signed off to the same limits.
 
 The positions in this section were read from revision A's routed quad DEF
-(31,175 standard cells in runs quad-09 and quad-10, 32,116 in quad-11).
-Revision A's timing figures are those of quad-11, timed on an extraction of
-its own database at SS and FF. The figures of revision B come from run
-quad-b-04 (run record Revision B on revision A's routed quad, section
-Closure on quad-11).
+of run quad-12 (32,959 standard cells) and from revision B's of run
+quad-b-06, the ECO of quad-12. Unless a table names another source, the
+timing figures were read on the final checks' extraction of each layout at
+SS and FF, with each revision's budgets. A figure of an earlier layout
+names its run and explains a decision. The run record Revision B on
+revision A's routed quad gives every build, section Results for quad-b-06
+and section Closure on quad-11 for the builds on quad-11.
 
 Mesh budgets
 ~~~~~~~~~~~~
@@ -753,28 +755,34 @@ through ``SDC_REVISION``.
    * - Router register to flit output pin of the router
      - 532 ps (router SDC)
      - 390 ps
-     - +29.0 ps (sign-off +42.5 ps)
-     - router-13, own level
+     - +71.3 ps (``xo_flit_out_data[23]``)
+     - router-14, sign-off's timing at its own level
    * - Router register to flit output of the quad
      - 381 ps and 476 ps
      - 446 ps
-     - +36.0 ps (SW crossbar select to ``flit_out_w1_data[50]``)
-     - ``make targets`` on router-13 and quad-09, flat
+     - +26.8 ps (NW crossbar select to ``flit_out_w0_data[96]``)
+     - ``make targets`` on router-14 and quad-12, flat
    * - Credit input of the quad to router register
      - 333 ps and 380 ps
      - 542 ps
-     - +86.5 ps (``credit_in_s1[3]``)
-     - ``make targets`` on router-13 and quad-09, flat
+     - +84.5 ps (``credit_in_s1[3]``)
+     - ``make targets`` on router-14 and quad-12, flat
 
-The flit outputs are the tightest paths of the block in revision B. Timed
-at the quad's level with the router's slow view and revision B's budgets,
-revision A's layout of quad-11 leaves bit 102 of every flit output 0.4 to
-1.2 ps short, behind the ``HB1xp67`` hold buffer that drives each of these
-pins. The ECO gives a cell on a flit output path under 10 ps its SLVT twin,
-which keeps its footprint and wires. This takes the four port buffers of
-bit 102 from 91 ps to 56 ps and their paths to +33.7 ps or more. Revision
-B's layout then has +13.4 ps of setup at SS at ``flit_out_e1_type[0]``,
-whose cells the ECO leaves as they are.
+The flat figures time revision B's budgets on revision A's layout, because
+revision B's own layout has not been timed flat. The ECO changes no cell on
+these paths in quad-b-06. Timed at the quad's level with the router's slow
+view, quad-b-06 leaves +69.0 ps on the flit outputs
+(``flit_out_e1_data[102]``) and +74.3 ps on the credit inputs
+(``credit_in_n1[3]``), against +67.5 ps and +77.9 ps on quad-12 with
+revision B's budgets.
+
+The ECO gives a cell on a flit output path under 10 ps its SLVT twin, which
+keeps its footprint and wires. The step was added for quad-11, whose layout
+left bit 102 of every flit output 0.4 to 1.2 ps short with revision B's
+budgets at the quad's level, behind the ``HB1xp67`` hold buffer that
+drives each of these pins. In run quad-b-04 it took the four port buffers
+of bit 102 from 91 ps to 56 ps. On quad-12 no flit output is under 10 ps,
+so the step changes no cell in quad-b-06.
 
 Moved core port
 ~~~~~~~~~~~~~~~
@@ -782,23 +790,26 @@ Moved core port
 The SE core port keeps its 260 pins, their port buffers and its registers
 in the SE NI. The pins move to the east edge in front of the horizontal arm
 (floorplan document, section Revision B). Each port buffer moves to its
-pin, and each net between a port buffer and the NI gets one repeater. The
-NI's port registers lie 14 to 123 um above the south edge, and in revision
-A the nets to them are 2 to 90 um long.
+pin, and each net between a port buffer and the NI gets one repeater. On
+quad-12 the NI's port registers lie 13.5 to 124.2 um above the south edge,
+and the nets between the port buffers and the NI are 0.3 to 109.0 um long.
 
 Revision A's placer left some cells behind the inputs beside the old pins,
 far from the logic that they feed, so that a moved path would run down to
 them and back. A gate whose other connections lie more than 20 um away
 moves to their middle. This moved the AND gate of ``core_se_inj_valid`` on
-quad-10 and no gate on quad-11. A buffer that drives a single load more
-than 20 um away splits nothing. On quad-11, 26 such buffers stand behind
-the inputs, among them that of ``core_se_inj_valid``, 72 um below its AND
-gate. Such buffers join the repeater, and the repeater and these buffers are
-spaced evenly along the path from the port buffer west through the arm and
-down to the first cell that stays, with the repeater no further west than
-the mouth of the horizontal arm. A net then runs 60 to 197 um between its
-port buffer and its repeater, and 57 to 252 um between the repeater and the
-NI or the moved buffer.
+quad-10, and no gate on quad-11 or quad-12. A buffer that drives a single
+load more than 20 um away splits nothing. Such buffers join the repeater,
+and the repeater and these buffers are spaced evenly along the path from
+the port buffer west through the arm and down to the first cell that
+stays, with the repeater no further west than the mouth of the horizontal
+arm. The rule was made on quad-11, where 26 such buffers stood behind the
+inputs, among them that of ``core_se_inj_valid``, 72 um below its AND
+gate. On quad-12, 27 such buffers stand 1.4 to 82.9 um above the south
+edge, and the port buffer of ``core_se_inj_valid`` drives its AND gate
+directly. In quad-b-06 a net runs 64.0 to 193.8 um between its port buffer
+and its repeater, and 58.1 to 259.4 um between the repeater and the NI or
+the moved buffer.
 
 The core ports keep their external delay of 380 ps each way, which leaves
 542 ps inside the quad. The longer wire costs an input about 200 ps and an
@@ -806,22 +817,28 @@ output about 170 ps at SS, as estimated with the flow's layer values (20
 ohm/um and 0.19 fF/um on M4, 19 ohm/um and 0.17 fF/um on M5). M2 has 46
 ohm/um, and M6 and M7 have 12 ohm/um with 0.18 and 0.15 fF/um, so the ECO
 routes the nets that it changes on M4 to M7 only. Of the 390 nets that a
-port buffer or a repeater drives, 351 run more than 100 um. The detailed
-router still puts parts of some of them on M2, 5.6 % of their wire against
-8.2 % with the whole layer range open (run quad-b-03).
+repeater or an input's port buffer drives in quad-b-06, 348 run more than
+100 um. The detailed router still put parts of some of them on M2 and M3,
+5.9 % of their wire (5.1 % on M2), against 8.2 % with the whole layer range
+open in run quad-b-03 on quad-11.
 
 The wire costs more than several inputs had in revision A. The ECO
 therefore repairs setup on the moved paths by resizing alone, in up to four
-rounds on global-route parasitics, aiming at 10 ps. Hold buffers on a
-missing path become plain buffers first, and the port buffer and repeater
-grow. Later rounds give the other cells on the path their SLVT twins, and
-from the third round also the register at its end. No cell is added by the
-repair. After the edit the worst moved path read -79.2 ps on global-route
-parasitics and after the fourth round +9.8 ps, and the extracted wires give
-+27.7 ps. The wire only adds delay to hold, and the minimum external delay
-is 0 ps, so hold on the moved paths improves.
+rounds on global-route parasitics, aiming at 25 ps. The margin is that
+wide because sign-off's extraction reads the long repeater nets of the
+moved inputs up to 20 ps slower than the global route's estimate. In run
+quad-b-05, which aimed at 10 ps, ``core_se_inj_data[120]`` had +15.3 ps on
+the estimate and -8.8 ps in sign-off. Hold buffers on a missing path become
+plain buffers first, and the port buffer and repeater grow. Later rounds
+give the other cells on the path their SLVT twins, and from the third round
+also the register at its end. No cell is added by the repair. In quad-b-06
+the worst moved path read -113.0 ps on global-route parasitics after the
+edit (``core_se_inj_valid``), +1.2 ps after the third round and -15.7 ps
+after the fourth (``core_se_inj_data[38]``), and the extracted wires give
++31.5 ps at the same input. The wire only adds delay to hold, and the
+minimum external delay is 0 ps, so hold on the moved paths improves.
 
-.. list-table:: Moved paths, setup at SS and hold at FF on extracted wires
+.. list-table:: Moved paths, setup at SS and hold at FF on extracted wires, quad-12 in A and quad-b-06 in B
    :header-rows: 1
 
    * - Ports
@@ -832,44 +849,48 @@ is 0 ps, so hold on the moved paths improves.
      - Hold in B
    * - ``core_se_inj_valid``
      - 1
-     - +53.6 ps
-     - +42.7 ps
-     - +26.6 ps
-     - +54.9 ps
+     - +56.8 ps
+     - +32.8 ps
+     - +23.2 ps
+     - +72.6 ps
    * - ``core_se_ej_ready``
      - 1
-     - +154.8 ps
-     - +63.6 ps
-     - +12.5 ps
-     - +95.9 ps
+     - +133.8 ps
+     - +36.2 ps
+     - +31.8 ps
+     - +112.1 ps
    * - ``core_se_inj_data``
      - 128
-     - +199.4 ps or more
-     - +27.7 ps or more
-     - +4.3 ps or more
-     - +59.6 ps or more
+     - +185.6 ps or more
+     - +31.5 ps or more
+     - +19.8 ps or more
+     - +66.3 ps or more
    * - ``core_se_inj_ready``, ``core_se_ej_valid``
      - 2
-     - +194.9 ps, +253.8 ps
-     - +151.4 ps, +49.5 ps
-     - +106.6 ps, +71.1 ps
-     - +150.9 ps, +188.9 ps
+     - +227.2 ps, +294.5 ps
+     - +180.6 ps, +44.8 ps
+     - +117.4 ps, +86.9 ps
+     - +173.8 ps, +215.0 ps
    * - ``core_se_ej_data``
      - 128
-     - +244.0 ps or more
-     - +38.1 ps or more
-     - +64.2 ps or more
-     - +159.6 ps or more
+     - +297.7 ps or more
+     - +70.3 ps or more
+     - +68.7 ps or more
+     - +170.0 ps or more
 
-The tightest moved path is ``core_se_inj_data[77]``. ``core_se_inj_valid``
-enters the entry counter through an AND gate and a chain of seven adder
-cells to ``entries[7]``, all SLVT, and keeps +42.7 ps, so the counter's
-logic is left as synthesized.
+Each figure is the worst path of its ports, timed with OpenROAD's timer on
+the final checks' extraction and each revision's budgets, with the slow and
+fast corners in one session as in the final checks.
+
+The tightest moved path is ``core_se_inj_data[38]``. ``core_se_inj_valid``
+enters the entry counter through an AND gate, seven carry cells and two
+gates of the sum to ``entries[7]``, all SLVT, and keeps +32.8 ps, so the
+counter's logic is left as synthesized.
 
 Cells and nets
 ~~~~~~~~~~~~~~
 
-.. list-table::
+.. list-table:: Changes of the ECO in quad-b-06
    :header-rows: 1
 
    * - Change
@@ -881,18 +902,18 @@ Cells and nets
      - 260
    * - Buffers with a single load moved from the old pins onto the new
        paths
-     - 26
+     - 27
    * - Drivers of the output nets resized to ``INVx4`` or ``BUFx4f``
      - 129
-   * - Resizes by the setup repair, port buffers and repeaters included,
-       a cell counted once in each round that resizes it
-     - 588
-   * - Port buffers of flit outputs given their SLVT twin
-     - 4
+   * - Cells resized by the setup repair, port buffers and repeaters
+       included, each counted once
+     - 704
+   * - Cells of flit output paths given their SLVT twin
+     - 0
    * - Fillers removed and placed again
      - not counted
 
-.. list-table:: Counts against the limits, revision A's DEF against B's
+.. list-table:: Counts against the limits, quad-12 against quad-b-06
    :header-rows: 1
 
    * - Level
@@ -908,18 +929,18 @@ Cells and nets
      - 0
      - 0 %
    * - Quad, own cells
-     - 32,116
-     - 3 %, 963
+     - 32,959
+     - 3 %, 988
      - 260
-     - 348
-     - 1.89 %
+     - 351
+     - 1.85 %
 
 Instances are counted without fillers, taps and macros, as in the tables of
-runs. The moved cells are the 260 port buffers, the 26 buffers from the
-old pins and 62 resized cells that the legaliser shifted because their new
+runs. The moved cells are the 260 port buffers, the 27 buffers from the
+old pins and 64 resized cells that the legaliser shifted because their new
 size is wider. The ECO removes no cell and adds no flop, so no clock leaf or
-scan chain changes. The frozen check counts 508 cells resized in all and
-1,454 nets routed again.
+scan chain changes. The frozen check of the whole sign-off counts 615 cells
+resized in all and 1,273 nets routed again.
 
 Frozen items
 ~~~~~~~~~~~~
@@ -952,8 +973,8 @@ order.
 4. Legalise the new and reshaped cells with every other cell locked, and
    route the changed nets globally on M4 to M7.
 5. Give the cells of flit output paths under 10 ps their SLVT twins.
-6. Repair setup on the moved paths by resizing, legalising and routing
-   globally after each round.
+6. Repair setup on the moved paths under 25 ps by resizing, legalising and
+   routing globally after each round.
 7. Route in detail with the rest of the wiring kept. A boundary link's port
    net that the detailed router leaves open gets its revision A wiring
    back.

@@ -10,8 +10,9 @@ paths by resizing. The ECO itself took under a minute, and the flow's final
 stage and GDS two more.
 
 Runs quad-b-02 to quad-b-04 repeated the ECO on revision A's layout of
-quad-11, and run quad-b-05 on quad-12 (f510d07) is the final build. The
-results give quad-b-05's figures, with a row for each earlier build.
+quad-11, and runs quad-b-05 and quad-b-06 on quad-12. Run quad-b-06
+(88369c0), whose repair aims at 25 ps, is the final build. The results give
+quad-b-06's figures, with a row for each earlier build.
 
 Gate at the old pins
 --------------------
@@ -80,7 +81,7 @@ order.
 Results
 -------
 
-The figures are those of the final build, quad-b-05, against revision A's
+The figures are those of the final build, quad-b-06, against revision A's
 layout of quad-12 that it starts from.
 
 .. list-table::
@@ -88,16 +89,16 @@ layout of quad-12 that it starts from.
 
    * - Figure
      - Revision A, quad-12
-     - Revision B, quad-b-05
+     - Revision B, quad-b-06
    * - Standard cells (no fill, taps or macros)
      - 32,959
      - 33,219
    * - Cells added, removed, resized, moved
      -
-     - 260, 0, 599, 350
+     - 260, 0, 615, 351
    * - Added or moved against 3 %
      -
-     - 610 of 988, 1.85 %
+     - 611 of 988, 1.85 %
    * - Router instances added or moved against 2 %
      -
      - 0 of 78,452
@@ -106,66 +107,81 @@ layout of quad-12 that it starts from.
      - 0 of 12
    * - Nets routed again
      -
-     - 1,219
+     - 1,273
    * - Wire length
      - 363,882 um
-     - 446,589 um
+     - 446,246 um
    * - SLVT cells of the top, counted in the DEF
      - 1,240, 3.76 %
-     - 1,367, 4.12 %
+     - 1,435, 4.32 %
    * - Router violations
      - 0
      - 0
    * - Setup at SS, ``func``, quad level
      - +23.5 ps (A's budgets)
-     - +13.3 ps (B's budgets, ``core_se_inj_data[120]``)
+     - +14.3 ps (B's budgets, ``u_ni_sw.u_inject.entries[6]``)
    * - Hold at FF, ``func``, quad level
      - +7.1 ps
-     - +8.3 ps
+     - +7.0 ps (``u_router_se/yo_flit_in_data[21]``)
    * - Setup at SS, ``shift``
      - +645.3 ps
-     - +645.1 ps
+     - +645.2 ps
    * - Worst moved path, setup at SS
      - +56.8 ps (``core_se_inj_valid``)
-     - +13.3 ps (``core_se_inj_data[120]``)
+     - +31.5 ps (``core_se_inj_data[38]``)
    * - Worst moved path, hold at FF
      - +19.8 ps
-     - +62.5 ps
+     - +66.3 ps
+   * - Power on the workload at TT, whole sign-off
+     - 399.7 mW
+     - 400.4 mW
 
 The cells added, removed, resized and moved and the nets routed again are
-the frozen check's figures, and the counts against the limits are
-``make eco-count``'s, which agree with them. The quad-level slacks are the final
-checks' on each layout's extraction. Cells, SLVT cells and wire were
-counted in each DEF, and the wire length equals sign-off's figure for both
-layouts. Revision B's worst moved path is also the quad's worst path in its
-final checks. The other moved-path figures were read for every
+the figures of the frozen check in revision B's whole sign-off, and the
+counts against the limits are ``make eco-count``'s, which agree with them.
+The quad-level slacks are the final checks' on each layout's extraction.
+Cells, SLVT cells and wire were counted in each DEF, and the wire length
+equals sign-off's figure for both layouts. The power is that of each
+layout's whole sign-off. The moved-path figures were read for every
 ``core_se_*`` port with OpenROAD's timer on the final checks' extraction of
-each layout and each revision's budgets. That timer reads the quad's worst
-setup path 0.1 ps higher than the final checks on quad-12 and 0.4 ps higher
-on quad-b-05.
+each layout and each revision's budgets, with both corners in one session
+as in the final checks. That timer reads the quad's worst setup path 0.1 ps
+lower than the final checks on quad-12 and on quad-b-06. A session with the
+slow corner alone takes another register as the reference of the port
+budgets and reads the worst moved path of quad-b-06 as +30.9 ps.
+
+The quad's worst setup path in quad-b-06 runs from ``core_sw_inj_valid`` to
+the SW NI's entry counter, whose cells and wires the ECO leaves as they
+are. On quad-12 it has +23.4 ps with revision B's budgets in OpenROAD's
+timer, and on quad-b-06 +14.2 ps. The reference register of the port
+budgets (``u_ni_se.u_eject.ej_valid``) sees its clock 3.9 ps later, and the
+input's 81 um net on M7 in the vertical arm now runs beside the repeater
+nets of three moved inputs. Its coupling capacitance rises from 0.4 fF to
+3.0 fF, which makes its port buffer and AND gate 5.8 ps slower.
 
 Report lines::
 
   PASS macro places quad: all 12 macro instances keep master, place and orientation
-  quad: 32959 instances in the start, 260 added, 350 moved, 0 removed, 599 resized (275 in place)
-  PASS eco count quad: 610 added or moved, 1.85 % against 3 % (988 instances)
+  quad: 32959 instances in the start, 260 added, 351 moved, 0 removed, 615 resized (290 in place)
+  PASS eco count quad: 611 added or moved, 1.85 % against 3 % (988 instances)
   PASS macro places router: all 10 macro instances keep master, place and orientation
   PASS eco count router: 0 added or moved, 0.00 % against 2 % (1569 instances)
   FAIL eco count quad: 3 added or moved, 15.00 % against 3 % (0 instances)
   FAIL macro places quad: 1 of 1 macro instances changed: queue fakeregfile_128x64 at ('5000', '5000', 'N') is now fakeregfile_128x64 at ('5000', '5000', 'FN')
-  PASS  frozen       10 of 10 items passed, 102 s
+  PASS  frozen       10 of 10 items passed, 253 s
           note: pins: frozen.except allows 260 changes
-  SIGNOFF PARTIAL quad_b (not signed off): 1 passed; not run: lock, design, bench, ...
+  SIGNOFF PASS quad_b: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The two FAIL lines are the count's bad inputs (``tests/cases/eco_count/``),
 one with too many cells moved and one with a queue memory turned, which the
-count must refuse. The frozen check was run again on its own once its table
-also held the supply-only layers above the ECO's routing (V7, M8, V8 and
-M9). Ports, clock tree, outline, pins, logic and each of the four layers
-read 0 changes. The pins' count leaves out the 260 changes that the except
-list allows, and every name on that list matched a change. A second build
-of the ECO at 4 threads wrote the same filled database
-(MD5 618e4ceb34d47eeec5acd0ecf764a4df), DEF and netlist, byte for byte.
+count must refuse. The frozen check holds the ports, the clock tree, the
+outline, the pins, the logic and the supply-only layers above the ECO's
+routing (V7, M8, V8 and M9), and each read 0 changes. The pins' count
+leaves out the 260 changes that the except list allows, and every name on
+that list matched a change. The whole sign-off is described in the run
+record Revision B sign-off run. A second build of quad-b-05 at 4 threads
+wrote the same filled database (MD5 618e4ceb34d47eeec5acd0ecf764a4df), DEF
+and netlist, byte for byte. No second build of quad-b-06 was compared.
 
 The earlier builds gave these figures. The moved-path figures are from an
 extraction of each final database with the flow's rules.
@@ -203,6 +219,12 @@ extraction of each final database with the flow's rules.
      - +13.4 ps
      - +6.3 ps
      - +27.7 ps
+   * - quad-b-05
+     - quad-12
+     - 610 of 988, 1.85 %
+     - +13.3 ps
+     - +8.3 ps
+     - +13.3 ps, final checks
 
 Run quad-b-01 started from 31,175 standard cells, 1,303 of them SLVT
 (4.18 %), and ended with 31,435 and 1,426 (4.54 %) and 444,096 um of wire. Its
@@ -212,18 +234,20 @@ moved. Its moved paths had +83.7 ps or more of hold at FF. The same paths
 of quad-10 had +74.2 ps of setup and +15.2 ps of hold with revision A's
 budgets. Setup in shift mode read +540.1 ps. Sign-off's frozen, routing and
 placement checks passed on it, and two builds at 8 threads wrote the same
-DEF. The builds on quad-11 are described below.
+DEF. The builds on quad-11 are described below. Run quad-b-05 is the ECO
+on quad-12 with the repair aiming at 10 ps, and its worst moved path
+(``core_se_inj_data[120]``) was the quad's worst path in its final checks.
+Its whole sign-off failed setup at ``core_se_inj_data[120]`` by 8.8 ps (run
+record Revision B sign-off run).
 
 Not run
 -------
 
-Sign-off was run on quad-b-05 with ``--only
-frozen,routing,placement,equiv``, and its frozen check once more on its
-own. The rest of revision B's sign-off (timing at every corner on
-sign-off's own extraction, DRC and LVS of its GDS, the supply drop and the
-others), the flat timing of the block with four routers (``make targets``),
-the clock tree's insertion and skew and the block's SLVT share were not run
-on revision B.
+Revision B's whole sign-off passed on quad-b-06. The targets that the
+sign-off command does not measure (the flat timing of the block with four
+routers by ``make targets``, the clock tree's insertion and skew across the
+block, the block's SLVT share and the sum of both levels' drops) were not
+run on revision B.
 
 Rerun on quad-11
 ----------------
@@ -430,5 +454,40 @@ passed every group it ran::
   SIGNOFF PARTIAL quad_b (not signed off): 4 passed
 
 The frozen check counted 260 cells added, 0 removed, 599 resized and 350
-moved, and 1,219 nets rerouted. Its figures are in the results above, and
-revision B's whole sign-off was not run.
+moved, and 1,219 nets rerouted. The whole sign-off of quad-b-05 then failed
+setup by 8.8 ps, as the next section describes.
+
+Repair margin
+-------------
+
+The whole sign-off of quad-b-05 failed setup at SS on two moved inputs::
+
+  fail setup/func/SS: -0.008778 ns (at least 0), core_se_inj_data[120] to u_ni_se.u_inject.word_data[120]$_DFF_P_/D; 2 of 22086 endpoints miss, by 0.01495 ns in all
+
+The repair had left ``core_se_inj_data[120]`` alone, because that input
+read +15.3 ps on the global route's estimate against an aim of 10 ps. The
+final checks' extraction gave it +13.3 ps and sign-off's -8.8 ps. Against
+sign-off's extraction the estimate was up to 20 ps better on the moved
+paths within 30 ps of a miss (run record Revision B sign-off run). The
+repair now takes every moved path under 25 ps on the estimate (88369c0).
+
+Run quad-b-06 built the ECO again at 4 threads on quad-12 with
+``make quad-b quad-b-checks eco-count``. The edit was the same as in
+quad-b-05, and the four repair rounds resized more cells::
+
+  eco: after the edit, worst setup on the moved paths -113.0 ps at slow, core_se_inj_valid to u_ni_se.u_inject.entries[7]$_DFF_P_/D
+  eco: setup repair round 3, 10 cells resized, worst setup on the moved paths 1.2 ps at slow, core_se_inj_valid to u_ni_se.u_inject.entries[7]$_DFF_P_/D
+  eco: setup repair round 4, 13 cells resized, worst setup on the moved paths -15.7 ps at slow, core_se_inj_data[38] to u_ni_se.u_inject.word_data[38]$_DFF_P_/D
+  eco: 287 cells moved, 260 repeaters added, 129 resized in the edit and 704 in the repair, 1142 nets routed again
+  eco: 0 violations left after the detailed route
+  pass  setup/func/SS slack +14.3 ps
+  pass  hold/func/FF slack +7.0 ps
+  quad: final checks pass
+  PASS eco count quad: 611 added or moved, 1.85 % against 3 % (988 instances)
+
+The estimate ended below its aim after the fourth round, as it had moved
+between rounds in the earlier builds, and the extracted layout is again the
+measure. On the final checks' extraction every moved path has +31.5 ps or
+more at SS (``core_se_inj_data[38]``), against +13.3 ps in quad-b-05. The
+whole sign-off of quad-b-06 passed with +15.0 ps of setup at SS and +6.8 ps
+of hold at FF (run record Revision B sign-off run).
