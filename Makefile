@@ -142,6 +142,7 @@ signoff:
 	$(call release_signoff,quad)
 	$(call release_signoff,quad_b)
 	$(call release_make,targets)
+	$(call release_make,targets-b)
 	$(call release_make,eco-count)
 	$(call release_make,handoff)
 	@echo "release verdicts"

@@ -458,7 +458,11 @@ Each port buffer is moved to its pin, into the ring or the mouth of the
 horizontal arm at the pin's height (x = 354.7 to 357.4 um). The repeater
 and any buffer with a single load that stood at the old pins are spaced
 evenly along the net's path, the repeater no further west than the mouth
-of the horizontal arm. In quad-b-06 the legaliser put the repeaters between
+of the horizontal arm. The ECO places each repeater there, but the
+legaliser moves some of them, and in quad-b-06 99
+of the 260 repeaters stand west of the mouth (x = 200.75 um), the furthest at
+x = 193.0 um. This breaks the rule above and is not corrected, since every
+moved path meets timing in sign-off. The repeaters lie between
 x = 193.0 and 300.0 um and y = 175.0 and 184.4 um, in the arm's own rows,
 and the 27 buffers from the old pins between x = 183.9 and 243.1 um and
 y = 167.4 and 175.2 um, in the arm and at the top of the vertical arm. The

@@ -1,4 +1,6 @@
-TARGETS_DIR := build/targets
+# Revision B's targets read revision B's quad, in a folder of their own (make targets-b).
+TARGETS_REVISION ?= A
+TARGETS_DIR := build/targets$(if $(filter B,$(TARGETS_REVISION)),_b)
 TARGETS_THREADS ?= 4
 
 # The flow's OpenROAD executable runs the timing sessions, because the open timer left the
@@ -24,17 +26,24 @@ targets_lefs = $(targets_platform)/lef/asap7_tech_1x_201209.lef \
 # Sign-off's final netlist and extracted parasitics are taken once a whole run has made them. Before
 # that each level is written out here from its routed DEF, or from its placed DEF with the wires
 # estimated from the placement.
-targets_signoff_ready = $(and $(wildcard build/signoff/$(1)/layout/final.v), \
-  $(wildcard build/signoff/$(1)/parasitics/slow.spef),$(wildcard build/signoff/$(1)/parasitics/fast.spef))
+targets_run_router = router
+targets_run_quad = $(if $(filter B,$(TARGETS_REVISION)),quad_b,quad)
+targets_signoff_ready = $(and $(wildcard build/signoff/$(targets_run_$(1))/layout/final.v), \
+  $(wildcard build/signoff/$(targets_run_$(1))/parasitics/slow.spef), \
+  $(wildcard build/signoff/$(targets_run_$(1))/parasitics/fast.spef))
 TARGETS_DEF_router ?= $(firstword $(wildcard build/router/layout/router.def) build/router/router_placed.def)
+ifeq ($(TARGETS_REVISION),B)
+TARGETS_DEF_quad ?= build/quad_b/layout/quad.def
+else
 TARGETS_DEF_quad ?= $(firstword $(wildcard build/quad/layout/quad.def) build/quad/quad_placed.def)
+endif
 
 define targets_level
 ifneq ($$(call targets_signoff_ready,$(1)),)
-targets_netlist_$(1) := build/signoff/$(1)/layout/final.v
-targets_spef_$(1)_slow := build/signoff/$(1)/parasitics/slow.spef
-targets_spef_$(1)_fast := build/signoff/$(1)/parasitics/fast.spef
-targets_source_$(1) := $(1) from its sign-off run
+targets_netlist_$(1) := build/signoff/$(targets_run_$(1))/layout/final.v
+targets_spef_$(1)_slow := build/signoff/$(targets_run_$(1))/parasitics/slow.spef
+targets_spef_$(1)_fast := build/signoff/$(targets_run_$(1))/parasitics/fast.spef
+targets_source_$(1) := $(targets_run_$(1)) from its sign-off run
 else
 targets_netlist_$(1) := $(TARGETS_DIR)/$(1)/$(1).v
 targets_spef_$(1)_slow := $(TARGETS_DIR)/$(1)/$(1).spef
@@ -84,8 +93,13 @@ targets_clocks = $(if $(targets_placed),ideal,propagated)
 targets_source = $(targets_source_router); $(targets_source_quad); $(targets_clocks) clocks
 
 # flat timing
-# One session a mode and corner. The functional sessions of revision A also measure the clock tree.
+# One session a mode and corner. The functional sessions also measure the clock tree. Revision A's
+# layout is also timed with revision B's budgets, which the router was built to.
+ifeq ($(TARGETS_REVISION),B)
+targets_sessions = func_slow_B func_fast_B shift_slow_B shift_fast_B
+else
 targets_sessions = func_slow_A func_fast_A shift_slow_A shift_fast_A func_slow_B
+endif
 targets_word = $(word $(1),$(subst _, ,$(2)))
 targets_inputs = $(targets_netlist_router) $(targets_netlist_quad) $(targets_spef_router_slow) \
   $(targets_spef_router_fast) $(targets_spef_quad_slow) $(targets_spef_quad_fast) constraints/quad.sdc
@@ -98,7 +112,7 @@ targets_session = mkdir -p $(1); \
   TARGETS_ROUTER_SPEF=$(targets_spef_router_$(call targets_word,2,$(2))) \
   TARGETS_QUAD_SPEF=$(targets_spef_quad_$(call targets_word,2,$(2))) \
   TARGETS_SDC=$(or $(3),constraints/quad.sdc) TARGETS_CLOCKS=$(targets_clocks) TARGETS_SOURCE="$(targets_source)" \
-  TARGETS_OUT=$(1) $(if $(filter func_%_A,$(2)),TARGETS_CLOCK_OUT=$(1)/clock.txt) $(if $(4),TARGETS_CASE=$(4)) \
+  TARGETS_OUT=$(1) $(if $(filter func_%_$(TARGETS_REVISION),$(2)),TARGETS_CLOCK_OUT=$(1)/clock.txt) $(if $(4),TARGETS_CASE=$(4)) \
   $(targets_timer) scripts/flat_timing.tcl > $(1)/session.log 2>&1; \
   grep -q '^\(PASS\|FAIL\) flat timing' $(1)/timing.txt 2> /dev/null \
   || { rm -f $(1)/timing.txt; tail -5 $(1)/session.log; exit 1; }
@@ -119,9 +133,10 @@ targets_verdicts = status=0; \
   exit $$status
 
 targets_timing_files = $(foreach session,$(targets_sessions),$(TARGETS_DIR)/flat/$(session)/timing.txt)
-targets_clock_files = $(TARGETS_DIR)/flat/func_slow_A/clock.txt $(TARGETS_DIR)/flat/func_fast_A/clock.txt
+targets_clock_files = $(TARGETS_DIR)/flat/func_slow_$(TARGETS_REVISION)/clock.txt \
+  $(TARGETS_DIR)/flat/func_fast_$(TARGETS_REVISION)/clock.txt
 
-.PHONY: targets-flat targets-clock targets-clock-verdict targets-vt targets-ir targets targets-bad
+.PHONY: targets-flat targets-clock targets-clock-verdict targets-vt targets-ir targets targets-b targets-bad
 # The clock tree is measured in the functional sessions, so both targets read one set of sessions.
 targets-flat: targets-sessions
 	@$(call targets_verdicts,$(targets_timing_files))
@@ -138,15 +153,22 @@ targets-vt: targets-views
 	  --source "$(targets_source_router); $(targets_source_quad)"
 
 targets-ir:
-	@python3 scripts/ir_sum.py --router build/signoff/router --quad build/signoff/quad
+	@python3 scripts/ir_sum.py --router build/signoff/router --quad build/signoff/$(targets_run_quad)
 
-# Every check runs even after one fails, and the target fails if any did.
+# Every check runs even after one fails, and the target fails if any did. Revision B keeps revision
+# A's logic, scan chains and RTL, so its own targets are the layout's: flat timing, the clock tree,
+# the SLVT share and the drop sum.
+targets_goals_A = targets-flat targets-clock-verdict targets-vt targets-ir scan-router scan-quad xprop-rtl xprop-synth
+targets_goals_B = targets-flat targets-clock-verdict targets-vt targets-ir
 targets:
 	@status=0; \
-	for goal in targets-flat targets-clock-verdict targets-vt targets-ir scan-router scan-quad xprop-rtl xprop-synth; do \
+	for goal in $(targets_goals_$(TARGETS_REVISION)); do \
 	  $(MAKE) --no-print-directory $$goal || status=1; \
 	done; \
 	exit $$status
+
+targets-b:
+	@$(MAKE) --no-print-directory targets TARGETS_REVISION=B
 
 # bad inputs
 # Each check must refuse its bad input and name the fault.
