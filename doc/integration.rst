@@ -492,18 +492,23 @@ router-14 and the quad's on quad-12 both gave ``SIGNOFF PASS``
 levels add up to at most 1.915 % on VDD and 2.284 % on VSS at the routers.
 Revision B's whole sign-off gave ``SIGNOFF PASS`` on quad-b-06, the ECO of
 quad-12 (run record Revision B sign-off run), after the run on quad-b-05
-had failed setup by 8.8 ps. Revision B is still not signed off, because
-its block targets have not been measured. What stays open is listed here
-with its figure.
+had failed setup by 8.8 ps. Revision B is not signed off as a whole,
+because its flat timing with the four routers misses by 2.4 ps. What stays
+open is listed here with its figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Miss
      - Figure and cause
-   * - Revision B's block targets
-     - Flat timing with the four routers, clock insertion and skew, the
-       SLVT share and the supply drop were not run on revision B.
+   * - Revision B's flat timing
+     - Setup at SS misses by 2.4 ps at ``core_se_ej_valid`` with the four
+       routers (``make targets-b`` on quad-b-06). Sign-off passes the path
+       at the quad level, whose output budgets count from another reference
+       register than the flat session's, and the ECO repairs the moved
+       paths at the quad level only. Clock insertion (574.3 ps, skew
+       42.8 ps), the SLVT share (20.42 % of the block) and the drop sum
+       (2.284 %) pass.
    * - Testbench run time
      - The ten runs take 52 s in sign-off's bench check at the router
        level, against 40 s.
