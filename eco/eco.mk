@@ -7,6 +7,10 @@ quad_b_orfs = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/quad/config.mk WORK_HOME=$(qu
 quad_b_start = $(quad_results)/6_final.odb
 # The ECO's builds in runs/ ran at four threads; the count is pinned so that the layout repeats.
 ECO_THREADS ?= 4
+# The setup margin of the moved paths to the quad's output ports, in ps. 25 ps, the margin of every
+# other moved path, builds quad-b-06, whose whole sign-off is recorded; 50 ps builds quad-b-07, which
+# passes revision B's flat timing (runs/eco-quad-b.rst) and has no whole sign-off yet.
+ECO_OUTPUT_MARGIN ?= 25
 
 eco_libs = $(call targets_libs,$(1)) $(CURDIR)/build/router/views/router_$(2).lib
 
@@ -17,9 +21,9 @@ $(quad_b_start):
 # The ECO writes the filled database of a flow of its own, and the flow's final stage then writes the
 # views and the GDS from it, as it does for revision A.
 $(quad_b_results)/6_1_fill.odb: $(quad_b_start) $(call stamp,quad-b-eco,eco/quad_b.tcl flow/edge_pins.tcl \
-  flow/parasitics.tcl constraints/quad.sdc,$(ECO_THREADS))
+  flow/parasitics.tcl constraints/quad.sdc,$(ECO_THREADS) $(ECO_OUTPUT_MARGIN))
 	mkdir -p $(quad_b_results) $(quad_b_reports) $(quad_b_logs)
-	SDC_MODE=layout SDC_REVISION=B PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ECO_THREADS=$(ECO_THREADS) \
+	SDC_MODE=layout SDC_REVISION=B PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ECO_THREADS=$(ECO_THREADS) ECO_OUTPUT_MARGIN=$(ECO_OUTPUT_MARGIN) \
 	  ECO_START_DB=$(quad_b_start) ECO_RESULTS=$(quad_b_results) ECO_REPORTS=$(quad_b_reports) \
 	  ECO_LIBS_SLOW="$(call eco_libs,SS,slow)" ECO_LIBS_FAST="$(call eco_libs,FF,fast)" \
 	  ECO_LAYER_RC=$(CURDIR)/flow/parasitics.tcl ECO_SDC=$(CURDIR)/constraints/quad.sdc \

@@ -502,12 +502,12 @@ puts "eco: [llength $mesh_swapped] cells on flit outputs under $margin ps took t
 # A path misses under 25 ps on the global route's estimate, because sign-off's extraction reads the
 # long repeater nets of the moved inputs up to 20 ps slower (core_se_inj_data[120] had +15.3 ps here
 # and -8.8 ps in sign-off).
-# A path to an output port of the quad misses under 50 ps: on quad-b-06, built with 25 ps for every
-# path, core_se_ej_valid passed the quad's sign-off but missed by 2.4 ps in the flat timing of the
-# quad with its four routers (make targets-b), which times the output budgets against another
-# reference than the quad's sign-off.
+# A path to an output port of the quad misses under ECO_OUTPUT_MARGIN (eco/eco.mk): on quad-b-06,
+# built with 25 ps for every path, core_se_ej_valid passed the quad's sign-off but missed by 2.4 ps
+# in the flat timing of the quad with its four routers (make targets-b), which times the output
+# budgets against another reference than the quad's sign-off; with 50 ps (quad-b-07) it passes.
 set margin 25.0
-set output_margin 50.0
+set output_margin $::env(ECO_OUTPUT_MARGIN)
 set resized {}
 for {set round 1} {$round <= 4} {incr round} {
   set failing {}
