@@ -372,9 +372,12 @@ build quad-b-05 (on quad-12) are recorded in ``runs/eco-quad-b.rst``.
      - The ECO writes no abstract, Liberty or SPEF for revision B, whose
        pins differ from revision A's.
      - moderate
-     - Not fixed yet. Revision B's views are part of the hand-off target,
-       which is not built.
-     - Open.
+     - Fixed. ``make handoff`` writes revision B's GDS, abstract, Liberty
+       at SS, TT and FF (one session a corner), netlist, SPEF and the SDC of
+       each mode from revision B's routed database, beside revision A's, and
+       fails on any view missing or empty.
+     - ``make handoff`` at 998a6ca on router-14, quad-12 and quad-b-06:
+       ``PASS handoff: 36 files, listed in build/handoff/MANIFEST.txt``.
    * - B-9
      - Where the pins outside the arm's height get their port buffers and
        jogs is not stated, and the ring's free tracks are not given.

@@ -491,3 +491,51 @@ measure. On the final checks' extraction every moved path has +31.5 ps or
 more at SS (``core_se_inj_data[38]``), against +13.3 ps in quad-b-05. The
 whole sign-off of quad-b-06 passed with +15.0 ps of setup at SS and +6.8 ps
 of hold at FF (run record Revision B sign-off run).
+
+Output margin (quad-b-07)
+-------------------------
+
+On quad-b-06 the flat timing of the quad with its four routers
+(``make targets-b``) missed setup at SS in ``func`` by 2.4 ps at
+``core_se_ej_valid``, an output to the moved SE core port, which passes the
+quad's final checks and sign-off. The ECO's repair now takes a moved path
+to an output port under ``ECO_OUTPUT_MARGIN`` (``eco/eco.mk``); the
+default of 25 ps, the margin of the other moved paths, builds quad-b-06.
+The default build was made again on this machine with
+``make quad-b quad-b-checks eco-count targets-b`` at 998a6ca and gave
+quad-b-06's figures: final checks +14.3 ps of setup at SS and +7.0 ps of
+hold at FF, 260 added, 351 moved and 615 resized (611 of 988, 1.85 %), all
+12 macros in place, flat setup -2.4 ps at SS, clock insertion 574.3 ps and
+skew 42.8 ps.
+
+Run quad-b-07 built the ECO with ``ECO_OUTPUT_MARGIN=50`` at 4 threads on
+quad-12 (commit dd915d8, whose script then held 50 ps; 998a6ca makes the
+same margin a setting), with
+``make quad-b quad-b-checks eco-count targets-b``. The edit was the same as
+in quad-b-06; the repair rounds resized more cells::
+
+  eco: setup repair round 4, 15 cells resized, worst setup on the moved paths 6.7 ps at slow, core_se_inj_valid to u_ni_se.u_inject.entries[7]$_DFF_P_/D
+  eco: 0 violations left after the detailed route
+  pass  setup/func/SS slack +9.4 ps
+  pass  hold/func/FF slack +8.7 ps
+  quad: final checks pass
+  PASS eco count quad: 611 added or moved, 1.85 % against 3 % (988 instances)
+  PASS macro places quad: all 12 macro instances keep master, place and orientation
+  PASS flat timing func slow revision B: setup wns 8.8 ps, hold wns 13.4 ps
+  PASS flat timing func fast revision B: setup wns 165.1 ps, hold wns 6.6 ps
+  PASS flat timing shift slow revision B: setup wns 666.6 ps, hold wns 13.4 ps
+  PASS flat timing shift fast revision B: setup wns 808.8 ps, hold wns 6.6 ps
+  PASS clock tree slow: clk insertion 573.9 ps, skew 42.3 ps; pclk insertion 182.8 ps, skew 3.5 ps
+
+The eco count gives 621 resized (295 in place), against 615 in quad-b-06.
+The worst setup endpoint of the final checks is the same in both builds,
+``u_ni_sw.u_inject.entries[6]``, a path of revision A's logic, with
++14.3 ps in quad-b-06 and +9.4 ps in quad-b-07; why the ECO's resizing
+reaches it was not traced. The drop sum of ``make targets-b`` was not
+measured on quad-b-07, because it reads the router's and revision B's
+whole sign-off reports, which were not run on this build.
+
+quad-b-07 has no whole sign-off yet. Until it has one, recorded with
+``--record``, the default stays at 25 ps, so that ``make quad-b`` builds
+the recorded quad-b-06, and the flat miss stays listed in
+``signoff/pending``.
