@@ -7,11 +7,6 @@ quad_b_orfs = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/quad/config.mk WORK_HOME=$(qu
 quad_b_start = $(quad_results)/6_final.odb
 # The ECO's builds in runs/ ran at four threads; the count is pinned so that the layout repeats.
 ECO_THREADS ?= 4
-# The setup margin of the moved paths to the quad's output ports, in ps. 25 ps, the margin of every
-# other moved path, builds quad-b-06, whose whole sign-off is recorded; 50 ps builds quad-b-07, which
-# passes revision B's flat timing (runs/eco-quad-b.rst) and has no whole sign-off yet.
-ECO_OUTPUT_MARGIN ?= 25
-
 eco_libs = $(call targets_libs,$(1)) $(CURDIR)/build/router/views/router_$(2).lib
 
 # Revision A is built first when its routed database is missing, and is not redone for revision B.
@@ -21,12 +16,13 @@ $(quad_b_start):
 # The ECO writes the filled database of a flow of its own, and the flow's final stage then writes the
 # views and the GDS from it, as it does for revision A.
 $(quad_b_results)/6_1_fill.odb: $(quad_b_start) $(call stamp,quad-b-eco,eco/quad_b.tcl flow/edge_pins.tcl \
-  flow/parasitics.tcl constraints/quad.sdc,$(ECO_THREADS) $(ECO_OUTPUT_MARGIN))
+  flow/parasitics.tcl constraints/quad.sdc,$(ECO_THREADS))
 	mkdir -p $(quad_b_results) $(quad_b_reports) $(quad_b_logs)
-	SDC_MODE=layout SDC_REVISION=B PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ECO_THREADS=$(ECO_THREADS) ECO_OUTPUT_MARGIN=$(ECO_OUTPUT_MARGIN) \
+	SDC_MODE=layout SDC_REVISION=B PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ECO_THREADS=$(ECO_THREADS) \
 	  ECO_START_DB=$(quad_b_start) ECO_RESULTS=$(quad_b_results) ECO_REPORTS=$(quad_b_reports) \
 	  ECO_LIBS_SLOW="$(call eco_libs,SS,slow)" ECO_LIBS_FAST="$(call eco_libs,FF,fast)" \
-	  ECO_LAYER_RC=$(CURDIR)/flow/parasitics.tcl ECO_SDC=$(CURDIR)/constraints/quad.sdc \
+	  ECO_LAYER_RC=$(CURDIR)/flow/parasitics.tcl ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  ECO_SDC=$(CURDIR)/constraints/quad.sdc \
 	  ECO_EDGE_PINS=$(CURDIR)/flow/edge_pins.tcl \
 	  $(OPENROAD_EXE) -no_init -no_splash -threads $(ECO_THREADS) -exit eco/quad_b.tcl \
 	  > $(quad_b_logs)/eco.log 2>&1 || { tail -20 $(quad_b_logs)/eco.log; exit 1; }
@@ -54,7 +50,17 @@ quad-b-checks: quad-b
 	$(check_verdict) --level quad --reports $(quad_b_work)/checks \
 	  --logs $(quad_b_logs)/checks_func.log $(quad_b_logs)/checks_shift.log \
 	  --drc $(quad_b_reports)/5_route_drc.rpt || status=1; \
+	$(moved_paths) || status=1; \
 	exit $$status
+
+# the moved paths' slack on the final checks' extraction, one line a path
+moved_paths = MOVED_THREADS=$(ECO_THREADS) MOVED_DB=$(quad_b_results)/6_final.odb \
+  MOVED_SPEF=$(quad_b_work)/checks/func.spef MOVED_SDC=$(CURDIR)/constraints/quad.sdc \
+  MOVED_LIBS_SLOW="$(call eco_libs,SS,slow)" MOVED_LIBS_FAST="$(call eco_libs,FF,fast)" \
+  MOVED_OUT=$(quad_b_work)/checks/moved_paths.txt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  $(OPENROAD_EXE) -no_init -no_splash -threads $(ECO_THREADS) -exit eco/moved_paths.tcl \
+  > $(quad_b_logs)/moved_paths.log 2>&1 && grep '^moved paths:' $(quad_b_logs)/moved_paths.log \
+  || { tail -5 $(quad_b_logs)/moved_paths.log; false; }
 
 # instances added or moved in each level, against the specification's 2 % of the router and 3 % of
 # the top; revision B places revision A's router unchanged
@@ -73,3 +79,14 @@ eco-count: quad-b
 	cat build/quad_b/eco_count_bad.txt
 	grep -q '^FAIL eco count quad: 3 added or moved, 15.00 %' build/quad_b/eco_count_bad.txt
 	grep -q '^FAIL macro places quad: 1 of 1 macro instances changed: queue ' build/quad_b/eco_count_bad.txt
+
+# The moved paths' slack on the ECO's estimate, the final checks' extraction, sign-off and the flat
+# timing, side by side (runs/eco-quad-b.rst, section Repair margins). It reads what make quad-b-checks,
+# make targets-b and a sign-off run of revision B (its folder in ECO_SIGNOFF_DIR) have written, and
+# fails if any of it is missing.
+ECO_SIGNOFF_DIR ?= build/signoff/quad_b
+.PHONY: eco-correlation
+eco-correlation:
+	python3 scripts/moved_paths_correlation.py --name "$$(git rev-parse --short HEAD)" \
+	  --estimate $(quad_b_reports)/core_paths_global_route.txt --extracted $(quad_b_work)/checks/moved_paths.txt \
+	  --signoff $(ECO_SIGNOFF_DIR)/timing/func/SS/sta.tsv --flat build/targets_b/flat/func_slow_B/moved_paths.txt

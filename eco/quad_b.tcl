@@ -499,15 +499,13 @@ puts "eco: [llength $mesh_swapped] cells on flit outputs under $margin ps took t
 # and in later rounds the other cells take the SLVT twin of their size, from the third round also the
 # register at the end of the path, for its shorter setup time. None of this adds a cell. Clock gates
 # and the launching registers keep their cells.
-# A path misses under 25 ps on the global route's estimate, because sign-off's extraction reads the
-# long repeater nets of the moved inputs up to 20 ps slower (core_se_inj_data[120] had +15.3 ps here
-# and -8.8 ps in sign-off).
-# A path to an output port of the quad misses under ECO_OUTPUT_MARGIN (eco/eco.mk): on quad-b-06,
-# built with 25 ps for every path, core_se_ej_valid passed the quad's sign-off but missed by 2.4 ps
-# in the flat timing of the quad with its four routers (make targets-b), which times the output
-# budgets against another reference than the quad's sign-off; with 50 ps (quad-b-07) it passes.
+# The rounds are judged on the global route's estimate, under 25 ps for a path from an input port and
+# 50 ps for a path to an output port. The estimate lay from 119 ps below to 75 ps above the flat
+# timing of the quad with its four routers on the moved paths (quad-b-06 and quad-b-07), so no margin
+# on it bounds a path's slack: these rounds make the changes that need placing and routing, with the
+# margins of quad-b-07, and the repair on the extraction below decides.
 set margin 25.0
-set output_margin $::env(ECO_OUTPUT_MARGIN)
+set output_margin 50.0
 set resized {}
 for {set round 1} {$round <= 4} {incr round} {
   set failing {}
@@ -610,6 +608,70 @@ set handle [open $drc]
 set left [regexp -all {violation type} [read $handle]]
 close $handle
 puts "eco: $left violations left after the detailed route"
+
+# setup repair on the routed layout's extraction
+# After the detailed route the moved paths are timed on the extraction of the routed layout, with the
+# rule file that the final checks use, and a path under its margin takes SLVT twins along its length,
+# the register at its end included: they keep the footprint, the pins and the wires, so nothing is
+# placed or routed again. The margins cover the most that the flat timing of the quad with its four
+# routers read below this extraction on any moved path of quad-b-06 and quad-b-07: 27.4 ps on a path
+# from an input port and 50.2 ps on a path to an output port (runs/eco-quad-b.rst, section Repair
+# margins), hence 30 ps and 55 ps. Sign-off's quad-level slack lay at most 28.2 ps below it.
+set extracted_margin 30.0
+set extracted_output_margin 55.0
+extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+write_spef $reports/eco_extracted.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $reports/eco_extracted.spef
+}
+report_core "on the extraction of the routed layout"
+set vt_swapped {}
+for {set round 1} {$round <= 8} {incr round} {
+  set failing {}
+  foreach path [core_paths max slow] {
+    set limit [expr {[get_property [get_property $path endpoint] direction] eq "output" ?
+      $extracted_output_margin : $extracted_margin}]
+    if {[get_property $path slack] < $limit} {
+      lappend failing $path
+    }
+  }
+  if {[llength $failing] == 0} {
+    break
+  }
+  set swapped {}
+  foreach path $failing {
+    set last [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $cell] == 0} {
+        continue
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || $inst in $swapped} {
+        continue
+      }
+      set name [[$inst getMaster] getName]
+      if {[regexp {^(ICG|DHL|DLL|ASYNC)} $name] || ([regexp {^(DFF|SDF)} $name] && [get_full_name $cell] ne $last)} {
+        continue
+      }
+      if {[regexp {^(\w+)_ASAP7_75t_(R|L)$} $name -> base]} {
+        $inst swapMaster [master ${base}_ASAP7_75t_SL]
+        lappend swapped $inst
+      }
+    }
+  }
+  if {[llength $swapped] == 0} {
+    puts "eco: extracted repair round $round, [llength $failing] moved paths under their margin and no cell\
+      left to swap"
+    break
+  }
+  lappend vt_swapped {*}$swapped
+  report_core "extracted repair round $round, [llength $swapped] cells took their SLVT twin"
+}
+set vt_swapped [lsort -unique $vt_swapped]
+puts "eco: [llength $vt_swapped] cells took their SLVT twin on the extraction:\
+  [lmap inst $vt_swapped {$inst getName}]"
+write_core_paths $reports/core_paths_extracted.txt
 
 # fill and supplies
 filler_placement $fill_masters

@@ -275,12 +275,13 @@ $(EARLY_quad): quad-def
 .PHONY: flow-ci
 flow-ci: router-checks quad-checks layout-check-bad floorplan-check floorplan-check-bad
 
-# Pictures are drawn at a scale where cells still show, then reduced for the documents.
+# Pictures are drawn at a scale where cells still show, then reduced for the documents. Revision B's is a
+# window on the east edge and the horizontal arm, with the ECO's repeaters highlighted.
 picture = QT_QPA_PLATFORM=offscreen openroad -gui -exit $(CURDIR)/flow/picture.tcl > /dev/null
 reduce = convert -resize 640x -colors 32 -strip
 
 .PHONY: pictures routed-pictures
-routed-pictures: router-final quad-final
+routed-pictures: router-final quad-final quad-b
 	mkdir -p doc/images
 	PICTURE_LEFS="$(check_lefs)" PICTURE_DEF=$(router_results)/6_final.def \
 	  PICTURE_PNG=$(router_work)/router_routed.png PICTURE_WIDTH=800 $(picture)
@@ -288,6 +289,10 @@ routed-pictures: router-final quad-final
 	PICTURE_LEFS="$(check_lefs) $(router_work)/views/router.lef" PICTURE_DEF=$(quad_results)/6_final.def \
 	  PICTURE_PNG=$(quad_work)/quad_routed.png PICTURE_WIDTH=1500 $(picture)
 	$(reduce) $(quad_work)/quad_routed.png doc/images/quad_routed.png
+	PICTURE_LEFS="$(check_lefs) $(router_work)/views/router.lef" PICTURE_DEF=$(quad_b_results)/6_final.def \
+	  PICTURE_PNG=$(quad_b_work)/quad_b_east.png PICTURE_WIDTH=2400 PICTURE_AREA="150 155 359.424 205" \
+	  PICTURE_HIGHLIGHT="eco_repeater_*" $(picture)
+	convert -resize 1200x -colors 64 -strip $(quad_b_work)/quad_b_east.png doc/images/quad_b_east.png
 
 pictures: router-def quad-def
 	mkdir -p doc/images

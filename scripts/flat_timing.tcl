@@ -144,6 +144,27 @@ if {$mode eq "func"} {
   }
 }
 
+# revision B's moved paths (to and from the SE core port), one line a path, for the ECO's record
+if {$revision eq "B"} {
+  set moved_out [open $out/moved_paths.txt w]
+  set count 0
+  foreach {check delay} {setup max hold min} {
+    foreach direction {input output} {
+      set from_to [expr {$direction eq "input" ? "-from" : "-to"}]
+      foreach path [find_timing_paths $from_to [get_ports core_se_* -filter "direction == $direction"] \
+          -path_delay $delay -group_path_count 1000 -endpoint_path_count 1] {
+        puts $moved_out "$check $corner [format %.1f [get_property $path slack]]\
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
+        incr count
+      }
+    }
+  }
+  close $moved_out
+  if {$count == 0} {
+    stop "no timed path to or from the SE core port"
+  }
+}
+
 # verdict
 # Setup is judged at the slow corner and hold at both.
 set misses {}
