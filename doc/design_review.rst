@@ -327,7 +327,9 @@ build quad-b-05 (on quad-12) are recorded in ``runs/eco-quad-b.rst``.
        path is repaired as in B-1.
      - quad-b-01 +14.4 ps. quad-b-02 missed by 15.9 ps, and quad-b-04,
        with the buffers left at the old pins spaced along the path and the
-       moved nets kept on M4 to M7, gives +42.7 ps.
+       moved nets kept on M4 to M7, gives +42.7 ps. The final build,
+       quad-b-07, gives +19.2 ps on the final checks' extraction, +19.5 ps
+       in sign-off and +8.8 ps in the flat timing with the four routers.
    * - B-3
      - Resizing a hold buffer gains only the difference of the two cells'
        delays (8.6 to 53.4 ps), so data inputs at +156.6 ps in revision A
@@ -376,7 +378,8 @@ build quad-b-05 (on quad-12) are recorded in ``runs/eco-quad-b.rst``.
        at SS, TT and FF (one session a corner), netlist, SPEF and the SDC of
        each mode from revision B's routed database, beside revision A's, and
        fails on any view missing or empty.
-     - ``make handoff`` at 998a6ca on router-14, quad-12 and quad-b-06:
+     - ``make handoff`` at 998a6ca on router-14, quad-12 and quad-b-06,
+       and at 01d953a on quad-b-07, the final build: each
        ``PASS handoff: 36 files, listed in build/handoff/MANIFEST.txt``.
    * - B-9
      - Where the pins outside the arm's height get their port buffers and

@@ -364,7 +364,9 @@ every other pin, cell and wire of revision A where it is except those
 listed in the specification, section Revision B. The positions below were
 read from revision A's routed quad DEF of run quad-12, and those of the
 moved pins, nets and cells from revision B's DEF of run quad-b-06, the ECO
-of quad-12.
+of quad-12. The final build, quad-b-07, makes the same edit and differs in
+the setup repair, which resized more cells and so routed more nets again;
+a figure read again on quad-b-07 says so.
 
 East edge pins
 ~~~~~~~~~~~~~~
@@ -461,8 +463,9 @@ evenly along the net's path, the repeater no further west than the mouth
 of the horizontal arm. The ECO places each repeater there, but the
 legaliser moves some of them, and in quad-b-06 99
 of the 260 repeaters stand west of the mouth (x = 200.75 um), the furthest at
-x = 193.0 um. This breaks the rule above and is not corrected, since every
-moved path meets timing in sign-off. The repeaters lie between
+x = 193.0 um; in quad-b-07, 100, the furthest at x = 191.3 um. This breaks
+the rule above and is not corrected, since every moved path meets timing in
+sign-off. The repeaters of quad-b-06 lie between
 x = 193.0 and 300.0 um and y = 175.0 and 184.4 um, in the arm's own rows,
 and the 27 buffers from the old pins between x = 183.9 and 243.1 um and
 y = 167.4 and 175.2 um, in the arm and at the top of the vertical arm. The

@@ -729,12 +729,12 @@ frozen RTL and signed off to the same limits.
 
 The positions in this section were read from revision A's routed quad DEF
 of run quad-12 (32,959 standard cells) and from revision B's of run
-quad-b-06, the ECO of quad-12. Unless a table names another source, the
-timing figures were read on the final checks' extraction of each layout at
-SS and FF, with each revision's budgets. A figure of an earlier layout
-names its run and explains a decision. The run record Revision B on
-revision A's routed quad gives every build, section Results for quad-b-06
-and section Closure on quad-11 for the builds on quad-11.
+quad-b-07, the ECO of quad-12 that ``make quad-b`` builds. Unless a table
+names another source, the timing figures were read on the final checks'
+extraction of each layout at SS and FF, with each revision's budgets. A
+figure of an earlier layout names its run and explains a decision. The run
+record Revision B on revision A's routed quad gives every build, sections
+Results, Repair margins and Closure on quad-11.
 
 Mesh budgets
 ~~~~~~~~~~~~
@@ -768,10 +768,11 @@ through ``SDC_REVISION``.
      - +84.5 ps (``credit_in_s1[3]``)
      - ``make targets`` on router-14 and quad-12, flat
 
-The flat figures time revision B's budgets on revision A's layout, because
-revision B's own layout has not been timed flat. The ECO changes no cell on
-these paths in quad-b-06. Timed at the quad's level with the router's slow
-view, quad-b-06 leaves +69.0 ps on the flit outputs
+The flat figures time revision B's budgets on revision A's layout. On
+revision B's own layout (``make targets-b`` on quad-b-07) the flit outputs
+keep +25.4 ps and the credit inputs +82.5 ps. The ECO changes no cell on
+these paths in quad-b-06 or quad-b-07. Timed at the quad's level with the
+router's slow view, quad-b-06 leaves +69.0 ps on the flit outputs
 (``flit_out_e1_data[102]``) and +74.3 ps on the credit inputs
 (``credit_in_n1[3]``), against +67.5 ps and +77.9 ps on quad-12 with
 revision B's budgets.
@@ -782,7 +783,7 @@ left bit 102 of every flit output 0.4 to 1.2 ps short with revision B's
 budgets at the quad's level, behind the ``HB1xp67`` hold buffer that
 drives each of these pins. In run quad-b-04 it took the four port buffers
 of bit 102 from 91 ps to 56 ps. On quad-12 no flit output is under 10 ps,
-so the step changes no cell in quad-b-06.
+so the step changes no cell in quad-b-06 or quad-b-07.
 
 Moved core port
 ~~~~~~~~~~~~~~~
@@ -823,22 +824,29 @@ repeater or an input's port buffer drives in quad-b-06, 348 run more than
 open in run quad-b-03 on quad-11.
 
 The wire costs more than several inputs had in revision A. The ECO
-therefore repairs setup on the moved paths by resizing alone, in up to four
-rounds on global-route parasitics, aiming at 25 ps. The margin is that
-wide because sign-off's extraction reads the long repeater nets of the
-moved inputs up to 20 ps slower than the global route's estimate. In run
-quad-b-05, which aimed at 10 ps, ``core_se_inj_data[120]`` had +15.3 ps on
-the estimate and -8.8 ps in sign-off. Hold buffers on a missing path become
-plain buffers first, and the port buffer and repeater grow. Later rounds
-give the other cells on the path their SLVT twins, and from the third round
-also the register at its end. No cell is added by the repair. In quad-b-06
-the worst moved path read -113.0 ps on global-route parasitics after the
-edit (``core_se_inj_valid``), +1.2 ps after the third round and -15.7 ps
-after the fourth (``core_se_inj_data[38]``), and the extracted wires give
-+31.5 ps at the same input. The wire only adds delay to hold, and the
-minimum external delay is 0 ps, so hold on the moved paths improves.
+therefore repairs setup on the moved paths by resizing alone, in two
+stages. Up to four rounds on global-route parasitics aim at 25 ps for a
+path from an input port and 50 ps for a path to an output port: hold
+buffers on a missing path become plain buffers first, and the port buffer
+and repeater grow; later rounds give the other cells on the path their
+SLVT twins, and from the third round also the register at its end. After
+the detailed route the moved paths are timed on the routed layout's
+extraction, and a path under 30 ps (from an input port) or 55 ps (to an
+output port) takes SLVT twins along its length, which keep the footprint
+and the wires. The global route's estimate lay from 126 ps below to 75 ps
+above sign-off's and the flat timing's slack on the moved paths, so the
+extraction decides, and its margins cover the most that the flat timing
+of the quad with its four routers read below it (27.4 ps on an input path,
+50.2 ps on an output path, run record Revision B on revision A's routed
+quad, section Repair margins). No cell is added by the repair. In
+quad-b-07 the worst moved path read -113.0 ps on global-route parasitics
+after the edit (``core_se_inj_valid``) and +6.7 ps after the fourth round,
+and +19.3 ps on the extraction. That path and its twin to ``entries[6]``
+stay under 30 ps with every cell already SLVT, so the second stage changed
+no cell. The wire only adds delay to hold, and the minimum external delay
+is 0 ps, so hold on the moved paths improves.
 
-.. list-table:: Moved paths, setup at SS and hold at FF on extracted wires, quad-12 in A and quad-b-06 in B
+.. list-table:: Moved paths, setup at SS and hold at FF on extracted wires, quad-12 in A and quad-b-07 in B
    :header-rows: 1
 
    * - Ports
@@ -850,47 +858,53 @@ minimum external delay is 0 ps, so hold on the moved paths improves.
    * - ``core_se_inj_valid``
      - 1
      - +56.8 ps
-     - +32.8 ps
+     - +19.2 ps
      - +23.2 ps
-     - +72.6 ps
+     - +72.8 ps
    * - ``core_se_ej_ready``
      - 1
      - +133.8 ps
-     - +36.2 ps
+     - +43.8 ps
      - +31.8 ps
-     - +112.1 ps
+     - +106.3 ps
    * - ``core_se_inj_data``
      - 128
      - +185.6 ps or more
-     - +31.5 ps or more
+     - +47.6 ps or more
      - +19.8 ps or more
-     - +66.3 ps or more
+     - +71.6 ps or more
    * - ``core_se_inj_ready``, ``core_se_ej_valid``
      - 2
      - +227.2 ps, +294.5 ps
-     - +180.6 ps, +44.8 ps
+     - +163.2 ps, +129.4 ps
      - +117.4 ps, +86.9 ps
-     - +173.8 ps, +215.0 ps
+     - +143.7 ps, +213.6 ps
    * - ``core_se_ej_data``
      - 128
      - +297.7 ps or more
-     - +70.3 ps or more
+     - +71.6 ps or more
      - +68.7 ps or more
-     - +170.0 ps or more
+     - +134.9 ps or more
 
-Each figure is the worst path of its ports, timed with OpenROAD's timer on
-the final checks' extraction and each revision's budgets, with the slow and
-fast corners in one session as in the final checks.
+Each figure is the worst path of its ports on the final checks'
+extraction, with each revision's budgets and the slow and fast corners in
+one session as in the final checks. The figures of B are those of
+``make quad-b-checks`` (``eco/moved_paths.tcl``, at 01d953a), which reads
+the quad's worst path as the final checks do (+9.4 ps). The figures of A
+were read in an earlier session of OpenROAD's timer whose script is not
+kept; on quad-b-06 that session read ``core_se_inj_valid`` at +32.8 ps,
+where ``eco/moved_paths.tcl`` reads +21.8 ps and sign-off +25.2 ps.
 
-The tightest moved path is ``core_se_inj_data[38]``. ``core_se_inj_valid``
-enters the entry counter through an AND gate, seven carry cells and two
-gates of the sum to ``entries[7]``, all SLVT, and keeps +32.8 ps, so the
-counter's logic is left as synthesized.
+The tightest moved path is ``core_se_inj_valid`` to ``entries[7]`` (sign-off
++19.5 ps, flat timing with the four routers +8.8 ps). It enters the entry
+counter through an AND gate, seven carry cells and two gates of the sum,
+all SLVT like its port buffer, repeater and register, so the counter's
+logic is left as synthesized.
 
 Cells and nets
 ~~~~~~~~~~~~~~
 
-.. list-table:: Changes of the ECO in quad-b-06
+.. list-table:: Changes of the ECO in quad-b-07
    :header-rows: 1
 
    * - Change
@@ -905,15 +919,17 @@ Cells and nets
      - 27
    * - Drivers of the output nets resized to ``INVx4`` or ``BUFx4f``
      - 129
-   * - Cells resized by the setup repair, port buffers and repeaters
-       included, each counted once
-     - 704
+   * - Cells resized by the setup repair on the global route's estimate,
+       port buffers and repeaters included, each counted once
+     - 799
+   * - Cells given their SLVT twin by the repair on the extraction
+     - 0
    * - Cells of flit output paths given their SLVT twin
      - 0
    * - Fillers removed and placed again
      - not counted
 
-.. list-table:: Counts against the limits, quad-12 against quad-b-06
+.. list-table:: Counts against the limits, quad-12 against quad-b-07
    :header-rows: 1
 
    * - Level

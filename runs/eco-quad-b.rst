@@ -535,7 +535,181 @@ reaches it was not traced. The drop sum of ``make targets-b`` was not
 measured on quad-b-07, because it reads the router's and revision B's
 whole sign-off reports, which were not run on this build.
 
-quad-b-07 has no whole sign-off yet. Until it has one, recorded with
-``--record``, the default stays at 25 ps, so that ``make quad-b`` builds
-the recorded quad-b-06, and the flat miss stays listed in
-``signoff/pending``.
+At 52bbb89 quad-b-07 had no whole sign-off, so the default stayed at
+25 ps and the flat miss stayed listed in ``signoff/pending``. The next
+sections derive the repair margins from measurements and make quad-b-07
+the default build.
+
+Repair margins
+--------------
+
+Both builds were made again on this machine at 52bbb89 with
+``make quad-b quad-b-checks targets-b`` (``ECO_OUTPUT_MARGIN`` 25 and 50)
+and timed by sign-off's slack check alone,
+``signoff run signoff/quad_b.toml --only slack``: quad-b-06 gave setup
++15.0 ps at SS and hold +6.8 ps at FF, as in its whole run, and quad-b-07
++8.8 ps and +8.4 ps. For each of the 271 moved paths (141 from the SE
+core's inputs, 130 to its outputs) ``make eco-correlation``
+(``scripts/moved_paths_correlation.py``) then set four slacks of setup at
+SS side by side: the ECO's global-route estimate after its last round, the
+final checks' extraction with the flow's rules, sign-off's quad-level slack
+and the flat timing of the quad with its four routers (``make targets-b``).
+The ranges of their differences, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Difference
+     - Inputs, quad-b-06
+     - Inputs, quad-b-07
+     - Outputs, quad-b-06
+     - Outputs, quad-b-07
+   * - Estimate less sign-off
+     - -90.2 to +59.0
+     - -67.8 to +53.0
+     - -125.9 to +20.5
+     - -118.7 to +23.1
+   * - Extraction less sign-off
+     - -20.5 to +20.9
+     - -12.3 to +28.2
+     - -40.0 to +22.4
+     - -44.2 to -1.8
+   * - Estimate less flat
+     - -88.6 to +60.6
+     - -68.8 to +52.2
+     - -101.0 to +45.3
+     - -66.4 to +75.3
+   * - Extraction less flat
+     - -18.9 to +22.4
+     - -13.1 to +27.4
+     - -15.1 to +46.8
+     - +8.1 to +50.2
+   * - Sign-off less flat
+     - +1.4 to +12.6
+     - -1.1 to +10.7
+     - +24.4 to +34.2
+     - +51.9 to +52.5
+   * - Worst path: estimate, extraction, sign-off, flat
+     - -15.7, +21.8, +19.8, +12.6
+     - +6.7, +19.2, +19.5, +8.8
+     - +20.3, +44.4, +22.0, -2.4
+     - +46.5, +71.6, +74.9, +22.9
+
+What the table shows:
+
+- The estimate lies from 126 ps below to 75 ps above the other three
+  measures, on paths near a miss as much as on the rest. No margin on it
+  bounds a path's slack. The margins of 25 ps for the moved inputs
+  (88369c0, after quad-b-05's failed run) and 50 ps for the moved outputs
+  (998a6ca, after quad-b-06's flat miss) came from the run that had last
+  failed, and the data do not bear them out: a path with +25 ps on the
+  estimate may read below zero in the flat timing.
+- The final checks' extraction lies within 21 ps below and 28 ps above
+  sign-off's slack, and the flat timing reads at most 27.4 ps below it on
+  an input path and 50.2 ps on an output path.
+- Launch reference: the flat session counts the input budgets from a
+  register whose clock arrives at 551.8 ps, 3.9 ps after the flow's
+  quad-level reference (547.9 ps, ``u_ni_ne.u_eject.g_slot[5].stored_data[58]``,
+  on quad-b-07), close to the 4.1 ps found between OpenROAD's session and
+  sign-off on quad-b-05 (run record Revision B sign-off run). That explains
+  part of the +1.4 to +12.6 ps between sign-off and the flat timing at the
+  inputs; the rest was not traced.
+- Output reference: the flat session counts the output budgets from a
+  router register, on quad-b-07
+  ``u_router_sw/u_local_input.g_queue[5].g_entry[5].value[89]`` (clock at
+  474.6 ps, 26.0 ps of clock reconvergence credit against the launching
+  register), the one whose arrival lies nearest the mean of all the block's
+  registers, where sign-off's quad-level reference is a register of the SE
+  NI (``u_ni_se.u_eject.g_slot[1].stored_data[18]`` on quad-b-07). Sign-off
+  less flat at the outputs was +24.4 to +34.2 ps on quad-b-06 and +52 ps on
+  quad-b-07; quad-b-06's flat reference was not read, so why the offset
+  moved by about 25 ps between the builds was not traced.
+
+The ECO therefore repairs on the extraction (01d953a). After the detailed
+route it extracts the routed layout with the final checks' rules, times
+the moved paths on it, and gives every cell of a path under its margin its
+SLVT twin, the register at the path's end included. The twin keeps the
+footprint, the pins and the wires, so nothing is placed or routed again.
+The margins cover the largest shortfall of the flat timing against the
+extraction above: 30 ps for a path from an input port (27.4 ps measured)
+and 55 ps for a path to an output port (50.2 ps). They also cover sign-off
+against the extraction (28.2 ps at most). The repair rounds on the
+estimate keep quad-b-07's aims of 25 ps and 50 ps: they make the changes
+that need placing and routing (hold buffers to plain buffers, larger port
+buffers and repeaters), and the extraction decides. ``ECO_OUTPUT_MARGIN``
+is gone, and ``make quad-b`` builds this script by default.
+
+Built at 01d953a with ``make quad-b quad-b-checks``, the ECO ran the edit
+and repair rounds as quad-b-07, and the repair on the extraction found::
+
+  eco: on the extraction of the routed layout, worst setup on the moved paths 19.3 ps at slow, core_se_inj_valid to u_ni_se.u_inject.entries[7]$_DFF_P_/D
+  eco: extracted repair round 1, 2 moved paths under their margin and no cell left to swap
+  eco: 0 cells took their SLVT twin on the extraction:
+  moved paths: 271 setup paths at slow, worst 19.2 ps, core_se_inj_valid to u_ni_se.u_inject.entries[7]$_DFF_P_/D
+  moved paths: 271 hold paths at fast, worst 71.6 ps, core_se_inj_data[12] to u_ni_se.u_inject.word_data[12]$_DFF_P_/D
+
+Its DEF equals quad-b-07's byte for byte (``cmp``), so quad-b-07 is the
+final build and the default of ``make quad-b``. The two paths under their
+margin run from ``core_se_inj_valid`` to ``entries[7]`` (+19.2 ps on the
+extraction) and ``entries[6]`` (+24.6 ps), 10.8 ps and 5.4 ps short of
+30 ps. Every cell on them is SLVT already, from the port buffer and the
+repeater (``BUFx12f``) through the AND gate of the NI's accept and the
+entry counter's carry chain to the register. What is left is the wire from
+the repeater at the mouth of the horizontal arm down to the AND gate
+(28.1 fF, a 68 ps stage in the flat timing), which a second repeater could
+split only inside the vertical arm, where the floorplan puts no ECO cell,
+and the entry counter itself, revision A's logic, whose SW twin reads
++8.8 ps in sign-off with no change. Sign-off reads the path at +19.5 ps and
+the flat timing at +8.8 ps: both pass, with less margin than the
+correlation asks for. This stays listed (README, Open).
+
+Worst endpoint of the final checks
+----------------------------------
+
+The quad's worst setup endpoint in the final checks of quad-b-06 and
+quad-b-07 is ``u_ni_sw.u_inject.entries[6]``, on the path from
+``core_sw_inj_valid`` through the SW NI's entry counter, revision A's logic
+far from the moved port. It lost 4.9 ps between the two builds. Timed with
+OpenROAD's timer at SS alone, on each layout's final extraction with
+revision B's budgets, it reads +19.1 ps on quad-12, +13.7 ps on quad-b-06
+and +8.1 ps on quad-b-07 (the final checks, with both corners loaded, read
++14.3 ps and +9.4 ps, and sign-off +15.0 ps and +8.8 ps). The path's cells
+keep their masters and places in both builds, and the wiring of its nets
+is the same as in quad-12 in both DEFs. What changed is the load of the
+port buffer ``input3698``: 11.0 fF on quad-12, 12.4 fF on quad-b-06 and
+13.5 fF on quad-b-07, which makes it and the AND gate after it slower
+(the port buffer's delay 55.7, 58.5 and 60.9 ps). Its net runs 81.2 um on
+M7 at x 178.832 um, from the south edge up the vertical arm to the SW NI.
+On the M7 tracks beside it, within x 178.4 to 179.3 um over the same
+height, quad-12 has 28.2 um of other wires, quad-b-06 another 53.9 um of
+the repeater nets of four moved SE inputs, from an ECO repeater to
+revision A's hold buffer (``net3481``, ``net3491``,
+``net3502``, ``net3508``) and quad-b-07 another 92.3 um of six
+(``net3481``, ``net3493``, ``net3500``, ``net3506``, ``net3507``,
+``net3508``), read from the DEFs.
+
+The step that reaches the path is therefore the routing of the moved nets
+(the global route of ``settle`` and the detailed route), not the repair:
+each cell that the repair resizes or swaps lies on a moved path that
+misses, since it is taken from that path's points, so the repair changes
+nothing outside the moved ports' fan-in and fan-out cones. The ECO's only
+other edit, SLVT twins on the flit output paths under 10 ps for revision
+B's 476 ps budget, changed no cell in either build. The moved nets' routes
+differ between the builds because the repair resized more cells in
+quad-b-07 and so routed more nets again. The ECO does not keep the
+router off revision A's nets' neighbouring tracks, so a moved net may
+couple into any revision A net that it passes.
+
+The detailed router also re-wires nets that the change does not need.
+``scripts/eco_net_changes.py`` compares each build's DEF with quad-12's:
+
+  quad-b-06: nets changed: 1273; on the core_se_* pins 260, reaching a changed cell 805, neither 208
+  quad-b-07: nets changed: 1438; on the core_se_* pins 260, reaching a changed cell 796, neither 382
+
+The 382 nets of quad-b-07 that touch no moved pin and no added, moved or
+reshaped cell were ripped up and routed again by the detailed router's
+repair passes around the new wires; four of them are clock nets
+(``clknet_2_1__f__11479_``, ``clknet_leaf_1_clock_top``,
+``clknet_leaf_3__11681_``, ``clknet_leaf_77_clock_top``), whose cells and
+connections the frozen check holds. This is more than the change needs and
+stays listed (README, Open).

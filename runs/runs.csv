@@ -29,4 +29,4 @@ quad-b-04,working tree after 29905be,quad,revision B as an ECO on the routed qua
 quad-12,f510d07,quad,synthesized against router-14 views,route,23.5,0.0,7.1,0,0,32959,112394,88
 quad-b-05,f510d07,quad,revision B as an ECO on the routed quad-12 (32959 cells),route,13.3,0.0,8.3,2076 edges over the derated capacity after the ECO's global route (none over the tracks),0,33219,112458 (5533 without macros or taps),88
 quad-b-06,88369c0,quad,revision B as an ECO on the routed quad-12 (32959 cells),route,14.3,0.0,7.0,2203 edges over the derated capacity after the ECO's global route (none over the tracks),0,33219,112463 (5538 without macros or taps),88
-quad-b-07,dd915d8 (ECO_OUTPUT_MARGIN 50 ps),quad,revision B as an ECO on the routed quad-12 (32959 cells),route,9.4,0.0,8.7,2551 tracks of overflow left by the ECO's last incremental global route (0 gcell edges with more wires than free tracks),0,33219,not read,not read
+quad-b-07,dd915d8 (ECO_OUTPUT_MARGIN 50 ps); 01d953a builds the same DEF by default,quad,revision B as an ECO on the routed quad-12 (32959 cells),route,9.4,0.0,8.7,2551 tracks of overflow left by the ECO's last incremental global route (0 gcell edges with more wires than free tracks),0,33219,112468 (5543 without macros or taps),88
