@@ -112,39 +112,56 @@ ci:
 # project's own checks follow. Every step runs even after one fails, and each adds its verdict and
 # wall time to one list, which decides the target's exit. Each whole sign-off runs with --release,
 # so nothing may stand open, and without --record, so that its record check holds the run's figures
-# to runs/signoff.csv: the release reproduces the recorded runs or fails. Sign-off's jobs follow
-# the machine's cores; the flows' thread counts stay pinned (FLOW_CORES, ECO_THREADS), so that the
-# layouts repeat exactly.
+# to runs/signoff.csv: the release reproduces the recorded runs or fails. The flows' thread counts
+# stay pinned (FLOW_CORES, ECO_THREADS), so that the layouts repeat exactly.
+# Steps that don't depend on each other run side by side, in two stages: the router's sign-off beside
+# the quad's flow and revision B's ECO, which read only the router's views; then the quad's and
+# revision B's sign-offs together, which both need the router's run for their level check, with
+# the cores split between them (SIGNOFF_PAIR_JOBS each). Each side writes its own log, and the
+# next stage starts once both sides have ended. The pair at 8 jobs each peaked at 40.9 GB of the
+# build machine's 47 GB (run record Revision B sign-off run, section Side by side with revision A);
+# give SIGNOFF_PAIR_JOBS fewer jobs on a machine with less memory.
 RELEASE_DIR := build/release
 SIGNOFF_JOBS ?= $(shell nproc)
+SIGNOFF_PAIR_JOBS ?= $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
 release_verdicts = $(RELEASE_DIR)/verdicts.txt
 
 # The steps reach make through a variable, so that make -n lists them without dry runs of the flow.
 release_make = start=$$(date +%s); \
-  if $(MAKE) --no-print-directory $(1); then verdict=PASS; else verdict=FAIL; fi; \
+  if $(MAKE) --no-print-directory $(1) > $(RELEASE_DIR)/make_$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+  tail -5 $(RELEASE_DIR)/make_$(1).log; \
   echo "make $(1): $$verdict ($$(( $$(date +%s) - start )) s)" | tee -a $(release_verdicts)
 release_signoff = start=$$(date +%s); \
-  signoff run signoff/$(1).toml --release --out build/signoff/$(1) -j $(SIGNOFF_JOBS) \
-  2>&1 | tee $(RELEASE_DIR)/signoff_$(1).log; \
+  signoff run signoff/$(1).toml --release --out build/signoff/$(1) -j $(2) \
+  > $(RELEASE_DIR)/signoff_$(1).log 2>&1; \
   line=$$(tail -1 $(RELEASE_DIR)/signoff_$(1).log); \
   case "$$line" in "SIGNOFF PASS "*|"SIGNOFF PASS") verdict=PASS;; *) verdict=FAIL;; esac; \
-  echo "signoff $(1): $$verdict ($$line; $$(( $$(date +%s) - start )) s)" | tee -a $(release_verdicts)
+  echo "signoff $(1): $$verdict ($$line; $$(( $$(date +%s) - start )) s, $(2) jobs)" | tee -a $(release_verdicts)
 
 signoff:
 	rm -rf $(RELEASE_DIR)
 	mkdir -p $(RELEASE_DIR)
 	echo "release of $$(git rev-parse HEAD 2> /dev/null || echo 'an unknown commit'), SIGNOFF_JOBS = $(SIGNOFF_JOBS)," \
-	  "FLOW_CORES = $(FLOW_CORES), ECO_THREADS = $(ECO_THREADS), started $$(date -u +%FT%TZ)" | tee $(RELEASE_DIR)/settings.txt
-	$(call release_make,router-views)
-	$(call release_make,quad-final)
-	$(call release_make,quad-b)
-	$(call release_signoff,router)
-	$(call release_signoff,quad)
-	$(call release_signoff,quad_b)
-	$(call release_make,targets)
-	$(call release_make,targets-b)
-	$(call release_make,eco-count)
-	$(call release_make,handoff)
+	  "SIGNOFF_PAIR_JOBS = $(SIGNOFF_PAIR_JOBS), FLOW_CORES = $(FLOW_CORES), ECO_THREADS = $(ECO_THREADS)," \
+	  "started $$(date -u +%FT%TZ)" | tee $(RELEASE_DIR)/settings.txt
+	stage=$$(date +%s); $(call release_make,router-views); \
+	echo "stage 1: $$(( $$(date +%s) - stage )) s" | tee -a $(RELEASE_DIR)/stages.txt
+	stage=$$(date +%s); \
+	{ $(call release_signoff,router,$(SIGNOFF_JOBS)); } & \
+	{ $(call release_make,quad-final); $(call release_make,quad-b); } & \
+	wait; \
+	echo "stage 2: $$(( $$(date +%s) - stage )) s" | tee -a $(RELEASE_DIR)/stages.txt
+	stage=$$(date +%s); \
+	{ $(call release_signoff,quad,$(SIGNOFF_PAIR_JOBS)); } & \
+	{ $(call release_signoff,quad_b,$(SIGNOFF_PAIR_JOBS)); } & \
+	wait; \
+	echo "stage 3: $$(( $$(date +%s) - stage )) s" | tee -a $(RELEASE_DIR)/stages.txt
+	stage=$$(date +%s); \
+	$(call release_make,targets); \
+	$(call release_make,targets-b); \
+	$(call release_make,eco-count); \
+	$(call release_make,handoff); \
+	echo "stage 4: $$(( $$(date +%s) - stage )) s" | tee -a $(RELEASE_DIR)/stages.txt
 	@echo "release verdicts"
 	@cat $(release_verdicts)
 	@! grep -v '^[^:]*: PASS' $(release_verdicts) > /dev/null

@@ -221,14 +221,16 @@ input pin to its register, so revision B needed no router change.
      - As A
    * - Moved core port ``se``
      - +56.8 ps or more, at ``core_se_inj_valid``
-     - +31.5 ps or more, at ``core_se_inj_data[38]``
+     - +19.2 ps or more, at ``core_se_inj_valid``
 
 The flat figures come from ``make targets`` on runs router-14 and quad-12.
 The figures of the core port come from the final checks' extraction of
-quad-12 and of run quad-b-06, the ECO of quad-12, each timed with its own
-revision's budgets. In the final checks quad-b-06 has +14.3 ps of setup at
-SS and +7.0 ps of hold at FF at the quad level, and its whole sign-off
-gives +15.0 ps and +6.8 ps.
+quad-12 and of run quad-b-07, the ECO of quad-12 that ``make quad-b``
+builds, each timed with its own revision's budgets. In the final checks
+quad-b-07 has +9.4 ps of setup at SS and +8.7 ps of hold at FF at the quad
+level, and its whole sign-off gives +8.8 ps and +8.4 ps. With the four
+routers (``make targets-b``) its flat timing has +8.8 ps of setup at SS,
+at ``core_se_inj_valid``, and +6.6 ps of hold at FF.
 
 Resets
 ------
@@ -449,7 +451,7 @@ Changes in revision B
 Revision B changes only what the tile sees at the SE core port and the
 budgets of the mesh links. Its netlist differs from revision A's only in
 sizes, buffers and places, and sign-off's equivalence check passed on it
-(run quad-b-06).
+(runs quad-b-06 and quad-b-07).
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +475,7 @@ sizes, buffers and places, and sign-off's equivalence check passed on it
    * - Standard cells of the top
      - 32,959 (quad-12)
      - 260 repeaters added and 351 cells moved, 1.85 % against the 3 %
-       limit (quad-b-06)
+       limit (quad-b-06 and quad-b-07)
    * - Routers, macros, clock tree, supply grid, outline, other pins
      - As built
      - Unchanged
@@ -490,25 +492,26 @@ Revision A is signed off at both levels: the router's whole run on
 router-14 and the quad's on quad-12 both gave ``SIGNOFF PASS``
 (runs/signoff-router.rst, runs/signoff-quad.rst), and the drops of both
 levels add up to at most 1.915 % on VDD and 2.284 % on VSS at the routers.
-Revision B's whole sign-off gave ``SIGNOFF PASS`` on quad-b-06, the ECO of
-quad-12 (run record Revision B sign-off run), after the run on quad-b-05
-had failed setup by 8.8 ps. Revision B is not signed off as a whole,
-because its flat timing with the four routers misses by 2.4 ps. What stays
-open is listed here with its figure.
+Revision B's whole sign-off gave ``SIGNOFF PASS`` on quad-b-07, the ECO of
+quad-12 that ``make quad-b`` builds (run record Revision B sign-off run),
+and its block targets pass with the four routers (``make targets-b``):
+flat setup +8.8 ps at SS and hold +6.6 ps at FF, clock insertion 573.9 ps
+with 42.3 ps of skew, an SLVT share of 20.44 % of the block and a drop sum
+of 2.284 %. The earlier build quad-b-06 passed sign-off too but missed the
+flat timing by 2.4 ps at ``core_se_ej_valid``. What stays open is listed
+here with its figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Miss
      - Figure and cause
-   * - Revision B's flat timing
-     - Setup at SS misses by 2.4 ps at ``core_se_ej_valid`` with the four
-       routers (``make targets-b`` on quad-b-06). Sign-off passes the path
-       at the quad level, whose output budgets count from another reference
-       register than the flat session's, and the ECO repairs the moved
-       paths at the quad level only. Clock insertion (574.3 ps, skew
-       42.8 ps), the SLVT share (20.42 % of the block) and the drop sum
-       (2.284 %) pass.
+   * - Revision B's margins on the moved inputs
+     - ``core_se_inj_valid`` to the SE NI's entry counter has +19.2 ps on
+       the routed layout's extraction, +19.5 ps in sign-off and +8.8 ps
+       flat, under the ECO's margin of 30 ps on the extraction, with every
+       cell of the path already SLVT (run record Revision B on revision A's
+       routed quad, section Repair margins).
    * - Testbench run time
      - The ten runs take 52 s in sign-off's bench check at the router
        level, against 40 s.

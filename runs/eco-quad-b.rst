@@ -10,9 +10,11 @@ paths by resizing. The ECO itself took under a minute, and the flow's final
 stage and GDS two more.
 
 Runs quad-b-02 to quad-b-04 repeated the ECO on revision A's layout of
-quad-11, and runs quad-b-05 and quad-b-06 on quad-12. Run quad-b-06
-(88369c0), whose repair aims at 25 ps, is the final build. The results give
-quad-b-06's figures, with a row for each earlier build.
+quad-11, and runs quad-b-05 to quad-b-07 on quad-12. Run quad-b-07 is the
+final build: ``make quad-b`` builds its DEF by default since 01d953a
+(section Repair margins), and its whole sign-off passed (run record
+Revision B sign-off run). The results give quad-b-06's figures beside
+quad-b-07's, with a row for each earlier build.
 
 Gate at the old pins
 --------------------
@@ -81,8 +83,8 @@ order.
 Results
 -------
 
-The figures are those of the final build, quad-b-06, against revision A's
-layout of quad-12 that it starts from.
+The figures are those of quad-b-06 and of the final build, quad-b-07,
+against revision A's layout of quad-12 that both start from.
 
 .. list-table::
    :header-rows: 1
@@ -90,50 +92,66 @@ layout of quad-12 that it starts from.
    * - Figure
      - Revision A, quad-12
      - Revision B, quad-b-06
+     - Revision B, quad-b-07
    * - Standard cells (no fill, taps or macros)
      - 32,959
+     - 33,219
      - 33,219
    * - Cells added, removed, resized, moved
      -
      - 260, 0, 615, 351
+     - 260, 0, 621, 351
    * - Added or moved against 3 %
      -
+     - 611 of 988, 1.85 %
      - 611 of 988, 1.85 %
    * - Router instances added or moved against 2 %
      -
      - 0 of 78,452
+     - 0 of 78,452
    * - Macro instances changed in master, place or orientation
      -
+     - 0 of 12
      - 0 of 12
    * - Nets routed again
      -
      - 1,273
+     - 1,438
    * - Wire length
      - 363,882 um
      - 446,246 um
+     - 446,398 um
    * - SLVT cells of the top, counted in the DEF
      - 1,240, 3.76 %
      - 1,435, 4.32 %
+     - 1,512, 4.55 %
    * - Router violations
+     - 0
      - 0
      - 0
    * - Setup at SS, ``func``, quad level
      - +23.5 ps (A's budgets)
      - +14.3 ps (B's budgets, ``u_ni_sw.u_inject.entries[6]``)
+     - +9.4 ps (B's budgets, ``u_ni_sw.u_inject.entries[6]``)
    * - Hold at FF, ``func``, quad level
      - +7.1 ps
      - +7.0 ps (``u_router_se/yo_flit_in_data[21]``)
+     - +8.7 ps (``u_router_sw/yo_flit_in_data[39]``)
    * - Setup at SS, ``shift``
      - +645.3 ps
      - +645.2 ps
+     - +645.1 ps
    * - Worst moved path, setup at SS
      - +56.8 ps (``core_se_inj_valid``)
      - +31.5 ps (``core_se_inj_data[38]``)
+     - +19.2 ps (``core_se_inj_valid``)
    * - Worst moved path, hold at FF
      - +19.8 ps
      - +66.3 ps
+     - +71.6 ps
    * - Power on the workload at TT, whole sign-off
      - 399.7 mW
+     - 400.4 mW
      - 400.4 mW
 
 The cells added, removed, resized and moved and the nets routed again are
@@ -149,6 +167,12 @@ as in the final checks. That timer reads the quad's worst setup path 0.1 ps
 lower than the final checks on quad-12 and on quad-b-06. A session with the
 slow corner alone takes another register as the reference of the port
 budgets and reads the worst moved path of quad-b-06 as +30.9 ps.
+quad-b-07's moved-path figures come from ``make quad-b-checks``
+(``eco/moved_paths.tcl``, both corners in one session, which reads the
+quad's worst path as the final checks do), and its wire length is
+sign-off's figure. That script reads quad-b-06's worst moved path as
++21.8 ps at ``core_se_inj_valid``, 9.7 ps below the earlier session's
+figure in the table, whose script is not kept.
 
 The quad's worst setup path in quad-b-06 runs from ``core_sw_inj_valid`` to
 the SW NI's entry counter, whose cells and wires the ECO leaves as they
@@ -240,14 +264,17 @@ on quad-12 with the repair aiming at 10 ps, and its worst moved path
 Its whole sign-off failed setup at ``core_se_inj_data[120]`` by 8.8 ps (run
 record Revision B sign-off run).
 
-Not run
--------
+Targets of revision B
+---------------------
 
-Revision B's whole sign-off passed on quad-b-06. The targets that the
-sign-off command does not measure (the flat timing of the block with four
-routers by ``make targets``, the clock tree's insertion and skew across the
-block, the block's SLVT share and the sum of both levels' drops) were not
-run on revision B.
+Nothing stays unrun on the final build: revision B's whole sign-off passed
+on quad-b-06 and on quad-b-07, and the targets that the sign-off command
+does not measure (the flat timing of the block with four routers, the
+clock tree's insertion and skew across the block, the block's SLVT share
+and the sum of both levels' drops) were measured on both with
+``make targets-b`` (c6c175a and 01d953a). A second build of quad-b-07 was
+compared: the default build of 01d953a wrote the same DEF as quad-b-07's
+build at 52bbb89, byte for byte.
 
 Rerun on quad-11
 ----------------

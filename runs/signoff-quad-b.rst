@@ -119,3 +119,114 @@ configuration then lost revision B's ``func`` entries for ``credit_in_*``
 and ``flit_out_*``, which bind nothing after the locked entries
 (constraints document, section Port limits in sign-off). The release run
 signs off the configuration without them.
+
+Run on quad-b-07
+----------------
+
+quad-b-07 is the final build (run record Revision B on revision A's routed
+quad, section Repair margins): its flat timing with the four routers
+passes, where quad-b-06's missed by 2.4 ps at ``core_se_ej_valid``, and
+``make quad-b`` builds it by default since 01d953a. On a new machine the
+router's whole run was made again first, so that the level check reads a
+run on this router-14 layout: ``signoff run signoff/router.toml -j 12`` at
+01d953a gave ``SIGNOFF PASS router: 29 passed`` in 2,509 s, its record
+check holding it to the recorded router figures (16 of 16 items). Then
+``signoff run signoff/quad_b.toml --record -j 15``, at 01d953a on
+quad-b-07, took 2,222 s, and every check passed::
+
+  PASS  frozen       10 of 10 items passed, 182 s
+  PASS  slack        36 of 36 items passed, 156 s
+  PASS  gatesim      20 of 20 items passed, 329 s
+  PASS  routing      6 of 6 items passed, 432 s
+  PASS  power        4 of 4 items passed, 765 s
+  PASS  ir           2 of 2 items passed, 918 s
+  PASS  sdc          21 of 21 items passed, 1166 s
+  PASS  lvs          7 of 7 items passed, 1296 s
+  PASS  mutants      2 of 2 items passed, 1535 s
+  PASS  drc          3 of 3 items passed, 2215 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS quad_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The slack check's worst items::
+
+  pass setup/func/SS : 0.008804 ns (at least 0), core_sw_inj_valid to u_ni_sw.u_inject.entries[6]$_DFF_P_/D
+  pass hold/func/FF : 0.008361 ns (at least 0), flit_in_s0_data[39] to u_router_sw/yo_flit_in_data[39]
+
+The frozen check read 0 changes on ports, clock tree, outline, pins, logic
+and the layers V7, M8, V8 and M9, and counted 260 cells added, 0 removed,
+621 resized, 351 moved and 1,438 nets rerouted. The level check read
+``build/signoff/router/report.json says PASS``. The worst setup path lies
+in revision A's logic; the run record Revision B on revision A's routed
+quad, section Worst endpoint of the final checks, traces the 6.2 ps that
+it lost against quad-b-06 to the coupling of the moved nets' new wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - quad-b-06
+     - quad-b-07
+   * - Setup at SS, ``func``
+     - +15.0 ps (``u_ni_sw.u_inject.entries[6]``)
+     - +8.8 ps (``u_ni_sw.u_inject.entries[6]``)
+   * - Worst moved path, setup at SS in sign-off
+     - +19.8 ps (``core_se_inj_data[38]``)
+     - +19.5 ps (``core_se_inj_valid``)
+   * - Hold at FF, ``func``
+     - +6.8 ps
+     - +8.4 ps
+   * - Drop, VDD and VSS
+     - 1.385 %, 1.517 %
+     - 1.385 %, 1.517 %
+   * - Power on the workload at TT
+     - 400.4 mW
+     - 400.4 mW
+   * - Cell area, wire
+     - 5,538.3 um2, 446,246 um
+     - 5,542.7 um2, 446,398 um
+   * - Cells resized, nets rerouted (frozen check)
+     - 615, 1,273
+     - 621, 1,438
+   * - Lines and branches covered
+     - 99.79 %, 98.97 %
+     - 99.79 %, 98.97 %
+   * - Mutants, all and control
+     - 26 of 30, 17 of 20
+     - 26 of 30, 17 of 20
+   * - Flat timing with the four routers, setup at SS (``make targets-b``)
+     - -2.4 ps (``core_se_ej_valid``)
+     - +8.8 ps (``core_se_inj_valid``)
+   * - Checks passed
+     - 30
+     - 30
+
+The worst moved path of quad-b-06 in sign-off comes from its slack check
+run alone at 52bbb89 (``--only slack``, which reproduced that run's
++15.0 ps and +6.8 ps). ``runs/signoff.csv`` now holds quad-b-07's 15
+figures under ``quad_b``; quad-b-06's are in that file's history (4cf19d7).
+``make targets-b`` on quad-b-07 then passed every target, the drop sum
+included (2.284 % on VSS at ``u_router_nw`` and 1.915 % on VDD at
+``u_router_se``, against 3 %), so ``signoff/pending`` is empty.
+
+Side by side with revision A
+----------------------------
+
+The release (``make signoff``) runs the quad's and revision B's whole
+sign-offs together, with the cores split between them. That stage was run
+by hand at bd74a2d, after the router's run above, as the release runs it:
+``signoff run signoff/quad.toml --release -j 8`` and
+``signoff run signoff/quad_b.toml --release -j 8`` side by side, each into
+a folder of its own. Both passed, and both record checks held the runs to
+``runs/signoff.csv`` (17 of 17 items each)::
+
+  SIGNOFF PASS quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS quad_b: 31 passed; not applicable: antenna, rebuilt, faults
+
+The pair took 2,888 s (quad) and 2,837 s (quad_b), DRC 2,883 s and
+2,831 s of it, against 2,222 s for revision B's run alone at 15 jobs and
+2,918 s recorded for the quad's. The memory in use, sampled every 20 s,
+peaked at 40.9 GB of 47 GB about nine minutes into the pair, against
+29.8 GB about six minutes into revision B's run alone; a peak between
+two samples was not seen.

@@ -20,39 +20,55 @@ Release 1.0 is not made yet, and no commit is tagged. The release is
 `make signoff` from a clean checkout: every level and revision built to
 GDS, the whole sign-off of the router, the quad and revision B with
 `--release`, the block targets of both revisions, the ECO count and the
-hand-off views, about three hours and forty minutes on 15 cores. A run
-from a fresh clone of 4cf19d7 with an empty home folder built all three
-layouts identical to the recorded ones and passed the router's whole
-sign-off (`SIGNOFF PASS`, 29 checks, 4,811 s), and was cut off in the
-quad's sign-off when its machine was replaced; no record of it remains
-beyond these lines.
+hand-off views. It runs in four stages, with steps that don't depend on
+each other side by side: the router's views; the router's sign-off beside
+the quad's flow and revision B's ECO; the quad's and revision B's
+sign-offs together at `SIGNOFF_PAIR_JOBS` (8 on 15 cores) each; then the
+targets, the ECO count and the hand-off views. Each step writes its log
+and a verdict line with its wall time to `build/release/`, and each stage
+its time.
+
+Its parts were run at 01d953a and bd74a2d on a 15-core machine with
+47 GB: the flows of both levels from an empty build folder in about
+5 minutes, the router's whole sign-off in 2,509 s at 12 jobs, and the
+quad's and revision B's whole sign-offs side by side with `--release` at
+8 jobs each, both `SIGNOFF PASS` with their record checks passed, in
+2,888 s and 2,837 s. Memory in use, sampled every 20 s, peaked at 40.9 GB
+in that pair, against 29.8 GB for revision B's run alone at 15 jobs. The
+sequential release took about three hours and forty minutes (a run of
+4cf19d7 reached the quad's sign-off and was cut off by a machine
+replacement); the staged one should take about one hour and three
+quarters, which only the release run itself will show.
 
 Targets and results
 -------------------
 
 Revision A is the quad as built by the flow from the frozen RTL (95e8089).
 Revision B is the late change, the SE core port moved to the east edge,
-built as an ECO on revision A's routed quad. The figures come from the
-recorded whole sign-off runs and the flows of commit 4cf19d7: the router's
-layout `router-14`, revision A's quad `quad-12` and revision B's
-`quad-b-06`, with the bench of e347864. Revision B's block targets come
-from `make targets-b` (c6c175a) on the same layouts; quad-b-06 was built
-again at 998a6ca with the same final checks, ECO count and flat timing. Each level is timed on its own by
-its final checks and by sign-off, and the block flat with all four routers
-by `make targets`.
+built as an ECO on revision A's routed quad. Revision A's figures come from
+the recorded whole sign-off runs and the flows of commit 4cf19d7: the
+router's layout `router-14` and revision A's quad `quad-12`, with the bench
+of e347864. Revision B's figures come from its final build `quad-b-07`,
+which `make quad-b` builds at 01d953a: its whole sign-off with `--record`
+and `make targets-b`, `make eco-count` and `make handoff` on it, run at
+01d953a and recorded at bd74a2d. The router's whole sign-off was run again
+on router-14 before it, at 01d953a, and gave `SIGNOFF PASS` with 29 checks
+in 2,509 s at 12 jobs, its record check holding it to the recorded
+figures. Each level is timed on its own by its final checks and by
+sign-off, and the block flat with all four routers by `make targets`.
 
 | Target | Limit | Revision A | Revision B | Source |
 |---|---|---|---|---|
-| Whole sign-off | `SIGNOFF PASS` | router 28 checks (5,390 s), quad 29 checks (2,918 s) | 30 checks (3,067 s) | `signoff run --record`, runs/signoff-router.rst, runs/signoff-quad.rst, runs/signoff-quad-b.rst |
-| Setup at SS, `func`, 0.952 ns | 0 ps | router +34.5 ps, quad +21.3 ps, block flat +23.7 ps | quad +15.0 ps, block flat -2.4 ps at `core_se_ej_valid` (open) | sign-off, `make targets`, `make targets-b` |
-| Hold at FF | 0 ps | router +6.6 ps, quad +7.4 ps, block flat +6.6 ps | quad +6.8 ps, block flat +6.6 ps | sign-off, `make targets`, `make targets-b` |
-| Revision B's budgets (credit in 380 ps, flit out 476 ps) | 0 ps | +23.7 ps flat at SS on revision A's block | met at the quad level in sign-off with revision B's SDC, and flat (flit outputs +21.4 ps, credit inputs +80.0 ps) | `make targets`, sign-off, `make targets-b` |
+| Whole sign-off | `SIGNOFF PASS` | router 28 checks (5,390 s), quad 29 checks (2,918 s) | 30 checks (2,222 s) | `signoff run --record`, runs/signoff-router.rst, runs/signoff-quad.rst, runs/signoff-quad-b.rst |
+| Setup at SS, `func`, 0.952 ns | 0 ps | router +34.5 ps, quad +21.3 ps, block flat +23.7 ps | quad +8.8 ps, block flat +8.8 ps | sign-off, `make targets`, `make targets-b` |
+| Hold at FF | 0 ps | router +6.6 ps, quad +7.4 ps, block flat +6.6 ps | quad +8.4 ps, block flat +6.6 ps | sign-off, `make targets`, `make targets-b` |
+| Revision B's budgets (credit in 380 ps, flit out 476 ps) | 0 ps | +23.7 ps flat at SS on revision A's block | met at the quad level in sign-off with revision B's SDC, and flat (flit outputs +25.4 ps, credit inputs +82.5 ps) | `make targets`, sign-off, `make targets-b` |
 | Revision B's change | 3 % of the top, 2 % of a router, macros unmoved | | 611 of 988 added or moved (1.85 %), router 0, all 12 macros in place | `make eco-count` |
-| Frozen design | unchanged but the SE core port | | ports, clock tree, outline, pins, logic, V7 to M9 unchanged; 260 added, 615 resized, 351 moved, 1,273 nets rerouted | sign-off's frozen check |
+| Frozen design | unchanged but the SE core port | | ports, clock tree, outline, pins, logic, V7 to M9 unchanged; 260 added, 621 resized, 351 moved, 1,438 nets rerouted | sign-off's frozen check |
 | Port rate, workload | 134 Gb/s | 134.3 Gb/s at the lowest port | 134.3 Gb/s | sign-off bench |
 | Hop latency without contention | 6 cycles | 5 cycles | 5 cycles | sign-off bench |
-| SLVT share | 25 % | router 22.12 %, top 3.76 %, block 20.38 % | router 22.12 %, top 4.32 %, block 20.42 % | `make targets`, `make targets-b` |
-| Clock insertion and skew across the block | 650 ps, 120 ps | 569.7 ps, 38.7 ps at SS | 574.3 ps, 42.8 ps at SS, tree unchanged (frozen check) | `make targets`, `make targets-b` |
+| SLVT share | 25 % | router 22.12 %, top 3.76 %, block 20.38 % | router 22.12 %, top 4.55 %, block 20.44 % | `make targets`, `make targets-b` |
+| Clock insertion and skew across the block | 650 ps, 120 ps | 569.7 ps, 38.7 ps at SS | 573.9 ps, 42.3 ps at SS, tree unchanged (frozen check) | `make targets`, `make targets-b` |
 | Static IR drop per rail | 3 % (router 1 %, quad 2 %) | router 0.649 % VDD, 0.821 % VSS; quad 1.385 %, 1.517 %; sum at the routers 1.915 %, 2.284 % | quad 1.385 %, 1.517 %; sum 1.915 %, 2.284 % | sign-off, `make targets`, `make targets-b` |
 | Power on the workload at TT | | router 82.9 mW, quad 399.7 mW with the routers | 400.4 mW | sign-off |
 | Instances and SRAM macros | about 310,000 and 48 | 346,767 cells (4 x 78,452 and 32,959), 48 macros | 347,027 cells (4 x 78,452 and 33,219), 48 macros | `make targets`, runs/runs.csv |
@@ -97,29 +113,39 @@ Closed:
 - The hand-off views of both revisions and levels (`make handoff`).
 - CI (`.ci/run`, which runs `make ci`). Its checks run in lanes side
   by side (each level's sign-off subset at three jobs, the flows at eight
-  threads, then the early runs and both equivalence proofs).
+  threads, then the early runs and both equivalence proofs). On a clean
+  clone of bd74a2d, with an empty home folder and the 15-core machine
+  otherwise idle, `.ci/run` exited 0 in 1,574 s (26 min), against 72 min
+  for a clean checkout of 1f0efaa before the lanes. The quad's sign-off
+  subset sets that time (1,574 s, most of it its mutants); the router's
+  took 443 s, the flows 356 s, then the early runs 409 s and the
+  equivalence proofs 72 s and 20 s.
+- Revision B's final build, quad-b-07, with its whole sign-off recorded
+  and every block target met with the four routers; `signoff/pending` is
+  empty.
 
 Open:
 
 - Release 1.0: `make signoff` from a clean checkout has not run to its
   end, and `v1.0` is not tagged (section Release 1.0).
-- CI's time with lanes on an idle machine is not measured. Before the
-  lanes, `.ci/run` took 72 min on a clean checkout of 1f0efaa; with them,
-  a clean checkout of 63ee319 passed in 5,081 s while a whole sign-off run
-  shared the machine, which is no measure of the lanes' own time.
 - The bench takes 47 to 52 s in sign-off's bench check against 40 s
   (doc/verification.rst, Listed misses).
 - Router mutants 6 and 22 survive (doc/verification.rst), within the bar.
-- Revision B's flat timing with the four routers misses setup by 2.4 ps
-  at SS at `core_se_ej_valid` (`make targets-b`, row in `signoff/pending`).
-  Sign-off passes the path at the quad level, whose output budgets count
-  from another reference register than the flat session's. The ECO's
-  other block targets pass. Build quad-b-07 (`make quad-b
-  ECO_OUTPUT_MARGIN=50`, repairing the moved output paths under 50 ps)
-  passes flat at +8.8 ps, with final checks +9.4 ps and +8.7 ps and 611
-  of 988 instances added or moved, but has no whole sign-off yet, so the
-  default build stays the recorded quad-b-06 (runs/eco-quad-b.rst).
-- 99 of the ECO's 260 repeaters stand west of the horizontal arm's mouth
+- The ECO's repair margins, derived from the moved paths' correlation
+  (30 ps from an input port and 55 ps to an output port on the routed
+  layout's extraction), are not met on two paths: `core_se_inj_valid` to
+  `u_ni_se.u_inject.entries[7]` and `entries[6]` have +19.2 ps and
+  +24.6 ps there, with every cell already SLVT. Sign-off (+19.5 ps) and
+  the flat timing (+8.8 ps) pass them (runs/eco-quad-b.rst, section
+  Repair margins).
+- The ECO's detailed route re-wired 382 nets of revision A that touch no
+  moved pin and no changed cell, four of them clock nets, and the moved
+  nets' new wires beside `core_sw_inj_valid`'s net took 11.0 ps from the
+  quad's worst path (`u_ni_sw.u_inject.entries[6]`, +19.1 ps on quad-12 and
+  +8.1 ps on quad-b-07 with revision B's budgets in OpenROAD's timer at SS;
+  +8.8 ps in sign-off); the first is more than the change needs (runs/eco-quad-b.rst, section Worst endpoint
+  of the final checks).
+- 100 of the ECO's 260 repeaters stand west of the horizontal arm's mouth
   after legalisation, against the floorplan document's rule (section
   Revision B).
 
@@ -142,7 +168,8 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 | `make router-views quad-final` | Both levels to GDS, with the router's LEF and timing views |
 | `make router-checks quad-checks` | Constraints, slack at both corners, macros, supplies and wiring of each routed level |
 | `make targets`, `make targets-b`, `make targets-bad` | The block targets that sign-off does not measure on the whole block, for revision A and for revision B's layout, and their bad inputs |
-| `make quad-b quad-b-checks eco-count` | Revision B as an ECO on revision A's routed quad, its final checks, and the count of added and moved instances with its bad input |
+| `make quad-b quad-b-checks eco-count` | Revision B as an ECO on revision A's routed quad, its final checks with the moved paths' slack, and the count of added and moved instances with its bad input |
+| `make eco-correlation` | The moved paths' slack on the ECO's estimate, the final checks' extraction, sign-off and the flat timing, side by side (after `quad-b-checks`, `targets-b` and revision B's sign-off) |
 | `make handoff` | GDS, LEF, timing models, netlist, SPEF and constraints of both levels and revisions in `build/handoff/`, with a manifest |
 | `make signoff` | The release: every level and revision built to GDS, the whole sign-off of the router, the quad and revision B, the block targets, the ECO count and the hand-off views, with a verdict line for each |
 | `make routed-pictures` | The layout pictures in doc/images |
