@@ -690,6 +690,19 @@ and the entry counter itself, revision A's logic, whose SW twin reads
 the flat timing at +8.8 ps: both pass, with less margin than the
 correlation asks for. This stays listed (README, Open).
 
+Routed east edge
+----------------
+
+``make routed-pictures`` draws a window of the final build (x 150 to
+359.4 um, y 155 to 205 um): the east edge with the moved pins on the right,
+the horizontal arm with the moved nets on M4 and M6, and its mouth beside
+the vertical arm on the left, with the ECO's 260 repeaters highlighted.
+They stand at the mouth and, after legalisation, partly west of it in the
+vertical arm (100 of 260, floorplan document, section Revision B).
+
+.. image:: ../doc/images/quad_b_east.png
+   :alt: Revision B's routed east edge and horizontal arm, ECO repeaters highlighted
+
 Worst endpoint of the final checks
 ----------------------------------
 

@@ -34,11 +34,12 @@ Its parts were run at 01d953a and bd74a2d on a 15-core machine with
 quad's and revision B's whole sign-offs side by side with `--release` at
 8 jobs each, both `SIGNOFF PASS` with their record checks passed, in
 2,888 s and 2,837 s. Memory in use, sampled every 20 s, peaked at 40.9 GB
-in that pair, against 29.8 GB for revision B's run alone at 15 jobs. The
-sequential release took about three hours and forty minutes (a run of
-4cf19d7 reached the quad's sign-off and was cut off by a machine
-replacement); the staged one should take about one hour and three
-quarters, which only the release run itself will show.
+in that pair, against 29.8 GB for revision B's run alone at 15 jobs. One
+step after another, the release was estimated from its parts at about
+three hours and forty minutes (a run of 4cf19d7 reached the quad's
+sign-off and was cut off by a machine replacement); from the same parts
+the staged one comes to about one hour and three quarters, which only the
+release run itself will show.
 
 Targets and results
 -------------------
