@@ -16,30 +16,29 @@ around dead links. The kit is ASAP7 and the core clock runs at 1.05 GHz
 Release 1.0
 -----------
 
-Release 1.0 is not made yet, and no commit is tagged. The release is
-`make signoff` from a clean checkout: every level and revision built to
-GDS, the whole sign-off of the router, the quad and revision B with
-`--release`, the block targets of both revisions, the ECO count and the
-hand-off views. It runs in four stages, with steps that don't depend on
-each other side by side: the router's views; the router's sign-off beside
-the quad's flow and revision B's ECO; the quad's and revision B's
-sign-offs together at `SIGNOFF_PAIR_JOBS` (8 on 15 cores) each; then the
-targets, the ECO count and the hand-off views. Each step writes its log
-and a verdict line with its wall time to `build/release/`, and each stage
-its time.
+Release 1.0 is `make signoff` from a clean checkout: every level and
+revision built to GDS, the whole sign-off of the router, the quad and
+revision B with `--release`, the block targets of both revisions, the ECO
+count and the hand-off views. It runs in four stages, with steps that
+don't depend on each other side by side: the router's views; the router's
+sign-off beside the quad's flow and revision B's ECO; the quad's and
+revision B's sign-offs together at `SIGNOFF_PAIR_JOBS` (8 on 15 cores)
+each; then the targets, the ECO count and the hand-off views. Each step
+writes its log and a verdict line with its wall time to `build/release/`,
+and each stage its time.
 
-Its parts were run at 01d953a and bd74a2d on a 15-core machine with
-47 GB: the flows of both levels from an empty build folder in about
-5 minutes, the router's whole sign-off in 2,509 s at 12 jobs, and the
-quad's and revision B's whole sign-offs side by side with `--release` at
-8 jobs each, both `SIGNOFF PASS` with their record checks passed, in
-2,888 s and 2,837 s. Memory in use, sampled every 20 s, peaked at 40.9 GB
-in that pair, against 29.8 GB for revision B's run alone at 15 jobs. One
-step after another, the release was estimated from its parts at about
-three hours and forty minutes (a run of 4cf19d7 reached the quad's
-sign-off and was cut off by a machine replacement); from the same parts
-the staged one comes to about one hour and three quarters, which only the
-release run itself will show.
+`make signoff` on a fresh clone of 0768dd4, with an empty home folder and
+`build/` a link to an empty folder under `/var/cache`, on the 15-core
+machine with 47 GB running nothing else, exited 0 in 6,030 s (1 h 40 min):
+every step passed, the three whole sign-offs gave `SIGNOFF PASS` (router
+28 checks, quad 29, revision B 30) with their record checks holding them to
+`runs/signoff.csv`, the DEFs equal the recorded builds' byte for byte, and
+every figure in the table below came out the same (runs/release-1.0.rst).
+The commit tagged `v1.0` adds the release's documents to 0768dd4 and
+changes no code, constraint, script or limit. One step after another, the
+release was estimated from its parts at about three hours and forty
+minutes; staged, it took 1 h 40 min. Memory in use peaked at 45.3 GB of
+47 GB while the quad's and revision B's sign-offs ran side by side.
 
 Targets and results
 -------------------
@@ -57,6 +56,8 @@ on router-14 before it, at 01d953a, and gave `SIGNOFF PASS` with 29 checks
 in 2,509 s at 12 jobs, its record check holding it to the recorded
 figures. Each level is timed on its own by its final checks and by
 sign-off, and the block flat with all four routers by `make targets`.
+The release run of 0768dd4 (`make signoff` from a clean checkout) gave every
+figure below again (runs/release-1.0.rst).
 
 | Target | Limit | Revision A | Revision B | Source |
 |---|---|---|---|---|
@@ -124,11 +125,12 @@ Closed:
 - Revision B's final build, quad-b-07, with its whole sign-off recorded
   and every block target met with the four routers; `signoff/pending` is
   empty.
+- Release 1.0: `make signoff` from a clean checkout of 0768dd4 passed
+  every step in 6,030 s and reproduced every figure of this README;
+  tagged `v1.0` (section Release 1.0, runs/release-1.0.rst).
 
 Open:
 
-- Release 1.0: `make signoff` from a clean checkout has not run to its
-  end, and `v1.0` is not tagged (section Release 1.0).
 - The bench takes 47 to 52 s in sign-off's bench check against 40 s
   (doc/verification.rst, Listed misses).
 - Router mutants 6 and 22 survive (doc/verification.rst), within the bar.
@@ -146,6 +148,10 @@ Open:
   +8.1 ps on quad-b-07 with revision B's budgets in OpenROAD's timer at SS;
   +8.8 ps in sign-off); the first is more than the change needs (runs/eco-quad-b.rst, section Worst endpoint
   of the final checks).
+- The release's third stage peaked at 45.3 GB of the machine's 47 GB with
+  the quad's and revision B's sign-offs at 8 jobs each; a lower
+  `SIGNOFF_PAIR_JOBS` for a machine with less memory was not tried
+  (runs/release-1.0.rst).
 - 100 of the ECO's 260 repeaters stand west of the horizontal arm's mouth
   after legalisation, against the floorplan document's rule (section
   Revision B).
