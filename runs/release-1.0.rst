@@ -145,6 +145,55 @@ section to 0768dd4. It changes documents only: the code, constraints,
 scripts and limits that the release run built and checked are those of
 0768dd4.
 
+Run again on the tagged commit
+------------------------------
+
+The machine was replaced after the first run, and ``make signoff`` was run
+again, the same way, on a fresh clone of d8701fe, the commit tagged
+``v1.0``: 15 cores, 47 GB, nothing else running. It started at
+2026-12-22T21:30:19Z and exited 0 after 6,870 s (1 h 55 min)::
+
+  release of d8701feafa2316da3b55fce01dfc68404cf8873c, SIGNOFF_JOBS = 15, SIGNOFF_PAIR_JOBS = 8, FLOW_CORES = 8, ECO_THREADS = 4, started 2026-12-22T21:30:19Z
+
+  make router-views: PASS (183 s)
+  make quad-final: PASS (221 s)
+  make quad-b: PASS (96 s)
+  signoff router: PASS (SIGNOFF PASS router: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults; 3087 s, 15 jobs)
+  signoff quad_b: PASS (SIGNOFF PASS quad_b: 30 passed; not applicable: lock, antenna, rebuilt, faults; 3191 s, 8 jobs)
+  signoff quad: PASS (SIGNOFF PASS quad: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults; 3267 s, 8 jobs)
+  make targets: PASS (167 s)
+  make targets-b: PASS (119 s)
+  make eco-count: PASS (3 s)
+  make handoff: PASS (44 s)
+
+  stage 1: 183 s
+  stage 2: 3087 s
+  stage 3: 3267 s
+  stage 4: 333 s
+
+The sign-off command reported version 1.6d in each report. The record
+checks passed again (router 16 of 16 items, quad and quad_b 17 of 17).
+Every figure that ``runs/signoff.csv`` holds (router 14, quad 15, quad_b
+15) equals the run's ``report.json`` figure to the recorded rounding, and
+every figure of the table above came out the same: setup and hold at
+sign-off, the flat timing of both revisions (+23.7 ps and +8.8 ps at SS,
++6.6 ps hold at FF), revision B's budgets (+25.4 ps at the flit outputs,
++82.5 ps at the credit inputs), the clock trees, the SLVT shares, the
+drops and their sum, power, coverage, mutants, the ECO count and the
+36 hand-off files.
+
+The first run's build folder was lost with the machine, so the layouts of
+the two runs were not compared file by file; their wire lengths and via
+counts in sign-off's figures are equal. The router's sign-off took 611 s
+longer than in the first run and the third stage 143 s longer; the cause
+was not looked into. Memory in use, sampled every 20 s, peaked at
+41.0 GB (22:39:41, in stage 3).
+
+The router's views come from one session a corner, so that the fast view
+does not take the slow corner's delays: in this run the first clock-to-
+output arc of ``router_fast.lib`` starts at 239 ps against 417 ps in
+``router_slow.lib`` (304 ps typical).
+
 What stays open
 ---------------
 

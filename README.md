@@ -35,10 +35,13 @@ every step passed, the three whole sign-offs gave `SIGNOFF PASS` (router
 `runs/signoff.csv`, the DEFs equal the recorded builds' byte for byte, and
 every figure in the table below came out the same (runs/release-1.0.rst).
 The commit tagged `v1.0` adds the release's documents to 0768dd4 and
-changes no code, constraint, script or limit. One step after another, the
+changes no code, constraint, script or limit. On a replaced machine, the
+same run on a fresh clone of that tagged commit, d8701fe, passed every
+step again in 6,870 s with the same figures. One step after another, the
 release was estimated from its parts at about three hours and forty
-minutes; staged, it took 1 h 40 min. Memory in use peaked at 45.3 GB of
-47 GB while the quad's and revision B's sign-offs ran side by side.
+minutes; staged, it took 1 h 40 min and 1 h 55 min. Memory in use peaked
+at 45.3 GB and 41.0 GB of 47 GB while the quad's and revision B's
+sign-offs ran side by side.
 
 Targets and results
 -------------------
@@ -148,7 +151,8 @@ Open:
   +8.1 ps on quad-b-07 with revision B's budgets in OpenROAD's timer at SS;
   +8.8 ps in sign-off); the first is more than the change needs (runs/eco-quad-b.rst, section Worst endpoint
   of the final checks).
-- The release's third stage peaked at 45.3 GB of the machine's 47 GB with
+- The release's third stage peaked at 45.3 GB (41.0 GB in the second run)
+  of the machine's 47 GB with
   the quad's and revision B's sign-offs at 8 jobs each; a lower
   `SIGNOFF_PAIR_JOBS` for a machine with less memory was not tried
   (runs/release-1.0.rst).
