@@ -121,7 +121,9 @@ Closed:
   threads, then the early runs and both equivalence proofs). On a clean
   clone of bd74a2d, with an empty home folder and the 15-core machine
   otherwise idle, `.ci/run` exited 0 in 1,574 s (26 min), against 72 min
-  for a clean checkout of 1f0efaa before the lanes. The quad's sign-off
+  for a clean checkout of 1f0efaa before the lanes; on a clean clone of
+  d8701fe (`v1.0`), in the same way on the replaced machine, it exited 0
+  in 1,581 s. The quad's sign-off
   subset sets that time (1,574 s, most of it its mutants); the router's
   took 443 s, the flows 356 s, then the early runs 409 s and the
   equivalence proofs 72 s and 20 s.
