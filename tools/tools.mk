@@ -103,3 +103,6 @@ equivalence-%: build/$$*/synth/$$*.v
 equivalence: equivalence-router equivalence-quad
 
 .PHONY: synth-router synth-quad equivalence
+
+# options of the layout tool's own for revision B's ECO
+export ECO_ROUTE_HOOK := $(CURDIR)/tools/eco_route.tcl
