@@ -15,7 +15,7 @@ $(quad_b_start):
 
 # The ECO writes the filled database of a flow of its own, and the flow's final stage then writes the
 # views and the GDS from it, as it does for revision A.
-$(quad_b_results)/6_1_fill.odb: $(quad_b_start) $(call stamp,quad-b-eco,eco/quad_b.tcl flow/edge_pins.tcl \
+$(quad_b_results)/6_1_fill.odb: $(quad_b_start) $(call stamp,quad-b-eco,eco/quad_b.tcl tools/eco_route.tcl flow/edge_pins.tcl \
   flow/parasitics.tcl constraints/quad.sdc,$(ECO_THREADS))
 	mkdir -p $(quad_b_results) $(quad_b_reports) $(quad_b_logs)
 	SDC_MODE=layout SDC_REVISION=B PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ECO_THREADS=$(ECO_THREADS) \
@@ -66,6 +66,13 @@ moved_paths = MOVED_THREADS=$(ECO_THREADS) MOVED_DB=$(quad_b_results)/6_final.od
 # the top; revision B places revision A's router unchanged
 eco_count = python3 scripts/eco_count.py --lef $(check_lefs) build/router/views/router.lef
 
+# Revision A's nets keep their wiring. No clock net may be re-wired, and of the nets that touch no
+# moved pin and no added, moved or reshaped cell at most 50, each one that the ECO left to the router
+# with its cause. Build quad-b-08 re-wires 27 such nets, all across cells placed anew, where quad-b-07
+# re-wired 382 and seven clock nets before the ECO held the wiring (run record Revision B ECO, section
+# Wiring held).
+eco_net_changes = python3 scripts/eco_net_changes.py --port core_se_ --clock-limit 0 --rest-limit 50
+
 # The count also holds every macro instance (the four routers and the eight queue memories) to its
 # master, place and orientation in revision A. It must refuse a pair of DEFs with too many moved
 # cells, and one with a macro turned, and name the level.
@@ -79,6 +86,12 @@ eco-count: quad-b
 	cat build/quad_b/eco_count_bad.txt
 	grep -q '^FAIL eco count quad: 3 added or moved, 15.00 %' build/quad_b/eco_count_bad.txt
 	grep -q '^FAIL macro places quad: 1 of 1 macro instances changed: queue ' build/quad_b/eco_count_bad.txt
+	$(eco_net_changes) build/quad/layout/quad.def build/quad_b/layout/quad.def \
+	  --released $(quad_b_reports)/eco_released_nets.txt
+	! $(eco_net_changes) tests/cases/eco_net_changes/start.def tests/cases/eco_net_changes/clock_moved.def \
+	  > build/quad_b/eco_net_changes_bad.txt
+	cat build/quad_b/eco_net_changes_bad.txt
+	grep -q '^FAIL clock nets re-wired: 1 against at most 0' build/quad_b/eco_net_changes_bad.txt
 
 # The moved paths' slack on the ECO's estimate, the final checks' extraction, sign-off and the flat
 # timing, side by side (runs/eco-quad-b.rst, section Repair margins). It reads what make quad-b-checks,

@@ -118,16 +118,14 @@ foreach inst [$block getInsts] {
 set fill_masters [lsort $fill_masters]
 remove_fillers
 
-# wires of the boundary links
-# The detailed router moves sound wires aside to make way, and on this layout it left a few port nets
-# of the boundary links open at their port buffers in the ring, far from any changed net, on a
-# different few nets each time it ran. The ECO touches none of these nets, so each keeps a copy of its
-# revision A wiring, held on a spare net, and a net that the router leaves open gets that wiring back.
-set held [dict create]
+# revision A's wiring, kept aside
+# The incremental global route drops the wires of some nets that no edit touches, clock nets among
+# them, and the detailed route then wires them anew. Each net's wiring is copied here, and a net that
+# the ECO doesn't route again gets its copy back before the detailed route.
+set copies [dict create]
 set holders {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {![regexp {^(flit|credit)_(in|out)_} [$bterm getName]] || $net eq "NULL" || [$net getWire] eq "NULL"} {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
   set holder [odb::dbNet_create $block "eco_holder_[llength $holders]"]
@@ -135,9 +133,9 @@ foreach bterm [$block getBTerms] {
   set copy [odb::dbWire_create $holder]
   $copy append [$net getWire]
   $copy detach
-  dict set held [$net getName] $copy
+  dict set copies [$net getName] $copy
 }
-puts "eco: wiring of [dict size $held] boundary port nets held"
+puts "eco: wiring of [dict size $copies] nets copied"
 
 global_route -start_incremental
 
@@ -228,12 +226,13 @@ foreach bterm $ports {
 }
 
 # port buffers and repeaters
-# Each port buffer stands at its pin, as a plain buffer, and each net between a port buffer and the
-# network interface gets one repeater. Behind some inputs revision A has a buffer with a single load
-# beside the old pins, far below that load, so that the moved path would run down to it and back.
-# Such a buffer splits nothing, so it joins the repeater, and all are spaced evenly along the path
-# from the port buffer west through the arm and down to the first cell that stays. The repeater
-# stands no further west than the mouth of the horizontal arm, to stay out of the vertical arm.
+# Each port buffer stands at its pin, as a plain buffer, and the net between it and the network
+# interface gets repeaters one spacing apart along its path: west through the horizontal arm, no
+# further than its mouth, and then down the vertical arm at the x of the cells that it reaches. The
+# spacing is that of BUFx4f on M4 and M5 at SS (floorplan document, section Revision B). Behind some
+# inputs revision A has a buffer with a single load beside the old pins, far below that load, so that
+# the moved path would run down to it and back. Such a buffer splits nothing, so it counts as one of
+# the net's repeaters and takes the next place along the path.
 proc loads_of {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
@@ -273,18 +272,55 @@ proc stray_buffers {net} {
 proc along {inside_x arm_y end_x end_y step} {
   set across [expr {$inside_x - $end_x}]
   if {$step <= $across} {
-    return [list [expr {$inside_x - $step}] $arm_y]
+    return [list [expr {max($inside_x - $step, $::mouth_x)}] $arm_y]
   }
-  set down [expr {min($step - $across, abs($arm_y - $end_y))}]
-  return [list $end_x [expr {$arm_y > $end_y ? $arm_y - $down : $arm_y + $down}]]
+  set down [expr {min(max($step - $across, $arm_y - $::channel_bottom + 0.5), $arm_y - $end_y)}]
+  return [list $end_x [expr {$arm_y - $down}]]
+}
+
+# free sites in a box, fillers already removed
+proc free_sites {x_min y_min x_max y_max} {
+  set block [ord::get_db_block]
+  set lower [expr {round($x_min * $::dbu)}]
+  set upper [expr {round($x_max * $::dbu)}]
+  set total 0
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set left [expr {max($lower, [$box xMin])}]
+    set right [expr {min($upper, [$box xMax])}]
+    if {$right > $left && [$box yMin] >= round($y_min * $::dbu) && [$box yMax] <= round($y_max * $::dbu)} {
+      set width [[$row getSite] getWidth]
+      incr total [expr {($right - $left) / $width}]
+      lappend rows [list $left $right [$box yMin] [$box yMax] $width]
+    }
+  }
+  set taken 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $lower || [$box xMin] >= $upper} {
+      continue
+    }
+    foreach row $rows {
+      lassign $row left right bottom top width
+      if {[$box yMax] > $bottom && [$box yMin] < $top && [$box xMax] > $left && [$box xMin] < $right} {
+        incr taken [expr {(min($right, [$box xMax]) - max($left, [$box xMin])) / $width}]
+      }
+    }
+  }
+  return [list $total [expr {$total - $taken}] [llength [lsort -unique [lmap row $rows {lindex $row 2}]]]]
 }
 
 set repeater_cell [master BUFx4f_ASAP7_75t_R]
+set repeater_spacing 136.0
 set inside_x [expr {[microns [$die xMax]] - 1.08 - 2.0}]
 set mouth_x [expr {$arm_right + 1.0}]
-set repeaters {}
-set strays {}
-set index 0
+
+# plan
+set plans {}
+set needed 0
+set lowest_end $channel_bottom
+set westmost_end $mouth_x
 foreach bterm $ports {
   set name [$bterm getName]
   set buffer [dict get $buffer_of $name]
@@ -301,8 +337,34 @@ foreach bterm $ports {
   set ends [lmap iterm [$last getITerms] {expr {[$iterm getInst] ni $skip ? [location [$iterm getInst]] : [continue]}}]
   set end_x [expr {[tcl::mathop::+ {*}[lmap point $ends {lindex $point 0}]] / [llength $ends]}]
   set end_y [expr {[tcl::mathop::+ {*}[lmap point $ends {lindex $point 1}]] / [llength $ends]}]
-  set length [expr {($inside_x - $end_x) + abs($arm_y - $end_y)}]
-  set step [expr {$length / ([llength $chain] + 2)}]
+  if {$end_y >= $channel_bottom} {
+    error "the path of $name ends north of the horizontal arm"
+  }
+  set length [expr {($inside_x - $end_x) + ($arm_y - $end_y)}]
+  set places [expr {max(1, int(ceil($length / $repeater_spacing)) - 1)}]
+  set added [expr {max(1, $places - [llength $chain])}]
+  incr needed $added
+  set lowest_end [expr {min($lowest_end, $end_y)}]
+  set westmost_end [expr {min($westmost_end, $end_x)}]
+  lappend plans [list $bterm $buffer $inner $chain $pin_y $arm_y $end_x $end_y $length $added]
+}
+set lengths [lmap plan $plans {lindex $plan 8}]
+puts "eco: moved paths planned at [format %.1f [tcl::mathfunc::min {*}$lengths]] to\
+  [format %.1f [tcl::mathfunc::max {*}$lengths]] um, $needed repeaters to add at a spacing of $repeater_spacing um"
+lassign [free_sites $mouth_x $channel_bottom $inside_x $channel_top] total free rows
+puts "eco: horizontal arm east of its mouth, $rows rows: $free of $total sites free"
+lassign [free_sites $westmost_end $lowest_end $arm_right $channel_bottom] total free rows
+puts "eco: vertical arm from x [format %.2f $westmost_end] um to its east side, $rows rows: $free of $total sites free"
+
+# edit
+set repeaters {}
+set strays {}
+set planned [dict create]
+set spaced {}
+set index 0
+foreach plan $plans {
+  lassign $plan bterm buffer inner chain pin_y arm_y end_x end_y length added
+  set step [expr {$length / ($added + [llength $chain] + 1)}]
 
   $buffer setLocation [expr {round($inside_x * $dbu)}] [expr {round($pin_y * $dbu)}]
   lappend moved $buffer
@@ -312,36 +374,60 @@ foreach bterm $ports {
     $buffer swapMaster [sized $buffer BUFx2]
   }
 
-  set number 2
+  set number [expr {$added + 1}]
   foreach stray $chain {
     lassign [along $inside_x $arm_y $end_x $end_y [expr {$number * $step}]] x y
     $stray setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    dict set planned $stray [list $x $y]
     lappend moved $stray
     lappend strays $stray
     incr number
   }
-  set x [expr {max($inside_x - $step, $mouth_x)}]
 
-  set repeater [odb::dbInst_create $block $repeater_cell "eco_repeater_$index"]
-  set net [odb::dbNet_create $block "eco_net_$index"]
-  incr index
-  $repeater setLocation [expr {round($x * $dbu)}] [expr {round($arm_y * $dbu)}]
-  $repeater setPlacementStatus PLACED
+  # the first net leaves the port buffer, the last is revision A's net to the interface
+  set nets {}
+  for {set number 1} {$number <= $added} {incr number} {
+    lappend nets [odb::dbNet_create $block "eco_net_[expr {$index + $number - 1}]"]
+  }
+  lappend nets $inner
   foreach iterm [$buffer getITerms] {
     if {[$iterm getNet] eq $inner} {
       $iterm disconnect
-      $iterm connect $net
+      $iterm connect [lindex $nets 0]
     }
   }
-  if {[$bterm getIoType] eq "INPUT"} {
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $inner
-  } else {
-    [$repeater findITerm Y] connect $net
-    [$repeater findITerm A] connect $inner
+  for {set number 1} {$number <= $added} {incr number} {
+    lassign [along $inside_x $arm_y $end_x $end_y [expr {$number * $step}]] x y
+    set repeater [odb::dbInst_create $block $repeater_cell "eco_repeater_$index"]
+    incr index
+    $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $repeater setPlacementStatus PLACED
+    dict set planned $repeater [list $x $y]
+    set near [lindex $nets [expr {$number - 1}]]
+    set far [lindex $nets $number]
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$repeater findITerm A] connect $near
+      [$repeater findITerm Y] connect $far
+    } else {
+      [$repeater findITerm Y] connect $near
+      [$repeater findITerm A] connect $far
+    }
+    lappend repeaters $repeater
   }
-  lappend repeaters $repeater
+  if {[$bterm getName] ni $data} {
+    lappend spaced [$bterm getNet] {*}$nets
+  }
 }
+
+# spacing of the control nets
+# The control ports' paths carry the most logic of the moved paths (the valid input reaches the entry
+# registers through an adder), and the coupling of their nets to wires on the next tracks moved their
+# slack by 15 ps between two routes of the same edit. Their nets take twice the spacing.
+create_ndr -name eco_spaced -spacing {M2:M7 *2}
+foreach net $spaced {
+  assign_ndr -ndr eco_spaced -net [$net getName]
+}
+puts "eco: [llength $spaced] nets of the control ports at twice the spacing"
 puts "eco: [llength $moved] cells moved, [llength $strays] of them buffers from the old pins, [llength $repeaters] repeaters added"
 
 # drivers of the output nets
@@ -433,6 +519,7 @@ proc settle {changed extra_nets stage} {
     }
   }
   detailed_placement
+  lappend ::placed_anew {*}$placed
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -465,8 +552,24 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+set placed_anew {}
 set rerouted [settle $changed [lmap bterm $ports {$bterm getNet}] edit]
 report_core "after the edit"
+
+# repeaters as legalised
+set west {}
+set farthest 0.0
+dict for {inst point} $planned {
+  lassign $point planned_x planned_y
+  lassign [location $inst] x y
+  set farthest [expr {max($farthest, [distance $point [list $x $y]])}]
+  if {$x < $arm_right && $y >= $channel_bottom} {
+    lappend west [$inst getName]
+  }
+}
+set vertical [llength [lmap inst [dict keys $planned] {expr {[lindex [location $inst] 1] < $channel_bottom ? $inst : [continue]}}]]
+puts "eco: [dict size $planned] repeaters and buffers from the old pins placed, $vertical of them in the vertical arm,\
+  [llength $west] west of the horizontal arm's mouth $west, the farthest [format %.2f $farthest] um from its planned place"
 
 # flit outputs
 # Under revision B's 476 ps, revision A's layout leaves bit 102 of every flit output about 1 ps short,
@@ -563,16 +666,212 @@ puts "eco: [llength $moved] cells moved, [llength $repeaters] repeaters added,\
   [llength $resized] in the repair, [llength $rerouted] nets routed again"
 
 # detailed routing
-# A held net that the router leaves with a violation gets its old wiring back. Any other such net loses
-# its wires and is routed again, for up to three rounds.
+# The detailed router moves sound wires of other nets aside to make room, clock nets included, and
+# neither dont_touch nor fixed wiring keeps it off them. So every net that keeps its wiring is held as
+# special wiring while the changed nets are routed, and takes its wiring back afterwards. Where a cell
+# was placed anew, the signal nets whose wires on M1 or M2 cross it are left to the router, since their
+# tracks may be the only way into the cell's pins. A signal net in a violation of one round is left to
+# the router in the next.
+set tile [expr {2 * $dbu}]
+set new_cells [dict create]
+foreach inst [lsort -unique $placed_anew] {
+  set box [$inst getBBox]
+  set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lassign $area x_min y_min x_max y_max
+  for {set x [expr {$x_min / $tile}]} {$x <= $x_max / $tile} {incr x} {
+    for {set y [expr {$y_min / $tile}]} {$y <= $y_max / $tile} {incr y} {
+      dict lappend new_cells $x,$y $area
+    }
+  }
+}
+
+proc low_level {shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    return [expr {[[$via getBottomLayer] getRoutingLevel] <= 1}]
+  }
+  return [expr {[[$shape getTechLayer] getRoutingLevel] <= 2}]
+}
+
+proc crosses_new_cell {shape} {
+  for {set x [expr {[$shape xMin] / $::tile}]} {$x <= [$shape xMax] / $::tile} {incr x} {
+    for {set y [expr {[$shape yMin] / $::tile}]} {$y <= [$shape yMax] / $::tile} {incr y} {
+      if {![dict exists $::new_cells $x,$y]} {
+        continue
+      }
+      foreach area [dict get $::new_cells $x,$y] {
+        lassign $area x_min y_min x_max y_max
+        if {[$shape xMin] < $x_max && [$shape xMax] > $x_min && [$shape yMin] < $y_max && [$shape yMax] > $y_min} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set routed_again [dict create]
+foreach net $rerouted {
+  dict set routed_again [$net getName] 1
+}
+set restored 0
+foreach name [dict keys $copies] {
+  set net [$block findNet $name]
+  if {[dict exists $routed_again $name]} {
+    odb::dbWire_destroy [dict get $copies $name]
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  [dict get $copies $name] attach $net
+  incr restored
+}
+foreach holder $holders {
+  odb::dbNet_destroy $holder
+}
+puts "eco: $restored nets given revision A's wiring again"
+
+# Held as special wiring, a net loses its non-default rule's spacing, and the changed nets took the
+# tracks that the clock tree's double spacing had kept clear, which added up to 11 fF to a clock net
+# and 30 ps to the insertion delay. Each held wire of such a net on M4 to M7, where the changed nets
+# run, is flanked by blockages as wide as the rule's spacing, since the router lays wires up to a
+# blockage's edge. On M2 and M3 the clock wires reach their pins, where other nets' wires lie within
+# the rule's spacing.
+proc flank {net shape} {
+  set layer [$shape getTechLayer]
+  set rule [[$net getNonDefaultRule] getLayerRule $layer]
+  if {$rule eq "NULL" || [$layer getRoutingLevel] < 4} {
+    return {}
+  }
+  set extra [$rule getSpacing]
+  if {$extra <= [$layer getSpacing]} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set x_min [$shape xMin]
+  set y_min [$shape yMin]
+  set x_max [$shape xMax]
+  set y_max [$shape yMax]
+  if {$x_max - $x_min >= $y_max - $y_min} {
+    return [list [odb::dbObstruction_create $block $layer $x_min [expr {$y_min - $extra}] $x_max $y_min] \
+      [odb::dbObstruction_create $block $layer $x_min $y_max $x_max [expr {$y_max + $extra}]]]
+  }
+  return [list [odb::dbObstruction_create $block $layer [expr {$x_min - $extra}] $y_min $x_min $y_max] \
+    [odb::dbObstruction_create $block $layer $x_max $y_min [expr {$x_max + $extra}] $y_max]]
+}
+
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+set held [dict create]
+set kept_clear {}
+set released [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set crossing 0
+  if {[$net getSigType] ne "CLOCK"} {
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[low_level $shape] && [crosses_new_cell $shape]} {
+        set crossing 1
+        break
+      }
+    }
+  }
+  if {$crossing} {
+    dict set released [$net getName] "crosses a cell placed anew"
+    continue
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      odb::dbSBox_create $special $via $x $y NONE
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        lappend kept_clear {*}[flank $net $shape]
+      }
+    }
+  }
+  $wire detach
+  $net setSpecial
+  dict set held [$net getName] $wire
+}
+puts "eco: [dict size $held] nets hold their wiring, [dict size $released] left to the router beside cells placed anew,\
+  [llength $kept_clear] blockages keep their non-default spacing"
+
+proc give_back {name} {
+  set net [[ord::get_db_block] findNet $name]
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  $net clearSpecial
+  [dict get $::held $name] attach $net
+  dict unset ::held $name
+}
+
+# tracks kept clear
+# The moved nets took the M7 tracks beside the net from core_sw_inj_valid's port buffer, on the
+# quad's worst path, and slowed it by coupling. Those tracks are blocked while the changed nets are
+# routed.
+set m7 [[ord::get_db_tech] findLayer M7]
+set pitch [$m7 getPitch]
+set half [expr {[$m7 getWidth] / 2}]
+foreach port {core_sw_inj_valid} {
+  set net [[[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst] findITerm Y]
+  set net [$net getNet]
+  foreach special [$net getSWires] {
+    foreach box [$special getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      foreach side {-1 1} {
+        set track [expr {$x + $side * $pitch}]
+        lappend kept_clear [odb::dbObstruction_create $block $m7 [expr {$track - $half}] [$box yMin] \
+          [expr {$track + $half}] [$box yMax]]
+      }
+    }
+  }
+  puts "eco: M7 tracks beside [$net getName] kept clear"
+}
+
+# The control nets go first where the router can be told so, through the tool's hook.
+if {[info exists ::env(ECO_ROUTE_HOOK)]} {
+  source $::env(ECO_ROUTE_HOOK)
+} else {
+  proc first_nets_options {nets} {
+    return {}
+  }
+}
 set drc $reports/5_route_drc.rpt
 for {set round 1} {$round <= 3} {incr round} {
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc -verbose 1
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc -verbose 1 \
+    {*}[first_nets_options $spaced]
+  file copy -force $drc $reports/5_route_drc_round$round.rpt
+  # violations against the blockages go with them
   set handle [open $drc]
-  set items [regexp -all -inline {net:\S+} [read $handle]]
+  set items {}
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "*srcs:*" $line] && ![string match "*obstruction*" $line]} {
+      lappend items {*}[regexp -all -inline {net:\S+} $line]
+    }
+  }
   close $handle
   set names [lsort -unique [lmap item $items {string range $item 4 end}]]
-  set restored {}
+  set freed {}
   set again {}
   foreach name $names {
     set net [$block findNet $name]
@@ -580,29 +879,35 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     if {[dict exists $held $name]} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      if {[$net getSigType] ne "CLOCK" && $round < 3} {
+        give_back $name
+        dict set released $name "in a violation of round $round"
+        lappend freed $name
       }
-      [dict get $held $name] attach $net
-      dict unset held $name
-      lappend restored $name
-    } elseif {$round < 3} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    } elseif {$round < 3 && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
       lappend again $name
     }
   }
-  puts "eco: detailed route round $round, [llength $names] nets with violations,\
-    [llength $restored] given their old wiring back: $restored"
-  if {[llength $again] == 0} {
+  puts "eco: detailed route round $round, [llength $names] nets in violations, [llength $freed] held nets\
+    left to the router: $freed"
+  if {[llength $freed] + [llength $again] == 0} {
     break
   }
 }
-foreach holder $holders {
-  odb::dbNet_destroy $holder
+foreach obstruction $kept_clear {
+  odb::dbObstruction_destroy $obstruction
 }
-# The report is written again from the wiring as it now stands, old wiring included.
+foreach name [dict keys $held] {
+  give_back $name
+}
+set handle [open $reports/eco_released_nets.txt w]
+dict for {name cause} $released {
+  puts $handle "$name $cause"
+}
+close $handle
+
+# The report is written again from the wiring as it now stands, held wiring included.
 drt::check_drc -output_file $drc
 set handle [open $drc]
 set left [regexp -all {violation type} [read $handle]]
