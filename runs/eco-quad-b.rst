@@ -753,3 +753,190 @@ repair passes around the new wires; four of them are clock nets
 ``clknet_leaf_3__11681_``, ``clknet_leaf_77_clock_top``), whose cells and
 connections the frozen check holds. This is more than the change needs and
 stays listed (README, Open).
+
+Wiring held and repeaters planned (quad-b-08)
+---------------------------------------------
+
+Run quad-b-08 builds revision B again on quad-12 with the ECO of 0ad9f72,
+which makes three changes at their causes: it holds revision A's wiring
+through the detailed route, it places the repeaters of the moved nets at a
+derived spacing along their paths, and it routes the control nets first
+and at twice the spacing. The edit, the repair rounds and their margins are
+those of quad-b-07. ``make quad-b`` built it twice at 4 threads with the
+same DEF, in 132 s and 142 s.
+
+Wiring held
+~~~~~~~~~~~
+
+The detailed router loads the sound wires of other nets and moves them
+aside where it needs their tracks. Eleven trial runs of the ECO script on
+quad-12 (kept only as logs) found what keeps it off them. Marking the
+wired nets ``dont_touch`` before the route left 2,629 nets re-wired beyond
+the change, against 2,631 without it, from the same placed and globally
+routed state. Held as special wiring, which the router routes around and
+never moves, every net kept its wires, but the router then stopped with
+DRT-0073 (no access point) on two pins of cells that the legaliser had put
+under other nets' M1 and M2 wires. The ECO therefore leaves to the router
+only the signal nets whose wires or first vias on M1 and M2 cross a cell
+placed anew (156 nets), and holds every other wired net, all 962 clock nets
+included. A signal net in a violation of a round would be left to the
+router in the next; none was.
+
+Two further causes came to light only in the flat timing of the trials.
+The incremental global route drops the wires of some nets that no edit
+touches, and ``clknet_leaf_77_clock_top`` was then wired anew with one via
+moved at a flop's clock pin. The ECO now copies every net's wiring before
+its first edit and gives the copy back to each net that it does not route
+again, 37,418 nets. Held as special wiring, a clock net also loses the
+double spacing of its non-default rule ``CTS_NDR_0``, and the moved nets
+took the tracks next to the tree's wires: ``clknet_leaf_0_clock_top`` grew
+from 22.3 fF to 33.3 fF, and the flat insertion delay at SS from 569.7 ps
+to 604.4 ps with 72.2 ps of skew. Each held wire of a net with that rule on
+M4 to M7 is now flanked by blockages as wide as the rule's spacing for the
+route (8,728 of them), which the router reaches with wires but does not
+cross. Violations against these blockages are not counted for the next
+round, since the blockages go once the route ends. On M2 and M3 the tree's
+wires reach their pins, where other wires already lie within the rule's
+spacing.
+
+``scripts/eco_net_changes.py`` now takes the list of the nets that the ECO
+left to the router, each with its cause, and ``make eco-count`` fails on a
+re-wired clock net, on more than 50 re-wired nets of revision A beyond the
+change, or on one without a cause. It refuses
+``tests/cases/eco_net_changes/clock_moved.def``, whose only change is one
+clock net's wire moved by 72 nm::
+
+  FAIL clock nets re-wired: 1 against at most 0
+
+On the builds::
+
+  quad-b-07: nets changed: 1438; on the core_se_* pins 260, reaching a changed cell 796, neither 382
+    neither, no cause: 382
+  clock nets changed: 7 _11679_ _11680_ clknet_2_1__f__11479_ clknet_leaf_1_clock_top clknet_leaf_3__11681_ clknet_leaf_77_clock_top clock_branch_u_router_se
+  quad-b-08: nets changed: 1323; on the core_se_* pins 260, reaching a changed cell 1036, neither 27
+    neither, crosses a cell placed anew: 27
+  clock nets changed: 0
+  PASS clock nets re-wired: 0 against at most 0
+  PASS nets re-wired beyond the change: 27 against at most 50, 0 without a cause
+
+Clock tree
+~~~~~~~~~~
+
+With the tree's wiring unchanged, ``make targets-b`` reads 572.9 ps of
+insertion and 40.7 ps of skew at SS, against 569.7 ps and 38.7 ps on
+quad-12 and 573.9 ps and 42.3 ps on quad-b-07. The NW and SW routers'
+registers arrive within 0.1 ps of quad-12's, the NE and SE routers' 1.5 ps
+later, and the top's latest register 3.2 ps later. Compared net by net in
+the extractions of ``make targets`` and ``make targets-b``, the clock nets
+that gained most are leaves and branches without a non-default rule, beside
+which the router may take the next track.
+``clknet_leaf_71_clock_top`` went from 10.6 fF to 14.5 fF: the moved output
+nets ``net5223`` (from ``_20469_`` to ``eco_repeater_203``, 1.8 fF),
+``net5212`` and ``net5236`` and the input net ``net3531`` run on the next M7
+track, 64 nm from its wires between y 24.8 and 72.1 um.
+``clknet_leaf_5__11687_`` gained 2.7 fF from ``eco_net_43`` and
+``eco_net_121``, and ``clock_branch_u_router_se``, the branch to the SE
+router's clock pin, 1.6 fF from ``eco_net_199``, ``eco_net_343`` and
+``eco_net_127``. These are the causes of the difference left.
+
+Repeaters along the moved nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repeaters now stand one spacing apart along each moved net's planned
+path: from the port buffer west through the horizontal arm, no further than
+its mouth, and down the vertical arm at the x of the cells that the net
+reaches. The spacing, 136 um, is derived in the floorplan document, section
+Revision B. A path of length L gets ceil(L / 136) - 1 repeaters, at least
+one, and a buffer from the old pins counts as one of them. The planned
+paths measure 224.3 to 346.0 um, so each net gets one or two, 491 in all.
+Before placing, the ECO counts the free sites: 103,287 of the 103,821 sites
+of the horizontal arm east of its mouth (43 rows) and 93,471 of 177,874 in
+the vertical arm from x 179.93 um to its east side are free, against the
+3,928 sites that 491 ``BUFx4f`` take. After legalisation 231 repeaters
+stand in the vertical arm where their nets run south, none in the
+horizontal arm west of its mouth (x 199.75 um), and none more than 12.6 um
+from its planned place. The four buffers from the old pins that end at
+the mouth stand 0.2 to 0.6 um east of it.
+
+Moved paths
+~~~~~~~~~~~
+
+In the trials the slack of ``core_se_inj_valid`` to ``entries[7]`` on the
+ECO's extraction moved between +11.9 ps and +30.6 ps with nothing but the
+route of its two nets changing. Their length stayed near 120 um each, but
+the second ran partly on M2 and M3 (up to 60 um) or beside other wires on
+M7, and its load went from 24.6 fF to 30.1 fF. The 15 nets of the four
+control ports now take twice the spacing on M2 to M7 and go first in the
+detailed route (the layout tool's option, through the hook in tools/):
+routed first, they take the free tracks on M6 and M7 and keep their
+neighbours away. With both, every moved path meets its margin on the
+routed layout's extraction, the two paths that missed included, and the
+repair on the extraction gave five cells their SLVT twins (the register
+``word_data[4]``, ``rebuffer7460``, ``load_slew11016`` and two
+repeaters).
+
+.. list-table:: Quad-b-07 and quad-b-08
+   :header-rows: 1
+
+   * - Figure
+     - quad-b-07
+     - quad-b-08
+     - Source
+   * - Nets re-wired beyond the change
+     - 382, no cause
+     - 27, across cells placed anew
+     - ``make eco-count``
+   * - Clock nets re-wired
+     - 7
+     - 0
+     - ``make eco-count``
+   * - Insertion and skew at SS (quad-12: 569.7 ps, 38.7 ps)
+     - 573.9 ps, 42.3 ps
+     - 572.9 ps, 40.7 ps
+     - ``make targets-b``
+   * - ECO repeaters west of the horizontal arm's mouth
+     - 100 of 260
+     - 0 of 491
+     - the DEF, and the ECO's log
+   * - ``core_se_inj_valid`` to ``entries[7]`` and ``entries[6]``, margin 30 ps
+     - +19.2 ps, +24.6 ps
+     - +41.6 ps, +47.1 ps
+     - final checks' extraction (``eco/moved_paths.tcl``)
+   * - Worst moved path from an input, to an output
+     - +19.2 ps, +71.6 ps
+     - +41.6 ps, +70.0 ps
+     - final checks' extraction
+   * - Setup and hold of the quad, final checks
+     - +9.4 ps, +8.7 ps
+     - +17.4 ps, +8.9 ps
+     - ``make quad-b-checks``
+   * - Setup and hold, flat with the four routers
+     - +8.8 ps, +6.6 ps
+     - +21.2 ps, +6.6 ps
+     - ``make targets-b``
+   * - Added, moved, resized instances of the top (limit 988 added or moved)
+     - 260, 351, 621
+     - 491, 352, 626
+     - ``make eco-count``
+   * - SLVT share of the top
+     - 4.55 %
+     - 4.65 %
+     - ``make targets-b``
+
+The 352 moved cells are the 260 port buffers, the 27 buffers from the old
+pins and 65 resized cells that the legaliser shifted. With 843 added or
+moved, 2.56 % of the top's instances, the change stays under the 988 that
+3 % allows.
+
+Worst endpoint, again
+~~~~~~~~~~~~~~~~~~~~~
+
+The loss at ``u_ni_sw.u_inject.entries[6]`` came from the moved nets' M7
+wires beside ``net3698``, the net of ``core_sw_inj_valid``'s port buffer.
+The ECO blocks the M7 tracks next to that net's 81.2 um on M7 while it
+routes, and holds its wiring. Its extracted load is 10.32 fF on quad-b-08,
+against 10.24 fF on quad-12 and 12.83 fF on quad-b-07. The final checks'
+worst setup endpoint on quad-b-08 is ``u_ni_sw.u_inject.entries[7]`` at
++17.4 ps with both corners loaded, and the flat timing's worst path, +21.2
+ps, ends at ``scan_out[26]``, against +23.7 ps for revision B's budgets on
+quad-12.
