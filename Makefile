@@ -35,6 +35,20 @@ bench: $(BENCH_TARGETS)
 model:
 	$(MAKE) -C model/murphi
 
+# Listed misses of the bench, each run fails on the frozen RTL (verification document, Listed misses).
+# The target fails while any of them does.
+BENCH_MISSES := +test=stream,+stream_flits=2
+
+bench-misses: $(BENCH_DIR)/obj/quad_tb
+	@status=0; \
+	for plusargs in $(BENCH_MISSES); do \
+	  name=miss_$$(echo "$$plusargs" | tr -d '+' | tr ',=' '__'); \
+	  $(BENCH_DIR)/obj/quad_tb $$(echo "$$plusargs" | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  $(call bench_verdict,$(BENCH_DIR)/$$name.log); \
+	  echo "$$plusargs: $$verdict, $$(grep -A1 -m1 'BENCH FAIL' $(BENCH_DIR)/$$name.log | tail -1)"; \
+	done; \
+	exit $$status
+
 # constraints before routing
 # The flow points EARLY_level at its placed DEF once a level places.
 EARLY_router ?= build/router/synth/router.v
@@ -104,7 +118,7 @@ ci:
 	echo "ci: $$(( $$(date +%s) - start )) s"; \
 	! grep -v ': PASS ' $(CI_DIR)/verdicts.txt > /dev/null
 
-.PHONY: all bench model early early-router early-quad equivalence-final equivalence-final-router \
+.PHONY: all bench bench-misses model early early-router early-quad equivalence-final equivalence-final-router \
   equivalence-final-quad ci-checks ci
 
 # release

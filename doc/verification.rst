@@ -210,15 +210,24 @@ Runs
    * - ``heads``
      - Four heads reaching every router in one cycle on its four mesh
        ports, and at one router a head a cycle younger than three others.
+       Then a 64-flit packet from w0 and an 8-flit packet from core nw,
+       started 12 cycles later, that both leave nw on yi, and a 64-flit
+       packet to n0 and a 40-flit u-turn to w0 on two VCs of w0, held at
+       both outputs for 100 cycles and freed together.
      - Each hop is 5 cycles plus the model's wait at the lookup (DR-8).
+       The shorter packet of each pair ends first, because the switch
+       allocator is round-robin at its inputs and outputs.
    * - ``stream``
      - 20 back-to-back packets of one flow on one VC, from two boundary
        links and from two cores, each flow alone. Then two-flit packets
        from e0 and n1 that enter nw on xi and alternate between n0 and w0
        behind held outputs, one of the two destinations above 512, beside
-       three-flit packets from w0 and n0 to w1.
-     - 100 flits leave in 100 cycles, with no idle cycle (DR-13). Every
-       queued packet reaches its own sink.
+       three-flit packets from w0 and n0 to w1. 24 back-to-back
+       three-flit packets from s0 to n0 on VC index 1, which enter nw on
+       yi.
+     - 100 flits leave in 100 cycles, and the 72 flits of three-flit
+       packets in 72 cycles, with no idle cycle (DR-13). Every queued
+       packet reaches its own sink.
    * - ``random``
      - Random traffic from every source to every sink, both variants,
        unreachable destinations, lengths 2 to 24, random source rates,
@@ -237,12 +246,21 @@ Runs
        outputs from e1, s0, n1 and core sw, a fault under full load with a
        core packet that waits for the dead link behind another one and is
        promoted at the advance, and a neighbour that goes on sending and
-       frees held flits after its link died.
+       frees held flits after its link died. A second long s0 packet, on
+       VC index 1 toward a held e1, stalled across the sw-se link beside
+       the first when the link dies. A set 0 packet on VC index 2
+       that reaches se on xi during the drain and needs the dead s1, 40
+       two-flit packets from e1 on one VC that alternate between n1 and a
+       u-turn behind both held outputs, and a core nw packet behind
+       another that waits for the dead nw-ne link until the second
+       advance.
      - Rerouting, aborts and padding, the second promoted packet with no
        idle cycle and the new epoch, the old-set packet on the old set,
        STATUS bit 3 and a refused clear while the open packet lasts,
        ABORTS, DISCARDS and ``credit_out`` 0 on dead links (DR-2, DR-9,
-       DR-10, R2-1, R2-4, M-1 to M-4, M-7, M-8).
+       DR-10, R2-1, R2-4, M-1 to M-4, M-7, M-8). The set 0 packet is
+       promoted at se onto e1, and the core nw packet, looked up again
+       from its stored header at the advance, onto w0.
    * - ``fault_timing``
      - A head bound for n0 with xi as its second port at nw, and the n0
        link killed 2 cycles before to 3 cycles after the head reaches the
@@ -272,11 +290,14 @@ Runs
        is T[E], FAULTS set again (DR-3, DR-6, R2-2).
    * - ``fill``
      - Long packets on all six VCs of n0 toward a w0 that returns no
-       credits, then a core that pauses in mid-packet while three others
-       send to the same core.
+       credits, 96 two-word packets from core nw toward a held w0, more
+       than its injection queue holds, then a core that pauses in
+       mid-packet while three others send to the same core.
      - w0 receives exactly its depth on each VC, n0 holds exactly its
-       depth and its credits stay at 0 (DR-7). The paused packet does not
-       start before its last word, and the others arrive meanwhile (R2-3).
+       depth and its credits stay at 0 (DR-7). Core nw is stopped while
+       w0 is held, and every packet arrives whole. The paused packet does
+       not start before its last word, and the others arrive meanwhile
+       (R2-3).
 
 Results
 -------
@@ -460,99 +481,148 @@ Mutant 19 was caught as well, in the fault under full load of
 equivalent as first thought. The router's lines and branches stayed at
 100 % (587 of 587 and 229 of 229). The router's survivors are 6 and 22.
 
-Each mutant that survived the first runs on 289af45 was read. A test was
-added where the mutant changes what the ports show under inputs that the
-specification allows. The others are listed here with the reason. The new
-check that every live link has its credits back was seen to fail on router
-mutant 102 of that draw in ``fault_timing``, where w0 had 17 of 22 credits
-of VC 0 back.
+The last whole runs of both levels, with the bench of e347864, which is
+unchanged up to 324d449, caught 28 of 30 and 18 of 20 at the router level,
+and 26 of 30 and 17 of 20 at the quad level. Their survivors were router 6
+and 22 of the draw over all modules and 101 and 104 of the control draw, and
+quad 2, 7, 13 and 24 and quad 93, 97 and 106. Each was read against the RTL.
+Where the mutant changes what the ports show under inputs that the
+specifications allow, a case was added. It was run on the RTL, where it
+passed, and on a copy of the RTL that holds each mutant written by hand,
+switched on by a plusargument in its own instance only, where it failed. The
+messages below are those of sign-off's run of the mutants with the final
+bench, and the hand-mutated copy failed the same check. The others are
+argued in the table with the input rule that the argument needs, or are left
+open. Router 0, 7, 20, 23 and 25 and quad 94 of earlier draws keep their
+numbers and are caught. The earlier control draws' numbers router 98, 100,
+103 and 109 name other mutants now. The check that every live link has its
+credits back was seen to fail on router mutant 102 of the draw of 289af45 in
+``fault_timing``, where w0 had 17 of 22 credits of VC 0 back.
 
-.. list-table:: Survivors
+.. list-table:: Survivors of the current draws
    :header-rows: 1
-   :widths: 10 40 50
+   :widths: 10 35 55
 
    * - Mutant
      - Change
      - Handling
-   * - router 0, 97
-     - A VC of nw's n0 input whose output dies. The allocation is dropped
-       in mid-packet, or kept between packets.
-     - Caught by the dying outputs of ``fault_timing``.
-   * - router 23
-     - Bit 9 of a destination taken from the route queue of an xi input
-       reads as 0.
-     - Caught in ``stream`` by destination 531.
-   * - router 98
-     - The hold of an output VC past a tail never starts on xi inputs.
-     - Caught in ``fault_repair`` by two-flit packets that alternate
-       between outputs.
-   * - router 25
-     - The hold of an output VC past a tail on xi inputs ends after one
-       cycle.
-     - Survived at 47fbcb8. The ``stream`` case catches it only when the
-       lookup of nw is busy in the cycle the next head is taken from the
-       route queue, and the shorter boot of 47fbcb8 moved that cycle.
-       With the boot and the hold of that case as before, the mutant fails
-       ``stream`` again.
    * - router 6
-     - The clock of the framing register of entry 64 of a yo input is
-       inverted, so the entry is written half a cycle early.
-     - Equivalent under the credit rule. The entry is read early only
-       when its queue reads and writes entry 64 in one cycle, which takes
-       a write into a full queue.
-   * - router 7
-     - Two grants for output VC 5 of xo when candidates 0 and 1 ask in the
-       same cycle.
-     - Caught by the two u-turns onto one output VC in ``fault_repair``.
-   * - router 20
-     - A waiting head of xi VC index 1 counts as age 3 instead of 1 at the
-       shared lookup.
-     - Caught by the heads that reach nw over two cycles in ``heads``.
+     - The clock of the framing register of entry 64 of a yo input (the
+       last entry of queue 2) is inverted, so the entry is written half a
+       cycle early.
+     - Equivalent under the credit rule of the interface specification,
+       section Credits. The early value is read only when the queue reads
+       and writes entry 64 in one cycle. Its read and write pointers are
+       then equal with entries queued, so all 21 entries of the queue are
+       in the memories and a 22nd flit arrives, one more than the
+       sender's credits allow.
    * - router 22
-     - Bit 0 of a local set 1 VC index 0 header taken from the route queue
-       is inverted.
-     - Not reached. The stored header is read only when the lookup waits
-       or is repeated. The ``fault_repair`` run repeats such a lookup at an
-       advance, but the mutant still survived, and the reason was not
-       found.
-   * - router 100, 109
-     - A promoted head on xi VC index 2 always finds its new entry
-       unreachable, or one on yi set 1 VC index 0 always finds a live up
-       port.
-     - Not reached. No packet on these two VCs is promoted.
-   * - router 103, quad 97
-     - A switch arbiter keeps a fixed order instead of round-robin.
-     - The order between flows is free at the ports, and no run holds two
-       VCs of one input busy long enough to show starvation.
+     - Bit 0 of the header of a local set 1 head of VC index 0 is
+       inverted where the head moves from the route queue into its slot.
+     - The stored header is read only when the slot is looked up from
+       it, which is when the refill loses the lookup to a table access or
+       a waiting local head, or when a head that waits for a dead port is
+       looked up again at an advance. The core sw packet to destination 9
+       in ``fault_repair`` is looked up again, as destination 8, whose
+       T1 entry at sw sends it on to nw. Core ne is unreachable from nw as from sw, so
+       the packet was still discarded and DISCARDS agreed. The case added
+       at nw uses destination 18, whose neighbour 19 in the table word is
+       unreachable. The mutant failed ``fault_repair`` with "packet 220
+       (core nw to destination 18, 2 flits) was never delivered
+       (expected at w0)".
+   * - router 101
+     - A promoted head on xi set 0 VC index 2 finds its new entry
+       unreachable unless it is local.
+     - Caught by the set 0 packet to destination 26 from w1 that is
+       promoted at se during the drain of ``fault_repair``: "packet 29
+       (w1 to destination 26, 5 flits) not delivered within 300 cycles".
+   * - router 104, quad 97
+     - An arbiter of the switch allocator keeps a fixed order instead of
+       round-robin: router 104 at the yi output, quad 97 among the VCs of
+       nw's xo input.
+     - The allocators are round-robin (interface specification, section
+       Allocation), so with two requesters that ask in every cycle the
+       later, shorter packet ends first. Router 104 failed ``heads`` with
+       "packet 45 (core nw to destination 39, 8 flits) waited for the end
+       of packet 44 (w0 to destination 4, 64 flits) on yi of nw", and
+       quad 97 with "packet 47 (w0 to destination 38, 40 flits) waited
+       for the end of packet 46 (w0 to destination 0, 64 flits) at the w0
+       input of nw". On the RTL the short packets ended 34 and 23 cycles
+       before the long ones.
+   * - router 19
+     - The output VC of yo set 1 VC index 1 (VC 10 of the router, as read
+       from the mutated netlist) is never given to the sink, so the rest
+       of a packet whose output link dies after its head crossed stays
+       queued.
+     - Caught at e347864 only through the random traffic of the fault
+       under full load in ``fault_repair``. The cases above moved its
+       timing, and the first run of the router's mutants with them left
+       19 as a survivor. A second long s0 packet on VC index 1, stalled
+       across the sw-se link beside the first when it dies, now triggers
+       it in every run. The mutant failed ``fault_repair`` with "traffic
+       did not drain within 4000 cycles, 54 packets outstanding".
    * - quad 2
      - Flits of set 1 VC index 0 on sw's xi input never bypass the
        memories.
-     - The memory path adds two cycles that the lookup and allocation
-       hide. The set 1 latency case crosses this input at 5 cycles a hop
-       with and without the mutant.
-   * - quad 24
-     - The room for an abort in a 21-entry queue of ne's xi input is
-       raised from 20 to 22 entries.
-     - Equivalent under the credit rule. The memory part of a queue holds
-       at most 19 flits while the head and prefetch registers hold two, so
-       neither limit is reached.
-   * - quad 93, 106
-     - A refilled head of nw's yi input is looked up twice, or a VC of
-       sw's yi input is released at a tail while the next lookup waits.
-     - Only timing changes, by a cycle that the hold or the packet in
-       front covers. No run measures that cycle.
-   * - quad 94
-     - The framing register of entry 103 of ne's n1 input is written in
-       every cycle.
-     - Caught in ``fault_repair`` by two-flit packets from n1 behind held
-       outputs.
+     - Open. A flit that reaches the queue empty takes the memory path,
+       two cycles longer. A head's hop stays at 5 cycles, because the
+       lookup and allocation take longer, and a body or tail flit that
+       finds its queue empty (its sender paused) leaves two cycles later.
+       The interface specification gives the latency of heads only, so no
+       check from it can fail the mutant.
    * - quad 7
      - Entry 6 of the route queue of se's e1 input, set 1 VC index 1, is
        written at every push.
-     - Caught at 289af45 and survived at 47fbcb8, after the e1 packets of
-       ``fault_repair`` changed from two sinks to three. The entry probably
-       holds a later head for the same output port of se when it is read,
-       which was not checked.
+     - The entry then holds the newest head when it is read. In the
+       earlier case the newest head went to the same output port of se,
+       or reached n1 by a detour, so nothing differed. The added case
+       alternates between n1 (yi at se) and a u-turn onto e1, and the
+       mutant failed ``fault_repair`` with "e1: packet 178 (e1 to
+       destination 1, 2 flits) expected at n1".
+   * - quad 13
+     - The clock gate of packet record 61 of nw's injection queue is never
+       enabled.
+     - The record is written only at the 62nd packet since a core reset
+       that completes while an earlier one waits. The added case in
+       ``fill`` writes 96 packets behind a held w0. Sign-off's run, which
+       starts the unwritten record at random, failed with "packet 74
+       (core nw to destination 12, 2 flits) was never delivered (expected
+       at w0)", and the hand-mutated copy, which starts it at zero, with
+       "w0: packet 74 (core nw to destination 12, 2 flits) body where the
+       tail belongs".
+   * - quad 24
+     - The room for an abort in a 21-entry queue of ne's xi input is
+       raised from 20 to 22 entries.
+     - Under the credit rule only the cycle in which an abort enters a
+       queue changes. A queue's memories hold at most 20 flits, with the
+       21st in the head register, because a popped queue reads first. At
+       20 the mutant writes the abort at once into the last entry instead
+       of after the next read. Either way it follows the same flits, and
+       another VC's abort waits at most one cycle, whose timing the
+       specifications leave free.
+   * - quad 93
+     - A refilled head of nw's yi input, set 0 VC index 1, is looked up
+       again after its lookup.
+     - Caught by the three-flit packets from s0 in ``stream``: "stream: 24
+       packets of 3 flits from s0 to destination 16 took 118 cycles,
+       expected 72 with no idle cycle".
+   * - quad 106
+     - The output VC of set 1 VC index 0 of sw's yi input is released at
+       a tail while the next head of that VC waits at the lookup, instead
+       of being held.
+     - Only timing changes, and only under contention. The next head gets
+       the same output VC through VC allocation, a cycle or more later.
+       The head waits at the lookup only behind other heads, which the
+       quad specification, section Hop latency, counts as contention.
+
+With the added cases, on 324d449 with the bench as it now stands, the
+router's draw catches 29 of 30 over all modules and 20 of 20 in control
+logic, with mutant 6 surviving, and the quad's draw 28 of 30 and 19 of 20,
+with mutants 2, 24 and 106 surviving (runs of ``--only mutants``, 370 s and
+1,164 s). Quad mutant 18 is set aside by the command's rule for a RAM
+address bit, in this run as in the last whole runs. A first run of both
+levels without the second stalled s0 packet gave the same quad figures,
+and 28 of 30 at the router level with mutant 19 surviving.
 
 The lines and branches that no run reaches are these, and none of them can
 be reached in the time that the runs may take.
@@ -611,6 +681,54 @@ Listed misses
   in ``apb``, ``resets`` and ``fault_repair`` goes on APB3 accesses of about
   60 ``clk`` cycles each. The runs were not shortened, since each cut needs
   another draw of both levels' mutants.
+
+  The cases added for the survivors of the current draws lengthen the runs
+  by 1,639 cycles, 3.7 %. They were timed on 324d449 before and on the same
+  tree with the added cases after, with the machine loaded by other jobs
+  (load averages of 10 to 21 on 15 cores), which moved the times by more
+  than the added cycles. A tree with all but the second stalled s0 packet
+  took 36.4 s in ``make bench-sim`` and 25.7 s of simulation in sign-off's
+  bench check, less than before.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Measure
+       - 324d449
+       - With the added cases
+     * - Cycles of the ten runs
+       - 44,574
+       - 46,213
+     * - ``make bench-sim``, all runs
+       - 38.9 s
+       - 40.5 s
+     * - Sign-off's bench check, ``rtl_simulation_s``
+       - 27.5 s
+       - 35.3 s
+     * - Sign-off's bench check, whole check with the build
+       - 113.5 s
+       - 125.6 s
+
+  The runs that grew are ``heads`` (1,858 to 2,131 cycles), ``stream``
+  (2,887 to 3,108), ``fault_repair`` (8,423 to 8,896) and ``fill`` (2,089
+  to 2,761).
+* Back-to-back two-flit packets of one flow leave idle cycles. With 24
+  two-flit packets from s0 instead of three-flit ones, the ``stream`` case
+  fails on the RTL: the 48 flits take 71 cycles, against the interface
+  specification, section Allocation, which asks for no idle cycle when the
+  flits and credits are there. The run stays in the bench as
+  ``+test=stream +stream_flits=2``, which ``make bench-misses`` runs and
+  which fails until the conflict is settled::
+
+    +test=stream,+stream_flits=2: FAIL, stream: 24 packets of 2 flits from s0 to destination 16 took 71 cycles, expected 48 with no idle cycle
+
+  It is not among the runs of the sign-off's bench check, which keep
+  three-flit packets and stream them without an idle cycle. Either that
+  section must state the shortest packet that it holds for, or the RTL,
+  which is frozen, must change.
+* Quad mutant 2 survives, because it changes only the latency of a body or
+  tail flit that finds its queue empty, which the interface specification
+  does not state.
 * The local-first order at the lookup is not checked directly. The
   ``heads`` run has no local head, since the arrival of a local head at the
   router is not visible at the pins, so a mutant in that order would be

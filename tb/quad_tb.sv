@@ -842,7 +842,50 @@ module quad_tb;
     heads_at(ROUTER_NE, together, 1'b0, 1);
     heads_in_two_cycles();
     shared_output_vc();
+    shared_output_port();
+    shared_input_port();
     check_counters();
+  endtask
+
+  // A long packet from w0 and a short one from core nw leave nw on yi on different VC
+  // indices. The switch allocator alternates between the two inputs, so the short one ends
+  // first although it starts later.
+  task automatic shared_output_port();
+    packet_record long_packet;
+    packet_record short_packet;
+    long_packet = bench.send(LINK_W0, destination_of(LINK_S0, 0), 63);
+    repeat (12) @(posedge clk);
+    short_packet = bench.send(CORE_NW, destination_of(LINK_W1, 2), 7);
+    wait_packet(long_packet, 400);
+    wait_packet(short_packet, 400);
+    $display("heads: on yi of nw, %s ends in cycle %0d and %s in cycle %0d", short_packet.describe(), short_packet.done_cycle,
+             long_packet.describe(), long_packet.done_cycle);
+    if (short_packet.done_cycle >= long_packet.done_cycle) begin
+      fail($sformatf("heads: %s waited for the end of %s on yi of nw", short_packet.describe(), long_packet.describe()));
+    end
+    wait_idle(1000);
+  endtask
+
+  // Two VCs of w0 fill their queues at nw behind held n0 and w0 and are freed together. The
+  // input alternates between them, so the shorter rest ends first.
+  task automatic shared_input_port();
+    packet_record long_packet;
+    packet_record short_packet;
+    bench.receivers[LINK_N0].hold = 1'b1;
+    bench.receivers[LINK_W0].hold = 1'b1;
+    long_packet = bench.send(LINK_W0, destination_of(LINK_N0, 0), 63);
+    short_packet = bench.send(LINK_W0, destination_of(LINK_W0, 2), 39);
+    repeat (100) @(posedge clk);
+    bench.receivers[LINK_N0].hold = 1'b0;
+    bench.receivers[LINK_W0].hold = 1'b0;
+    wait_packet(long_packet, 400);
+    wait_packet(short_packet, 400);
+    $display("heads: from w0 at nw, %s ends in cycle %0d and %s in cycle %0d", short_packet.describe(), short_packet.done_cycle,
+             long_packet.describe(), long_packet.done_cycle);
+    if (short_packet.done_cycle >= long_packet.done_cycle) begin
+      fail($sformatf("heads: %s waited for the end of %s at the w0 input of nw", short_packet.describe(), long_packet.describe()));
+    end
+    wait_idle(1000);
   endtask
 
   // Two packets from every input of nw on VC index 2 wait for the output VC of n0 that a
@@ -985,13 +1028,41 @@ module quad_tb;
     wait_idle(1000);
   endtask
 
+  // n0 on VC index 1, turned down at sw and entering nw on yi
+  localparam int DOWN_DESTINATION = 16;
+
+  // Back-to-back short packets of one flow, each looked up while the one in front leaves.
+  task automatic short_stream(int source, int destination, int count, int length);
+    packet_record records [$];
+    longint busy;
+    for (int index = 0; index < count; index++) begin
+      records.push_back(bench.send(source, destination, length - 1));
+    end
+    wait_packet(records[count - 1], 1000);
+    busy = records[count - 1].done_cycle - records[0].head_out_cycle + 1;
+    $display("stream: %0d flits from %s to destination %0d left in %0d cycles", count * length, endpoint_name(source), destination, busy);
+    if (busy != count * length) begin
+      fail($sformatf("stream: %0d packets of %0d flits from %s to destination %0d took %0d cycles, expected %0d with no idle cycle",
+                     count, length, endpoint_name(source), destination, busy, count * length));
+    end
+    wait_idle(1000);
+  endtask
+
   task automatic run_stream();
     int sources [$];
     int sinks [$];
     bit epochs [$];
+    int short_flits;
+    // Two-flit packets leave an idle cycle each on the frozen RTL, a listed miss that
+    // make bench-misses runs with +stream_flits=2.
+    if (!$value$plusargs("stream_flits=%d", short_flits)) begin
+      short_flits = 3;
+    end
     watchdog_cycles = 8000;
     boot();
     bench.standard_tables(0, 12'd0, 4'b0001, DESTINATIONS, 12'b0000_1100_0001);
+    bench.tables.set(0, ROUTER_SW, DOWN_DESTINATION, 4'b1000, 4'b1000);
+    bench.tables.set(0, ROUTER_NW, DOWN_DESTINATION, 4'b0000, 4'b0010);
     bench.tables.set(1, ROUTER_NE, destination_of(CORE_NE, 0), 4'b0000, 4'b0000);
     bench.tables.set(0, ROUTER_NE, HIGH_DESTINATION, 4'b0100, 4'b0000);
     bench.tables.set(0, ROUTER_NW, HIGH_DESTINATION, 4'b0000, 4'b0001);
@@ -1009,6 +1080,7 @@ module quad_tb;
     sinks = '{LINK_W0};
     epochs = '{1'b0};
     stream_flows(sources, sinks, epochs);
+    short_stream(LINK_S0, DOWN_DESTINATION, 24, short_flits);
 
     sources = '{CORE_NW, CORE_SE};
     sinks = '{LINK_N0, LINK_W1};
@@ -1079,6 +1151,10 @@ module quad_tb;
 
   // VC index 2, turned back onto w0 at nw in T1 and only across the nw-ne link in T0
   localparam int UTURN_SHARED_DESTINATION = 23;
+  // VC index 2, from sw across xi to s1 in T0, and onto e1 at se in T1
+  localparam int INNER_PROMOTION_DESTINATION = 26;
+  // VC index 0, across the nw-ne link from nw in T1, and onto w0 in the second repair's T0
+  localparam int LOCAL_RELOOK_DESTINATION = 18;
 
   task automatic run_fault_repair();
     packet_record first;
@@ -1091,11 +1167,15 @@ module quad_tb;
     packet_record stranded;
     packet_record open_packet;
     packet_record stalled;
+    packet_record stalled_beside;
     packet_record turned;
     packet_record relooked;
     packet_record overtaking;
     packet_record holder;
     packet_record returned [2];
+    packet_record inner_promoted;
+    packet_record local_blocker;
+    packet_record local_relooked;
     packet_record core_stream [$];
     int latency_sources [$];
     int latency_sinks [$];
@@ -1109,6 +1189,8 @@ module quad_tb;
     bench.tables.set(0, ROUTER_NW, 17, 4'b0100, 4'b0000);
     bench.tables.set(0, ROUTER_NE, 17, 4'b0000, 4'b0010);
     bench.tables.set(0, ROUTER_NW, UTURN_SHARED_DESTINATION, 4'b0100, 4'b0000);
+    bench.tables.set(0, ROUTER_SW, INNER_PROMOTION_DESTINATION, 4'b0100, 4'b0000);
+    bench.tables.set(0, ROUTER_SE, INNER_PROMOTION_DESTINATION, 4'b0000, 4'b0010);
     write_table(0);
     enable_routing();
 
@@ -1181,6 +1263,8 @@ module quad_tb;
     bench.tables.set(1, ROUTER_SW, 17, 4'b0100, 4'b0000);
     bench.tables.set(1, ROUTER_NE, 20, 4'b0100, 4'b0000);
     bench.tables.set(1, ROUTER_NW, UTURN_SHARED_DESTINATION, 4'b0000, 4'b0001);
+    bench.tables.set(1, ROUTER_SE, INNER_PROMOTION_DESTINATION, 4'b0000, 4'b0001);
+    bench.tables.set(1, ROUTER_NW, LOCAL_RELOOK_DESTINATION, 4'b0100, 4'b0000);
     apb_checked(1'b0, table_address(ROUTER_NW, 0, 0), 32'd0, value);
     apb_checked(1'b1, table_address(ROUTER_NW, 0, 0), 32'd0, value);
     write_table(1);
@@ -1255,6 +1339,15 @@ module quad_tb;
       fail($sformatf("%s should reach core se padded after s1 died", open_packet.describe()));
     end
     wait_idle(2000, 120);
+
+    // A set 0 packet on VC index 2 from w1 meets the dead s1 at se, where it arrived on xi
+    // during the drain. It is promoted onto e1 from the T1 entry that its lookup read with
+    // its own.
+    inner_promoted = bench.send_in_epoch(LINK_W1, INNER_PROMOTION_DESTINATION, 4, 1'b0);
+    wait_packet(inner_promoted, 300);
+    if (inner_promoted.state != PACKET_DELIVERED || inner_promoted.seen_sink != LINK_E1 || !inner_promoted.route.promoted) begin
+      fail($sformatf("%s was not promoted at se onto e1", inner_promoted.describe()));
+    end
     finish_drain(30);
     check_counters();
 
@@ -1293,14 +1386,25 @@ module quad_tb;
     repeat (160) @(posedge clk);
     bench.full_rate();
     wait_idle(2000);
+
+    // e1 alternates between n1 and its own link on one VC, behind both held outputs, so that
+    // its route queue at se wraps with heads for two output ports
+    bench.receivers[LINK_N1].hold = 1'b1;
+    bench.receivers[LINK_E1].hold = 1'b1;
+    for (int index = 0; index < 40; index++) begin
+      void'(bench.send(LINK_E1, (index % 2 == 0) ? destination_of(LINK_N1, 0) : 13, 1));
+    end
+    repeat (100) @(posedge clk);
+    bench.full_rate();
+    wait_idle(2000);
     check_counters();
 
     note("fault under full load");
-    // A second fault under full load on set 1, with a long s0 packet stalled across the sw-se
-    // link, then the repair back to set 0. Its flits still at sw are dropped there. A set 1
-    // head that waits at sw for the dead link is promoted onto w1. During the drain a set 1
-    // head from n1 is promoted at ne onto the e0 VC that a stream from core ne holds, and
-    // must not wait for the end of the stream.
+    // A second fault under full load on set 1, with two long s0 packets on VC indices 0 and 1
+    // stalled across the sw-se link, then the repair back to set 0. Their flits still at sw
+    // are dropped there. A set 1 head that waits at sw for the dead link is promoted onto w1.
+    // During the drain a set 1 head from n1 is promoted at ne onto the e0 VC that a stream
+    // from core ne holds, and must not wait for the end of the stream.
     // Core sw sends a packet to n0 and one to core ne behind it on the same VC, while a long
     // packet from w1 holds the output VC toward n0 until after the fault. The second is taken
     // from the route queue when the first leaves, waits for the dead sw-se link and is looked
@@ -1309,18 +1413,24 @@ module quad_tb;
     bench.receivers[LINK_E1].hold = 1'b1;
     bench.receivers[LINK_N0].hold = 1'b1;
     stalled = bench.send(LINK_S0, destination_of(LINK_E1, 0), 63);
+    stalled_beside = bench.send(LINK_S0, 13, 63);
     void'(bench.send(LINK_W1, destination_of(LINK_N0, 0), 50));
     repeat (40) @(posedge clk);
     void'(bench.send(CORE_SW, destination_of(LINK_N0, 0), 1));
     relooked = bench.send(CORE_SW, destination_of(CORE_NE, 0), 1);
+    // The same at nw, where the packet behind waits for the dead nw-ne link and its repaired
+    // entry promotes it onto w0. The next destination in its table word is unreachable, so a
+    // lookup of the wrong entry at the advance discards it.
+    local_blocker = bench.send(CORE_NW, destination_of(LINK_N0, 0), 1);
+    local_relooked = bench.send(CORE_NW, LOCAL_RELOOK_DESTINATION, 1);
     repeat (20) @(posedge clk);
     bench.random_choices(4'b0001, 1'b0, -1, 12);
     bench.stream_min_length = 5;
     bench.stream_max_length = 12;
     bench.streams(STREAM_RANDOM);
     repeat (150) @(posedge clk);
-    if (stalled.state != PACKET_RECEIVING) begin
-      fail($sformatf("%s should be open at e1", stalled.describe()));
+    if (stalled.state != PACKET_RECEIVING || stalled_beside.state != PACKET_RECEIVING) begin
+      fail($sformatf("%s and %s should be open at e1", stalled.describe(), stalled_beside.describe()));
     end
     fault(10);
     repeat (20) @(posedge clk);
@@ -1329,8 +1439,9 @@ module quad_tb;
     repeat (80) @(posedge clk);
     bench.streams(STREAM_OFF);
     wait_quiet(150, 4000);
-    if (stalled.state != PACKET_ABORTED) begin
-      fail($sformatf("%s should end with an abort flit after the sw-se link died under it", stalled.describe()));
+    if (stalled.state != PACKET_ABORTED || stalled_beside.state != PACKET_ABORTED) begin
+      fail($sformatf("%s and %s should end with an abort flit after the sw-se link died under them", stalled.describe(),
+                     stalled_beside.describe()));
     end
     turned = bench.send(LINK_N0, 17, 4);
 
@@ -1339,6 +1450,7 @@ module quad_tb;
     fault_tables(0);
     bench.tables.set(0, ROUTER_SW, 17, 4'b0000, 4'b0001);
     bench.tables.set(0, ROUTER_NE, 20, 4'b0000, 4'b0001);
+    bench.tables.set(0, ROUTER_NW, LOCAL_RELOOK_DESTINATION, 4'b0000, 4'b0001);
     write_table(0);
     advance();
     for (int core = 0; core < CORES; core++) begin
@@ -1355,6 +1467,9 @@ module quad_tb;
     end
     if (relooked.state != PACKET_DISCARDED) begin
       fail($sformatf("%s was not discarded at its promotion", relooked.describe()));
+    end
+    if (local_blocker.state != PACKET_DELIVERED || local_relooked.state != PACKET_DELIVERED || local_relooked.seen_sink != LINK_W0) begin
+      fail($sformatf("%s was not promoted at nw onto w0", local_relooked.describe()));
     end
     if (overtaking.state != PACKET_DELIVERED || overtaking.head_out_cycle > core_stream[19].head_out_cycle) begin
       fail($sformatf("%s left e0 in cycle %0d, after the last packet of the stream from core ne", overtaking.describe(), overtaking.head_out_cycle));
@@ -1865,6 +1980,19 @@ module quad_tb;
         fail($sformatf("fill: n0 VC %0d holds %0d flits with %0d credits left, expected %0d and 0", vc_queue, held,
                        bench.senders[LINK_N0].credits[vc_queue], queue_depth(vc_queue)));
       end
+    end
+    bench.receivers[LINK_W0].hold = 1'b0;
+    wait_idle(2000);
+
+    // Core nw writes more two-word packets than its injection queue holds toward a held w0,
+    // so that the queue's packet records wrap.
+    bench.receivers[LINK_W0].hold = 1'b1;
+    for (int index = 0; index < 96; index++) begin
+      void'(bench.send(CORE_NW, 12, 1));
+    end
+    repeat (300) @(posedge clk);
+    if (bench.injectors[CORE_NW - LINKS].pending() == 0) begin
+      fail("fill: core nw wrote 96 packets toward a held w0 without being stopped");
     end
     bench.receivers[LINK_W0].hold = 1'b0;
     wait_idle(2000);
