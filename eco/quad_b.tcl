@@ -22,9 +22,12 @@ read_sdc $::env(ECO_SDC)
 # Only the nets that the ECO changes are routed again, and most of them run over 100 um. On the whole
 # layer range about a quarter of the long ones ran on M2 for much of their length, at 46 ohm/um
 # against 12 on M6 and M7, so the changed nets are routed globally on M4 to M7. The detailed route
-# keeps M2 for the pins on M1.
+# keeps M2 for the pins on M1. The global route holds back a tenth of each layer, not a quarter: every
+# moved net crosses the horizontal arm's mouth, which a quarter left 1,846 tracks short, and with
+# revision A's wires held the detailed router then took ten nets round by the south edge, up to 390 um
+# between repeaters 127 um apart and over the slew limit.
 set_routing_layers -signal M4-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M7 0.10
 
 proc microns {value} {
   return [expr {$value / double($::dbu)}]

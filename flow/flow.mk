@@ -290,7 +290,7 @@ routed-pictures: router-final quad-final quad-b
 	  PICTURE_PNG=$(quad_work)/quad_routed.png PICTURE_WIDTH=1500 $(picture)
 	$(reduce) $(quad_work)/quad_routed.png doc/images/quad_routed.png
 	PICTURE_LEFS="$(check_lefs) $(router_work)/views/router.lef" PICTURE_DEF=$(quad_b_results)/6_final.def \
-	  PICTURE_PNG=$(quad_b_work)/quad_b_east.png PICTURE_WIDTH=2400 PICTURE_AREA="150 155 359.424 205" \
+	  PICTURE_PNG=$(quad_b_work)/quad_b_east.png PICTURE_WIDTH=2400 PICTURE_AREA="150 40 359.424 205" \
 	  PICTURE_HIGHLIGHT="eco_repeater_*" $(picture)
 	convert -resize 1200x -colors 64 -strip $(quad_b_work)/quad_b_east.png doc/images/quad_b_east.png
 

@@ -10,11 +10,12 @@ paths by resizing. The ECO itself took under a minute, and the flow's final
 stage and GDS two more.
 
 Runs quad-b-02 to quad-b-04 repeated the ECO on revision A's layout of
-quad-11, and runs quad-b-05 to quad-b-07 on quad-12. Run quad-b-07 is the
-final build: ``make quad-b`` builds its DEF by default since 01d953a
-(section Repair margins), and its whole sign-off passed (run record
-Revision B sign-off run). The results give quad-b-06's figures beside
-quad-b-07's, with a row for each earlier build.
+quad-11, and runs quad-b-05 to quad-b-09 on quad-12. Run quad-b-09 is the
+final build, which ``make quad-b`` builds (section Wiring held and
+repeaters planned). Quad-b-07 was the final build of release 1.0 (section
+Repair margins), and its whole sign-off passed (run record Revision B
+sign-off run). The results give quad-b-06's figures beside quad-b-07's,
+with a row for each earlier build.
 
 Gate at the old pins
 --------------------
@@ -693,12 +694,13 @@ correlation asks for. This stays listed (README, Open).
 Routed east edge
 ----------------
 
-``make routed-pictures`` draws a window of the final build (x 150 to
-359.4 um, y 155 to 205 um): the east edge with the moved pins on the right,
-the horizontal arm with the moved nets on M4 and M6, and its mouth beside
-the vertical arm on the left, with the ECO's 260 repeaters highlighted.
-They stand at the mouth and, after legalisation, partly west of it in the
-vertical arm (100 of 260, floorplan document, section Revision B).
+``make routed-pictures`` draws a window of the final build, quad-b-09
+(x 150 to 359.4 um, y 40 to 205 um): the east edge with the moved pins on
+the right, the horizontal arm with the moved nets on M4 and M6, its mouth,
+and the east half of the vertical arm on the left, with the ECO's 491
+repeaters highlighted. They stand in the horizontal arm east of its mouth
+and in the vertical arm where their nets run south (section Wiring held and
+repeaters planned).
 
 .. image:: ../doc/images/quad_b_east.png
    :alt: Revision B's routed east edge and horizontal arm, ECO repeaters highlighted
@@ -754,16 +756,19 @@ repair passes around the new wires; four of them are clock nets
 connections the frozen check holds. This is more than the change needs and
 stays listed (README, Open).
 
-Wiring held and repeaters planned (quad-b-08)
----------------------------------------------
+Wiring held and repeaters planned (quad-b-08, quad-b-09)
+--------------------------------------------------------
 
-Run quad-b-08 builds revision B again on quad-12 with the ECO of 0ad9f72,
-which makes three changes at their causes: it holds revision A's wiring
+Runs quad-b-08 and quad-b-09 build revision B again on quad-12 with an ECO
+that makes three changes at their causes: it holds revision A's wiring
 through the detailed route, it places the repeaters of the moved nets at a
 derived spacing along their paths, and it routes the control nets first
-and at twice the spacing. The edit, the repair rounds and their margins are
-those of quad-b-07. ``make quad-b`` built it twice at 4 threads with the
-same DEF, in 132 s and 142 s.
+and at twice the spacing. Quad-b-08 is the ECO of 0ad9f72. Its whole
+sign-off failed on slew (section Detours at the arm's mouth), and
+quad-b-09, which lets the global route use more of each layer, is the final
+build. The edit, the repair rounds and their margins are those of
+quad-b-07. ``make quad-b`` built quad-b-08 twice at 4 threads with the same
+DEF, in 132 s and 142 s, and quad-b-09 in 133 s.
 
 Wiring held
 ~~~~~~~~~~~
@@ -783,21 +788,22 @@ included. A signal net in a violation of a round would be left to the
 router in the next; none was.
 
 Two further causes came to light only in the flat timing of the trials.
-The incremental global route drops the wires of some nets that no edit
-touches, and ``clknet_leaf_77_clock_top`` was then wired anew with one via
-moved at a flop's clock pin. The ECO now copies every net's wiring before
-its first edit and gives the copy back to each net that it does not route
-again, 37,418 nets. Held as special wiring, a clock net also loses the
-double spacing of its non-default rule ``CTS_NDR_0``, and the moved nets
-took the tracks next to the tree's wires: ``clknet_leaf_0_clock_top`` grew
-from 22.3 fF to 33.3 fF, and the flat insertion delay at SS from 569.7 ps
-to 604.4 ps with 72.2 ps of skew. Each held wire of a net with that rule on
-M4 to M7 is now flanked by blockages as wide as the rule's spacing for the
-route (8,728 of them), which the router reaches with wires but does not
-cross. Violations against these blockages are not counted for the next
-round, since the blockages go once the route ends. On M2 and M3 the tree's
-wires reach their pins, where other wires already lie within the rule's
-spacing.
+The incremental global route re-routes nets around its congestion together
+with the changed ones and drops their wires, and
+``clknet_leaf_77_clock_top`` was then wired anew with one via moved at a
+flop's clock pin. The ECO now copies every net's wiring before its first
+edit and gives the copy back to each net that it does not route again,
+37,422 nets in quad-b-09. Held as special wiring, a clock net also loses
+the double spacing of its non-default rule ``CTS_NDR_0``, and the moved
+nets took the tracks next to the tree's wires: in a build without the
+blockages below, ``clknet_leaf_0_clock_top`` grew from 22.3 fF to 33.3 fF,
+and the flat insertion delay at SS from 569.7 ps to 604.4 ps with 72.2 ps
+of skew. Each held wire of a net with that rule on M4 to M7 is now flanked
+by blockages as wide as the rule's spacing for the route (8,728 of them),
+which the router reaches with wires but does not cross. Violations against
+these blockages are not counted for the next round, since the blockages go
+once the route ends. On M2 and M3 the tree's wires reach their pins, where
+other wires already lie within the rule's spacing.
 
 ``scripts/eco_net_changes.py`` now takes the list of the nets that the ECO
 left to the router, each with its cause, and ``make eco-count`` fails on a
@@ -813,31 +819,31 @@ On the builds::
   quad-b-07: nets changed: 1438; on the core_se_* pins 260, reaching a changed cell 796, neither 382
     neither, no cause: 382
   clock nets changed: 7 _11679_ _11680_ clknet_2_1__f__11479_ clknet_leaf_1_clock_top clknet_leaf_3__11681_ clknet_leaf_77_clock_top clock_branch_u_router_se
-  quad-b-08: nets changed: 1323; on the core_se_* pins 260, reaching a changed cell 1036, neither 27
-    neither, crosses a cell placed anew: 27
+  quad-b-09: nets changed: 1308; on the core_se_* pins 260, reaching a changed cell 1026, neither 22
+    neither, crosses a cell placed anew: 22
   clock nets changed: 0
   PASS clock nets re-wired: 0 against at most 0
-  PASS nets re-wired beyond the change: 27 against at most 50, 0 without a cause
+  PASS nets re-wired beyond the change: 22 against at most 50, 0 without a cause
+
+Quad-b-08 re-wired 27 nets beyond the change, all across cells placed
+anew, and no clock net.
 
 Clock tree
 ~~~~~~~~~~
 
-With the tree's wiring unchanged, ``make targets-b`` reads 572.9 ps of
-insertion and 40.7 ps of skew at SS, against 569.7 ps and 38.7 ps on
-quad-12 and 573.9 ps and 42.3 ps on quad-b-07. The NW and SW routers'
-registers arrive within 0.1 ps of quad-12's, the NE and SE routers' 1.5 ps
-later, and the top's latest register 3.2 ps later. Compared net by net in
-the extractions of ``make targets`` and ``make targets-b``, the clock nets
-that gained most are leaves and branches without a non-default rule, beside
-which the router may take the next track.
-``clknet_leaf_71_clock_top`` went from 10.6 fF to 14.5 fF: the moved output
-nets ``net5223`` (from ``_20469_`` to ``eco_repeater_203``, 1.8 fF),
-``net5212`` and ``net5236`` and the input net ``net3531`` run on the next M7
-track, 64 nm from its wires between y 24.8 and 72.1 um.
-``clknet_leaf_5__11687_`` gained 2.7 fF from ``eco_net_43`` and
-``eco_net_121``, and ``clock_branch_u_router_se``, the branch to the SE
-router's clock pin, 1.6 fF from ``eco_net_199``, ``eco_net_343`` and
-``eco_net_127``. These are the causes of the difference left.
+With the tree's wiring unchanged, ``make targets-b`` reads 573.1 ps of
+insertion and 41.5 ps of skew at SS on quad-b-09, against 569.7 ps and
+38.7 ps on quad-12 and 573.9 ps and 42.3 ps on quad-b-07. The routers'
+registers arrive within 1.2 ps of quad-12's (the SE router's latest), and
+the top's latest register 3.4 ps later. Compared net by net in the
+extractions of ``make targets`` and ``make targets-b``, the clock nets that
+gained most are leaves without a non-default rule, beside which the router
+may take the next track. ``clknet_leaf_20_clock_top`` went from 8.3 fF to
+11.4 fF, 2.4 fF of it from ``eco_net_417`` and the rest from ``eco_net_121``
+and ``eco_net_35``, and ``clknet_leaf_71_clock_top`` from 10.6 fF to
+13.8 fF, from the moved nets ``net3467``, ``net3444``, ``net5211`` and
+``net5236``, which run on the next M7 track. These are the causes of the
+difference left.
 
 Repeaters along the moved nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -870,21 +876,46 @@ control ports now take twice the spacing on M2 to M7 and go first in the
 detailed route (the layout tool's option, through the hook in tools/):
 routed first, they take the free tracks on M6 and M7 and keep their
 neighbours away. With both, every moved path meets its margin on the
-routed layout's extraction, the two paths that missed included, and the
-repair on the extraction gave five cells their SLVT twins (the register
-``word_data[4]``, ``rebuffer7460``, ``load_slew11016`` and two
-repeaters).
+routed layout's extraction, the two paths that missed included. In
+quad-b-09 the repair on the extraction gave 17 cells their SLVT twins,
+from +1.8 ps to +40.6 ps on the worst moved path.
 
-.. list-table:: Quad-b-07 and quad-b-08
+Detours at the arm's mouth
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B's whole sign-off on quad-b-08 (15 jobs, 2,487 s) passed every
+check but one::
+
+  FAIL  electrical   7 of 13 items passed, 184 s
+        fail slew/func/SS: 6 pins over; worst eco_repeater_120/A 0.3477 ns (at most 0.32), eco_repeater_112/A 0.3339 ns (at most 0.32)
+  SIGNOFF FAIL quad_b (not signed off): 30 passed; failed: electrical; not applicable: antenna, rebuilt, faults
+
+``eco_net_121``, from ``eco_repeater_121`` in the vertical arm at
+(185.8, 121.5) um to ``eco_repeater_120`` in the horizontal arm at
+(249.0, 182.8) um, ran 388 um: down the vertical arm on M7 to the south
+edge, east along it on M6 and up over the SE router on M7. Ten
+``core_se_ej_data`` nets between their two repeaters ran so, 373 to 390 um
+for repeaters 115 to 127 um apart. Every moved net crosses the horizontal
+arm's mouth, and the global route, holding back a quarter of each layer,
+left its last incremental update 1,846 tracks over that capacity, with the
+gcells most over it at x 200 to 203 um. With revision A's wires held, the
+detailed router could not make room there and followed the global route
+round the congestion. The arm has free tracks (quad-b-08 used 281 of its
+421 tracks on M4 and M6, floorplan document, section Revision B), so
+quad-b-09 holds back a tenth. Its last
+incremental update leaves 426 tracks over, and no net that the ECO routes
+is longer than 191 um.
+
+.. list-table:: Quad-b-07 and quad-b-09
    :header-rows: 1
 
    * - Figure
      - quad-b-07
-     - quad-b-08
+     - quad-b-09
      - Source
    * - Nets re-wired beyond the change
      - 382, no cause
-     - 27, across cells placed anew
+     - 22, across cells placed anew
      - ``make eco-count``
    * - Clock nets re-wired
      - 7
@@ -892,7 +923,7 @@ repeaters).
      - ``make eco-count``
    * - Insertion and skew at SS (quad-12: 569.7 ps, 38.7 ps)
      - 573.9 ps, 42.3 ps
-     - 572.9 ps, 40.7 ps
+     - 573.1 ps, 41.5 ps
      - ``make targets-b``
    * - ECO repeaters west of the horizontal arm's mouth
      - 100 of 260
@@ -900,33 +931,36 @@ repeaters).
      - the DEF, and the ECO's log
    * - ``core_se_inj_valid`` to ``entries[7]`` and ``entries[6]``, margin 30 ps
      - +19.2 ps, +24.6 ps
-     - +41.6 ps, +47.1 ps
+     - +54.3 ps, +59.8 ps
      - final checks' extraction (``eco/moved_paths.tcl``)
-   * - Worst moved path from an input, to an output
+   * - Worst moved path from an input (margin 30 ps), to an output (55 ps)
      - +19.2 ps, +71.6 ps
-     - +41.6 ps, +70.0 ps
+     - +40.5 ps, +64.0 ps
      - final checks' extraction
    * - Setup and hold of the quad, final checks
      - +9.4 ps, +8.7 ps
-     - +17.4 ps, +8.9 ps
+     - +17.7 ps, +8.3 ps
      - ``make quad-b-checks``
    * - Setup and hold, flat with the four routers
      - +8.8 ps, +6.6 ps
-     - +21.2 ps, +6.6 ps
+     - +10.0 ps, +6.6 ps
      - ``make targets-b``
    * - Added, moved, resized instances of the top (limit 988 added or moved)
      - 260, 351, 621
-     - 491, 352, 626
+     - 491, 351, 624
      - ``make eco-count``
    * - SLVT share of the top
      - 4.55 %
      - 4.65 %
      - ``make targets-b``
 
-The 352 moved cells are the 260 port buffers, the 27 buffers from the old
-pins and 65 resized cells that the legaliser shifted. With 843 added or
-moved, 2.56 % of the top's instances, the change stays under the 988 that
-3 % allows.
+The 351 moved cells are the 260 port buffers, the 27 buffers from the old
+pins and 64 resized cells that the legaliser shifted. With 842 added or
+moved, 2.55 % of the top's instances, the change stays under the 988 that
+3 % allows. The flat timing's worst path in quad-b-09 is the moved output
+``core_se_ej_data[45]`` at +10.0 ps, which reads +64.0 ps on the final
+checks' extraction: the output margin of 55 ps covers that gap, as derived
+in section Repair margins.
 
 Worst endpoint, again
 ~~~~~~~~~~~~~~~~~~~~~
@@ -934,9 +968,7 @@ Worst endpoint, again
 The loss at ``u_ni_sw.u_inject.entries[6]`` came from the moved nets' M7
 wires beside ``net3698``, the net of ``core_sw_inj_valid``'s port buffer.
 The ECO blocks the M7 tracks next to that net's 81.2 um on M7 while it
-routes, and holds its wiring. Its extracted load is 10.32 fF on quad-b-08,
-against 10.24 fF on quad-12 and 12.83 fF on quad-b-07. The final checks'
-worst setup endpoint on quad-b-08 is ``u_ni_sw.u_inject.entries[7]`` at
-+17.4 ps with both corners loaded, and the flat timing's worst path, +21.2
-ps, ends at ``scan_out[26]``, against +23.7 ps for revision B's budgets on
-quad-12.
+routes, and holds its wiring. Its extracted load is 10.24 fF on quad-b-09,
+as on quad-12, against 12.83 fF on quad-b-07. The final checks' worst setup
+endpoint on quad-b-09 is ``flit_out_w1_data[102]`` at +17.7 ps with both
+corners loaded.
