@@ -68,7 +68,7 @@ eco_count = python3 scripts/eco_count.py --lef $(check_lefs) build/router/views/
 
 # Revision A's nets keep their wiring. No clock net may be re-wired, and of the nets that touch no
 # moved pin and no added, moved or reshaped cell at most 50, each one that the ECO left to the router
-# with its cause. Build quad-b-08 re-wires 27 such nets, all across cells placed anew, where quad-b-07
+# with its cause. Build quad-b-09 re-wires 22 such nets, all across cells placed anew, where quad-b-07
 # re-wired 382 and seven clock nets before the ECO held the wiring (run record Revision B ECO, section
 # Wiring held).
 eco_net_changes = python3 scripts/eco_net_changes.py --port core_se_ --clock-limit 0 --rest-limit 50
