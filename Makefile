@@ -128,16 +128,30 @@ ci:
 # so nothing may stand open, and without --record, so that its record check holds the run's figures
 # to runs/signoff.csv: the release reproduces the recorded runs or fails. The flows' thread counts
 # stay pinned (FLOW_CORES, ECO_THREADS), so that the layouts repeat exactly.
-# Steps that don't depend on each other run side by side, in two stages: the router's sign-off beside
-# the quad's flow and revision B's ECO, which read only the router's views; then the quad's and
-# revision B's sign-offs together, which both need the router's run for their level check, with
-# the cores split between them (SIGNOFF_PAIR_JOBS each). Each side writes its own log, and the
-# next stage starts once both sides have ended. The pair at 8 jobs each peaked at 40.9 GB of the
-# build machine's 47 GB (run record Revision B sign-off run, section Side by side with revision A);
-# give SIGNOFF_PAIR_JOBS fewer jobs on a machine with less memory.
+# Steps that don't depend on each other run side by side: the router's sign-off beside the quad's
+# flow and revision B's ECO, which read only the router's views; then the quad's and revision B's
+# sign-offs, which both need the router's run for their level check. Each side writes its own log, and
+# the next stage starts once both sides have ended.
+#
+# The third stage is planned from the machine's memory as well as its cores. Its two sign-offs run
+# side by side at SIGNOFF_PAIR_JOBS each only where the sum of their own peaks at that job count and
+# SIGNOFF_HEADROOM_GB for the rest of the machine fit MEM_TOTAL_KB (MemTotal unless given); otherwise
+# one after the other at SIGNOFF_JOBS each, which needs the larger of their peaks alone at that count.
+# A peak is a sign-off's whole process tree, sampled every 5 s by scripts/mem_sample.py (run record
+# Release 1.0, section Memory of the third stage). At 8 jobs each, side by side, the quad's peaked at
+# 25.5 GB and revision B's at 24.7 GB, each while its mutants check ran, and the pair needs their sum
+# where those checks meet, as they did when one of release 1.0's runs was killed at 47.8 GB. Alone at
+# 15 jobs, revision B's peaked at 30.1 GB and the quad's at SIGNOFF_ALONE_PEAK_GB. On the 47 GB build
+# machine the pair does not fit, so its sign-offs run one after the other.
 RELEASE_DIR := build/release
 SIGNOFF_JOBS ?= $(shell nproc)
 SIGNOFF_PAIR_JOBS ?= $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
+MEM_TOTAL_KB ?= $(shell awk '/^MemTotal:/ { print $$2 }' /proc/meminfo)
+SIGNOFF_PAIR_PEAK_GB := 50.2
+SIGNOFF_ALONE_PEAK_GB := 30.1
+SIGNOFF_HEADROOM_GB := 4
+SIGNOFF_PLAN := $(shell awk -v total=$(MEM_TOTAL_KB) -v pair=$(SIGNOFF_PAIR_PEAK_GB) -v headroom=$(SIGNOFF_HEADROOM_GB) \
+  'BEGIN { print (pair + headroom <= total / 1048576 ? "pair" : "sequence") }')
 release_verdicts = $(RELEASE_DIR)/verdicts.txt
 
 # The steps reach make through a variable, so that make -n lists them without dry runs of the flow.
@@ -152,24 +166,42 @@ release_signoff = start=$$(date +%s); \
   case "$$line" in "SIGNOFF PASS "*|"SIGNOFF PASS") verdict=PASS;; *) verdict=FAIL;; esac; \
   echo "signoff $(1): $$verdict ($$line; $$(( $$(date +%s) - start )) s, $(2) jobs)" | tee -a $(release_verdicts)
 
+signoff_fits = $(shell awk -v total=$(MEM_TOTAL_KB) -v peak=$(1) -v headroom=$(SIGNOFF_HEADROOM_GB) \
+  'BEGIN { print (peak + headroom <= total / 1048576 ? "fits" : "does not fit") }')
+
+signoff-plan:
+	@echo "stage 3 plan: $(SIGNOFF_PLAN); MemTotal $(MEM_TOTAL_KB) kB; the pair at $(SIGNOFF_PAIR_JOBS) jobs each," \
+	  "$(SIGNOFF_PAIR_PEAK_GB) GB with $(SIGNOFF_HEADROOM_GB) GB headroom, $(call signoff_fits,$(SIGNOFF_PAIR_PEAK_GB));" \
+	  "one at a time at $(SIGNOFF_JOBS) jobs, $(SIGNOFF_ALONE_PEAK_GB) GB, $(call signoff_fits,$(SIGNOFF_ALONE_PEAK_GB))"
+
+# Memory in use by the sign-offs is sampled through the second and third stages.
 signoff:
 	rm -rf $(RELEASE_DIR)
 	mkdir -p $(RELEASE_DIR)
 	echo "release of $$(git rev-parse HEAD 2> /dev/null || echo 'an unknown commit'), SIGNOFF_JOBS = $(SIGNOFF_JOBS)," \
 	  "SIGNOFF_PAIR_JOBS = $(SIGNOFF_PAIR_JOBS), FLOW_CORES = $(FLOW_CORES), ECO_THREADS = $(ECO_THREADS)," \
 	  "started $$(date -u +%FT%TZ)" | tee $(RELEASE_DIR)/settings.txt
+	$(MAKE) --no-print-directory signoff-plan | tee -a $(RELEASE_DIR)/settings.txt
 	stage=$$(date +%s); $(call release_make,router-views); \
 	echo "stage 1: $$(( $$(date +%s) - stage )) s" | tee -a $(RELEASE_DIR)/stages.txt
+	python3 scripts/mem_sample.py --out $(RELEASE_DIR)/memory.txt & sampler=$$!; \
 	stage=$$(date +%s); \
-	{ $(call release_signoff,router,$(SIGNOFF_JOBS)); } & \
-	{ $(call release_make,quad-final); $(call release_make,quad-b); } & \
-	wait; \
-	echo "stage 2: $$(( $$(date +%s) - stage )) s" | tee -a $(RELEASE_DIR)/stages.txt
+	{ $(call release_signoff,router,$(SIGNOFF_JOBS)); } & first=$$!; \
+	{ $(call release_make,quad-final); $(call release_make,quad-b); } & second=$$!; \
+	wait $$first $$second; \
+	echo "stage 2: $$(( $$(date +%s) - stage )) s" | tee -a $(RELEASE_DIR)/stages.txt; \
 	stage=$$(date +%s); \
-	{ $(call release_signoff,quad,$(SIGNOFF_PAIR_JOBS)); } & \
-	{ $(call release_signoff,quad_b,$(SIGNOFF_PAIR_JOBS)); } & \
-	wait; \
-	echo "stage 3: $$(( $$(date +%s) - stage )) s" | tee -a $(RELEASE_DIR)/stages.txt
+	if [ "$(SIGNOFF_PLAN)" = pair ]; then \
+	  { $(call release_signoff,quad,$(SIGNOFF_PAIR_JOBS)); } & first=$$!; \
+	  { $(call release_signoff,quad_b,$(SIGNOFF_PAIR_JOBS)); } & second=$$!; \
+	  wait $$first $$second; \
+	else \
+	  $(call release_signoff,quad,$(SIGNOFF_JOBS)); \
+	  $(call release_signoff,quad_b,$(SIGNOFF_JOBS)); \
+	fi; \
+	echo "stage 3 ($(SIGNOFF_PLAN)): $$(( $$(date +%s) - stage )) s" | tee -a $(RELEASE_DIR)/stages.txt; \
+	kill $$sampler; wait $$sampler; \
+	python3 scripts/mem_sample.py --summary $(RELEASE_DIR)/memory.txt | tee $(RELEASE_DIR)/memory_summary.txt
 	stage=$$(date +%s); \
 	$(call release_make,targets); \
 	$(call release_make,targets-b); \
@@ -180,4 +212,4 @@ signoff:
 	@cat $(release_verdicts)
 	@! grep -v '^[^:]*: PASS' $(release_verdicts) > /dev/null
 
-.PHONY: signoff
+.PHONY: signoff signoff-plan

@@ -137,20 +137,22 @@ the README's, which come from the recorded runs.
 
 No figure differs, so no difference needs explaining.
 
-Tag
----
+Release commit
+--------------
 
-``v1.0`` is the commit that adds this record and the README's release
-section to 0768dd4. It changes documents only: the code, constraints,
-scripts and limits that the release run built and checked are those of
-0768dd4.
+Release 1.0 is commit d8701fe, which adds this record and the README's
+release section to 0768dd4. It changes documents only: the code,
+constraints, scripts and limits that the release run built and checked are
+those of 0768dd4. A tag ``v1.0`` was made on it in the project's own
+checkout, but tags do not reach the landed repository, where only the
+branch lands, so releases are named by their commits.
 
-Run again on the tagged commit
-------------------------------
+Run again on the release commit
+-------------------------------
 
 The machine was replaced after the first run, and ``make signoff`` was run
-again, the same way, on a fresh clone of d8701fe, the commit tagged
-``v1.0``: 15 cores, 47 GB, nothing else running. It started at
+again, the same way, on a fresh clone of d8701fe, the release commit:
+15 cores, 47 GB, nothing else running. It started at
 2026-12-22T21:30:19Z and exited 0 after 6,870 s (1 h 55 min)::
 
   release of d8701feafa2316da3b55fce01dfc68404cf8873c, SIGNOFF_JOBS = 15, SIGNOFF_PAIR_JOBS = 8, FLOW_CORES = 8, ECO_THREADS = 4, started 2026-12-22T21:30:19Z
@@ -193,6 +195,89 @@ The router's views come from one session a corner, so that the fast view
 does not take the slow corner's delays: in this run the first clock-to-
 output arc of ``router_fast.lib`` starts at 239 ps against 417 ps in
 ``router_slow.lib`` (304 ps typical).
+
+Third run, stopped by memory
+----------------------------
+
+A third ``make signoff`` on a fresh clone of d8701fe, run the same way on
+a 15-core, 47 GB machine with nothing else running, exited non-zero.
+Stages 1 and 2 passed, the router's sign-off with ``SIGNOFF PASS`` and 29
+checks, the lock compared, in 2,226 s. In stage 3, 681 s in, with the
+quad's and revision B's sign-offs at 8 jobs each, the kernel's
+out-of-memory killer ended revision B's sign-off process just after its
+bench check. At that moment 47.8 GB was resident: the two sign-off
+processes 21.0 GB together (11.6 GB the one ended), Yosys 12.8 GB in three
+processes, OpenROAD 10.5 GB in six, the C++ compiler 2.3 GB and Verilator
+1.2 GB. The quad's sign-off went on and passed (30 checks, 2,604 s), and
+``make targets-b`` then failed, as it should, on the missing report of
+revision B's run. Run alone afterwards at 15 jobs, revision B's sign-off
+passed (``SIGNOFF PASS``, 31 checks with the lock compared, 1,495 s), and
+``make targets-b`` passed on it. Every figure of the README's table came
+out the same in these runs. The run's own logs are not kept in this
+project, and the figures above are those read from its verdicts, its kernel
+log and its process list at the kill.
+
+Release 1.0 therefore passed twice and failed once on the same kind of
+machine: the 45.3 GB peak of the first run was the margin that ran out.
+
+Memory of the third stage
+-------------------------
+
+``scripts/mem_sample.py`` samples, every 5 s, the resident memory of each
+running sign-off over its whole process tree, split by the check that each
+process belongs to (the folder under the run's ``--out`` that its command
+line or working folder names), and the machine's memory in use. It was run
+beside the pair as release 1.0 runs it, ``signoff run signoff/quad.toml``
+and ``signoff/quad_b.toml`` with ``--release`` at 8 jobs each, from
+02:37 to 03:48 on 2026-12-23 on the tree of 324d449, while trial runs of
+the ECO at 4 threads and bench runs at 4 jobs shared the machine. Both
+passed, in 4,198 s and 4,239 s (the quad 30 checks, revision B 31). The
+layout of revision B was rebuilt while its run read it, so that run counts
+here for its memory only. Its summary::
+
+  peak quad: 25.5 GB at 03:21:45 (mutants 12.6, signoff 10.8, drc 2.0)
+  peak quad_b: 24.7 GB at 02:47:37 (mutants 9.9, signoff 8.5, routing 4.1, timing 2.0)
+  peak together: 41.5 GB at 02:53:08 (quad 20.2 GB: mutants 8.5, signoff 8.4, timing 2.1, ir 1.2; quad_b 21.2 GB: signoff 11.5, routing 7.7, timing 2.1, gatesim 0.0)
+  peak machine: 43.3 GB in use at 02:53:08
+
+Each sign-off peaks while its mutants check runs (9.9 to 12.6 GB in its
+processes) beside the sign-off process itself (8.5 to 11.6 GB).
+Where the two runs' mutants checks meet, as in the third run, the pair
+needs the sum of its peaks, 50.2 GB, more than the machine's 47.2 GB
+(MemTotal 49,490,104 kB). Where they miss each other, it needs 41 to 45 GB,
+as in the other runs (40.9 GB by hand at f0643ac, 45.3 GB and 41.0 GB in the
+two passing release runs, 43.3 GB here). Which happens depends on the
+times of the checks before, which vary by minutes between runs.
+
+The release now plans the third stage from these figures (Makefile,
+section release). The pair runs side by side at ``SIGNOFF_PAIR_JOBS`` each
+only where the sum of its peaks at that job count, 50.2 GB, and a headroom
+of 4 GB for the rest of the machine fit ``MEM_TOTAL_KB`` (MemTotal unless
+given). Otherwise the two sign-offs run one after the other at
+``SIGNOFF_JOBS`` each, which needs the larger of their peaks alone at that
+count. ``make signoff-plan`` prints the
+plan and its figures, and the release writes them to
+``build/release/settings.txt``. On the build machine::
+
+  stage 3 plan: sequence; MemTotal 49490104 kB; the pair at 8 jobs each, 50.2 GB with 4 GB headroom, does not fit; one at a time at 15 jobs, 30.1 GB, fits
+
+and with a memory figure that stands in for a larger machine
+(``make signoff-plan MEM_TOTAL_KB=100000000``)::
+
+  stage 3 plan: pair; MemTotal 100000000 kB; the pair at 8 jobs each, 50.2 GB with 4 GB headroom, fits; one at a time at 15 jobs, 30.1 GB, fits
+
+and ``make -n signoff`` with that figure lists the side-by-side branch of
+stage 3 (``if [ "pair" = pair ]``), and without it the other
+(``if [ "sequence" = pair ]``).
+
+The release also samples memory through its second and third stages and
+writes the summary to ``build/release/memory_summary.txt``.
+
+Alone at 15 jobs, revision B's sign-off on quad-b-08 (2,487 s, sampled the
+same way) peaked at 30.1 GB, again while its mutants check ran::
+
+  peak quad_b: 30.1 GB at 03:58:39 (mutants 11.2, signoff 8.3, routing 7.7, timing 2.0, power 0.9)
+
 
 What stays open
 ---------------
