@@ -297,8 +297,9 @@ The ECO plan for revision B was reviewed in the same way, on the
 requirements and the plan's first text alone. The plan was then changed as
 the fixes below state, and the specification's and the floorplan
 document's sections Revision B give the result. Runs quad-b-01 (on the
-layout of quad-10), quad-b-02 to quad-b-04 (on quad-11) and the final
-build quad-b-05 (on quad-12) are recorded in ``runs/eco-quad-b.rst``.
+layout of quad-10), quad-b-02 to quad-b-04 (on quad-11) and quad-b-05 to
+quad-b-09 (on quad-12), of which quad-b-09 is the final build, are
+recorded in the run record Revision B on revision A's routed quad.
 
 .. list-table::
    :header-rows: 1
@@ -316,8 +317,11 @@ build quad-b-05 (on quad-12) are recorded in ``runs/eco-quad-b.rst``.
      - serious
      - One repeater for each net, and setup repair by resizing on the
        moved paths (hold buffers to plain buffers, larger port buffers and
-       repeaters, SLVT twins, the capturing register last).
-     - Final checks of quad-b-01, +65.9 ps at SS on extracted wires.
+       repeaters, SLVT twins, the capturing register last). From quad-b-08 on
+       a net gets one or two repeaters 136 um apart, the spacing derived
+       in the floorplan document, section Revision B.
+     - Final checks of quad-b-01, +65.9 ps at SS on extracted wires, and
+       of quad-b-09, +85.0 ps.
    * - B-2
      - ``core_se_inj_valid`` had +74.2 ps and stays about 80 ps short
        after the listed repeaters and Vt swaps.
@@ -327,9 +331,13 @@ build quad-b-05 (on quad-12) are recorded in ``runs/eco-quad-b.rst``.
        path is repaired as in B-1.
      - quad-b-01 +14.4 ps. quad-b-02 missed by 15.9 ps, and quad-b-04,
        with the buffers left at the old pins spaced along the path and the
-       moved nets kept on M4 to M7, gives +42.7 ps. The final build,
-       quad-b-07, gives +19.2 ps on the final checks' extraction, +19.5 ps
-       in sign-off and +8.8 ps in the flat timing with the four routers.
+       moved nets kept on M4 to M7, gives +42.7 ps. quad-b-07 gave
+       +19.2 ps on the final checks' extraction, +19.5 ps in sign-off and
+       +8.8 ps in the flat timing with the four routers. The final build,
+       quad-b-09, with the repeaters one derived spacing apart and the
+       control nets at twice the spacing, gives +54.3 ps on the final
+       checks' extraction (``make quad-b-checks``) and +45.3 ps in the flat
+       timing (``make targets-b``).
    * - B-3
      - Resizing a hold buffer gains only the difference of the two cells'
        delays (8.6 to 53.4 ps), so data inputs at +156.6 ps in revision A
@@ -379,7 +387,7 @@ build quad-b-05 (on quad-12) are recorded in ``runs/eco-quad-b.rst``.
        each mode from revision B's routed database, beside revision A's, and
        fails on any view missing or empty.
      - ``make handoff`` at 998a6ca on router-14, quad-12 and quad-b-06,
-       and at 01d953a on quad-b-07, the final build: each
+       and at 01d953a on quad-b-07: each
        ``PASS handoff: 36 files, listed in build/handoff/MANIFEST.txt``.
    * - B-9
      - Where the pins outside the arm's height get their port buffers and
@@ -399,6 +407,7 @@ build quad-b-05 (on quad-12) are recorded in ``runs/eco-quad-b.rst``.
        each macro instance (four routers and eight queue memories) to its
        master, place and orientation in revision A instead.
      - Sign-off's frozen check on quad-b-05 (10 of 10 items, 0 changes on
-       each layer) and ``make eco-count`` on quad-b-05 (all 12 macro
-       instances in place), with the turned macro of the count's bad
-       input refused.
+       each layer) and ``make eco-count`` on quad-b-05 and on the final
+       build, quad-b-09 (all 12 macro instances in place, 842 of 988
+       instances added or moved, 2.55 %), with the turned macro of the
+       count's bad input refused.

@@ -363,10 +363,9 @@ vertical arm to the east edge, in front of the horizontal arm, and leaves
 every other pin, cell and wire of revision A where it is except those
 listed in the specification, section Revision B. The positions below were
 read from revision A's routed quad DEF of run quad-12, and those of the
-moved pins, nets and cells from revision B's DEF of run quad-b-06, the ECO
-of quad-12. The final build, quad-b-07, makes the same edit and differs in
-the setup repair, which resized more cells and so routed more nets again;
-a figure read again on quad-b-07 says so.
+moved pins, nets and cells from revision B's DEF of run quad-b-09, the
+final build, an ECO of quad-12. A figure of an earlier build names its
+run.
 
 East edge pins
 ~~~~~~~~~~~~~~
@@ -424,55 +423,109 @@ half of the vertical arm, over the SE queue memories (x = 191.21 to
 199.57 um, obstructions up to M4) or beside them, and reaches the SE NI's
 cells. On quad-12 the NI cells at the ends of the moved paths lie at
 x = 179.9 to 198.5 um and 4.6 to 123.7 um above the south edge. In
-quad-b-06 a moved path, counted as the routed length of its nets from pin
-to NI cell, measures 245 to 442 um, 345 um on average.
+quad-b-09 a moved path, counted as the routed length of its nets from pin
+to NI cell, measures 240 to 417 um, 351 um on average.
 
 In revision A (quad-12) the east half of the horizontal arm carries wire
 equal to about 15 full tracks on M4 and 14 on M6, mostly the one-track
 offsets of the inner links between the NE and SE routers. The 260 nets were
 planned to take 260 of the 421 tracks that M4 (249) and M6 (172, clear of
-the straps) have there. In quad-b-06 the arm carries about 116 full tracks
-on M4 and 153 on M6, 269 of the 421 tracks or 64 %. Between the memories of
-the south arm and its middle (x = 179.75 to 199.75 um) revision A uses
+the straps) have there. In quad-b-09 the arm carries about 138 full tracks
+on M4 and 145 on M6, 283 of the 421 tracks or 67 %. Between the memories
+of the south arm and its middle (x = 179.75 to 199.75 um) revision A uses
 about 115 full tracks of the 410 on M5 and 72 of the 307 on M7, and
-quad-b-06 about 164 and 189, which leaves M5 and M7 together at 49 % of
+quad-b-09 about 192 and 175, which leaves M5 and M7 together at 51 % of
 their tracks.
 
 The ECO routes the nets that it changes on M4 to M7, because M2 has four
 times the resistance of M6. Kept off M2 and M3, these nets overfill the
-global router's derated capacity (a quarter of each layer held back) on
-2,289 gcell edges by 2,722 tracks after the edit of quad-b-06, with free
-tracks left on every edge, against 119 edges on the whole layer range in
-run quad-b-02 on quad-11. The edges most over that capacity, by 5 tracks,
-lie at the mouth of the horizontal arm (x = 202.9 to 213.8 um). The
-detailed router left no violation on the changed nets, but it still took
-parts of some of them down to M2, and 5.9 % of the wire of the nets over
-100 um lies on M2 and M3, against 8.2 % with the whole layer range open in
-run quad-b-03 on quad-11. A trial of quad-b-04 on quad-11 with
-``inj_data`` and the control pins on M6 and ``ej_data`` on M4 left 5.2 %
-there, against 5.6 % in quad-b-04 itself, and gave no timing gain, so the
-pin layers stand.
+global router's derated capacity (a tenth of each layer held back) on 508
+gcell edges by 785 tracks after the edit of quad-b-09, against 119 edges
+on the whole layer range in run quad-b-02 on quad-11. The edges most over
+that capacity, by 4 tracks, lie in the horizontal arm just east of its
+mouth (x = 200.6 and 211.5 um). The repair rounds route their nets again
+globally, and the last of them leaves an overflow of 426 tracks.
+
+Every moved net crosses the mouth of the horizontal arm. In quad-b-08 the
+global route held back a quarter of each layer, and its last update left
+an overflow of 1,846 tracks, with the edges most over capacity at the
+mouth. With revision A's wires held, the detailed router could not make
+room there and followed the global route round the congestion. It took
+ten ``core_se_ej_data`` nets between two repeaters, which stood 115 to
+127 um apart, down the vertical arm to the south edge, east along it and
+up over the SE router on M7, 373 to 390 um in all. The slew at the inputs
+of the repeaters at their ends then failed sign-off (specification,
+section Revision B). Because the arm has free tracks, the global route
+now holds back only a tenth. In quad-b-09 no net that the ECO routes is
+longer than 191 um.
+
+The detailed router left no violation, but it still took parts of some of
+the changed nets down to M2 and M3. The specification, section Revision B,
+gives their share in quad-b-09 and in the earlier builds. A trial of
+quad-b-04 on quad-11 with ``inj_data`` and the control pins on M6 and
+``ej_data`` on M4 left 5.2 % of the long nets' wire on M2 and M3, against
+5.6 % in quad-b-04 itself, and gave no timing gain, so the pin layers
+stand.
+
+Every net of revision A that the ECO does not route again keeps its wiring
+through the detailed route. In quad-b-09 the wiring of 1,308 nets differs
+from quad-12's, and of these only 22 touch neither a moved pin nor a
+changed cell. Each of the 22 crosses a cell placed anew on M1 or M2 and was
+left to the router for that reason. No clock net is re-wired.
 
 Cells
 ~~~~~
 
 Each port buffer is moved to its pin, into the ring or the mouth of the
-horizontal arm at the pin's height (x = 354.7 to 357.4 um). The repeater
-and any buffer with a single load that stood at the old pins are spaced
-evenly along the net's path, the repeater no further west than the mouth
-of the horizontal arm. The ECO places each repeater there, but the
-legaliser moves some of them, and in quad-b-06 99
-of the 260 repeaters stand west of the mouth (x = 200.75 um), the furthest at
-x = 193.0 um; in quad-b-07, 100, the furthest at x = 191.3 um. This breaks
-the rule above and is not corrected, since every moved path meets timing in
-sign-off. The repeaters of quad-b-06 lie between
-x = 193.0 and 300.0 um and y = 175.0 and 184.4 um, in the arm's own rows,
-and the 27 buffers from the old pins between x = 183.9 and 243.1 um and
-y = 167.4 and 175.2 um, in the arm and at the top of the vertical arm. The
-64 resized cells that the legaliser shifted moved by 0.54 um at most. Only
-the new, moved and reshaped cells are legalised. Every other instance is
-locked during legalisation, and the fillers are removed before it and
-placed again after routing.
+horizontal arm at the pin's height (x = 354.7 to 357.5 um). The net behind
+it gets repeaters at a spacing derived from the repeater cell and the wire.
+
+The repeater is ``BUFx4f_ASAP7_75t_R``. In the SS Liberty
+(``asap7sc7p5t_INVBUF_RVT_SS_nldm_220122``) its rise delay at 20 ps input
+slew grows by 1.61 ps per fF of load over the table, which is a drive
+resistance Rd of 1.61 kohm, and extrapolates to d0 = 23.5 ps at zero load.
+Its input capacitance Cin is 0.95 fF. The flow's wire values are 20.3
+ohm/um and 0.189 fF/um on M4, 19.3 ohm/um and 0.172 fF/um on M5, 11.9
+ohm/um and 0.176 fF/um on M6, and 12.5 ohm/um and 0.147 fF/um on M7. A
+segment of length L that a repeater drives and that ends at the next
+repeater's input has the delay
+
+  T(L) = a + b L + 0.38 r c L^2
+
+with a = d0 + Rd Cin = 25.0 ps and b = Rd c + r Cin, for wire resistance r
+and capacitance c per um. The delay per length, T / L, is least at
+L = sqrt(a / (0.38 r c)). With the mean values of M4 and M5 (r = 19.8
+ohm/um, c = 0.181 fF/um) this gives 136 um, and with those of M6 and M7
+(12.2 ohm/um, 0.162 fF/um) 183 um. The ECO uses 136 um, because the pins
+are on M4 and the nets run south on M5.
+
+A moved path's planned length L is measured from the port buffer west
+along the horizontal arm, no further than its mouth at x = 199.75 um, and
+then south at the x of the cells that it reaches. The path gets
+ceil(L / 136) - 1 repeaters, at least one, and a buffer from the old pins
+counts as one of them. Repeaters and such buffers are placed at equal steps
+along the path, L divided by their number plus one. Repeaters stand in the
+horizontal arm's rows east of its mouth, or in the vertical arm's rows
+where their net runs south. None stands in the horizontal arm west of the
+mouth.
+
+In quad-b-09 the planned paths measure 224.3 to 346.0 um and take 491
+repeaters. Before placing them, the ECO counts the free sites: 103,287 of
+the 103,821 sites in the 43 rows of the horizontal arm east of its mouth,
+and 93,471 of 177,874 in the 626 rows of the vertical arm from
+x = 179.93 um to its east side, against the 3,928 sites that 491
+``BUFx4f`` take. After legalisation 260 repeaters stand in the horizontal
+arm between x = 224.0 and 300.0 um and y = 175.0 and 184.4 um, and 231 in
+the vertical arm between x = 179.0 and 189.4 um and y = 114.5 and
+162.0 um. None stands west of the mouth. After the edit's legalisation no
+repeater or moved buffer lay more than 12.6 um from its planned place. The
+27 buffers from the old pins stand between x = 185.2 and 243.1 um and
+y = 167.4 and 175.5 um, 23 in the horizontal arm and four at the top of
+the vertical arm. The four nearest the mouth stand 0.2 to 0.6 um east of
+it. The 64 resized cells that the legaliser shifted moved by 0.54 um at
+most. Only the new, moved and reshaped cells are legalised. Every other
+instance is locked during legalisation, and the fillers are removed before
+it and placed again after routing.
 
 Checks
 ------

@@ -221,16 +221,18 @@ input pin to its register, so revision B needed no router change.
      - As A
    * - Moved core port ``se``
      - +56.8 ps or more, at ``core_se_inj_valid``
-     - +19.2 ps or more, at ``core_se_inj_valid``
+     - +40.5 ps or more, at ``core_se_inj_data[46]`` and
+       ``core_se_inj_data[99]``
 
 The flat figures come from ``make targets`` on runs router-14 and quad-12.
 The figures of the core port come from the final checks' extraction of
-quad-12 and of run quad-b-07, the ECO of quad-12 that ``make quad-b``
+quad-12 and of run quad-b-09, the ECO of quad-12 that ``make quad-b``
 builds, each timed with its own revision's budgets. In the final checks
-quad-b-07 has +9.4 ps of setup at SS and +8.7 ps of hold at FF at the quad
-level, and its whole sign-off gives +8.8 ps and +8.4 ps. With the four
-routers (``make targets-b``) its flat timing has +8.8 ps of setup at SS,
-at ``core_se_inj_valid``, and +6.6 ps of hold at FF.
+quad-b-09 has +17.7 ps of setup at SS and +8.3 ps of hold at FF at the quad
+level. With the four routers (``make targets-b``) its flat timing has
++10.0 ps of setup at SS, at the moved output ``core_se_ej_data[45]``, and
++6.6 ps of hold at FF. The whole sign-off of the earlier build quad-b-07
+gave +8.8 ps and +8.4 ps.
 
 Resets
 ------
@@ -450,8 +452,8 @@ Changes in revision B
 
 Revision B changes only what the tile sees at the SE core port and the
 budgets of the mesh links. Its netlist differs from revision A's only in
-sizes, buffers and places, and sign-off's equivalence check passed on it
-(runs quad-b-06 and quad-b-07).
+sizes, buffers and places. Sign-off's equivalence check passed on the
+builds quad-b-06 and quad-b-07 (run record Revision B sign-off run).
 
 .. list-table::
    :header-rows: 1
@@ -474,8 +476,8 @@ sizes, buffers and places, and sign-off's equivalence check passed on it
        neighbours beside the moved pins
    * - Standard cells of the top
      - 32,959 (quad-12)
-     - 260 repeaters added and 351 cells moved, 1.85 % against the 3 %
-       limit (quad-b-06 and quad-b-07)
+     - 491 repeaters added and 351 cells moved, 2.55 % against the 3 %
+       limit (quad-b-09)
    * - Routers, macros, clock tree, supply grid, outline, other pins
      - As built
      - Unchanged
@@ -489,29 +491,32 @@ Known misses
 ------------
 
 Revision A is signed off at both levels: the router's whole run on
-router-14 and the quad's on quad-12 both gave ``SIGNOFF PASS``
-(runs/signoff-router.rst, runs/signoff-quad.rst), and the drops of both
+router-14 and the quad's on quad-12 both gave ``SIGNOFF PASS`` (run
+records Router sign-off runs and Quad sign-off run), and the drops of both
 levels add up to at most 1.915 % on VDD and 2.284 % on VSS at the routers.
-Revision B's whole sign-off gave ``SIGNOFF PASS`` on quad-b-07, the ECO of
-quad-12 that ``make quad-b`` builds (run record Revision B sign-off run),
-and its block targets pass with the four routers (``make targets-b``):
-flat setup +8.8 ps at SS and hold +6.6 ps at FF, clock insertion 573.9 ps
-with 42.3 ps of skew, an SLVT share of 20.44 % of the block and a drop sum
-of 2.284 %. The earlier build quad-b-06 passed sign-off too but missed the
-flat timing by 2.4 ps at ``core_se_ej_valid``. What stays open is listed
-here with its figure.
+Revision B's whole sign-off gave ``SIGNOFF PASS`` on quad-b-07 (run record
+Revision B sign-off run), and on that build its block targets passed with
+the four routers (``make targets-b``): flat setup +8.8 ps at SS and hold
++6.6 ps at FF, clock insertion 573.9 ps with 42.3 ps of skew, an SLVT share
+of 20.44 % of the block and a drop sum of 2.284 %. The earlier build
+quad-b-06 passed sign-off too but missed the flat timing by 2.4 ps at
+``core_se_ej_valid``. The later build quad-b-08 failed sign-off on slew at
+the inputs of six ECO repeaters, whose nets the router had taken round by
+the south edge (specification, section Revision B). On the final build,
+quad-b-09, ``make targets-b`` gives flat setup +10.0 ps at SS and hold
++6.6 ps at FF, clock insertion 573.1 ps with 41.5 ps of skew at SS and an
+SLVT share of 20.44 % of the block (4.65 % of the top's own cells). Every
+moved path of quad-b-09 meets the ECO's margins on the final checks'
+extraction, the inputs with +40.5 ps or more against 30 ps and the outputs
+with +64.0 ps or more against 55 ps. ``core_se_inj_valid`` has +54.3 ps,
+where quad-b-07 had +19.2 ps. What stays open is listed here with its
+figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Miss
      - Figure and cause
-   * - Revision B's margins on the moved inputs
-     - ``core_se_inj_valid`` to the SE NI's entry counter has +19.2 ps on
-       the routed layout's extraction, +19.5 ps in sign-off and +8.8 ps
-       flat, under the ECO's margin of 30 ps on the extraction, with every
-       cell of the path already SLVT (run record Revision B on revision A's
-       routed quad, section Repair margins).
    * - Testbench run time
      - The ten runs take 52 s in sign-off's bench check at the router
        level, against 40 s.

@@ -729,12 +729,13 @@ frozen RTL and signed off to the same limits.
 
 The positions in this section were read from revision A's routed quad DEF
 of run quad-12 (32,959 standard cells) and from revision B's of run
-quad-b-07, the ECO of quad-12 that ``make quad-b`` builds. Unless a table
+quad-b-09, the ECO of quad-12 that ``make quad-b`` builds. Unless a table
 names another source, the timing figures were read on the final checks'
 extraction of each layout at SS and FF, with each revision's budgets. A
 figure of an earlier layout names its run and explains a decision. The run
 record Revision B on revision A's routed quad gives every build, sections
-Results, Repair margins and Closure on quad-11.
+Results, Closure on quad-11, Repair margins and Wiring held and repeaters
+planned (quad-b-08, quad-b-09).
 
 Mesh budgets
 ~~~~~~~~~~~~
@@ -769,9 +770,10 @@ through ``SDC_REVISION``.
      - ``make targets`` on router-14 and quad-12, flat
 
 The flat figures time revision B's budgets on revision A's layout. On
-revision B's own layout (``make targets-b`` on quad-b-07) the flit outputs
-keep +25.4 ps and the credit inputs +82.5 ps. The ECO changes no cell on
-these paths in quad-b-06 or quad-b-07. Timed at the quad's level with the
+revision B's own layout (``make targets-b`` on quad-b-09) the flit outputs
+keep +25.7 ps (NW crossbar select to ``flit_out_w0_data[96]``) and the
+credit inputs +82.9 ps (``credit_in_n1[3]``). The ECO changes no cell on
+these paths in quad-b-06 to quad-b-09. Timed at the quad's level with the
 router's slow view, quad-b-06 leaves +69.0 ps on the flit outputs
 (``flit_out_e1_data[102]``) and +74.3 ps on the credit inputs
 (``credit_in_n1[3]``), against +67.5 ps and +77.9 ps on quad-12 with
@@ -783,7 +785,7 @@ left bit 102 of every flit output 0.4 to 1.2 ps short with revision B's
 budgets at the quad's level, behind the ``HB1xp67`` hold buffer that
 drives each of these pins. In run quad-b-04 it took the four port buffers
 of bit 102 from 91 ps to 56 ps. On quad-12 no flit output is under 10 ps,
-so the step changes no cell in quad-b-06 or quad-b-07.
+so the step changes no cell in quad-b-06 to quad-b-09.
 
 Moved core port
 ~~~~~~~~~~~~~~~
@@ -791,37 +793,66 @@ Moved core port
 The SE core port keeps its 260 pins, their port buffers and its registers
 in the SE NI. The pins move to the east edge in front of the horizontal arm
 (floorplan document, section Revision B). Each port buffer moves to its
-pin, and each net between a port buffer and the NI gets one repeater. On
-quad-12 the NI's port registers lie 13.5 to 124.2 um above the south edge,
-and the nets between the port buffers and the NI are 0.3 to 109.0 um long.
+pin, and the net between a port buffer and the NI gets repeaters one
+derived spacing apart (136 um, floorplan document, section Revision B),
+one or two per net. On quad-12 the NI's port registers lie 13.5 to 124.2 um
+above the south edge, and the nets between the port buffers and the NI are
+0.3 to 109.0 um long.
 
 Revision A's placer left some cells behind the inputs beside the old pins,
 far from the logic that they feed, so that a moved path would run down to
 them and back. A gate whose other connections lie more than 20 um away
 moves to their middle. This moved the AND gate of ``core_se_inj_valid`` on
 quad-10, and no gate on quad-11 or quad-12. A buffer that drives a single
-load more than 20 um away splits nothing. Such buffers join the repeater,
-and the repeater and these buffers are spaced evenly along the path from
-the port buffer west through the arm and down to the first cell that
-stays, with the repeater no further west than the mouth of the horizontal
-arm. The rule was made on quad-11, where 26 such buffers stood behind the
-inputs, among them that of ``core_se_inj_valid``, 72 um below its AND
-gate. On quad-12, 27 such buffers stand 1.4 to 82.9 um above the south
-edge, and the port buffer of ``core_se_inj_valid`` drives its AND gate
-directly. In quad-b-06 a net runs 64.0 to 193.8 um between its port buffer
-and its repeater, and 58.1 to 259.4 um between the repeater and the NI or
-the moved buffer.
+load more than 20 um away splits nothing, so it counts as one of the net's
+repeaters and takes the next place along the path. The rule was made on
+quad-11, where 26 such buffers stood behind the inputs, among them that of
+``core_se_inj_valid``, 72 um below its AND gate. On quad-12, 27 such
+buffers stand 1.4 to 82.9 um above the south edge, and the port buffer of
+``core_se_inj_valid`` drives its AND gate directly.
+
+A path is planned from the port buffer west through the horizontal arm, no
+further than its mouth, and then south down the vertical arm at the x of
+the cells that it reaches. In quad-b-09 the planned paths measure 224.3 to
+346.0 um, so 231 nets get two repeaters and 29 get one, 491 in all. As
+routed, a net runs 63.9 to 140.3 um from its port buffer to the first
+repeater, 94.2 to 180.0 um between two repeaters and 57.5 to 190.7 um from
+the last repeater to the NI or the moved buffer.
+
+In quad-b-08, whose global route held back a quarter of each layer, ten
+``core_se_ej_data`` nets between two repeaters were routed 373 to 390 um
+long, round by the south edge and over the SE router on M7, for repeaters
+115 to 127 um apart. Revision B's whole sign-off of that build failed on
+slew at the inputs of these repeaters, six pins over the limit of 0.32 ns
+at SS, the worst ``eco_repeater_120/A`` with 0.348 ns and
+``eco_repeater_112/A`` with 0.334 ns (run record Revision B sign-off run,
+section Run on quad-b-08). The ECO's global route now holds back a tenth
+of each layer instead of a quarter, and the floorplan document, section
+Revision B, gives the cause.
 
 The core ports keep their external delay of 380 ps each way, which leaves
 542 ps inside the quad. The longer wire costs an input about 200 ps and an
 output about 170 ps at SS, as estimated with the flow's layer values (20
 ohm/um and 0.19 fF/um on M4, 19 ohm/um and 0.17 fF/um on M5). M2 has 46
 ohm/um, and M6 and M7 have 12 ohm/um with 0.18 and 0.15 fF/um, so the ECO
-routes the nets that it changes on M4 to M7 only. Of the 390 nets that a
-repeater or an input's port buffer drives in quad-b-06, 348 run more than
-100 um. The detailed router still put parts of some of them on M2 and M3,
-5.9 % of their wire (5.1 % on M2), against 8.2 % with the whole layer range
-open in run quad-b-03 on quad-11.
+routes the nets that it changes on M4 to M7 only. Of the 621 nets that a
+repeater or an input's port buffer drives in quad-b-09, 566 are routed
+longer than 100 um. The detailed router still put parts of some of them on
+M2 and M3, 1.8 % of their wire (1.4 % on M2), against 5.9 % in quad-b-06
+and 8.2 % with the whole layer range open in run quad-b-03 on quad-11.
+
+The ECO holds revision A's wiring. It copies the wiring of every net
+before its first edit, and each net that it does not route again gets its
+copy back and is held while the changed nets are routed in detail, so that
+the router cannot move it. Besides the changed nets, only the signal nets
+whose wires on M1 and M2 cross a cell placed anew are left to the router
+(156 nets in quad-b-09), because their tracks may be the only way into that
+cell's pins. No clock net is routed again. Each held clock wire on M4 to M7
+is flanked by blockages as wide as the spacing of its non-default rule, and
+the M7 tracks beside the net of ``core_sw_inj_valid``'s port buffer, on the
+quad's worst path in quad-b-07, are blocked during the route. The 15 nets
+of the four control ports take twice the spacing on M2 to M7 and are routed
+first.
 
 The wire costs more than several inputs had in revision A. The ECO
 therefore repairs setup on the moved paths by resizing alone, in two
@@ -839,14 +870,19 @@ extraction decides, and its margins cover the most that the flat timing
 of the quad with its four routers read below it (27.4 ps on an input path,
 50.2 ps on an output path, run record Revision B on revision A's routed
 quad, section Repair margins). No cell is added by the repair. In
-quad-b-07 the worst moved path read -113.0 ps on global-route parasitics
-after the edit (``core_se_inj_valid``) and +6.7 ps after the fourth round,
-and +19.3 ps on the extraction. That path and its twin to ``entries[6]``
-stay under 30 ps with every cell already SLVT, so the second stage changed
-no cell. The wire only adds delay to hold, and the minimum external delay
-is 0 ps, so hold on the moved paths improves.
+quad-b-09 the worst moved path read -86.6 ps on global-route parasitics
+after the edit (``core_se_inj_data[100]``), +27.1 ps after the fourth
+round (``core_se_inj_data[46]``) and +1.8 ps on the ECO's extraction
+(``core_se_inj_data[0]``). The second stage gave 17 cells their SLVT twins
+(the registers ``word_data[0]``, ``word_data[4]`` and ``word_data[47]``,
+the port buffers of ``core_se_inj_data[0]`` and ``core_se_inj_data[47]``,
+six repeaters and six other buffers), after which the moved paths had
++40.6 ps or more from an input port (``core_se_inj_data[46]``) and
++64.3 ps or more to an output port (``core_se_ej_data[45]``), each above
+its margin. The wire only adds delay to hold, and the minimum external
+delay is 0 ps, so hold on the moved paths improves.
 
-.. list-table:: Moved paths, setup at SS and hold at FF on extracted wires, quad-12 in A and quad-b-07 in B
+.. list-table:: Moved paths, setup at SS and hold at FF on extracted wires, quad-12 in A and quad-b-09 in B
    :header-rows: 1
 
    * - Ports
@@ -858,53 +894,65 @@ is 0 ps, so hold on the moved paths improves.
    * - ``core_se_inj_valid``
      - 1
      - +56.8 ps
-     - +19.2 ps
+     - +54.3 ps
      - +23.2 ps
-     - +72.8 ps
+     - +47.9 ps
    * - ``core_se_ej_ready``
      - 1
      - +133.8 ps
-     - +43.8 ps
+     - +85.0 ps
      - +31.8 ps
-     - +106.3 ps
+     - +71.0 ps
    * - ``core_se_inj_data``
      - 128
      - +185.6 ps or more
-     - +47.6 ps or more
+     - +40.5 ps or more
      - +19.8 ps or more
-     - +71.6 ps or more
+     - +72.5 ps or more
    * - ``core_se_inj_ready``, ``core_se_ej_valid``
      - 2
      - +227.2 ps, +294.5 ps
-     - +163.2 ps, +129.4 ps
+     - +172.9 ps, +84.4 ps
      - +117.4 ps, +86.9 ps
-     - +143.7 ps, +213.6 ps
+     - +131.2 ps, +194.1 ps
    * - ``core_se_ej_data``
      - 128
      - +297.7 ps or more
-     - +71.6 ps or more
+     - +64.0 ps or more
      - +68.7 ps or more
-     - +134.9 ps or more
+     - +134.3 ps or more
 
 Each figure is the worst path of its ports on the final checks'
 extraction, with each revision's budgets and the slow and fast corners in
 one session as in the final checks. The figures of B are those of
-``make quad-b-checks`` (``eco/moved_paths.tcl``, at 01d953a), which reads
-the quad's worst path as the final checks do (+9.4 ps). The figures of A
-were read in an earlier session of OpenROAD's timer whose script is not
-kept; on quad-b-06 that session read ``core_se_inj_valid`` at +32.8 ps,
-where ``eco/moved_paths.tcl`` reads +21.8 ps and sign-off +25.2 ps.
+``make quad-b-checks`` (``eco/moved_paths.tcl``) on quad-b-09. The figures
+of A were read in an earlier session of OpenROAD's timer whose script is
+not kept. On quad-b-06 that session read ``core_se_inj_valid`` at
++32.8 ps, where ``eco/moved_paths.tcl`` reads +21.8 ps and sign-off
++25.2 ps.
 
-The tightest moved path is ``core_se_inj_valid`` to ``entries[7]`` (sign-off
-+19.5 ps, flat timing with the four routers +8.8 ps). It enters the entry
+On the final checks' extraction the tightest moved paths are
+``core_se_inj_data[46]`` and ``core_se_inj_data[99]``, both at +40.5 ps.
+In the flat timing with the four routers (``make targets-b``) the
+tightest is the output ``core_se_ej_data[45]`` with +10.0 ps, which is
+also the worst path of the whole block there. It reads +64.0 ps on the
+final checks' extraction. The flat timing thus reads 54.0 ps below the
+extraction, more than the 50.2 ps of quad-b-06 and quad-b-07 from which
+the output margin was set, but within that margin of 55 ps.
+
+``core_se_inj_valid`` to ``entries[7]`` has +54.3 ps on the final checks'
+extraction and +45.3 ps in the flat timing. The path enters the entry
 counter through an AND gate, seven carry cells and two gates of the sum,
 all SLVT like its port buffer, repeater and register, so the counter's
-logic is left as synthesized.
+logic is left as synthesized. In quad-b-07 it read +19.2 ps, 10.8 ps under
+its margin, and in trial runs of the ECO its slack moved between +11.9 ps
+and +30.6 ps with only the route of its nets changing. The control nets'
+double spacing and routing order come from that miss.
 
 Cells and nets
 ~~~~~~~~~~~~~~
 
-.. list-table:: Changes of the ECO in quad-b-07
+.. list-table:: Changes of the ECO in quad-b-09
    :header-rows: 1
 
    * - Change
@@ -913,7 +961,7 @@ Cells and nets
        and outputs to ``BUFx2``
      - 260
    * - Repeaters added, ``BUFx4f``
-     - 260
+     - 491
    * - Buffers with a single load moved from the old pins onto the new
        paths
      - 27
@@ -921,15 +969,15 @@ Cells and nets
      - 129
    * - Cells resized by the setup repair on the global route's estimate,
        port buffers and repeaters included, each counted once
-     - 799
+     - 1,037
    * - Cells given their SLVT twin by the repair on the extraction
-     - 0
+     - 17
    * - Cells of flit output paths given their SLVT twin
      - 0
    * - Fillers removed and placed again
      - not counted
 
-.. list-table:: Counts against the limits, quad-12 against quad-b-07
+.. list-table:: Counts against the limits, quad-12 against quad-b-09
    :header-rows: 1
 
    * - Level
@@ -947,16 +995,21 @@ Cells and nets
    * - Quad, own cells
      - 32,959
      - 3 %, 988
-     - 260
+     - 491
      - 351
-     - 1.85 %
+     - 2.55 %
 
 Instances are counted without fillers, taps and macros, as in the tables of
-runs. The moved cells are the 260 port buffers, the 27 buffers from the
-old pins and 64 resized cells that the legaliser shifted because their new
-size is wider. The ECO removes no cell and adds no flop, so no clock leaf or
-scan chain changes. The frozen check of the whole sign-off counts 615 cells
-resized in all and 1,273 nets routed again.
+runs, by ``make eco-count``. The moved cells are the 260 port buffers, the
+27 buffers from the old pins and 64 resized cells that the legaliser
+shifted because their new size is wider. The ECO removes no cell and adds
+no flop, so no clock leaf or scan chain changes. ``make eco-count`` counts
+624 cells resized in all, 299 of them in place, and 1,308 nets whose wiring
+differs from quad-12's: the 260 nets of the moved pins, 1,026 nets that
+reach a changed cell and 22 that cross a cell placed anew. No clock net is
+among them. The frozen check
+of revision B's whole sign-off gives its own counts of the cells resized
+and the nets routed again.
 
 Frozen items
 ~~~~~~~~~~~~
@@ -981,20 +1034,31 @@ order.
 1. Read the database, both corners' Liberty, the router's views and the
    constraints with ``SDC_REVISION`` set to B.
 2. Find the 260 ``core_se_*`` ports, their port buffers and the nets
-   behind them by query, keep a copy of the boundary links' port wiring,
-   and remove the fillers.
-3. Place the pins on the east edge, move the port buffers, stray gates
-   and single-load buffers from the old pins, add the repeaters and resize
-   the output drivers.
+   behind them by query, remove the fillers, and keep a copy of every
+   net's wiring.
+3. Place the pins on the east edge and move the port buffers and stray
+   gates. Plan each moved net's path, add its repeaters one spacing apart
+   along it with the single-load buffers from the old pins among them,
+   give the control nets twice the spacing, and resize the output drivers.
 4. Legalise the new and reshaped cells with every other cell locked, and
-   route the changed nets globally on M4 to M7.
+   route the changed nets globally on M4 to M7 with a tenth of each
+   layer's capacity held back.
 5. Give the cells of flit output paths under 10 ps their SLVT twins.
-6. Repair setup on the moved paths under 25 ps by resizing, legalising and
-   routing globally after each round.
-7. Route in detail with the rest of the wiring kept. A boundary link's port
-   net that the detailed router leaves open gets its revision A wiring
-   back.
-8. Place the fillers again, connect the supplies and write the database
+6. Repair setup on the moved paths under 25 ps (from an input port) or
+   50 ps (to an output port) by resizing, legalising and routing globally
+   after each round.
+7. Give every net that is not routed again its copy of revision A's
+   wiring. Hold every wired net but the signal nets whose wiring on M1 and
+   M2 crosses a cell placed anew, flank the held clock wires on M4 to M7
+   with blockages for their double spacing, and block the M7 tracks beside
+   the net of ``core_sw_inj_valid``'s port buffer. Route in detail with the
+   control nets first. A held signal net in a violation is left to the
+   router in the next round. Then remove the blockages and release the
+   held wiring.
+8. Extract the routed layout and give the cells of a moved path under
+   30 ps (from an input port) or 55 ps (to an output port) their SLVT
+   twins.
+9. Place the fillers again, connect the supplies and write the database
    and constraints. The flow's final stage then writes the DEF, netlist and
    parasitics and streams the GDS, as it does for revision A.
 

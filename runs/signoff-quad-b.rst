@@ -230,3 +230,25 @@ The pair took 2,888 s (quad) and 2,837 s (quad_b), DRC 2,883 s and
 peaked at 40.9 GB of 47 GB about nine minutes into the pair, against
 29.8 GB about six minutes into revision B's run alone; a peak between
 two samples was not seen.
+
+Run on quad-b-08
+----------------
+
+Quad-b-08 is the first build of the ECO that holds revision A's wiring
+(run record Revision B on revision A's routed quad, section Wiring held and
+repeaters planned). Its whole sign-off, ``signoff run signoff/quad_b.toml
+-j 15`` without ``--record``, ran alone on the working tree after 0ad9f72,
+whose bench held part of the cases that ef638c9 adds, sampled for memory,
+and took 2,487 s. Every check passed but one::
+
+  FAIL  electrical   7 of 13 items passed, 184 s
+        fail slew/func/SS: 6 pins over; worst eco_repeater_120/A 0.3477 ns (at most 0.32), eco_repeater_112/A 0.3339 ns (at most 0.32)
+  PASS  frozen       10 of 10 items passed, 212 s
+  PASS  drc          3 of 3 items passed, 2479 s
+  SIGNOFF FAIL quad_b (not signed off): 30 passed; failed: electrical; not applicable: antenna, rebuilt, faults
+
+The six pins are the inputs of ECO repeaters whose nets the detailed router
+took round by the south edge, up to 390 um for repeaters 127 um apart. The
+ECO's global route now holds back a tenth of each layer instead of a
+quarter, and quad-b-09 routes no such detour (run record Revision B on
+revision A's routed quad, section Detours at the arm's mouth).
