@@ -141,8 +141,8 @@ ci:
 # Release 1.0, section Memory of the third stage). At 8 jobs each, side by side, the quad's peaked at
 # 25.5 GB and revision B's at 24.7 GB, each while its mutants check ran, and the pair needs their sum
 # where those checks meet, as they did when one of release 1.0's runs was killed at 47.8 GB. Alone at
-# 15 jobs, revision B's peaked at 30.1 GB and the quad's at SIGNOFF_ALONE_PEAK_GB. On the 47 GB build
-# machine the pair does not fit, so its sign-offs run one after the other.
+# 15 jobs, revision B's peaked at 30.1 GB and the quad's at 28.8 GB. On the 47 GB build machine the
+# pair does not fit, so its sign-offs run one after the other.
 RELEASE_DIR := build/release
 SIGNOFF_JOBS ?= $(shell nproc)
 SIGNOFF_PAIR_JOBS ?= $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))

@@ -387,7 +387,7 @@ recorded in the run record Revision B on revision A's routed quad.
        each mode from revision B's routed database, beside revision A's, and
        fails on any view missing or empty.
      - ``make handoff`` at 998a6ca on router-14, quad-12 and quad-b-06,
-       and at 01d953a on quad-b-07: each
+       at 01d953a on quad-b-07 and at 9d462fa on quad-b-09: each
        ``PASS handoff: 36 files, listed in build/handoff/MANIFEST.txt``.
    * - B-9
      - Where the pins outside the arm's height get their port buffers and

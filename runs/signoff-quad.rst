@@ -135,3 +135,30 @@ Setup at SS is +21.3 ps and hold at FF +7.4 ps at the quad's level. The
 sum of both levels' drops at the routers, by ``make targets-ir`` on the two
 runs, is at most 1.915 % on VDD (SE router) and 2.284 % on VSS (NW router)
 against 3 %.
+
+Run with the cases for the surviving mutants
+--------------------------------------------
+
+With the bench of ef638c9 the quad's whole run was repeated on quad-12,
+after the router's run of the same bench (run record Router sign-off run,
+section Run with the cases for the surviving mutants), with
+``signoff run signoff/quad.toml --record -j 15`` at ef638c9, alone on the
+machine. It gave ``SIGNOFF PASS`` with 29 checks in 1,957 s, the lock
+compared::
+
+  PASS  mutants      2 of 2 items passed, 1278 s
+        note: survivor 2 (all): rtl/router/router_mesh_input.sv:139: u_router_sw.g_mesh_input[2].u_input.to_queue[3] stuck at 0 in 'to_queue[queue] && !kept[queue]', in the logic of u_router_sw.g_mesh_input[2].u_input.bypass
+        note: survivor 24 (all): rtl/router/router_mesh_input.sv:78: bit 1 of a constant inverted in 'count[queue] < 5'(queue_depth(queue) - 1)', in the logic of u_router_ne.g_mesh_input[2].u_input.abort_room (Yosys's $lt, pin B, bit 1 of 5)
+        note: survivor 106 (control): rtl/router/router_route_state.sv:203: 'state == SLOT_PENDING' stuck at 0 in 'state == SLOT_PENDING || state == SLOT_LOOKUP', in the logic of u_router_sw.g_route[3].u_route.route_coming
+  SIGNOFF PASS quad: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The mutants rose from 26 of 30 and 17 of 20 to 28 of 30 and 19 of 20.
+Setup (+21.3 ps at SS), hold (+7.4 ps at FF), the drops (1.385 % and
+1.517 %), the power of the workload (399.7 mW) and coverage (971 of 973
+lines, 386 of 390 branches) are those recorded before, and the 15 recorded
+figures equal those that ``runs/signoff.csv`` held. The ten bench runs took
+23.8 s of simulation in the bench check. ``make targets`` on the same
+reports gave its figures again (flat +23.7 ps setup at SS and +6.6 ps hold
+at FF, insertion 569.7 ps and skew 38.7 ps, the drop sum 2.284 %). The
+memory of the run's process tree peaked at 28.8 GB five minutes in, while
+its mutants, routing and timing checks ran together.

@@ -112,3 +112,26 @@ The DRC deck ran on 55 of the die's 272 windows, as sign-off draws them,
 and the 30,793 markers of the rules that stock blocks break too were not
 judged. The power and drop are estimates, since both memories have only
 the power that Liberty and the locked limits state.
+
+Run with the cases for the surviving mutants
+--------------------------------------------
+
+The bench of ef638c9 adds cases for the survivors of the current draws
+(verification document, section Survivors), so the router's whole run was
+repeated on router-14 with ``signoff run signoff/router.toml --record -j
+15`` at ef638c9. A three-job check of revision B ran beside it for its
+first nine minutes, and CI for its last 24, when only two single-threaded
+timing checks of the router were left. It gave ``SIGNOFF PASS`` with 28 checks in
+3,310 s, the lock compared::
+
+  PASS  mutants      2 of 2 items passed, 990 s
+        note: survivor 6 (all): rtl/common/clock_gate.sv:8: g_route[0].u_route.g_slot[0].u_fifo.g_entry[0].u_gate.clk inverted at pin CLK of g_mesh_input[1].u_input.g_frame[64].u_frame_gate.u_icg
+  SIGNOFF PASS router: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutants rose from 28 of 30 and 18 of 20 to 29 of 30 and 20 of 20, and
+the 14 recorded figures came out equal to those that ``runs/signoff.csv``
+held, so the file did not change. The ten bench runs took 30.4 s of
+simulation in the bench check, under the 40 s that they may take together.
+Lines and branches stayed covered in full (587 and 229). The memory of the
+run's process tree, sampled every 5 s, peaked at 33.5 GB while the timing,
+routing and gate-level checks ran together, 6 minutes in.
