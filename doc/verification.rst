@@ -674,9 +674,13 @@ What is not checked
 Listed misses
 -------------
 
-* The bench takes longer than the 40 s that all runs may take together.
-  With the checks added at e347864, sign-off's bench check at the router
-  level gave 52 s for the ten runs, and ``make bench-sim`` 56.5 s, with the
+* The bench's time, measured against the 40 s that all runs may take
+  together, is met in the whole runs with the bench of ef638c9: the ten
+  runs took 30.4 s of simulation in the router's bench check and 23.8 s in
+  the quad's, both run at 15 jobs on the replaced build machine (run
+  records Router sign-off runs and Quad sign-off run). Before that it was a
+  listed miss. With the checks added at e347864, sign-off's bench check at
+  the router level gave 52 s for the ten runs, and ``make bench-sim`` 56.5 s, with the
   machine loaded (a load average of about 11 on 15 cores). Most of the time
   in ``apb``, ``resets`` and ``fault_repair`` goes on APB3 accesses of about
   60 ``clk`` cycles each. The runs were not shortened, since each cut needs

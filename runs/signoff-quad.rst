@@ -140,7 +140,7 @@ Run with the cases for the surviving mutants
 --------------------------------------------
 
 With the bench of ef638c9 the quad's whole run was repeated on quad-12,
-after the router's run of the same bench (run record Router sign-off run,
+after the router's run of the same bench (run record Router sign-off runs,
 section Run with the cases for the surviving mutants), with
 ``signoff run signoff/quad.toml --record -j 15`` at ef638c9, alone on the
 machine. It gave ``SIGNOFF PASS`` with 29 checks in 1,957 s, the lock
