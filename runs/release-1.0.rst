@@ -274,9 +274,16 @@ The release also samples memory through its second and third stages and
 writes the summary to ``build/release/memory_summary.txt``.
 
 Alone at 15 jobs, revision B's sign-off on quad-b-08 (2,487 s, sampled the
-same way) peaked at 30.1 GB, again while its mutants check ran::
+same way) peaked at 30.1 GB and the quad's recorded run at ef638c9
+(1,957 s) at 28.8 GB, each again while its mutants check ran::
 
   peak quad_b: 30.1 GB at 03:58:39 (mutants 11.2, signoff 8.3, routing 7.7, timing 2.0, power 0.9)
+  peak quad: 28.8 GB at 05:36:27 (mutants 10.5, signoff 8.1, routing 7.2, timing 2.0, power 0.9)
+
+The router's recorded run at 15 jobs, which stage 2 runs beside the quad's
+flow and revision B's ECO, peaked at 33.5 GB (timing 12.2, routing 8.2,
+sign-off process 6.6, gate-level simulation 3.9). The plan does not cover
+stage 2, whose machine peak was 36.5 GB in the second run of release 1.0.
 
 
 What stays open
