@@ -141,14 +141,14 @@ ci:
 # Release 1.0, section Memory of the third stage). At 8 jobs each, side by side, the quad's peaked at
 # 25.5 GB and revision B's at 24.7 GB, each while its mutants check ran, and the pair needs their sum
 # where those checks meet, as they did when one of release 1.0's runs was killed at 47.8 GB. Alone at
-# 15 jobs, revision B's peaked at 30.1 GB and the quad's at 28.8 GB. On the 47 GB build machine the
+# 15 jobs, revision B's peaked at 30.5 GB and the quad's at 28.8 GB. On the 47 GB build machine the
 # pair does not fit, so its sign-offs run one after the other.
 RELEASE_DIR := build/release
 SIGNOFF_JOBS ?= $(shell nproc)
 SIGNOFF_PAIR_JOBS ?= $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
 MEM_TOTAL_KB ?= $(shell awk '/^MemTotal:/ { print $$2 }' /proc/meminfo)
 SIGNOFF_PAIR_PEAK_GB := 50.2
-SIGNOFF_ALONE_PEAK_GB := 30.1
+SIGNOFF_ALONE_PEAK_GB := 30.5
 SIGNOFF_HEADROOM_GB := 4
 SIGNOFF_PLAN := $(shell awk -v total=$(MEM_TOTAL_KB) -v pair=$(SIGNOFF_PAIR_PEAK_GB) -v headroom=$(SIGNOFF_HEADROOM_GB) \
   'BEGIN { print (pair + headroom <= total / 1048576 ? "pair" : "sequence") }')

@@ -231,8 +231,8 @@ builds, each timed with its own revision's budgets. In the final checks
 quad-b-09 has +17.7 ps of setup at SS and +8.3 ps of hold at FF at the quad
 level. With the four routers (``make targets-b``) its flat timing has
 +10.0 ps of setup at SS, at the moved output ``core_se_ej_data[45]``, and
-+6.6 ps of hold at FF. The whole sign-off of the earlier build quad-b-07
-gave +8.8 ps and +8.4 ps.
++6.6 ps of hold at FF. Its whole sign-off gives +19.3 ps and +8.5 ps at the
+quad level, against +8.8 ps and +8.4 ps on the earlier build quad-b-07.
 
 Resets
 ------
@@ -494,22 +494,21 @@ Revision A is signed off at both levels: the router's whole run on
 router-14 and the quad's on quad-12 both gave ``SIGNOFF PASS`` (run
 records Router sign-off runs and Quad sign-off run), and the drops of both
 levels add up to at most 1.915 % on VDD and 2.284 % on VSS at the routers.
-Revision B's whole sign-off gave ``SIGNOFF PASS`` on quad-b-07 (run record
-Revision B sign-off run), and on that build its block targets passed with
-the four routers (``make targets-b``): flat setup +8.8 ps at SS and hold
-+6.6 ps at FF, clock insertion 573.9 ps with 42.3 ps of skew, an SLVT share
-of 20.44 % of the block and a drop sum of 2.284 %. The earlier build
-quad-b-06 passed sign-off too but missed the flat timing by 2.4 ps at
-``core_se_ej_valid``. The later build quad-b-08 failed sign-off on slew at
+Revision B's whole sign-off gives ``SIGNOFF PASS`` on its final build,
+quad-b-09, as it did on quad-b-07 (run record Revision B sign-off run):
+setup +19.3 ps at SS and hold +8.5 ps at FF at the quad level, drops of
+1.386 % and 1.517 %. With the four routers (``make targets-b``) quad-b-09
+gives flat setup +10.0 ps at SS and hold +6.6 ps at FF, clock insertion
+573.1 ps with 41.5 ps of skew at SS, an SLVT share of 20.44 % of the block
+(4.65 % of the top's own cells) and a drop sum of 1.851 % on VDD and
+2.284 % on VSS. Every moved path of quad-b-09 meets the ECO's margins on
+the final checks' extraction, the inputs with +40.5 ps or more against
+30 ps and the outputs with +64.0 ps or more against 55 ps.
+``core_se_inj_valid`` has +54.3 ps, where quad-b-07 had +19.2 ps. The
+earlier build quad-b-06 passed sign-off but missed the flat timing by
+2.4 ps at ``core_se_ej_valid``, and quad-b-08 failed sign-off on slew at
 the inputs of six ECO repeaters, whose nets the router had taken round by
-the south edge (specification, section Revision B). On the final build,
-quad-b-09, ``make targets-b`` gives flat setup +10.0 ps at SS and hold
-+6.6 ps at FF, clock insertion 573.1 ps with 41.5 ps of skew at SS and an
-SLVT share of 20.44 % of the block (4.65 % of the top's own cells). Every
-moved path of quad-b-09 meets the ECO's margins on the final checks'
-extraction, the inputs with +40.5 ps or more against 30 ps and the outputs
-with +64.0 ps or more against 55 ps. ``core_se_inj_valid`` has +54.3 ps,
-where quad-b-07 had +19.2 ps. What stays open is listed here with its
+the south edge (specification, section Revision B). What stays open is listed here with its
 figure.
 
 .. list-table::
@@ -517,9 +516,11 @@ figure.
 
    * - Miss
      - Figure and cause
-   * - Testbench run time
-     - The ten runs take 52 s in sign-off's bench check at the router
-       level, against 40 s.
+   * - Back-to-back two-flit packets
+     - One flow of two-flit packets leaves an idle cycle between packets
+       (48 flits in 71 cycles), against the interface specification,
+       section Allocation. Packets of three flits or more stream without
+       one. The RTL is frozen.
    * - Local-first order at the route lookup
      - Not checked directly, because a local head's arrival at the router
        is not visible at the pins.

@@ -259,12 +259,12 @@ count. ``make signoff-plan`` prints the
 plan and its figures, and the release writes them to
 ``build/release/settings.txt``. On the build machine::
 
-  stage 3 plan: sequence; MemTotal 49490104 kB; the pair at 8 jobs each, 50.2 GB with 4 GB headroom, does not fit; one at a time at 15 jobs, 30.1 GB, fits
+  stage 3 plan: sequence; MemTotal 49490104 kB; the pair at 8 jobs each, 50.2 GB with 4 GB headroom, does not fit; one at a time at 15 jobs, 30.5 GB, fits
 
 and with a memory figure that stands in for a larger machine
 (``make signoff-plan MEM_TOTAL_KB=100000000``)::
 
-  stage 3 plan: pair; MemTotal 100000000 kB; the pair at 8 jobs each, 50.2 GB with 4 GB headroom, fits; one at a time at 15 jobs, 30.1 GB, fits
+  stage 3 plan: pair; MemTotal 100000000 kB; the pair at 8 jobs each, 50.2 GB with 4 GB headroom, fits; one at a time at 15 jobs, 30.5 GB, fits
 
 and ``make -n signoff`` with that figure lists the side-by-side branch of
 stage 3 (``if [ "pair" = pair ]``), and without it the other
@@ -273,11 +273,13 @@ stage 3 (``if [ "pair" = pair ]``), and without it the other
 The release also samples memory through its second and third stages and
 writes the summary to ``build/release/memory_summary.txt``.
 
-Alone at 15 jobs, revision B's sign-off on quad-b-08 (2,487 s, sampled the
-same way) peaked at 30.1 GB and the quad's recorded run at ef638c9
-(1,957 s) at 28.8 GB, each again while its mutants check ran::
+Alone at 15 jobs, revision B's sign-off peaked at 30.1 GB on quad-b-08
+(2,487 s, sampled the same way) and at 30.5 GB in its recorded run on
+quad-b-09 (2,067 s), and the quad's recorded run (1,957 s) at 28.8 GB, each
+again while its mutants check ran::
 
   peak quad_b: 30.1 GB at 03:58:39 (mutants 11.2, signoff 8.3, routing 7.7, timing 2.0, power 0.9)
+  peak quad_b: 30.5 GB at 06:10:16 (mutants 10.0, signoff 9.9, routing 7.7, timing 2.0, power 0.9)
   peak quad: 28.8 GB at 05:36:27 (mutants 10.5, signoff 8.1, routing 7.2, timing 2.0, power 0.9)
 
 The router's recorded run at 15 jobs, which stage 2 runs beside the quad's

@@ -252,3 +252,66 @@ took round by the south edge, up to 390 um for repeaters 127 um apart. The
 ECO's global route now holds back a tenth of each layer instead of a
 quarter, and quad-b-09 routes no such detour (run record Revision B on
 revision A's routed quad, section Detours at the arm's mouth).
+
+Run on quad-b-09
+----------------
+
+Quad-b-09 is revision B's final build. Its whole sign-off,
+``signoff run signoff/quad_b.toml --record -j 15``, ran at 9d462fa with the
+bench of ef638c9, alone on the machine after the router's and the quad's
+runs of the same bench, and gave ``SIGNOFF PASS`` with 30 checks in
+2,067 s, the lock compared::
+
+  PASS  electrical   13 of 13 items passed, 122 s
+  PASS  slack        36 of 36 items passed, 125 s
+  PASS  equiv        6 of 6 items passed, 127 s
+  PASS  frozen       10 of 10 items passed, 145 s
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS quad_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - quad-b-07
+     - quad-b-09
+   * - Setup at SS
+     - +8.8 ps, ``u_ni_sw.u_inject.entries[6]``
+     - +19.3 ps, ``flit_in_e0_epoch`` to ``u_router_ne/xo_flit_in_epoch``
+   * - Hold at FF
+     - +8.4 ps
+     - +8.5 ps
+   * - Drop on VDD and VSS
+     - 1.385 %, 1.517 %
+     - 1.386 %, 1.517 %
+   * - Power of the workload at TT
+     - 400.4 mW
+     - 400.5 mW
+   * - Mutants, all and control
+     - 26 of 30, 17 of 20
+     - 28 of 30, 19 of 20
+   * - Frozen check: added, removed, resized, moved cells, nets routed again
+     - 260, 0, 621, 351, 1,438
+     - 491, 0, 624, 351, 1,308
+
+The frozen check found no change to the ports, the clock tree, the outline,
+the pins other than the SE core port's, the logic, or V7 to M9. The
+equivalence check proved all 1,674 outputs and 9,071 registers equal to the
+synthesised netlist. ``runs/signoff.csv`` now holds quad-b-09's figures
+under ``quad_b`` (setup, hold, power, cell area and wire length changed).
+``make targets-b`` on this run passed every target: flat setup +10.0 ps at
+SS and hold +6.6 ps at FF, insertion 573.1 ps and skew 41.5 ps, the SLVT
+share 20.44 % of the block, and the drop sum 2.284 % on VSS at
+``u_router_nw`` and 1.851 % on VDD at ``u_router_se``, against 3 %. The
+ten bench runs took 28.7 s of simulation. The memory of the run's process
+tree peaked at 30.5 GB, while its mutants check ran beside the sign-off
+process.
+
+``make eco-correlation`` puts the moved paths' slack side by side. On the
+130 output paths the flat timing with the four routers reads 14.4 to
+54.0 ps below the final checks' extraction (50.2 ps at most on quad-b-06
+and quad-b-07), inside the 55 ps margin on that extraction, and sign-off's
+quad-level slack 52.8 to 53.1 ps above the flat timing. On the 141 input
+paths sign-off reads up to 13.6 ps and the flat timing up to 15.5 ps above
+the extraction, and up to 28.5 ps and 26.5 ps below it, inside the 30 ps
+margin; the worst input path reads +21.5 ps in sign-off and +23.3 ps flat.

@@ -142,8 +142,8 @@ Run with the cases for the surviving mutants
 With the bench of ef638c9 the quad's whole run was repeated on quad-12,
 after the router's run of the same bench (run record Router sign-off runs,
 section Run with the cases for the surviving mutants), with
-``signoff run signoff/quad.toml --record -j 15`` at ef638c9, alone on the
-machine. It gave ``SIGNOFF PASS`` with 29 checks in 1,957 s, the lock
+``signoff run signoff/quad.toml --record -j 15`` at 9d462fa, whose bench
+and quad are those of ef638c9, alone on the machine. It gave ``SIGNOFF PASS`` with 29 checks in 1,957 s, the lock
 compared::
 
   PASS  mutants      2 of 2 items passed, 1278 s

@@ -16,19 +16,19 @@ quad,timed_endpoints,47594
 quad,wire_length_um,363882
 quad_b,bench_hop_cycles,5
 quad_b,bench_port_gbps,134.3
-quad_b,cell_area_um2,5542.72
+quad_b,cell_area_um2,5594.87
 quad_b,core_area_um2,127618
 quad_b,die_area_um2,129186
 quad_b,excepted_endpoints,302
 quad_b,exceptions,10
-quad_b,hold_slack_ns,0.008361
+quad_b,hold_slack_ns,0.00853
 quad_b,max_delays_ns,0.952
 quad_b,period_ns,0.952
-quad_b,power_mw,400.371
-quad_b,setup_slack_ns,0.008804
+quad_b,power_mw,400.514
+quad_b,setup_slack_ns,0.019307
 quad_b,synth_cells,18429
 quad_b,timed_endpoints,47594
-quad_b,wire_length_um,446398
+quad_b,wire_length_um,447757
 router,bench_hop_cycles,5
 router,bench_port_gbps,134.3
 router,cell_area_um2,13119.1

@@ -13,35 +13,37 @@ around dead links. The kit is ASAP7 and the core clock runs at 1.05 GHz
 
 ![Routed quad, 359.4 um square](doc/images/quad_routed.png)
 
-Release 1.0
------------
+Releases
+--------
 
-Release 1.0 is `make signoff` from a clean checkout: every level and
-revision built to GDS, the whole sign-off of the router, the quad and
-revision B with `--release`, the block targets of both revisions, the ECO
-count and the hand-off views. It runs in four stages, with steps that
-don't depend on each other side by side: the router's views; the router's
-sign-off beside the quad's flow and revision B's ECO; the quad's and
-revision B's sign-offs together at `SIGNOFF_PAIR_JOBS` (8 on 15 cores)
-each; then the targets, the ECO count and the hand-off views. Each step
-writes its log and a verdict line with its wall time to `build/release/`,
-and each stage its time.
+A release is `make signoff` from a clean checkout: every level and revision
+built to GDS, the whole sign-off of the router, the quad and revision B
+with `--release`, the block targets of both revisions, the ECO count and
+the hand-off views. It runs in four stages, with steps that don't depend
+on each other side by side: the router's views; the router's sign-off
+beside the quad's flow and revision B's ECO; the quad's and revision B's
+sign-offs; then the targets, the ECO count and the hand-off views. Each
+step writes its log and a verdict line with its wall time to
+`build/release/`, and each stage its time. Releases are named by their
+commits, since tags stay in the checkout that made them.
 
-`make signoff` on a fresh clone of 0768dd4, with an empty home folder and
-`build/` a link to an empty folder under `/var/cache`, on the 15-core
-machine with 47 GB running nothing else, exited 0 in 6,030 s (1 h 40 min):
-every step passed, the three whole sign-offs gave `SIGNOFF PASS` (router
-28 checks, quad 29, revision B 30) with their record checks holding them to
-`runs/signoff.csv`, the DEFs equal the recorded builds' byte for byte, and
-every figure in the table below came out the same (runs/release-1.0.rst).
-The commit tagged `v1.0` adds the release's documents to 0768dd4 and
-changes no code, constraint, script or limit. On a replaced machine, the
-same run on a fresh clone of that tagged commit, d8701fe, passed every
-step again in 6,870 s with the same figures. One step after another, the
-release was estimated from its parts at about three hours and forty
-minutes; staged, it took 1 h 40 min and 1 h 55 min. Memory in use peaked
-at 45.3 GB and 41.0 GB of 47 GB while the quad's and revision B's
-sign-offs ran side by side.
+Release 1.0 is commit d8701fe (runs/release-1.0.rst). Its release run
+passed every step twice on the 15-core, 47 GB build machine, in 6,030 s on
+a fresh clone of 0768dd4 (whose code d8701fe keeps) and in 6,870 s on a
+fresh clone of d8701fe after the machine was replaced, and reproduced every
+figure of its README both times. A third run of d8701fe failed in stage 3:
+with the quad's and revision B's sign-offs side by side at 8 jobs each, the
+kernel's out-of-memory killer ended revision B's sign-off at 47.8 GB in use.
+Release 1.0 thus passed twice and failed once on the same kind of machine.
+A tag `v1.0` was made on d8701fe in the project's own checkout only, and
+that commit stays buildable as it is.
+
+Release 1.1 will be the release run of the main branch as it stands. Since
+1.0, main plans the third stage from the machine's memory (on 47 GB the two
+sign-offs run one after the other at 15 jobs, `make signoff-plan`), holds
+revision A's wiring in revision B's ECO and places its repeaters at a
+derived spacing (build quad-b-09), and answers the surviving mutants with
+new cases in the bench. Its release run has not been made yet.
 
 Targets and results
 -------------------
@@ -49,38 +51,35 @@ Targets and results
 Revision A is the quad as built by the flow from the frozen RTL (95e8089).
 Revision B is the late change, the SE core port moved to the east edge,
 built as an ECO on revision A's routed quad. Revision A's figures come from
-the recorded whole sign-off runs and the flows of commit 4cf19d7: the
-router's layout `router-14` and revision A's quad `quad-12`, with the bench
-of e347864. Revision B's figures come from its final build `quad-b-07`,
-which `make quad-b` builds at 01d953a: its whole sign-off with `--record`
-and `make targets-b`, `make eco-count` and `make handoff` on it, run at
-01d953a and recorded at bd74a2d. The router's whole sign-off was run again
-on router-14 before it, at 01d953a, and gave `SIGNOFF PASS` with 29 checks
-in 2,509 s at 12 jobs, its record check holding it to the recorded
-figures. Each level is timed on its own by its final checks and by
-sign-off, and the block flat with all four routers by `make targets`.
-The release run of 0768dd4 (`make signoff` from a clean checkout) gave every
-figure below again (runs/release-1.0.rst).
+the layouts of commit 4cf19d7, the router's `router-14` and revision A's
+quad `quad-12`, and from their whole sign-offs with `--record` and the
+bench of ef638c9, run at ef638c9 and 9d462fa. Revision B's figures come from its
+final build `quad-b-09`, which `make quad-b` builds since d0023e6: its
+whole sign-off with `--record` (run at 9d462fa) and `make quad-b-checks`,
+`make targets-b`, `make eco-count` and `make handoff` on it. Each level is
+timed on its own by its final checks and by sign-off, and the block flat
+with all four routers by `make targets`.
 
 | Target | Limit | Revision A | Revision B | Source |
 |---|---|---|---|---|
-| Whole sign-off | `SIGNOFF PASS` | router 28 checks (5,390 s), quad 29 checks (2,918 s) | 30 checks (2,222 s) | `signoff run --record`, runs/signoff-router.rst, runs/signoff-quad.rst, runs/signoff-quad-b.rst |
-| Setup at SS, `func`, 0.952 ns | 0 ps | router +34.5 ps, quad +21.3 ps, block flat +23.7 ps | quad +8.8 ps, block flat +8.8 ps | sign-off, `make targets`, `make targets-b` |
-| Hold at FF | 0 ps | router +6.6 ps, quad +7.4 ps, block flat +6.6 ps | quad +8.4 ps, block flat +6.6 ps | sign-off, `make targets`, `make targets-b` |
-| Revision B's budgets (credit in 380 ps, flit out 476 ps) | 0 ps | +23.7 ps flat at SS on revision A's block | met at the quad level in sign-off with revision B's SDC, and flat (flit outputs +25.4 ps, credit inputs +82.5 ps) | `make targets`, sign-off, `make targets-b` |
-| Revision B's change | 3 % of the top, 2 % of a router, macros unmoved | | 611 of 988 added or moved (1.85 %), router 0, all 12 macros in place | `make eco-count` |
-| Frozen design | unchanged but the SE core port | | ports, clock tree, outline, pins, logic, V7 to M9 unchanged; 260 added, 621 resized, 351 moved, 1,438 nets rerouted | sign-off's frozen check |
+| Whole sign-off | `SIGNOFF PASS` | router 28 checks (3,310 s), quad 29 checks (1,957 s) | 30 checks (2,067 s) | `signoff run --record`, runs/signoff-router.rst, runs/signoff-quad.rst, runs/signoff-quad-b.rst |
+| Setup at SS, `func`, 0.952 ns | 0 ps | router +34.5 ps, quad +21.3 ps, block flat +23.7 ps | quad +19.3 ps, block flat +10.0 ps | sign-off, `make targets`, `make targets-b` |
+| Hold at FF | 0 ps | router +6.6 ps, quad +7.4 ps, block flat +6.6 ps | quad +8.5 ps, block flat +6.6 ps | sign-off, `make targets`, `make targets-b` |
+| Revision B's budgets (credit in 380 ps, flit out 476 ps) | 0 ps | +23.7 ps flat at SS on revision A's block | met at the quad level in sign-off with revision B's SDC, and flat (flit outputs +25.7 ps, credit inputs +82.9 ps) | `make targets`, sign-off, `make targets-b` |
+| Revision B's change | 3 % of the top, 2 % of a router, macros unmoved | | 842 of 988 added or moved (2.55 %), router 0, all 12 macros in place | `make eco-count` |
+| Frozen design | unchanged but the SE core port | | ports, clock tree, outline, pins, logic, V7 to M9 unchanged; 491 added, 624 resized, 351 moved, 1,308 nets rerouted | sign-off's frozen check |
+| Revision A's wiring beyond the change | | | no clock net re-wired, 22 other nets (each across a cell placed anew) | `make eco-count` |
 | Port rate, workload | 134 Gb/s | 134.3 Gb/s at the lowest port | 134.3 Gb/s | sign-off bench |
 | Hop latency without contention | 6 cycles | 5 cycles | 5 cycles | sign-off bench |
-| SLVT share | 25 % | router 22.12 %, top 3.76 %, block 20.38 % | router 22.12 %, top 4.55 %, block 20.44 % | `make targets`, `make targets-b` |
-| Clock insertion and skew across the block | 650 ps, 120 ps | 569.7 ps, 38.7 ps at SS | 573.9 ps, 42.3 ps at SS, tree unchanged (frozen check) | `make targets`, `make targets-b` |
-| Static IR drop per rail | 3 % (router 1 %, quad 2 %) | router 0.649 % VDD, 0.821 % VSS; quad 1.385 %, 1.517 %; sum at the routers 1.915 %, 2.284 % | quad 1.385 %, 1.517 %; sum 1.915 %, 2.284 % | sign-off, `make targets`, `make targets-b` |
-| Power on the workload at TT | | router 82.9 mW, quad 399.7 mW with the routers | 400.4 mW | sign-off |
-| Instances and SRAM macros | about 310,000 and 48 | 346,767 cells (4 x 78,452 and 32,959), 48 macros | 347,027 cells (4 x 78,452 and 33,219), 48 macros | `make targets`, runs/runs.csv |
+| SLVT share | 25 % | router 22.12 %, top 3.76 %, block 20.38 % | router 22.12 %, top 4.65 %, block 20.44 % | `make targets`, `make targets-b` |
+| Clock insertion and skew across the block | 650 ps, 120 ps | 569.7 ps, 38.7 ps at SS | 573.1 ps, 41.5 ps at SS, tree wiring unchanged | `make targets`, `make targets-b` |
+| Static IR drop per rail | 3 % (router 1 %, quad 2 %) | router 0.649 % VDD, 0.821 % VSS; quad 1.385 %, 1.517 %; sum at the routers 1.915 %, 2.284 % | quad 1.386 %, 1.517 %; sum 1.851 %, 2.284 % | sign-off, `make targets`, `make targets-b` |
+| Power on the workload at TT | | router 82.9 mW, quad 399.7 mW with the routers | 400.5 mW | sign-off |
+| Instances and SRAM macros | about 310,000 and 48 | 346,767 cells (4 x 78,452 and 32,959), 48 macros | 347,258 cells (4 x 78,452 and 33,450), 48 macros | `make targets`, runs/runs.csv |
 | Router utilization | 56 % at the start | 59.0 % placed, 64 % routed | router unchanged | floorplan check, routing report |
 | Plain channels | 12 um | 11.94 um | unchanged | floorplan check |
 | Line and branch coverage | 90 % | router 100 % of 587 lines and 229 branches, quad 99.79 % of 973 lines and 98.97 % of 390 branches | as revision A | sign-off coverage |
-| Mutants, all and control | 85 % and 70 % | router 28 of 30 and 18 of 20, quad 26 of 30 and 17 of 20 | quad 26 of 30 and 17 of 20 | sign-off mutants |
+| Mutants, all and control | 85 % and 70 % | router 29 of 30 and 20 of 20, quad 28 of 30 and 19 of 20 | quad 28 of 30 and 19 of 20 | sign-off mutants |
 | Routed netlist equal to RTL | proved | both levels | passed | sign-off equivalence |
 
 Status
@@ -114,53 +113,62 @@ Closed:
   through all chains and a reset from an unknown state, each by a project
   script seen to fail on a bad input.
 - Revision B as an ECO on revision A's routed quad (`make quad-b`), within
-  its instance limits, with every macro in place (runs/eco-quad-b.rst).
-- The hand-off views of both revisions and levels (`make handoff`).
-- CI (`.ci/run`, which runs `make ci`). Its checks run in lanes side
-  by side (each level's sign-off subset at three jobs, the flows at eight
+  its instance limits, with every macro in place. Its final build,
+  quad-b-09, holds revision A's wiring: no clock net is re-wired, and the
+  22 nets re-wired beyond the change all cross cells placed anew
+  (`make eco-count` limits them to none and 50, and refuses a DEF with a
+  clock net moved). Its 491 repeaters stand 136 um apart along the moved
+  nets, none west of the horizontal arm's mouth, and every moved path meets
+  the ECO's derived margins on the routed extraction (+40.5 ps from an
+  input against 30 ps, +64.0 ps to an output against 55 ps). Run record
+  Revision B on revision A's routed quad, section Wiring held and repeaters
+  planned.
+- The surviving mutants: new cases catch router 19, 22, 101 and 104 and
+  quad 7, 13, 93 and 97, and router 6 and quad 24 and 106 are argued with
+  their input rules (verification document, section Survivors).
+- The hand-off views of both revisions and levels (`make handoff`, 36
+  files on quad-b-09).
+- The bench's time: the ten runs took 30.4 s of simulation in the router's
+  bench check and 23.8 s in the quad's (whole runs at ef638c9), against the
+  40 s that they may take together.
+- The release's memory: the third stage is planned from MemTotal and each
+  sign-off's measured peak (run record Release 1.0, section Memory of the
+  third stage).
+- CI (`.ci/run`, which runs `make ci`). Its checks run in lanes side by
+  side (each level's sign-off subset at three jobs, the flows at eight
   threads, then the early runs and both equivalence proofs). On a clean
-  clone of bd74a2d, with an empty home folder and the 15-core machine
-  otherwise idle, `.ci/run` exited 0 in 1,574 s (26 min), against 72 min
-  for a clean checkout of 1f0efaa before the lanes; on a clean clone of
-  d8701fe (`v1.0`), in the same way on the replaced machine, it exited 0
-  in 1,581 s. The quad's sign-off
-  subset sets that time (1,574 s, most of it its mutants); the router's
-  took 443 s, the flows 356 s, then the early runs 409 s and the
-  equivalence proofs 72 s and 20 s.
-- Revision B's final build, quad-b-07, with its whole sign-off recorded
-  and every block target met with the four routers; `signoff/pending` is
-  empty.
-- Release 1.0: `make signoff` from a clean checkout of 0768dd4 passed
-  every step in 6,030 s and reproduced every figure of this README;
-  tagged `v1.0` (section Release 1.0, runs/release-1.0.rst).
+  clone of 9d462fa with an empty home folder it exited 0 in 1,452 s, with
+  the router's last two timing checks running beside it; on an idle
+  machine it took 1,574 s at bd74a2d and 1,581 s at d8701fe. The quad's
+  sign-off subset sets that time (1,451 s, most of it its mutants).
+- Release 1.0, commit d8701fe (section Releases).
 
 Open:
 
-- The bench takes 47 to 52 s in sign-off's bench check against 40 s
-  (doc/verification.rst, Listed misses).
-- Router mutants 6 and 22 survive (doc/verification.rst), within the bar.
-- The ECO's repair margins, derived from the moved paths' correlation
-  (30 ps from an input port and 55 ps to an output port on the routed
-  layout's extraction), are not met on two paths: `core_se_inj_valid` to
-  `u_ni_se.u_inject.entries[7]` and `entries[6]` have +19.2 ps and
-  +24.6 ps there, with every cell already SLVT. Sign-off (+19.5 ps) and
-  the flat timing (+8.8 ps) pass them (runs/eco-quad-b.rst, section
-  Repair margins).
-- The ECO's detailed route re-wired 382 nets of revision A that touch no
-  moved pin and no changed cell, four of them clock nets, and the moved
-  nets' new wires beside `core_sw_inj_valid`'s net took 11.0 ps from the
-  quad's worst path (`u_ni_sw.u_inject.entries[6]`, +19.1 ps on quad-12 and
-  +8.1 ps on quad-b-07 with revision B's budgets in OpenROAD's timer at SS;
-  +8.8 ps in sign-off); the first is more than the change needs (runs/eco-quad-b.rst, section Worst endpoint
-  of the final checks).
-- The release's third stage peaked at 45.3 GB (41.0 GB in the second run)
-  of the machine's 47 GB with
-  the quad's and revision B's sign-offs at 8 jobs each; a lower
-  `SIGNOFF_PAIR_JOBS` for a machine with less memory was not tried
-  (runs/release-1.0.rst).
-- 100 of the ECO's 260 repeaters stand west of the horizontal arm's mouth
-  after legalisation, against the floorplan document's rule (section
-  Revision B).
+- Release 1.1 has not been run: `make signoff` on a fresh clone of main,
+  in a session of its own, is the next step.
+- Back-to-back two-flit packets of one flow leave an idle cycle each (48
+  flits in 71 cycles), against the interface specification, section
+  Allocation. The run stays in the bench as a listed miss
+  (`make bench-misses`, verification document, Listed misses); the RTL is
+  frozen, so the specification or the RTL must change.
+- Quad mutant 2 survives: it changes only a latency that the
+  specification does not state (verification document, section
+  Survivors). Router 6 and quad 24 and 106 survive with their arguments.
+  Both levels are within the bars.
+- The flat timing of revision B with the four routers reads up to 54.0 ps
+  below the final checks' extraction on a moved output path
+  (`core_se_ej_data[45]`, +10.0 ps flat), inside the 55 ps margin that was
+  derived from quad-b-06 and quad-b-07's 50.2 ps.
+- Revision B's clock tree keeps its wiring but not its loads: insertion
+  and skew read 573.1 ps and 41.5 ps against revision A's 569.7 ps and
+  38.7 ps, from moved nets beside clock leaves that have no non-default
+  rule (`clknet_leaf_20_clock_top`, `clknet_leaf_71_clock_top`).
+- The router's sign-off at 15 jobs peaked at 33.5 GB alone; stage 2 runs it
+  beside the quad's flow and revision B's ECO, and the memory plan covers
+  stage 3 only.
+- In a clone outside the project's checkout, the lock check is N/A in the
+  release run. In the project's checkout, `signoff lock` passes.
 
 Building and testing
 --------------------
@@ -177,6 +185,7 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make ci` | The test command, which `.ci/run` calls: lock, design, bench, coverage and mutant checks of both levels; both levels through detailed routing with their final checks and the bad layout that the checks must refuse; the floorplan check and its bad input; the early sign-off of each level; equivalence of the routed netlists with the RTL |
 | `make bench-sim` | The ten bench runs in Verilator, with their times and figures |
+| `make bench-misses` | The bench runs that are listed misses, each failing on the frozen RTL; fails while any does |
 | `make model` | Both Murphi protocol models |
 | `make router-views quad-final` | Both levels to GDS, with the router's LEF and timing views |
 | `make router-checks quad-checks` | Constraints, slack at both corners, macros, supplies and wiring of each routed level |
@@ -185,6 +194,7 @@ each runs are listed in [tools/README.rst](tools/README.rst).
 | `make eco-correlation` | The moved paths' slack on the ECO's estimate, the final checks' extraction, sign-off and the flat timing, side by side (after `quad-b-checks`, `targets-b` and revision B's sign-off) |
 | `make handoff` | GDS, LEF, timing models, netlist, SPEF and constraints of both levels and revisions in `build/handoff/`, with a manifest |
 | `make signoff` | The release: every level and revision built to GDS, the whole sign-off of the router, the quad and revision B, the block targets, the ECO count and the hand-off views, with a verdict line for each |
+| `make signoff-plan` | The release's plan for its third stage from the machine's memory (`MEM_TOTAL_KB` stands in for MemTotal) |
 | `make routed-pictures` | The layout pictures in doc/images |
 | `signoff run signoff/router.toml`, then `signoff run signoff/quad.toml` and `signoff/quad_b.toml` | Whole sign-off of each level and of revision B |
 
