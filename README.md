@@ -129,7 +129,7 @@ Closed:
 - The hand-off views of both revisions and levels (`make handoff`, 36
   files on quad-b-09).
 - The bench's time: the ten runs took 30.4 s of simulation in the router's
-  bench check and 23.8 s in the quad's (whole runs at ef638c9), against the
+  bench check and 23.8 s in the quad's (whole runs with the bench of ef638c9), against the
   40 s that they may take together.
 - The release's memory: the third stage is planned from MemTotal and each
   sign-off's measured peak (run record Release 1.0, section Memory of the
