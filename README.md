@@ -137,10 +137,13 @@ Closed:
 - CI (`.ci/run`, which runs `make ci`). Its checks run in lanes side by
   side (each level's sign-off subset at three jobs, the flows at eight
   threads, then the early runs and both equivalence proofs). On a clean
-  clone of 9d462fa with an empty home folder it exited 0 in 1,452 s, with
-  the router's last two timing checks running beside it; on an idle
-  machine it took 1,574 s at bd74a2d and 1,581 s at d8701fe. The quad's
-  sign-off subset sets that time (1,451 s, most of it its mutants).
+  clone of a9aaf32 with an empty home folder it exited 0 in 1,445 s, the
+  machine idle but for a four-thread ECO run in its first 80 s, and on
+  9d462fa in 1,452 s beside the router's last two timing checks; at
+  bd74a2d and d8701fe it took 1,574 s and 1,581 s. The quad's sign-off
+  subset sets that time (1,444 s, most of it its mutants); the router's
+  took 504 s, the flows 492 s, then the early runs 498 s and the
+  equivalence proofs 84 s and 25 s.
 - Release 1.0, commit d8701fe (section Releases).
 
 Open:
