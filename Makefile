@@ -36,11 +36,12 @@ model:
 	$(MAKE) -C model/murphi
 
 # Listed misses of the bench, each run fails on the frozen RTL (verification document, Listed misses).
-# The target fails while any of them does.
-BENCH_MISSES := +test=stream,+stream_flits=2
+# The target fails while any of them does. None is listed at present.
+BENCH_MISSES :=
 
-bench-misses: $(BENCH_DIR)/obj/quad_tb
+bench-misses: $(if $(strip $(BENCH_MISSES)),$(BENCH_DIR)/obj/quad_tb)
 	@status=0; \
+	if [ -z "$(strip $(BENCH_MISSES))" ]; then echo "bench-misses: no run is listed"; fi; \
 	for plusargs in $(BENCH_MISSES); do \
 	  name=miss_$$(echo "$$plusargs" | tr -d '+' | tr ',=' '__'); \
 	  $(BENCH_DIR)/obj/quad_tb $$(echo "$$plusargs" | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \

@@ -9,8 +9,8 @@ group. Every case below fails under the rules as they stood, and each fix
 is stated in the quad specification and the interface specification.
 
 Bench runs are named by their ``+test`` argument: ``workload``,
-``latency``, ``random``, ``fault_repair``, ``apb``, ``resets``, ``fill``
-and ``heads``.
+``latency``, ``random``, ``fault_repair``, ``apb``, ``resets``, ``fill``,
+``heads`` and ``stream``.
 
 Plan review
 -----------
@@ -411,3 +411,37 @@ recorded in the run record Revision B on revision A's routed quad.
        build, quad-b-09 (all 12 macro instances in place, 842 of 988
        instances added or moved, 2.55 %), with the turned macro of the
        count's bad input refused.
+
+Bench findings
+--------------
+
+The testbench, run against the specifications after the RTL froze, found
+the case below. Its fix is stated in the quad specification and the
+interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V-1
+     - 24 back-to-back two-flit packets of one flow from s0 take 71 cycles
+       for their 48 flits. The interface specification, section
+       Allocation, promised no idle cycle behind a kept output VC, while
+       the router microarchitecture, section VC allocation, looks the next
+       head up only when the head in front leaves, which leaves one idle
+       cycle behind each two-flit packet. Found by ``+test=stream`` with
+       two-flit packets in place of three-flit ones.
+     - minor
+     - Both specifications are corrected to the design's behaviour: no
+       idle cycle from three flits, 3n - 1 cycles for n two-flit packets.
+       The RTL is frozen and is not changed, because the requirements ask
+       for full rate only with packets of five or more flits, and the
+       keep rule sits in VC allocation, one of the router's two tightest
+       paths (router microarchitecture, section Size and timing).
+     - ``+test=stream`` with two-flit packets from s0 and from core se,
+       checked at exactly 3n - 1 cycles.

@@ -624,6 +624,18 @@ cycle 5 when nothing else is in the router. The inner links have no
 register, so a head that enters the quad on a boundary link and crosses n
 routers leaves in cycle 5n. Hop latency is this figure for one router.
 
+A body or tail flit that is at a router's input pins in cycle 0 and finds
+its VC's queue empty is at the output pins in cycle 2. The queue is empty
+when every earlier flit of the VC has left the router, as after a sender
+pauses within a packet. The figure holds when the flit's packet holds its
+output VC, that VC has a credit, and no other flit competes for the output
+port or for the switch at the flit's input port. A body or tail flit that
+enters the quad on a boundary link and finds its queue empty at each of n
+routers leaves on a boundary link in cycle 2n. A packet from a core reaches
+its first router one flit a cycle, because the NI sends a packet only once
+it holds all of it, so without contention this case arises only behind a
+boundary link's sender that pauses.
+
 Register map
 ------------
 
@@ -838,10 +850,21 @@ packets of different flows compete for an output VC, an output port or the
 local output, the order between them is free. A packet that follows another
 in the same input VC and decodes to the same output port and the same epoch
 set keeps the output VC past the tail, unless another input VC requested
-that output VC in the previous cycle. When its flits and credits are
-there, its head follows the tail in front with no idle cycle. A packet that
-decodes to the same port in the other set, as an old-set packet behind a
-promoted one does, gets its output VC through VC allocation.
+that output VC in the previous cycle. A packet that decodes to the same
+port in the other set, as an old-set packet behind a promoted one does,
+gets its output VC through VC allocation.
+
+A kept output VC streams the packets of one flow without an idle cycle when
+they have three or more flits, their flits and credits are there, and no
+lookup is delayed by another head or a table access. Three flits are the
+shortest packets that stream in this way. Under the same conditions a flow
+of two-flit packets leaves exactly one idle cycle between consecutive
+packets, because the next head can leave no earlier than three cycles after
+the head in front. From the cycle in which the first head is at the output
+pins to the cycle in which the last tail is there, n packets of three or
+more flits take n times their length, and n two-flit packets take 3n - 1
+cycles. The full rate of the requirements holds for packets of five or
+more flits.
 
 A credit and a flit in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1040,6 +1063,11 @@ Figures for verification
      - 5 + i cycles
    * - Hop latency limit of the specification
      - 6 cycles without contention
+   * - Latency of a body or tail flit that finds its queue empty
+     - 2 cycles for each router, input pins to output pins
+   * - Back-to-back packets of one flow on one VC
+     - No idle cycle with 3 or more flits, 3n - 1 cycles for n packets of
+       2 flits
    * - Port throughput
      - 1 flit a cycle, 134 Gb/s, packets of 5 or more flits
    * - Core reset stretch

@@ -66,18 +66,20 @@ depth less one, and has its own write pointer, read pointer and count.
 A VC's flits are ordered from its head register through its prefetch
 register, a memory read in flight and the memory to the input register. A
 flit in the input register goes straight into the head register when
-everything in front of it is empty, and into the memory otherwise. The
-memory has one cycle of read latency, so a VC that sends a flit every cycle
-needs a read issued every cycle, one flit ahead. A read is issued for a VC
-whose memory holds a flit when the head register, the prefetch register and
-the read in flight will hold at most one flit after this cycle's pop. The
-read data goes into the head register if that is free, and into the
-prefetch register otherwise. The prefetch register holds a flit that was
-read while the head register was still waiting, so the stream resumes
-without a bubble when it is sent. When several VCs need a read, the VC being
-popped is served first, then the lowest queue. The framing bits of each
-queue's next entry are read beside the read select and registered with the
-read.
+everything in front of it is empty, and into the memory otherwise. A body
+or tail flit that takes the bypass while its packet holds the output VC is
+at the output pins two cycles after it was at the input pins, two cycles
+earlier than through a write and a read of the memory. The memory has one
+cycle of read latency, so a VC that sends a flit every cycle needs a read
+issued every cycle, one flit ahead. A read is issued for a VC whose memory
+holds a flit when the head register, the prefetch register and the read in
+flight will hold at most one flit after this cycle's pop. The read data
+goes into the head register if that is free, and into the prefetch register
+otherwise. The prefetch register holds a flit that was read while the head
+register was still waiting, so the stream resumes without a bubble when it
+is sent. When several VCs need a read, the VC being popped is served first,
+then the lowest queue. The framing bits of each queue's next entry are read
+beside the read select and registered with the read.
 
 A credit for VC q is returned in the cycle after a flit of VC q leaves its
 head register, sent or discarded. A VC therefore holds exactly its depth
@@ -209,10 +211,11 @@ still waiting for or in its lookup, the resource is held under the same
 conditions until the route is decoded, and is then kept or released. A
 resource released in a cycle can be granted to another VC in that cycle.
 Packets of three or more flits on one VC stream with no idle cycle when
-their lookups are not delayed. Packets of two flits leave idle cycles
-between them, because the next head's lookup is made only when the head in
-front leaves, and so does a packet whose lookup waits behind other heads
-for longer than its predecessor takes to send. On a mesh VC such a wait
+their lookups are not delayed. The next head's lookup is made only when the
+head in front leaves, and its route is ready to send three cycles after
+that head. Packets of two flits therefore leave one idle cycle between
+them. A packet whose lookup waits behind other heads for longer than its
+predecessor takes to send also leaves idle cycles. On a mesh VC such a wait
 leaves a flit queued and so gives later heads time in hand. On the local
 port it cannot, which is why local heads are looked up first.
 

@@ -134,15 +134,20 @@ be added. Each mesh input port keeps its queues in two 1R1W 128x64 memories
 the framing bits in flops beside them. The local input port uses flop
 queues.
 
-Back-to-back packets on one VC stream without an idle cycle. The table
-entry of the next packet in a VC is read before its head reaches the head
-register. When that packet decodes to the same output port and the same
-epoch set, it keeps the output VC past the previous tail without a new
-allocation, unless another input VC requested that output VC in the
-previous cycle. An old-set packet behind a promoted one decodes to the
-other set and goes through VC allocation, because a kept new-set VC would
-carry it into the new set without a promotion and downstream routers would
-look it up in the wrong table.
+Back-to-back packets of three or more flits on one VC stream without an
+idle cycle when their flits and credits are there and no lookup is delayed.
+The table entry of the next packet in a VC is read while the head in front
+leaves, before the next head reaches the head register. When that packet
+decodes to the same output port and the same epoch set, it keeps the output
+VC past the previous tail without a new allocation, unless another input VC
+requested that output VC in the previous cycle. The next head can leave
+three cycles after the head in front at the earliest, so two-flit packets
+leave one idle cycle between them, and a flow of n two-flit packets takes
+3n - 1 cycles at its output. Packets of five or more flits, which the
+requirements set for full rate, are not affected. An old-set packet behind
+a promoted one decodes to the other set and goes through VC allocation,
+because a kept new-set VC would carry it into the new set without a
+promotion and downstream routers would look it up in the wrong table.
 
 Route decode is repeated against the current ``port_dead``, E and
 ``draining`` in the cycle before VC allocation, so a route read ahead never

@@ -203,8 +203,12 @@ Runs
    * - ``latency``
      - Single packets at zero load through one router, across each inner
        link in both directions and across both diagonals, and from and to
-       each core.
-     - Boundary to boundary exactly 5 cycles for each router crossed.
+       each core. Then two-flit packets whose tail the sender holds until
+       the head has left the quad, from e1 to w1 in set 1 on VC index 0
+       (across sw's xi input) and in set 0, from w0 to n0 and from n1 to
+       s0.
+     - Boundary to boundary exactly 5 cycles for each router crossed, and
+       for a paused tail exactly 2 cycles for each router crossed.
        Prints ``FIGURE hop_cycles``, the largest latency per router. Core
        latencies are printed only.
    * - ``heads``
@@ -223,11 +227,13 @@ Runs
        from e0 and n1 that enter nw on xi and alternate between n0 and w0
        behind held outputs, one of the two destinations above 512, beside
        three-flit packets from w0 and n0 to w1. 24 back-to-back
-       three-flit packets from s0 to n0 on VC index 1, which enter nw on
-       yi.
+       two-flit and then 24 three-flit packets from s0 to n0 on VC index
+       1, which enter nw on yi, and 24 two-flit packets from core se to
+       w1.
      - 100 flits leave in 100 cycles, and the 72 flits of three-flit
-       packets in 72 cycles, with no idle cycle (DR-13). Every queued
-       packet reaches its own sink.
+       packets in 72 cycles, with no idle cycle (DR-13). The 48 flits of
+       two-flit packets leave in exactly 71 cycles, one idle cycle between
+       packets (V-1). Every queued packet reaches its own sink.
    * - ``random``
      - Random traffic from every source to every sink, both variants,
        unreachable destinations, lengths 2 to 24, random source rates,
@@ -418,6 +424,48 @@ local head that waited at the lookup left an idle cycle on its output.
      - 1,999 to 2,000
      - 134.4 to 134.5
 
+Back-to-back two-flit packets
+-----------------------------
+
+The interface specification, section Allocation, first promised that a
+packet behind another in the same input VC follows the tail with no idle
+cycle whenever its flits and credits are there. The ``stream`` run with 24
+two-flit packets from s0 in place of three-flit ones failed on the RTL
+against that text::
+
+    +test=stream,+stream_flits=2: FAIL, stream: 24 packets of 2 flits from s0 to destination 16 took 71 cycles, expected 48 with no idle cycle
+
+The run stood as a listed miss until both specifications were corrected to
+the frozen RTL's behaviour (design review, case V-1). Single flows from s0
+to n0 of 1, 2, 3, 4, 8 and 24 packets then gave these figures, from the
+first head to the last tail at n0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flits in a packet
+     - Cycles for 1, 2, 3, 4, 8 and 24 packets
+     - Idle cycles between packets
+   * - 2
+     - 2, 5, 8, 11, 23, 71
+     - 1
+   * - 3
+     - 3, 6, 9, 12, 24, 72
+     - 0
+   * - 4
+     - 4, 8, 12, 16, 32, 96
+     - 0
+
+24 two-flit packets also took 71 cycles from e1 to w0, w0 to n0, n1 to s0
+and e1 to w1, from cores nw and se, and from w0 to core nw, over one to
+three routers. Eight three-flit packets from e1 to w0 and from n1 to s0,
+and 24 from core se to w1, left no idle cycle. ``stream`` checks the s0
+and core se flows of two-flit packets at exactly 3n - 1 cycles. With
+``+two_flit_offset=1``, which adds one cycle to that expectation, the run
+failed::
+
+    stream: 24 packets of 2 flits from s0 to destination 16 took 71 cycles, expected 72 with one idle cycle between packets
+
 Mutants and coverage
 --------------------
 
@@ -564,12 +612,17 @@ credits back was seen to fail on router mutant 102 of the draw of 289af45 in
    * - quad 2
      - Flits of set 1 VC index 0 on sw's xi input never bypass the
        memories.
-     - Open. A flit that reaches the queue empty takes the memory path,
-       two cycles longer. A head's hop stays at 5 cycles, because the
-       lookup and allocation take longer, and a body or tail flit that
-       finds its queue empty (its sender paused) leaves two cycles later.
-       The interface specification gives the latency of heads only, so no
-       check from it can fail the mutant.
+     - A flit that reaches the queue empty takes the memory path, two
+       cycles longer. A head's hop stays at 5 cycles, because the lookup
+       and allocation take longer, but a body or tail flit that finds its
+       queue empty leaves two cycles later. The interface specification,
+       section Latency, now gives that flit's latency as 2 cycles for each
+       router, and ``latency`` holds the tail of a two-flit packet from e1
+       to w1 in set 1 on VC index 0 until its head has left. The
+       hand-mutated copy failed ``latency`` with "latency: paused tail
+       from e1 to w1 in set 1 on VC index 0 took 6 cycles over 2 routers,
+       expected 4", and passed the other nine runs. Sign-off's run of the
+       mutants has not been repeated with the case.
    * - quad 7
      - Entry 6 of the route queue of se's e1 input, set 1 VC index 1, is
        written at every push.
@@ -615,14 +668,16 @@ credits back was seen to fail on router mutant 102 of the draw of 289af45 in
        The head waits at the lookup only behind other heads, which the
        quad specification, section Hop latency, counts as contention.
 
-With the added cases, on 324d449 with the bench as it now stands, the
-router's draw catches 29 of 30 over all modules and 20 of 20 in control
+With the added cases, on 324d449 with the survivors' cases in the bench,
+the router's draw catches 29 of 30 over all modules and 20 of 20 in control
 logic, with mutant 6 surviving, and the quad's draw 28 of 30 and 19 of 20,
 with mutants 2, 24 and 106 surviving (runs of ``--only mutants``, 370 s and
-1,164 s). Quad mutant 18 is set aside by the command's rule for a RAM
-address bit, in this run as in the last whole runs. A first run of both
-levels without the second stalled s0 packet gave the same quad figures,
-and 28 of 30 at the router level with mutant 19 surviving.
+1,164 s). The paused tails of ``latency``, which catch quad mutant 2 on the
+hand-mutated copy, came after these runs. Quad mutant 18 is set aside by
+the command's rule for a RAM address bit, in this run as in the last whole
+runs. A first run of both levels without the second stalled s0 packet gave
+the same quad figures, and 28 of 30 at the router level with mutant 19
+surviving.
 
 The lines and branches that no run reaches are these, and none of them can
 be reached in the time that the runs may take.
@@ -716,23 +771,54 @@ Listed misses
   The runs that grew are ``heads`` (1,858 to 2,131 cycles), ``stream``
   (2,887 to 3,108), ``fault_repair`` (8,423 to 8,896) and ``fill`` (2,089
   to 2,761).
-* Back-to-back two-flit packets of one flow leave idle cycles. With 24
-  two-flit packets from s0 instead of three-flit ones, the ``stream`` case
-  fails on the RTL: the 48 flits take 71 cycles, against the interface
-  specification, section Allocation, which asks for no idle cycle when the
-  flits and credits are there. The run stays in the bench as
-  ``+test=stream +stream_flits=2``, which ``make bench-misses`` runs and
-  which fails until the conflict is settled::
 
-    +test=stream,+stream_flits=2: FAIL, stream: 24 packets of 2 flits from s0 to destination 16 took 71 cycles, expected 48 with no idle cycle
+  The two-flit streams of ``stream`` and the paused tails of ``latency`` add
+  472 cycles, 1.0 %, and bring the ten runs to 46,685 cycles (``stream``
+  3,108 to 3,318, ``latency`` 1,690 to 1,952). ``make bench-sim`` then
+  took 29.11 s for the ten runs, with a load average of about 3 on 15
+  cores. The bench of the commit before them, built the same way and run
+  with the same arguments just after, took 28.7 s. Sign-off's bench check
+  was not run with these cases.
 
-  It is not among the runs of the sign-off's bench check, which keep
-  three-flit packets and stream them without an idle cycle. Either that
-  section must state the shortest packet that it holds for, or the RTL,
-  which is frozen, must change.
-* Quad mutant 2 survives, because it changes only the latency of a body or
-  tail flit that finds its queue empty, which the interface specification
-  does not state.
+  .. list-table::
+     :header-rows: 1
+
+     * - Run
+       - Cycles
+       - ``make bench-sim``
+     * - ``workload``
+       - 3,560
+       - 2.37 s
+     * - ``latency``
+       - 1,952
+       - 1.21 s
+     * - ``heads``
+       - 2,131
+       - 1.32 s
+     * - ``stream``
+       - 3,318
+       - 2.09 s
+     * - ``random``
+       - 4,789
+       - 3.00 s
+     * - ``fault_repair``
+       - 8,896
+       - 5.50 s
+     * - ``fault_timing``
+       - 3,759
+       - 2.31 s
+     * - ``apb``
+       - 6,858
+       - 4.25 s
+     * - ``resets``
+       - 8,661
+       - 5.35 s
+     * - ``fill``
+       - 2,761
+       - 1.71 s
+     * - All runs
+       - 46,685
+       - 29.11 s
 * The local-first order at the lookup is not checked directly. The
   ``heads`` run has no local head, since the arrival of a local head at the
   router is not visible at the pins, so a mutant in that order would be

@@ -81,6 +81,7 @@ package quad_tb_pkg;
     int pause_at;
     int next_vc;
     int sent [VCS];
+    longint last_tail_cycle;
 
     function new(int link, scoreboard board, random_source random);
       this.link = link;
@@ -102,6 +103,7 @@ package quad_tb_pkg;
       stop_cycle = -1;
       pause_at = -1;
       next_vc = 0;
+      last_tail_cycle = -1;
     endfunction
 
     function void send(packet_record record);
@@ -200,6 +202,7 @@ package quad_tb_pkg;
         current[vc_queue].head_in_cycle = cycle;
       end else if (index[vc_queue] == current[vc_queue].length) begin
         flit.kind = TYPE_TAIL;
+        last_tail_cycle = cycle;
       end else begin
         flit.kind = TYPE_BODY;
       end
