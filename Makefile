@@ -97,7 +97,7 @@ ci_lane = start=$$(date +%s); \
   if $(MAKE) --no-print-directory $(2) > $(CI_DIR)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
   echo "$(1): $$verdict ($$(( $$(date +%s) - start )) s, make $(2))" > $(CI_DIR)/$(1).verdict
 
-ci:
+ci: release-checks
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
 	start=$$(date +%s); \
@@ -134,25 +134,43 @@ ci:
 # sign-offs, which both need the router's run for their level check. Each side writes its own log, and
 # the next stage starts once both sides have ended.
 #
-# The third stage is planned from the machine's memory as well as its cores. Its two sign-offs run
-# side by side at SIGNOFF_PAIR_JOBS each only where the sum of their own peaks at that job count and
-# SIGNOFF_HEADROOM_GB for the rest of the machine fit MEM_TOTAL_KB (MemTotal unless given); otherwise
-# one after the other at SIGNOFF_JOBS each, which needs the larger of their peaks alone at that count.
-# A peak is a sign-off's whole process tree, sampled every 5 s by scripts/mem_sample.py (run record
-# Release 1.0, section Memory of the third stage). At 8 jobs each, side by side, the quad's peaked at
-# 25.5 GB and revision B's at 24.7 GB, each while its mutants check ran, and the pair needs their sum
-# where those checks meet, as they did when one of release 1.0's runs was killed at 47.8 GB. Alone at
-# 15 jobs, revision B's peaked at 30.5 GB and the quad's at 28.8 GB. On the 47 GB build machine the
-# pair does not fit, so its sign-offs run one after the other.
+# Each stage is planned from the machine's memory as well as its cores. A stage's steps run side by
+# side only where the peak that they reached together, measured, and SIGNOFF_HEADROOM_GB for the rest
+# of the machine fit MEM_TOTAL_KB (MemTotal unless given). Otherwise they run one after the other,
+# which needs the largest of their peaks alone. Where even that does not fit, the release stops before
+# its first step. A peak is a step's whole process tree, sampled every 5 s by scripts/mem_sample.py
+# (run record Release 1.1, section Memory plan, and for the third stage run record Release 1.0,
+# section Memory of the third stage). The sign-offs' peaks were measured at 15 jobs, or 8 in a pair;
+# on a machine with more cores, SIGNOFF_JOBS = 15 keeps them valid.
+#
+# stage 1, the router's flow alone
+# stage 2, the router's sign-off beside the quad's flow and revision B's ECO, or after them
+# stage 3, the quad's and revision B's sign-offs, at SIGNOFF_PAIR_JOBS each or one after the other
+# stage 4, the block targets of both revisions side by side or one after the other, then the ECO
+#   count and the hand-off views
 RELEASE_DIR := build/release
 SIGNOFF_JOBS ?= $(shell nproc)
 SIGNOFF_PAIR_JOBS ?= $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
 MEM_TOTAL_KB ?= $(shell awk '/^MemTotal:/ { print $$2 }' /proc/meminfo)
+SIGNOFF_HEADROOM_GB := 4
+VIEWS_PEAK_GB := 1.8
+STAGE2_PAIR_PEAK_GB := 36.4
+STAGE2_ALONE_PEAK_GB := 34.7
 SIGNOFF_PAIR_PEAK_GB := 50.2
 SIGNOFF_ALONE_PEAK_GB := 30.5
-SIGNOFF_HEADROOM_GB := 4
-SIGNOFF_PLAN := $(shell awk -v total=$(MEM_TOTAL_KB) -v pair=$(SIGNOFF_PAIR_PEAK_GB) -v headroom=$(SIGNOFF_HEADROOM_GB) \
-  'BEGIN { print (pair + headroom <= total / 1048576 ? "pair" : "sequence") }')
+TARGETS_PAIR_PEAK_GB := 3.3
+TARGETS_ALONE_PEAK_GB := 1.8
+release_steps := router-views quad-final quad-b targets targets-b eco-count handoff
+
+# pair, sequence or none, from the peak together and the largest peak alone
+release_plan = $(shell awk -v total=$(MEM_TOTAL_KB) -v pair=$(1) -v alone=$(2) -v headroom=$(SIGNOFF_HEADROOM_GB) \
+  'BEGIN { gb = total / 1048576; print (pair + headroom <= gb ? "pair" : alone + headroom <= gb ? "sequence" : "none") }')
+signoff_fits = $(shell awk -v total=$(MEM_TOTAL_KB) -v peak=$(1) -v headroom=$(SIGNOFF_HEADROOM_GB) \
+  'BEGIN { print (peak + headroom <= total / 1048576 ? "fits" : "does not fit") }')
+STAGE1_PLAN := $(if $(filter fits,$(call signoff_fits,$(VIEWS_PEAK_GB))),alone,none)
+STAGE2_PLAN := $(call release_plan,$(STAGE2_PAIR_PEAK_GB),$(STAGE2_ALONE_PEAK_GB))
+SIGNOFF_PLAN := $(call release_plan,$(SIGNOFF_PAIR_PEAK_GB),$(SIGNOFF_ALONE_PEAK_GB))
+STAGE4_PLAN := $(call release_plan,$(TARGETS_PAIR_PEAK_GB),$(TARGETS_ALONE_PEAK_GB))
 release_verdicts = $(RELEASE_DIR)/verdicts.txt
 
 # The steps reach make through a variable, so that make -n lists them without dry runs of the flow.
@@ -167,15 +185,28 @@ release_signoff = start=$$(date +%s); \
   case "$$line" in "SIGNOFF PASS "*|"SIGNOFF PASS") verdict=PASS;; *) verdict=FAIL;; esac; \
   echo "signoff $(1): $$verdict ($$line; $$(( $$(date +%s) - start )) s, $(2) jobs)" | tee -a $(release_verdicts)
 
-signoff_fits = $(shell awk -v total=$(MEM_TOTAL_KB) -v peak=$(1) -v headroom=$(SIGNOFF_HEADROOM_GB) \
-  'BEGIN { print (peak + headroom <= total / 1048576 ? "fits" : "does not fit") }')
+# Each stage has its own memory samples. A summary that can't be made fails the release.
+release_sample = python3 scripts/mem_sample.py --out $(RELEASE_DIR)/memory_$(1).txt --steps $(release_steps) & sampler=$$!
+release_sampled = kill $$sampler; wait $$sampler; \
+  if python3 scripts/mem_sample.py --summary $(RELEASE_DIR)/memory_$(1).txt > $(RELEASE_DIR)/memory_$(1)_summary.txt; \
+  then verdict=PASS; else verdict=FAIL; fi; \
+  sed 's/^/$(1) /' $(RELEASE_DIR)/memory_$(1)_summary.txt | tee -a $(RELEASE_DIR)/memory_summary.txt; \
+  echo "memory $(1): $$verdict ($$(grep -c . $(RELEASE_DIR)/memory_$(1).txt) lines sampled)" | tee -a $(release_verdicts)
+release_stage_time = echo "$(1) ($(2)): $$(( $$(date +%s) - stage )) s" | tee -a $(RELEASE_DIR)/stages.txt
 
 signoff-plan:
-	@echo "stage 3 plan: $(SIGNOFF_PLAN); MemTotal $(MEM_TOTAL_KB) kB; the pair at $(SIGNOFF_PAIR_JOBS) jobs each," \
-	  "$(SIGNOFF_PAIR_PEAK_GB) GB with $(SIGNOFF_HEADROOM_GB) GB headroom, $(call signoff_fits,$(SIGNOFF_PAIR_PEAK_GB));" \
+	@echo "stage 1 plan: $(STAGE1_PLAN); MemTotal $(MEM_TOTAL_KB) kB, $(SIGNOFF_HEADROOM_GB) GB headroom;" \
+	  "the router's flow, $(VIEWS_PEAK_GB) GB, $(call signoff_fits,$(VIEWS_PEAK_GB))"
+	@echo "stage 2 plan: $(STAGE2_PLAN); the router's sign-off at $(SIGNOFF_JOBS) jobs beside the flows," \
+	  "$(STAGE2_PAIR_PEAK_GB) GB, $(call signoff_fits,$(STAGE2_PAIR_PEAK_GB));" \
+	  "one after the other, $(STAGE2_ALONE_PEAK_GB) GB, $(call signoff_fits,$(STAGE2_ALONE_PEAK_GB))"
+	@echo "stage 3 plan: $(SIGNOFF_PLAN); the pair at $(SIGNOFF_PAIR_JOBS) jobs each," \
+	  "$(SIGNOFF_PAIR_PEAK_GB) GB, $(call signoff_fits,$(SIGNOFF_PAIR_PEAK_GB));" \
 	  "one at a time at $(SIGNOFF_JOBS) jobs, $(SIGNOFF_ALONE_PEAK_GB) GB, $(call signoff_fits,$(SIGNOFF_ALONE_PEAK_GB))"
+	@echo "stage 4 plan: $(STAGE4_PLAN); both revisions' targets side by side," \
+	  "$(TARGETS_PAIR_PEAK_GB) GB, $(call signoff_fits,$(TARGETS_PAIR_PEAK_GB));" \
+	  "one after the other, $(TARGETS_ALONE_PEAK_GB) GB, $(call signoff_fits,$(TARGETS_ALONE_PEAK_GB))"
 
-# Memory in use by the sign-offs is sampled through the second and third stages.
 signoff:
 	rm -rf $(RELEASE_DIR)
 	mkdir -p $(RELEASE_DIR)
@@ -183,15 +214,24 @@ signoff:
 	  "SIGNOFF_PAIR_JOBS = $(SIGNOFF_PAIR_JOBS), FLOW_CORES = $(FLOW_CORES), ECO_THREADS = $(ECO_THREADS)," \
 	  "started $$(date -u +%FT%TZ)" | tee $(RELEASE_DIR)/settings.txt
 	$(MAKE) --no-print-directory signoff-plan | tee -a $(RELEASE_DIR)/settings.txt
-	stage=$$(date +%s); $(call release_make,router-views); \
-	echo "stage 1: $$(( $$(date +%s) - stage )) s" | tee -a $(RELEASE_DIR)/stages.txt
-	python3 scripts/mem_sample.py --out $(RELEASE_DIR)/memory.txt & sampler=$$!; \
-	stage=$$(date +%s); \
-	{ $(call release_signoff,router,$(SIGNOFF_JOBS)); } & first=$$!; \
-	{ $(call release_make,quad-final); $(call release_make,quad-b); } & second=$$!; \
-	wait $$first $$second; \
-	echo "stage 2: $$(( $$(date +%s) - stage )) s" | tee -a $(RELEASE_DIR)/stages.txt; \
-	stage=$$(date +%s); \
+	@! grep -q '^stage [0-9] plan: none' $(RELEASE_DIR)/settings.txt || \
+	  { echo "FAIL release: a stage does not fit in $(MEM_TOTAL_KB) kB"; exit 1; }
+	stage=$$(date +%s); $(call release_sample,stage1); \
+	$(call release_make,router-views); \
+	$(call release_sampled,stage1); \
+	$(call release_stage_time,stage 1,$(STAGE1_PLAN))
+	stage=$$(date +%s); $(call release_sample,stage2); \
+	if [ "$(STAGE2_PLAN)" = pair ]; then \
+	  { $(call release_signoff,router,$(SIGNOFF_JOBS)); } & first=$$!; \
+	  { $(call release_make,quad-final); $(call release_make,quad-b); } & second=$$!; \
+	  wait $$first $$second; \
+	else \
+	  $(call release_make,quad-final); $(call release_make,quad-b); \
+	  $(call release_signoff,router,$(SIGNOFF_JOBS)); \
+	fi; \
+	$(call release_sampled,stage2); \
+	$(call release_stage_time,stage 2,$(STAGE2_PLAN))
+	stage=$$(date +%s); $(call release_sample,stage3); \
 	if [ "$(SIGNOFF_PLAN)" = pair ]; then \
 	  { $(call release_signoff,quad,$(SIGNOFF_PAIR_JOBS)); } & first=$$!; \
 	  { $(call release_signoff,quad_b,$(SIGNOFF_PAIR_JOBS)); } & second=$$!; \
@@ -200,17 +240,62 @@ signoff:
 	  $(call release_signoff,quad,$(SIGNOFF_JOBS)); \
 	  $(call release_signoff,quad_b,$(SIGNOFF_JOBS)); \
 	fi; \
-	echo "stage 3 ($(SIGNOFF_PLAN)): $$(( $$(date +%s) - stage )) s" | tee -a $(RELEASE_DIR)/stages.txt; \
-	kill $$sampler; wait $$sampler; \
-	python3 scripts/mem_sample.py --summary $(RELEASE_DIR)/memory.txt | tee $(RELEASE_DIR)/memory_summary.txt
-	stage=$$(date +%s); \
-	$(call release_make,targets); \
-	$(call release_make,targets-b); \
+	$(call release_sampled,stage3); \
+	$(call release_stage_time,stage 3,$(SIGNOFF_PLAN))
+	stage=$$(date +%s); $(call release_sample,stage4); \
+	if [ "$(STAGE4_PLAN)" = pair ]; then \
+	  { $(call release_make,targets); } & first=$$!; \
+	  { $(call release_make,targets-b); } & second=$$!; \
+	  wait $$first $$second; \
+	else \
+	  $(call release_make,targets); \
+	  $(call release_make,targets-b); \
+	fi; \
 	$(call release_make,eco-count); \
 	$(call release_make,handoff); \
-	echo "stage 4: $$(( $$(date +%s) - stage )) s" | tee -a $(RELEASE_DIR)/stages.txt
+	$(call release_sampled,stage4); \
+	$(call release_stage_time,stage 4,$(STAGE4_PLAN))
 	@echo "release verdicts"
 	@cat $(release_verdicts)
 	@! grep -v '^[^:]*: PASS' $(release_verdicts) > /dev/null
 
-.PHONY: signoff signoff-plan
+# The release's own checks, which CI runs: the memory summary on a known sample and its refusal of
+# an unparsed line, the plan of each stage at stand-in memory sizes, and a release that stops before
+# its first step where a stage does not fit.
+RELEASE_CHECK_DIR := build/release_check
+RELEASE_CHECK_STAGE2_KB := 41418752
+RELEASE_CHECK_STAGE2_PLAN := sequence
+release-checks:
+	rm -rf $(RELEASE_CHECK_DIR)
+	mkdir -p $(RELEASE_CHECK_DIR)
+	python3 scripts/mem_sample.py --summary tests/cases/mem_sample/samples.txt | tee $(RELEASE_CHECK_DIR)/summary.txt
+	grep -qx 'peak router: 30.0 GB at 10:00:05 (timing 20.0, routing 6.0, signoff 4.0)' $(RELEASE_CHECK_DIR)/summary.txt
+	grep -q '^peak together: 32.0 GB at 10:00:05 ' $(RELEASE_CHECK_DIR)/summary.txt
+	! python3 scripts/mem_sample.py --summary tests/cases/mem_sample/unparsed.txt > $(RELEASE_CHECK_DIR)/unparsed.txt
+	cat $(RELEASE_CHECK_DIR)/unparsed.txt
+	grep -q '^FAIL memory summary: line 5 of ' $(RELEASE_CHECK_DIR)/unparsed.txt
+	$(MAKE) --no-print-directory signoff-plan MEM_TOTAL_KB=100000000 | tee $(RELEASE_CHECK_DIR)/plan_large.txt
+	test $$(grep -c '^stage [1-4] plan: \(pair\|alone\);' $(RELEASE_CHECK_DIR)/plan_large.txt) = 4
+	$(MAKE) --no-print-directory signoff-plan MEM_TOTAL_KB=$(RELEASE_CHECK_STAGE2_KB) | tee $(RELEASE_CHECK_DIR)/plan_stage2.txt
+	grep -q '^stage 2 plan: $(RELEASE_CHECK_STAGE2_PLAN);' $(RELEASE_CHECK_DIR)/plan_stage2.txt
+	$(MAKE) --no-print-directory signoff-plan MEM_TOTAL_KB=20000000 | tee $(RELEASE_CHECK_DIR)/plan_small.txt
+	grep -q '^stage 2 plan: none;' $(RELEASE_CHECK_DIR)/plan_small.txt
+	! timeout 120 $(MAKE) --no-print-directory signoff MEM_TOTAL_KB=20000000 RELEASE_DIR=$(RELEASE_CHECK_DIR)/release \
+	  > $(RELEASE_CHECK_DIR)/release_small.txt 2>&1
+	tail -3 $(RELEASE_CHECK_DIR)/release_small.txt
+	grep -q '^FAIL release: a stage does not fit in 20000000 kB' $(RELEASE_CHECK_DIR)/release_small.txt
+	test ! -e $(RELEASE_CHECK_DIR)/release/verdicts.txt
+	cp runs/signoff.csv $(RELEASE_CHECK_DIR)/signoff.csv
+	! python3 scripts/power_parts.py --csv $(RELEASE_CHECK_DIR)/signoff.csv tests/cases/power_parts/no_leakage.json \
+	  > $(RELEASE_CHECK_DIR)/power_parts.txt
+	cat $(RELEASE_CHECK_DIR)/power_parts.txt
+	grep -q '^FAIL power parts: .* has no figure leakage_power_mw' $(RELEASE_CHECK_DIR)/power_parts.txt
+	cmp runs/signoff.csv $(RELEASE_CHECK_DIR)/signoff.csv
+
+# The power split of the whole runs, which --record leaves out of runs/signoff.csv: run after
+# recording them.
+power-parts:
+	python3 scripts/power_parts.py build/signoff/router/report.json build/signoff/quad/report.json \
+	  build/signoff/quad_b/report.json
+
+.PHONY: signoff signoff-plan release-checks power-parts

@@ -6,10 +6,14 @@ time, the run (the stem of the configuration that `signoff run` was given), its 
 over the run's process and all its descendants, and that memory split by check. The check of a
 descendant is the folder under the run's --out that its command line or working folder names; the
 run's own process counts as "signoff". The machine's memory in use (MemTotal less MemAvailable) is
-written with each sample as run "machine".
+written with each sample as run "machine". With --steps, a make process whose command line names one
+of the given targets is sampled as well, as a run of that name with one part, "tree", its whole process
+tree. A run inside such a step counts as part of the step.
 
 With --summary, it reads such a file and prints each run's peak, the peak of all runs (or those named by
---runs) together with the checks that made it up, and the machine's peak. It fails on a file with no sample or an unparsed line.
+--runs) together with the checks that made it up, and the machine's peak; --from and --to keep only the
+samples inside that window of the day (HH:MM:SS, UTC). It fails on a file with no sample in the window or
+an unparsed line, and on a window that ends before it starts.
 """
 import argparse
 import collections
@@ -52,11 +56,16 @@ def machine_used():
     return (values["MemTotal"] - values["MemAvailable"]) / 1024
 
 
-def sample(out):
+def sample(out, steps=()):
     table = processes()
     roots = {}
     for pid, (_, command, folder, _) in table.items():
         words = command.split()
+        if words and os.path.basename(words[0]) == "make":
+            named = [word for word in words[1:] if word in steps]
+            if named:
+                roots[pid] = (named[0], None)
+            continue
         match = re.search(r"\srun\s+(\S+)\.toml\b", command)
         if match and words and os.path.basename(words[0]) not in ("sh", "bash", "make", "time") \
                 and ("signoff.cli" in command or os.path.basename(words[0]) == "signoff"):
@@ -64,6 +73,14 @@ def sample(out):
             option = re.search(r"--out\s+(\S+)", command)
             out_dir = option.group(1) if option else f"build/signoff/{name}"
             roots[pid] = (name, os.path.realpath(os.path.join(folder, out_dir)))
+    for pid in list(roots):
+        ancestor, seen = table[pid][0], 0
+        while ancestor in table and seen < 64:
+            if ancestor in roots and roots[ancestor][1] is None:
+                del roots[pid]
+                break
+            ancestor = table[ancestor][0]
+            seen += 1
     usage = collections.defaultdict(lambda: collections.Counter())
     for pid, (parent, command, folder, rss) in table.items():
         ancestor, seen = pid, 0
@@ -74,7 +91,9 @@ def sample(out):
             continue
         name, out_dir = roots[ancestor]
         check = "signoff"
-        if pid != ancestor:
+        if out_dir is None:
+            check = "tree"
+        elif pid != ancestor:
             check = "other"
             for text in (command, folder):
                 found = re.search(re.escape(out_dir) + r"/([\w.-]+)", text)
@@ -90,7 +109,10 @@ def sample(out):
     out.flush()
 
 
-def summary(path, only):
+def summary(path, only, start=None, end=None):
+    if start and end and start > end:
+        print(f"FAIL memory summary: the window {start} to {end} ends before it starts")
+        return 1
     samples = collections.defaultdict(dict)
     line_pattern = re.compile(r"^(\d\d:\d\d:\d\d) (\S+) (\d+)((?: [\w.-]+=\d+)*)$")
     with open(path) as handle:
@@ -100,10 +122,13 @@ def summary(path, only):
                 print(f"FAIL memory summary: line {number} of {path} not understood: {line.strip()}")
                 return 1
             checks = dict((item.split("=")[0], int(item.split("=")[1])) for item in match.group(4).split())
+            if (start and match.group(1) < start) or (end and match.group(1) > end):
+                continue
             if not only or match.group(2) in only or match.group(2) == "machine":
                 samples[match.group(1)][match.group(2)] = (int(match.group(3)), checks)
     if not samples:
-        print(f"FAIL memory summary: no sample in {path}")
+        window = f" between {start or 'the start'} and {end or 'the end'}" if start or end else ""
+        print(f"FAIL memory summary: no sample in {path}{window}")
         return 1
     runs = sorted({name for entry in samples.values() for name in entry} - {"machine"})
     for name in runs:
@@ -133,9 +158,15 @@ def main():
     parser.add_argument("--interval", type=float, default=5.0)
     parser.add_argument("--summary", help="file of samples to sum up")
     parser.add_argument("--runs", nargs="+", help="with --summary, the runs to sum up, all if not given")
+    parser.add_argument("--steps", nargs="+", default=[], help="with --out, make targets sampled as runs")
+    parser.add_argument("--from", dest="start", help="with --summary, the first time of day kept (HH:MM:SS)")
+    parser.add_argument("--to", dest="end", help="with --summary, the last time of day kept (HH:MM:SS)")
     args = parser.parse_args()
+    for value in (args.start, args.end):
+        if value and not re.fullmatch(r"\d\d:\d\d:\d\d", value):
+            parser.error(f"a time of day is HH:MM:SS, not {value}")
     if args.summary:
-        return summary(args.summary, args.runs)
+        return summary(args.summary, args.runs, args.start, args.end)
     if not args.out:
         parser.error("give --out or --summary")
     running = [True]
@@ -143,7 +174,7 @@ def main():
     signal.signal(signal.SIGINT, lambda *_: running.__setitem__(0, False))
     with open(args.out, "a") as out:
         while running[0]:
-            sample(out)
+            sample(out, set(args.steps))
             end = time.time() + args.interval
             while running[0] and time.time() < end:
                 time.sleep(0.2)
