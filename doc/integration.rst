@@ -328,6 +328,68 @@ that share. For the analysis each 128x64 memory takes 1.5 mW and each
 The drop figures and the grid changes that led to them are recorded in the
 run record Supply drop of both levels.
 
+Sign-off reports the power on its workload run (``+test=workload``,
+3,388.3 ns, ``clk`` at 0.952 ns) at TT, with activity from a simulation
+without cell delays, so glitch power is left out. It splits the total two
+ways. By group, clock, sequential, combinational, macro and pad power add
+up to the total. By type, internal, switching and leakage power cover what
+the Liberty views give, and the memories' fixed figures above and, in the
+quad, the four routers at the 82.9 mW of the router's own run come on top,
+in the macro group. In the router the eight 128x64 and two 256x32 memories
+add 13.6 mW to the 69.3 mW of the three types. In the quad its eight
+128x64 memories add 12.0 mW and the routers 331.6 mW to 56.1 mW (56.9 mW
+in revision B). ``make power-parts`` (``scripts/power_parts.py``) copies
+these parts from the runs' reports into ``runs/signoff.csv``, because a
+run with ``--record`` writes only the main figures there, and refuses a
+report that is not a whole run that passed or lacks a part.
+Sign-off's record check compares only the main figures with the file: a
+run of the router's power and record checks with the parts in it compared
+``power_mw`` alone (2 of 2 items).
+
+.. list-table:: Power on the workload at TT, in mW, whole sign-off runs at 9c85dff
+   :header-rows: 1
+
+   * - Part
+     - Router
+     - Quad
+     - Revision B
+   * - Internal
+     - 61.5
+     - 51.0
+     - 51.2
+   * - Switching
+     - 6.2
+     - 4.1
+     - 4.7
+   * - Leakage
+     - 1.6
+     - 1.1
+     - 1.1
+   * - Clock
+     - 6.0
+     - 4.0
+     - 4.0
+   * - Sequential
+     - 7.4
+     - 3.5
+     - 3.5
+   * - Combinational
+     - 3.5
+     - 2.3
+     - 3.1
+   * - Macro
+     - 65.9
+     - 389.9
+     - 389.9
+   * - Pad
+     - 0.0
+     - 0.0
+     - 0.0
+   * - Total
+     - 82.9
+     - 399.7
+     - 400.5
+
 Scan and test pins
 ------------------
 
@@ -487,6 +549,72 @@ chains are the same in both revisions. The ECO script is
 ``eco/quad_b.tcl``, and the change is recorded in the run record Revision B
 on revision A's routed quad.
 
+Status
+------
+
+The RTL is frozen at 95e8089, with the outlines (router 154.71 um by
+168.75 um, quad 359.424 um square). Only simulation code changed since:
+the router's assertions wait for a first reset (5f7caf3), which synthesis
+does not read. The deliverables stand as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State and record
+   * - Specifications and review
+     - The specification, interface, microarchitecture, floorplan,
+       constraints and verification documents, and the review table with
+       the plan's findings DR-1 to DR-13, the second review's cases R2-1
+       to R2-4, the protocol model findings M-1 to M-8, the revision B
+       plan's cases B-1 to B-10 and the later findings.
+   * - Models and bench
+     - Both Murphi protocol models (``make model``), a reference model and
+       a self-checking bench of ten runs that pass in Verilator and in the
+       four-state simulator on the frozen RTL. In the whole runs at
+       9c85dff the ten runs took 22.5 s of simulation in the router's
+       bench check and 29.3 s in the quad's, against 40 s.
+   * - Whole sign-off
+     - ``SIGNOFF PASS`` for the router, revision A's quad and revision B,
+       recorded in ``runs/signoff.csv`` (run records Router sign-off runs,
+       Quad sign-off run and Revision B sign-off run).
+   * - Layouts
+     - Both levels at full size through scan, clock trees, detailed
+       routing with no violation and GDS, with the router's LEF and one
+       timing view a corner, each written in a session of its own. Both
+       supply grids are designed for sign-off's drop analysis (run record
+       Supply drop of both levels).
+   * - Block targets
+     - Flat timing in both modes at SS and FF and for revision B's
+       budgets, the clock tree across the block, the SLVT share, the drop
+       sum, scan shift through all chains and a reset from an unknown
+       state, each by a project script seen to fail on a bad input (block
+       targets document).
+   * - Revision B
+     - An ECO on revision A's routed quad (``make quad-b``) within its
+       instance limits, every macro in place. Build quad-b-09 re-wires no
+       clock net and 22 other nets beyond the change, each across a cell
+       placed anew (``make eco-count`` allows none and 50). Its 491
+       repeaters stand 136 um apart along the moved nets, and every moved
+       path meets the derived margins on the extraction, +40.5 ps from an
+       input against 30 ps and +64.0 ps to an output against 55 ps (run
+       record Revision B on revision A's routed quad, section Wiring held
+       and repeaters planned).
+   * - Mutants
+     - In the whole runs at 9c85dff, the router's draw caught 29 of 30
+       and 20 of 20 and the quad's 29 of 30 and 19 of 20. Router 6 and
+       quad 24 and 106 survive, each argued with its input rule
+       (verification document, section Survivors).
+   * - Hand-off
+     - The views of both revisions and levels (``make handoff``, 36 files
+       on quad-b-09).
+   * - Release
+     - Release 1.0 on d8701fe (run record Release 1.0). Every stage of the
+       release is planned from measured memory peaks (run record Release
+       1.1, section Memory plan).
+   * - CI
+     - ``.ci/run`` on clean clones (run record CI runs).
+
 Known misses
 ------------
 
@@ -516,14 +644,22 @@ figure.
 
    * - Miss
      - Figure and cause
-   * - Back-to-back two-flit packets
-     - One flow of two-flit packets leaves an idle cycle between packets
-       (48 flits in 71 cycles), against the interface specification,
-       section Allocation. Packets of three flits or more stream without
-       one. The RTL is frozen.
+   * - Two-flit packets of one flow
+     - One idle cycle between packets, 3n - 1 cycles for n packets, as the
+       interface specification, section Allocation, now states. Packets
+       of three flits or more stream without one, and the full rate is set
+       for five or more (review case V-1).
+   * - Flat timing of revision B against the extraction
+     - Up to 54.0 ps lower on a moved output (``core_se_ej_data[45]``,
+       +10.0 ps flat), inside the ECO's 55 ps output margin.
+   * - Revision B's clock tree
+     - Insertion 573.1 ps and skew 41.5 ps against revision A's 569.7 ps
+       and 38.7 ps, from moved nets beside the leaves
+       ``clknet_leaf_20_clock_top`` and ``clknet_leaf_71_clock_top``, which
+       have no non-default rule.
    * - Local-first order at the route lookup
      - Not checked directly, because a local head's arrival at the router
        is not visible at the pins.
 
-The verification document, section Listed misses, gives the causes of the
-last two rows.
+The verification document, section Listed misses, gives the cause of the
+last row.

@@ -621,8 +621,9 @@ credits back was seen to fail on router mutant 102 of the draw of 289af45 in
        to w1 in set 1 on VC index 0 until its head has left. The
        hand-mutated copy failed ``latency`` with "latency: paused tail
        from e1 to w1 in set 1 on VC index 0 took 6 cycles over 2 routers,
-       expected 4", and passed the other nine runs. Sign-off's run of the
-       mutants has not been repeated with the case.
+       expected 4", and passed the other nine runs. Sign-off's mutants
+       check in the quad's whole run at 9c85dff caught the mutant in
+       ``latency`` with the same message.
    * - quad 7
      - Entry 6 of the route queue of se's e1 input, set 1 VC index 1, is
        written at every push.
@@ -672,8 +673,11 @@ With the added cases, on 324d449 with the survivors' cases in the bench,
 the router's draw catches 29 of 30 over all modules and 20 of 20 in control
 logic, with mutant 6 surviving, and the quad's draw 28 of 30 and 19 of 20,
 with mutants 2, 24 and 106 surviving (runs of ``--only mutants``, 370 s and
-1,164 s). The paused tails of ``latency``, which catch quad mutant 2 on the
-hand-mutated copy, came after these runs. Quad mutant 18 is set aside by
+1,164 s). With the paused tails of ``latency`` and the two-flit streams of
+``stream`` (bench of 9c85dff), the whole runs with ``--record`` caught
+29 of 30 and 20 of 20 at the router level, with mutant 6 surviving, and
+29 of 30 and 19 of 20 at the quad level, with mutants 24 and 106
+surviving. Quad mutant 18 is set aside by
 the command's rule for a RAM address bit, in this run as in the last whole
 runs. A first run of both levels without the second stalled s0 packet gave
 the same quad figures, and 28 of 30 at the router level with mutant 19
@@ -777,8 +781,10 @@ Listed misses
   3,108 to 3,318, ``latency`` 1,690 to 1,952). ``make bench-sim`` then
   took 29.11 s for the ten runs, with a load average of about 3 on 15
   cores. The bench of the commit before them, built the same way and run
-  with the same arguments just after, took 28.7 s. Sign-off's bench check
-  was not run with these cases.
+  with the same arguments just after, took 28.7 s. In the whole runs at
+  9c85dff, sign-off's bench check gave 22.5 s of simulation at the router
+  level and 29.3 s at the quad level, against 40 s. The ten runs of 9c85dff
+  also passed in the four-state simulator.
 
   .. list-table::
      :header-rows: 1

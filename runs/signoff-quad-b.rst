@@ -266,7 +266,8 @@ runs of the same bench, and gave ``SIGNOFF PASS`` with 30 checks in
   PASS  slack        36 of 36 items passed, 125 s
   PASS  equiv        6 of 6 items passed, 127 s
   PASS  frozen       10 of 10 items passed, 145 s
-  PASS  mutants      2 of 2 items passed
+  PASS  frozen       10 of 10 items passed, 124 s
+  PASS  mutants      2 of 2 items passed, 1167 s
   SIGNOFF PASS quad_b: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 .. list-table::
@@ -315,3 +316,33 @@ quad-level slack 52.8 to 53.1 ps above the flat timing. On the 141 input
 paths sign-off reads up to 13.6 ps and the flat timing up to 15.5 ps above
 the extraction, and up to 28.5 ps and 26.5 ps below it, inside the 30 ps
 margin; the worst input path reads +21.5 ps in sign-off and +23.3 ps flat.
+
+Run with the short-packet and paused-tail cases
+-----------------------------------------------
+
+With the bench of 9c85dff, revision B's whole run was repeated on
+quad-b-09 after the router's and the quad's runs of the same bench, with
+``signoff run signoff/quad_b.toml --record -j 15`` at 9c85dff, alone on
+the machine but for a memory sampler and, in its first minutes, the bench
+runs in the four-state simulator at four threads. It gave
+``SIGNOFF PASS`` with 30 checks in 1,497 s, the lock compared::
+
+  PASS  frozen       10 of 10 items passed, 124 s
+  PASS  mutants      2 of 2 items passed, 1167 s
+        note: survivor 24 (all): rtl/router/router_mesh_input.sv:78: bit 1 of a constant inverted in 'count[queue] < 5'(queue_depth(queue) - 1)', in the logic of u_router_ne.g_mesh_input[2].u_input.abort_room (Yosys's $lt, pin B, bit 1 of 5)
+        note: survivor 106 (control): rtl/router/router_route_state.sv:203: 'state == SLOT_PENDING' stuck at 0 in 'state == SLOT_PENDING || state == SLOT_LOOKUP', in the logic of u_router_sw.g_route[3].u_route.route_coming
+  SIGNOFF PASS quad_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The mutants rose to 29 of 30 and stayed at 19 of 20, mutant 2 being caught
+as in the quad's run. The 15 recorded figures equal those that
+``runs/signoff.csv`` held (setup +19.3 ps, hold +8.5 ps, 400.5 mW). The
+ten bench runs took 22.1 s of simulation in the bench check, against 40 s.
+The run's process tree peaked at 27.3 GB, 4.7 minutes in::
+
+  peak quad_b: 27.3 GB at 09:25:58 (signoff 9.2, mutants 7.9, routing 7.5, timing 2.0, power 0.7, gatesim 0.0)
+
+``make targets`` and ``make targets-b`` on the three runs' reports gave
+their figures again: flat setup +23.7 ps and +10.0 ps at SS and hold
++6.6 ps at FF, insertion and skew 569.7 ps and 38.7 ps, and 573.1 ps and
+41.5 ps, and the drop sum 2.284 % on VSS. ``make eco-count`` and
+``make handoff`` (36 files) passed.

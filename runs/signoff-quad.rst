@@ -162,3 +162,30 @@ reports gave its figures again (flat +23.7 ps setup at SS and +6.6 ps hold
 at FF, insertion 569.7 ps and skew 38.7 ps, the drop sum 2.284 %). The
 memory of the run's process tree peaked at 28.8 GB five minutes in, while
 its mutants, routing and timing checks ran together.
+
+Run with the short-packet and paused-tail cases
+-----------------------------------------------
+
+With the bench of 9c85dff the quad's whole run was repeated on quad-12,
+after the router's run of the same bench (run record Router sign-off runs,
+section Run with the short-packet and paused-tail cases), with
+``signoff run signoff/quad.toml --record -j 15`` at 9c85dff, alone on the
+machine but for a memory sampler. It gave ``SIGNOFF PASS`` with 29 checks
+in 1,742 s, the lock compared::
+
+  PASS  bench        14 of 14 items passed, 183 s
+  PASS  mutants      2 of 2 items passed, 1303 s
+        note: survivor 24 (all): rtl/router/router_mesh_input.sv:78: bit 1 of a constant inverted in 'count[queue] < 5'(queue_depth(queue) - 1)', in the logic of u_router_ne.g_mesh_input[2].u_input.abort_room (Yosys's $lt, pin B, bit 1 of 5)
+        note: survivor 106 (control): rtl/router/router_route_state.sv:203: 'state == SLOT_PENDING' stuck at 0 in 'state == SLOT_PENDING || state == SLOT_LOOKUP', in the logic of u_router_sw.g_route[3].u_route.route_coming
+  SIGNOFF PASS quad: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Mutant 2 is caught in ``latency``, whose log gives "latency: paused tail
+from e1 to w1 in set 1 on VC index 0 took 6 cycles over 2 routers,
+expected 4", so the mutants rose to 29 of 30 and stayed at 19 of 20. The
+15 recorded figures equal those that ``runs/signoff.csv`` held, and
+coverage stayed at 971 of 973 lines and 386 of 390 branches. The ten bench
+runs took 29.3 s of simulation in the bench check, against 40 s. The run's
+process tree peaked at 28.9 GB, 5.6 minutes in, while its mutants, routing
+and timing checks ran together::
+
+  peak quad: 28.9 GB at 08:57:52 (mutants 10.4, signoff 8.1, routing 7.6, timing 2.0, power 1.0)

@@ -135,3 +135,27 @@ simulation in the bench check, under the 40 s that they may take together.
 Lines and branches stayed covered in full (587 and 229). The memory of the
 run's process tree, sampled every 5 s, peaked at 33.5 GB while the timing,
 routing and gate-level checks ran together, 6 minutes in.
+
+Run with the short-packet and paused-tail cases
+-----------------------------------------------
+
+The bench of 9c85dff checks two-flit streams at exactly 3n - 1 cycles and
+paused tails at 2 cycles a router (interface specification, sections
+Allocation and Latency), so the router's whole run was repeated on
+router-14 with ``signoff run signoff/router.toml --record -j 15`` at
+9c85dff, alone on the machine but for a memory sampler. It gave
+``SIGNOFF PASS`` with 28 checks in 2,408 s, the lock compared::
+
+  PASS  bench        13 of 13 items passed, 113 s
+  PASS  mutants      2 of 2 items passed, 566 s
+        note: survivor 6 (all): rtl/common/clock_gate.sv:8: g_route[0].u_route.g_slot[0].u_fifo.g_entry[0].u_gate.clk inverted at pin CLK of g_mesh_input[1].u_input.g_frame[64].u_frame_gate.u_icg
+  SIGNOFF PASS router: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 14 recorded figures came out equal to those that ``runs/signoff.csv``
+held. The mutants stayed at 29 of 30 and 20 of 20, lines and branches at
+587 and 229, all covered. The ten bench runs took 22.5 s of simulation in
+the bench check, against 40 s. The run's process tree peaked at 34.4 GB,
+3.6 minutes in, while the timing, routing and gate-level checks ran
+together::
+
+  peak router: 34.4 GB at 08:15:44 (timing 13.2, routing 8.2, signoff 6.8, gatesim 3.9, activity 2.2, mutants 0.0)
