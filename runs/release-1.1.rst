@@ -76,6 +76,12 @@ The layouts and views of that run equal those of the project's checkout
 byte for byte: the router's, the quad's and revision B's DEF, the router's
 LEF and its three timing views.
 
+Because that clone stood beside the project's checkout, the router's
+sign-off found the locked limits and compared them
+(``PASS  lock         2 of 2 items passed, 0 s``), where release 1.0's
+clones elsewhere gave N/A. Its first 23 checks had passed when it was
+stopped, none had failed.
+
 Stage 4 reads the sign-off runs' reports, so it was measured in the
 project's checkout after the recorded runs at 9c85dff (run records Router
 sign-off runs, Quad sign-off run and Revision B sign-off run, sections Run
