@@ -91,7 +91,7 @@ never committed; a stage is redone when its inputs' content changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls: both levels' sign-off subsets, flows to detailed routing with their checks and bad inputs, early sign-off, equivalence ([runs](runs/ci.rst)) |
+| `make ci` | The test command that `.ci/run` calls: the release's own checks, both levels' sign-off subsets, flows to detailed routing with their checks and bad inputs, early sign-off, equivalence ([runs](runs/ci.rst)) |
 | `make bench-sim`, `make bench-misses` | The ten bench runs, and the listed misses (none at present) |
 | `make model` | Both Murphi protocol models |
 | `make router-views quad-final quad-b` | Both levels and revision B to GDS |
