@@ -154,8 +154,8 @@ SIGNOFF_PAIR_JOBS ?= $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
 MEM_TOTAL_KB ?= $(shell awk '/^MemTotal:/ { print $$2 }' /proc/meminfo)
 SIGNOFF_HEADROOM_GB := 4
 VIEWS_PEAK_GB := 1.8
-STAGE2_PAIR_PEAK_GB := 36.4
-STAGE2_ALONE_PEAK_GB := 34.7
+STAGE2_PAIR_PEAK_GB := 38.1
+STAGE2_ALONE_PEAK_GB := 36.4
 SIGNOFF_PAIR_PEAK_GB := 50.2
 SIGNOFF_ALONE_PEAK_GB := 30.5
 TARGETS_PAIR_PEAK_GB := 3.3
@@ -260,10 +260,10 @@ signoff:
 	@! grep -v '^[^:]*: PASS' $(release_verdicts) > /dev/null
 
 # The release's own checks, which CI runs: the memory summary on a known sample and its refusal of
-# an unparsed line, the plan of each stage at stand-in memory sizes, and a release that stops before
+# an unparsed line, the power parts to a report without one, the plan of each stage at stand-in memory sizes, and a release that stops before
 # its first step where a stage does not fit.
 RELEASE_CHECK_DIR := build/release_check
-RELEASE_CHECK_STAGE2_KB := 41418752
+RELEASE_CHECK_STAGE2_KB := 43253760
 RELEASE_CHECK_STAGE2_PLAN := sequence
 release-checks:
 	rm -rf $(RELEASE_CHECK_DIR)
@@ -285,15 +285,15 @@ release-checks:
 	tail -3 $(RELEASE_CHECK_DIR)/release_small.txt
 	grep -q '^FAIL release: a stage does not fit in 20000000 kB' $(RELEASE_CHECK_DIR)/release_small.txt
 	test ! -e $(RELEASE_CHECK_DIR)/release/verdicts.txt
-	cp runs/signoff.csv $(RELEASE_CHECK_DIR)/signoff.csv
-	! python3 scripts/power_parts.py --csv $(RELEASE_CHECK_DIR)/signoff.csv tests/cases/power_parts/no_leakage.json \
+	cp runs/power.csv $(RELEASE_CHECK_DIR)/power.csv
+	! python3 scripts/power_parts.py --csv $(RELEASE_CHECK_DIR)/power.csv tests/cases/power_parts/no_leakage.json \
 	  > $(RELEASE_CHECK_DIR)/power_parts.txt
 	cat $(RELEASE_CHECK_DIR)/power_parts.txt
 	grep -q '^FAIL power parts: .* has no figure leakage_power_mw' $(RELEASE_CHECK_DIR)/power_parts.txt
-	cmp runs/signoff.csv $(RELEASE_CHECK_DIR)/signoff.csv
+	cmp runs/power.csv $(RELEASE_CHECK_DIR)/power.csv
 
-# The power split of the whole runs, which --record leaves out of runs/signoff.csv: run after
-# recording them.
+# The power split of the whole runs, in runs/power.csv, because sign-off's record check fails a whole
+# run on any figure of runs/signoff.csv beyond its main ones: run after recording them.
 power-parts:
 	python3 scripts/power_parts.py build/signoff/router/report.json build/signoff/quad/report.json \
 	  build/signoff/quad_b/report.json

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Copies the power split of whole sign-off runs into the record of sign-off figures.
+"""Copies the power split of whole sign-off runs into runs/power.csv.
 
-A run with --record writes only the main figures of its level, so the parts of the power are added
-to runs/signoff.csv from each run's report.json afterwards, replacing that level's earlier parts.
-Each report must be a whole run that passed and must hold every part; otherwise nothing is written.
+Sign-off's record check fails a whole run on any figure of runs/signoff.csv that is not one of its
+main figures, so the parts of the power are kept in a file of their own, taken from each run's
+report.json and replacing that level's earlier parts. Each report must be a whole run that passed
+and must hold every part; otherwise nothing is written.
 """
+import os
 import argparse
 import csv
 import json
@@ -35,7 +37,7 @@ def parts_of(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--csv", default="runs/signoff.csv")
+    parser.add_argument("--csv", default="runs/power.csv")
     parser.add_argument("reports", nargs="+", help="report.json of each whole run")
     args = parser.parse_args()
     try:
@@ -43,8 +45,10 @@ def main():
     except ValueError as error:
         print(f"FAIL power parts: {error}")
         return 1
-    with open(args.csv) as handle:
-        rows = list(csv.reader(handle))
+    rows = [["name", "figure", "value"]]
+    if os.path.exists(args.csv):
+        with open(args.csv) as handle:
+            rows = list(csv.reader(handle))
     header, body = rows[0], rows[1:]
     body = [row for row in body if not (row[0] in levels and row[1] in PARTS)]
     for name, parts in levels.items():
