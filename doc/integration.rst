@@ -339,12 +339,11 @@ in the macro group. In the router the eight 128x64 and two 256x32 memories
 add 13.6 mW to the 69.3 mW of the three types. In the quad its eight
 128x64 memories add 12.0 mW and the routers 331.6 mW to 56.1 mW (56.9 mW
 in revision B). ``make power-parts`` (``scripts/power_parts.py``) copies
-these parts from the runs' reports into ``runs/signoff.csv``, because a
-run with ``--record`` writes only the main figures there, and refuses a
-report that is not a whole run that passed or lacks a part.
-Sign-off's record check compares only the main figures with the file: a
-run of the router's power and record checks with the parts in it compared
-``power_mw`` alone (2 of 2 items).
+these parts from the runs' reports into ``runs/power.csv`` and refuses a
+report that is not a whole run that passed or lacks a part. They stay out
+of ``runs/signoff.csv``, because sign-off's record check fails a whole run
+on any figure there beyond its main ones (run record Release 1.1, section
+Trial run of e7a2d56).
 
 .. list-table:: Power on the workload at TT, in mW, whole sign-off runs at 9c85dff
    :header-rows: 1

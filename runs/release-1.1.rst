@@ -3,7 +3,7 @@ Release 1.1
 
 Release 1.1 is ``make signoff`` on a fresh clone of main. Its release run
 has not been made yet. This record holds the memory plan that the release
-follows and the runs that measured it.
+follows, the runs that measured it, and a trial run that failed.
 
 Memory plan
 -----------
@@ -34,8 +34,8 @@ with no sample or an unparsed line.
    * - 2
      - the router's sign-off at 15 jobs beside the quad's flow and
        revision B's ECO
-     - 36.4 GB
-     - 34.7 GB (the router's sign-off)
+     - 38.1 GB
+     - 36.4 GB (the router's sign-off)
      - pair
    * - 3
      - the quad's and revision B's sign-offs, 8 jobs each or 15 alone
@@ -70,7 +70,9 @@ out of these figures. After the flows had ended the router's sign-off
 stayed below 26.1 GB up to 08:11, when the run was stopped, 1,432 s into
 stage 2, to free the machine for the recorded sign-offs. The router's
 recorded run alone at 15 jobs peaked at 33.5 GB in its early timing
-checks as well.
+checks as well. The trial run below reached 38.1 GB together and 36.4 GB
+in the router's sign-off at the same point, and the plan holds those
+higher figures.
 
 The layouts and views of that run equal those of the project's checkout
 byte for byte: the router's, the quad's and revision B's DEF, the router's
@@ -100,23 +102,60 @@ Alone, ``make targets`` peaked at 1.8 GB, ``make targets-b`` at 1.7 GB and
 
 The recorded runs at 15 jobs gave the sign-offs' peaks alone with the new
 bench: the router's 34.4 GB, the quad's 28.9 GB and revision B's 27.3 GB,
-each below the figure that the plan holds for it.
+each below the figure that the plan holds for it. In the trial run the
+quad's sign-off peaked at 27.3 GB and revision B's at 29.6 GB.
 
 ``make signoff-plan`` prints each stage's plan with its figures. On the
 build machine::
 
   stage 1 plan: alone; MemTotal 49490104 kB, 4 GB headroom; the router's flow, 1.8 GB, fits
-  stage 2 plan: pair; the router's sign-off at 15 jobs beside the flows, 36.4 GB, fits; one after the other, 34.7 GB, fits
+  stage 2 plan: pair; the router's sign-off at 15 jobs beside the flows, 38.1 GB, fits; one after the other, 36.4 GB, fits
   stage 3 plan: sequence; the pair at 8 jobs each, 50.2 GB, does not fit; one at a time at 15 jobs, 30.5 GB, fits
   stage 4 plan: pair; both revisions' targets side by side, 3.3 GB, fits; one after the other, 1.8 GB, fits
 
 ``make release-checks``, which ``make ci`` runs first, holds the plan to
 stand-in memory sizes: at 100,000,000 kB every stage runs side by side,
-at 41,418,752 kB stage 2 runs one step after the other, and at 20,000,000
+at 43,253,760 kB stage 2 runs one step after the other, and at 20,000,000
 kB stage 2 has no plan and ``make signoff`` stops before its first step
 with ``FAIL release: a stage does not fit in 20000000 kB``. It also runs
 the memory summary on a known sample and on one with an unparsed line,
 which must fail, and ``scripts/power_parts.py`` on a report without its
-leakage figure, which must fail and leave ``runs/signoff.csv`` as it was.
+leakage figure, which must fail and leave ``runs/power.csv`` as it was.
 Given a wrong expectation (``RELEASE_CHECK_STAGE2_PLAN=pair``), the target
 failed at ``grep -q '^stage 2 plan: pair;' build/release_check/plan_stage2.txt``.
+
+Trial run of e7a2d56
+--------------------
+
+``make signoff`` was run on a fresh clone of e7a2d56 beside the project's
+checkout, the same way, from 2026-12-23T10:27:27Z, with nothing else
+running. It was stopped at 11:51, 470 s into revision B's sign-off, after
+the verdicts below had shown the fault::
+
+  make router-views: PASS (163 s)
+  memory stage1: PASS (66 lines sampled)
+  make quad-final: PASS (203 s)
+  make quad-b: PASS (129 s)
+  signoff router: FAIL (SIGNOFF FAIL router (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults; 2388 s, 15 jobs)
+  memory stage2: PASS (1019 lines sampled)
+  signoff quad: FAIL (SIGNOFF FAIL quad (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults; 1637 s, 15 jobs)
+
+Both record checks failed on the power parts that e7a2d56 kept in
+``runs/signoff.csv``::
+
+  FAIL  record       15 of 16 items passed, 0 s
+          fail measured: 8 recorded figures were not measured: clock_power_mw, combinational_power_mw, internal_power_mw, leakage_power_mw, macro_power_mw and 3 more
+
+The quad's level check failed because the router's report said FAIL.
+Every other check passed, the lock compared, and every main figure equals
+the record. A run of only the power and record checks had passed with the
+parts in the file, so the fault showed only in a whole run. The parts now
+stand in ``runs/power.csv`` (018b395), and ``runs/signoff.csv`` holds the
+main figures as the recorded runs wrote them. Stage 2 peaked higher than
+in the run of 5998229's clone::
+
+  peak router: 36.4 GB at 10:34:33 (timing 14.9, routing 8.2, signoff 6.9, gatesim 4.0, activity 2.2, mutants 0.1)
+  peak together: 38.1 GB at 10:34:33 (quad-b 1.7 GB: tree 1.7; router 36.4 GB: timing 14.9, routing 8.2, signoff 6.9, gatesim 4.0, activity 2.2)
+
+and the plan of 018b395 holds these figures. Stage 1 took 163 s and
+stage 2 2,388 s. Stage 4 did not run in the trial.

@@ -59,8 +59,10 @@ the machine's memory (`make signoff-plan`). Releases are named by commit.
   measured memory peaks, revision B's ECO holds revision A's wiring and
   spaces its repeaters along the moved nets, the specification states the
   short-packet rate and a flit's latency through an empty queue, and the
-  bench catches nine of the twelve mutants that had survived. Its release run has not been
-  made.
+  bench catches nine of the twelve mutants that had survived. A trial run
+  of e7a2d56 failed the record checks on power figures then kept in
+  `runs/signoff.csv` ([record](runs/release-1.1.rst)); they now stand in
+  `runs/power.csv`. The release run has not been made.
 
 Open
 ----
