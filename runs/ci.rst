@@ -37,10 +37,15 @@ any lane does.
      - 0
      - 1,193 s
      - a four-job run of the router's power check in the first 11 minutes
+   * - 018b395
+     - 0
+     - 1,131 s
+     - nothing
 
 The quad's sign-off subset sets the time, most of it its mutants. In the
 run of a9aaf32 the lanes took 1,444 s (quad checks), 504 s (router
 checks), 492 s (flows), 498 s (early runs), and 84 s and 25 s (the two
 equivalence proofs). In the run of 529fb8e, which first runs
 ``make release-checks`` (4 s), they took 1,190 s, 360 s, 363 s, 368 s,
-55 s and 16 s.
+55 s and 16 s, and in that of 018b395 1,129 s, 299 s, 315 s, 351 s, 50 s
+and 15 s.
