@@ -1076,8 +1076,6 @@ Figures for verification
      - at most 4 ``clk`` cycles
    * - ABORTS, DISCARDS width
      - 16 bits, saturating
-   * - Mesh credit counters
-     - 5 bits (0 to 22) at ``VCS_PER_SET`` = 3
    * - NI counters toward the local input
      - 3 bits (0 to 6)
    * - Local output counter
@@ -1086,3 +1084,30 @@ Figures for verification
      - at most 16 ``pclk`` cycles
    * - ID
      - 0x1CA17E01
+
+The widths below follow the depth of the deepest mesh queue, and so
+``VCS_PER_SET``.
+
+.. list-table:: Counter widths by ``VCS_PER_SET``
+   :header-rows: 1
+
+   * - ``VCS_PER_SET``
+     - Mesh credit counters
+     - Mesh input queue count
+     - Destination FIFO pointers
+     - Destination FIFO count
+   * - 3
+     - 5 bits (0 to 22)
+     - 5 bits (0 to 22)
+     - 4 bits
+     - 5 bits (0 to 10)
+   * - 2
+     - 6 bits (0 to 32)
+     - 6 bits (0 to 32)
+     - 4 bits
+     - 5 bits (0 to 15)
+   * - 1
+     - 7 bits (0 to 64)
+     - 7 bits (0 to 64)
+     - 5 bits
+     - 6 bits (0 to 31)

@@ -112,7 +112,8 @@ holds the head's destination and phase, its state (empty, waiting, being
 looked up, routed), the entry of the head's own table, the entry of T[E]
 and a flag that marks that entry valid. Later heads of the VC wait with
 their destination and phase in a FIFO of flops, whose depth is one less
-than the most heads the VC can hold (10 for a mesh VC, 3 for a local VC).
+than the most heads the VC can hold (10 for a mesh VC and 3 for a local VC
+at ``VCS_PER_SET`` = 3).
 When the slot's head leaves, the next head moves from the FIFO into the
 slot and is looked up at once, while the packet in front is still being
 sent. Its route is decoded two cycles later, before its head reaches the
@@ -244,12 +245,53 @@ keep their fan-out off the path to the output pins.
 Output credit counters
 ----------------------
 
-Each mesh output VC has a five-bit counter reset to the receiver's depth
-for that VC (22, 22, 21, 21, 21, 21). The local output has one four-bit
-counter reset to EJECT_DEPTH (8) and ``lc_credit_in`` adds at most one a
-cycle. A counter is decremented when its VC's flit is granted and
-incremented by a credit input. The counters of a dead port are held at the
-depth, and their credit inputs are ignored.
+Each mesh output VC has a counter reset to the receiver's depth for that
+VC (22, 22, 21, 21, 21, 21 at ``VCS_PER_SET`` = 3). The local output has
+one four-bit counter reset to EJECT_DEPTH (8) and ``lc_credit_in`` adds at
+most one a cycle. A counter is decremented when its VC's flit is granted
+and incremented by a credit input. The counters of a dead port are held at
+the depth, and their credit inputs are ignored.
+
+Counter widths
+--------------
+
+The widths of the queue counters and pointers are derived in ``ikaite_pkg``
+from the deepest mesh queue, queue 0, so they follow ``VCS_PER_SET``. An
+output credit counter and an input queue count hold 0 to that depth. The
+pointers of a destination FIFO cover the deepest mesh FIFO and its count is
+one bit wider. The local port's FIFOs of 3 entries take the same widths.
+
+.. list-table:: Widths that follow ``VCS_PER_SET``
+   :header-rows: 1
+
+   * - ``VCS_PER_SET``
+     - Mesh queue depth
+     - Output credit counter, input queue count
+     - Mesh destination FIFO
+     - FIFO pointers
+     - FIFO count
+   * - 3
+     - 21 or 22
+     - 5 bits
+     - 10 entries
+     - 4 bits
+     - 5 bits
+   * - 2
+     - 32
+     - 6 bits
+     - 15 entries
+     - 4 bits
+     - 5 bits
+   * - 1
+     - 64
+     - 7 bits
+     - 31 entries
+     - 5 bits
+     - 6 bits
+
+The memory pointers of a mesh port (7 bits), the pointers and count of a
+local input queue (3 bits) and the local output counter (4 bits) have the
+same width at every value.
 
 Crossbar
 --------

@@ -59,4 +59,16 @@ package ikaite_pkg;
     return base;
   endfunction
 
+  // heads of a mesh vc that wait behind its route slot
+  function automatic int dest_fifo_depth(int queue);
+    return (queue_depth(queue) + 1) / 2 - 1;
+  endfunction
+
+  // counter and pointer widths, from queue 0, the deepest
+  localparam int QUEUE_COUNT_BITS = $clog2(queue_depth(0) + 1);
+  localparam int DEST_POINTER_BITS = $clog2(dest_fifo_depth(0));
+  localparam int DEST_COUNT_BITS = DEST_POINTER_BITS + 1;
+  localparam int LOCAL_COUNT_BITS = $clog2(LOCAL_DEPTH + 1);
+  localparam int EJECT_COUNT_BITS = $clog2(EJECT_DEPTH + 1);
+
 endpackage

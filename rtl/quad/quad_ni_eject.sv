@@ -18,13 +18,15 @@ module quad_ni_eject
   output logic         aborted
 );
 
+  localparam int POINTER_BITS = $clog2(EJECT_DEPTH);
+
   logic                           reset;
 
   logic [1:0]                     buffer_type [EJECT_DEPTH];
   logic [127:0]                   buffer_data [EJECT_DEPTH];
-  logic [2:0]                     write_pointer;
-  logic [2:0]                     read_pointer;
-  logic [3:0]                     count;
+  logic [POINTER_BITS-1:0]        write_pointer;
+  logic [POINTER_BITS-1:0]        read_pointer;
+  logic [EJECT_COUNT_BITS-1:0]    count;
   logic [1:0]                     head_type;
   logic [127:0]                   head_data;
   logic [HEADER_LENGTH_BITS-1:0]  head_length;
@@ -51,7 +53,7 @@ module quad_ni_eject
 
     clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (flit_in_valid && (write_pointer == 3'(slot))),
+      .enable      (flit_in_valid && (write_pointer == POINTER_BITS'(slot))),
       .test_enable (test_mode),
       .gated_clk   (slot_gated_clk)
     );
@@ -87,12 +89,12 @@ module quad_ni_eject
       aborted <= 1'b0;
     end else begin
       if (flit_in_valid) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + POINTER_BITS'(1);
       end
       if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer + POINTER_BITS'(1);
       end
-      count <= count + 4'(flit_in_valid) - 4'(pop);
+      count <= count + EJECT_COUNT_BITS'(flit_in_valid) - EJECT_COUNT_BITS'(pop);
       if (feed) begin
         if (head_type == FLIT_HEAD) begin
           words_left <= (head_length == '0) ? HEADER_LENGTH_BITS'(1) : head_length;

@@ -24,6 +24,10 @@ module quad_ni_inject
 );
 
   localparam int DESCRIPTORS = INJECT_ENTRIES / 2;
+  localparam int POINTER_BITS = $clog2(INJECT_ENTRIES);
+  localparam int ENTRY_COUNT_BITS = $clog2(INJECT_ENTRIES + 1);
+  localparam int DESCRIPTOR_POINTER_BITS = $clog2(DESCRIPTORS);
+  localparam int DESCRIPTOR_COUNT_BITS = $clog2(DESCRIPTORS + 1);
 
   function automatic logic [1:0] vc_of_destination(logic [HEADER_DEST_BITS-1:0] destination);
     logic [3:0] digit_sum;
@@ -52,12 +56,12 @@ module quad_ni_inject
   logic                           reset;
   logic                           core_ready;
   logic                           accept;
-  logic [7:0]                     entries;
+  logic [ENTRY_COUNT_BITS-1:0]    entries;
   logic                           word_valid;
   logic [127:0]                   word_data;
   logic                           word_gated_clk;
 
-  logic [6:0]                     write_pointer;
+  logic [POINTER_BITS-1:0]        write_pointer;
   logic [HEADER_LENGTH_BITS-1:0]  write_left;
   logic                           write_header;
   logic [1:0]                     write_vc;
@@ -67,9 +71,9 @@ module quad_ni_inject
 
   logic [1:0]                     descriptor_vc [DESCRIPTORS];
   logic [HEADER_LENGTH_BITS-1:0]  descriptor_length [DESCRIPTORS];
-  logic [5:0]                     descriptor_write_pointer;
-  logic [5:0]                     descriptor_read_pointer;
-  logic [6:0]                     descriptor_count;
+  logic [DESCRIPTOR_POINTER_BITS-1:0] descriptor_write_pointer;
+  logic [DESCRIPTOR_POINTER_BITS-1:0] descriptor_read_pointer;
+  logic [DESCRIPTOR_COUNT_BITS-1:0]   descriptor_count;
   logic                           descriptor_push;
   logic                           descriptor_pull;
   logic                           next_ready;
@@ -81,7 +85,7 @@ module quad_ni_inject
   logic [HEADER_LENGTH_BITS-1:0]  send_left;
   logic [1:0]                     send_vc;
   logic                           send_epoch;
-  logic [6:0]                     read_pointer;
+  logic [POINTER_BITS-1:0]        read_pointer;
   logic [1:0]                     issue_vc;
   logic                           issue_epoch;
   logic [1:0]                     issue_type;
@@ -89,7 +93,7 @@ module quad_ni_inject
   logic [VCS_PER_PORT-1:0]        credit_available;
   logic                           issue;
 
-  logic [2:0]                     credits [VCS_PER_PORT];
+  logic [LOCAL_COUNT_BITS-1:0]    credits [VCS_PER_PORT];
   logic [VCS_PER_PORT-1:0]        credits_out;
 
   logic                           meta_valid;
@@ -113,8 +117,8 @@ module quad_ni_inject
       entries <= '0;
       word_valid <= 1'b0;
     end else begin
-      core_ready <= route_enable && rst_next_n && (9'(entries) + 9'(core_ready) < 9'(INJECT_ENTRIES));
-      entries <= entries + 8'(accept) - 8'(issue);
+      core_ready <= route_enable && rst_next_n && ((ENTRY_COUNT_BITS + 1)'(entries) + (ENTRY_COUNT_BITS + 1)'(core_ready) < (ENTRY_COUNT_BITS + 1)'(INJECT_ENTRIES));
+      entries <= entries + ENTRY_COUNT_BITS'(accept) - ENTRY_COUNT_BITS'(issue);
       word_valid <= accept;
     end
   end
@@ -148,7 +152,7 @@ module quad_ni_inject
       write_vc <= '0;
       write_length <= '0;
     end else if (word_valid) begin
-      write_pointer <= write_pointer + 7'd1;
+      write_pointer <= write_pointer + POINTER_BITS'(1);
       if (write_header) begin
         write_left <= legal_length(word_data[HEADER_LENGTH_LSB +: HEADER_LENGTH_BITS]);
         write_length <= legal_length(word_data[HEADER_LENGTH_LSB +: HEADER_LENGTH_BITS]);
@@ -193,7 +197,7 @@ module quad_ni_inject
 
     clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (descriptor_push && (descriptor_write_pointer == 6'(slot))),
+      .enable      (descriptor_push && (descriptor_write_pointer == DESCRIPTOR_POINTER_BITS'(slot))),
       .test_enable (test_mode),
       .gated_clk   (slot_gated_clk)
     );
@@ -214,12 +218,12 @@ module quad_ni_inject
       descriptor_count <= '0;
     end else begin
       if (descriptor_push) begin
-        descriptor_write_pointer <= descriptor_write_pointer + 6'd1;
+        descriptor_write_pointer <= descriptor_write_pointer + DESCRIPTOR_POINTER_BITS'(1);
       end
       if (descriptor_pull) begin
-        descriptor_read_pointer <= descriptor_read_pointer + 6'd1;
+        descriptor_read_pointer <= descriptor_read_pointer + DESCRIPTOR_POINTER_BITS'(1);
       end
-      descriptor_count <= descriptor_count + 7'(descriptor_push) - 7'(descriptor_pull);
+      descriptor_count <= descriptor_count + DESCRIPTOR_COUNT_BITS'(descriptor_push) - DESCRIPTOR_COUNT_BITS'(descriptor_pull);
     end
   end
 
@@ -272,7 +276,7 @@ module quad_ni_inject
       send_epoch <= 1'b0;
       read_pointer <= '0;
     end else if (issue) begin
-      read_pointer <= read_pointer + 7'd1;
+      read_pointer <= read_pointer + POINTER_BITS'(1);
       if (!sending) begin
         sending <= 1'b1;
         send_left <= next_length;
@@ -291,9 +295,9 @@ module quad_ni_inject
   always_ff @(posedge clk) begin
     for (int queue = 0; queue < VCS_PER_PORT; queue++) begin
       if (reset) begin
-        credits[queue] <= 3'(LOCAL_DEPTH);
+        credits[queue] <= LOCAL_COUNT_BITS'(LOCAL_DEPTH);
       end else begin
-        credits[queue] <= credits[queue] - 3'(issue && issue_queue[queue]) + 3'(credit_in[queue]);
+        credits[queue] <= credits[queue] - LOCAL_COUNT_BITS'(issue && issue_queue[queue]) + LOCAL_COUNT_BITS'(credit_in[queue]);
       end
     end
   end
@@ -342,7 +346,7 @@ module quad_ni_inject
   // set occupancy
   always_comb begin
     for (int queue = 0; queue < VCS_PER_PORT; queue++) begin
-      credits_out[queue] = (credits[queue] != 3'(LOCAL_DEPTH));
+      credits_out[queue] = (credits[queue] != LOCAL_COUNT_BITS'(LOCAL_DEPTH));
     end
   end
 

@@ -7,8 +7,9 @@ module quad_reset_stretch (
 );
 
   localparam int HOLD_CYCLES = 32;
+  localparam int COUNT_BITS = $clog2(HOLD_CYCLES);
 
-  logic [4:0] count;
+  logic [COUNT_BITS-1:0] count;
 
   // the count restarts on every low sample, so a single low sample gives 32 cycles of reset
   // in_reset duplicates the inverse of reset_out_n so that the pclk synchroniser is fed by a flop with no gate before it
@@ -18,11 +19,11 @@ module quad_reset_stretch (
       reset_out_n <= 1'b0;
       in_reset <= 1'b1;
     end else begin
-      if (count != 5'(HOLD_CYCLES - 1)) begin
-        count <= count + 5'd1;
+      if (count != COUNT_BITS'(HOLD_CYCLES - 1)) begin
+        count <= count + COUNT_BITS'(1);
       end
-      reset_out_n <= (count == 5'(HOLD_CYCLES - 1));
-      in_reset <= (count != 5'(HOLD_CYCLES - 1));
+      reset_out_n <= (count == COUNT_BITS'(HOLD_CYCLES - 1));
+      in_reset <= (count != COUNT_BITS'(HOLD_CYCLES - 1));
     end
   end
 

@@ -1,4 +1,6 @@
-module router_dest_fifo #(
+module router_dest_fifo
+  import ikaite_pkg::*;
+#(
   parameter int DEPTH = 4,
   parameter int WIDTH = 11
 ) (
@@ -12,10 +14,11 @@ module router_dest_fifo #(
   output logic             empty
 );
 
-  logic [DEPTH-1:0][WIDTH-1:0] entry;
-  logic [3:0]       write_pointer;
-  logic [3:0]       read_pointer;
-  logic [4:0]       count;
+  // every fifo takes the widths of the deepest mesh fifo, the local port's smaller ones too
+  logic [DEPTH-1:0][WIDTH-1:0]  entry;
+  logic [DEST_POINTER_BITS-1:0] write_pointer;
+  logic [DEST_POINTER_BITS-1:0] read_pointer;
+  logic [DEST_COUNT_BITS-1:0]   count;
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     logic             entry_clk;
@@ -23,7 +26,7 @@ module router_dest_fifo #(
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_pointer == 4'(slot)),
+      .enable      (push && write_pointer == DEST_POINTER_BITS'(slot)),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );
@@ -38,7 +41,7 @@ module router_dest_fifo #(
   always_comb begin
     front_data = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      front_data = front_data | ((read_pointer == 4'(slot)) ? entry[slot] : '0);
+      front_data = front_data | ((read_pointer == DEST_POINTER_BITS'(slot)) ? entry[slot] : '0);
     end
   end
   assign empty = count == 0;
@@ -50,12 +53,12 @@ module router_dest_fifo #(
       count <= '0;
     end else begin
       if (push) begin
-        write_pointer <= (write_pointer == 4'(DEPTH - 1)) ? '0 : write_pointer + 4'd1;
+        write_pointer <= (write_pointer == DEST_POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + DEST_POINTER_BITS'(1);
       end
       if (pop) begin
-        read_pointer <= (read_pointer == 4'(DEPTH - 1)) ? '0 : read_pointer + 4'd1;
+        read_pointer <= (read_pointer == DEST_POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + DEST_POINTER_BITS'(1);
       end
-      count <= count + {4'd0, push} - {4'd0, pop};
+      count <= count + DEST_COUNT_BITS'(push) - DEST_COUNT_BITS'(pop);
     end
   end
 
@@ -64,7 +67,7 @@ module router_dest_fifo #(
   always @(posedge clk) begin
     static bit reset_seen = 1'b0;
     if (rst_n && reset_seen) begin
-      assert (!(push && !pop && count == 5'(DEPTH)));
+      assert (!(push && !pop && count == DEST_COUNT_BITS'(DEPTH)));
       assert (!(pop && count == 0));
     end
     if (!rst_n) reset_seen = 1'b1;

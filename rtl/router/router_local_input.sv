@@ -21,6 +21,7 @@ module router_local_input
 );
 
   localparam int QUEUES = VCS_PER_PORT;
+  localparam int POINTER_BITS = $clog2(LOCAL_DEPTH);
 
   logic [QUEUES-1:0] pin_queue;
   logic              input_valid;
@@ -63,9 +64,9 @@ module router_local_input
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
     logic [LOCAL_DEPTH-1:0][129:0] entry;
     logic [129:0] head_register;
-    logic [2:0]   write_pointer;
-    logic [2:0]   read_pointer;
-    logic [2:0]   count;
+    logic [POINTER_BITS-1:0] write_pointer;
+    logic [POINTER_BITS-1:0] read_pointer;
+    logic [LOCAL_COUNT_BITS-1:0] count;
     logic         kept;
     logic         to_queue;
     logic         bypass;
@@ -84,7 +85,7 @@ module router_local_input
     always_comb begin
       queue_front = '0;
       for (int slot = 0; slot < LOCAL_DEPTH; slot++) begin
-        queue_front = queue_front | ((read_pointer == 3'(slot)) ? entry[slot] : 130'd0);
+        queue_front = queue_front | ((read_pointer == POINTER_BITS'(slot)) ? entry[slot] : 130'd0);
       end
     end
 
@@ -98,7 +99,7 @@ module router_local_input
 
       clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (enqueue && write_pointer == 3'(slot)),
+        .enable      (enqueue && write_pointer == POINTER_BITS'(slot)),
         .test_enable (test_mode),
         .gated_clk   (entry_clk)
       );
@@ -133,12 +134,12 @@ module router_local_input
       end else begin
         head_valid[queue] <= kept || head_load;
         if (enqueue) begin
-          write_pointer <= (write_pointer == 3'(LOCAL_DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
+          write_pointer <= (write_pointer == POINTER_BITS'(LOCAL_DEPTH - 1)) ? POINTER_BITS'(0) : write_pointer + POINTER_BITS'(1);
         end
         if (dequeue) begin
-          read_pointer <= (read_pointer == 3'(LOCAL_DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+          read_pointer <= (read_pointer == POINTER_BITS'(LOCAL_DEPTH - 1)) ? POINTER_BITS'(0) : read_pointer + POINTER_BITS'(1);
         end
-        count <= count + {2'd0, enqueue} - {2'd0, dequeue};
+        count <= count + LOCAL_COUNT_BITS'(enqueue) - LOCAL_COUNT_BITS'(dequeue);
         credit_out[queue] <= head_load;
       end
     end
@@ -148,7 +149,7 @@ module router_local_input
     always @(posedge clk) begin
       static bit reset_seen = 1'b0;
       if (rst_n && reset_seen) begin
-        assert (!(enqueue && !dequeue && count == 3'(LOCAL_DEPTH)));
+        assert (!(enqueue && !dequeue && count == LOCAL_COUNT_BITS'(LOCAL_DEPTH)));
       end
       if (!rst_n) reset_seen = 1'b1;
     end

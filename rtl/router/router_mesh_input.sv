@@ -23,6 +23,7 @@ module router_mesh_input
 );
 
   localparam int QUEUES = VCS_PER_PORT;
+  localparam int ADDRESS_BITS = $clog2(MESH_QUEUE_ENTRIES);
 
   logic [QUEUES-1:0] pin_queue;
   logic [QUEUES-1:0] open_packet;
@@ -52,14 +53,14 @@ module router_mesh_input
   logic [QUEUES-1:0]      urgent_read;
   logic [QUEUES-1:0]      first_read;
   logic [QUEUES-1:0]      read_select;
-  logic [QUEUES-1:0][6:0] write_pointer;
-  logic [QUEUES-1:0][6:0] read_pointer;
-  logic [QUEUES-1:0][4:0] count;
+  logic [QUEUES-1:0][ADDRESS_BITS-1:0] write_pointer;
+  logic [QUEUES-1:0][ADDRESS_BITS-1:0] read_pointer;
+  logic [QUEUES-1:0][QUEUE_COUNT_BITS-1:0] count;
 
   logic              write_go;
-  logic [6:0]        write_address;
+  logic [ADDRESS_BITS-1:0] write_address;
   logic              read_go;
-  logic [6:0]        read_address;
+  logic [ADDRESS_BITS-1:0] read_address;
   logic [127:0]      read_data;
   logic              read_valid;
   logic [QUEUES-1:0] read_queue;
@@ -75,7 +76,7 @@ module router_mesh_input
   // input register
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_pin_queue
     assign pin_queue[queue] = flit_in_epoch == 1'(queue / VCS_PER_SET) && flit_in_vc == 2'(queue % VCS_PER_SET);
-    assign abort_room[queue] = count[queue] < 5'(queue_depth(queue) - 1);
+    assign abort_room[queue] = count[queue] < QUEUE_COUNT_BITS'(queue_depth(queue) - 1);
   end
 
   // a dead link closes each open packet with an abort, one queue a cycle; its data has no meaning
@@ -198,19 +199,19 @@ module router_mesh_input
       if (!rst_n) begin
         head_valid[queue] <= 1'b0;
         prefetch_valid[queue] <= 1'b0;
-        write_pointer[queue] <= 7'(BASE);
-        read_pointer[queue] <= 7'(BASE);
+        write_pointer[queue] <= ADDRESS_BITS'(BASE);
+        read_pointer[queue] <= ADDRESS_BITS'(BASE);
         count[queue] <= '0;
       end else begin
         head_valid[queue] <= kept[queue] || head_load[queue];
         prefetch_valid[queue] <= (kept[queue] && prefetch_valid[queue]) || prefetch_load[queue];
         if (write_queue[queue]) begin
-          write_pointer[queue] <= (write_pointer[queue] == 7'(LAST)) ? 7'(BASE) : write_pointer[queue] + 7'd1;
+          write_pointer[queue] <= (write_pointer[queue] == ADDRESS_BITS'(LAST)) ? ADDRESS_BITS'(BASE) : write_pointer[queue] + ADDRESS_BITS'(1);
         end
         if (read_go && read_select[queue]) begin
-          read_pointer[queue] <= (read_pointer[queue] == 7'(LAST)) ? 7'(BASE) : read_pointer[queue] + 7'd1;
+          read_pointer[queue] <= (read_pointer[queue] == ADDRESS_BITS'(LAST)) ? ADDRESS_BITS'(BASE) : read_pointer[queue] + ADDRESS_BITS'(1);
         end
-        count[queue] <= count[queue] + {4'd0, write_queue[queue]} - {4'd0, read_go && read_select[queue]};
+        count[queue] <= count[queue] + QUEUE_COUNT_BITS'(write_queue[queue]) - QUEUE_COUNT_BITS'(read_go && read_select[queue]);
       end
     end
 
@@ -219,7 +220,7 @@ module router_mesh_input
     always @(posedge clk) begin
       static bit reset_seen = 1'b0;
       if (rst_n && reset_seen) begin
-        assert (!(write_queue[queue] && count[queue] == 5'(queue_depth(queue))));
+        assert (!(write_queue[queue] && count[queue] == QUEUE_COUNT_BITS'(queue_depth(queue))));
         assert (!(kept[queue] && prefetch_valid[queue] && in_flight[queue]));
       end
       if (!rst_n) reset_seen = 1'b1;
@@ -247,8 +248,8 @@ module router_mesh_input
     read_address = '0;
     write_address = '0;
     for (int queue = 0; queue < QUEUES; queue++) begin
-      read_address = read_address | (read_select[queue] ? read_pointer[queue] : 7'd0);
-      write_address = write_address | (input_queue[queue] ? write_pointer[queue] : 7'd0);
+      read_address = read_address | (read_select[queue] ? read_pointer[queue] : ADDRESS_BITS'(0));
+      write_address = write_address | (input_queue[queue] ? write_pointer[queue] : ADDRESS_BITS'(0));
     end
   end
 
@@ -281,7 +282,7 @@ module router_mesh_input
 
     clock_gate u_frame_gate (
       .clk         (clk),
-      .enable      (write_go && write_address == 7'(address)),
+      .enable      (write_go && write_address == ADDRESS_BITS'(address)),
       .test_enable (test_mode),
       .gated_clk   (frame_clk)
     );
@@ -308,7 +309,7 @@ module router_mesh_input
     always_comb begin
       front_type[queue] = '0;
       for (int address = queue_base(queue); address < queue_base(queue) + queue_depth(queue); address++) begin
-        front_type[queue] = front_type[queue] | ((read_pointer[queue] == 7'(address)) ? frame[address] : 2'd0);
+        front_type[queue] = front_type[queue] | ((read_pointer[queue] == ADDRESS_BITS'(address)) ? frame[address] : 2'd0);
       end
     end
   end

@@ -61,7 +61,7 @@ module router_route_state
 
   // one route slot per vc for its oldest head, later heads wait in a fifo
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_slot
-    localparam int FIFO_DEPTH = LOCAL_PORT ? LOCAL_DEPTH / 2 : (queue_depth(queue) + 1) / 2 - 1;
+    localparam int FIFO_DEPTH = LOCAL_PORT ? LOCAL_DEPTH / 2 : dest_fifo_depth(queue);
 
     logic [1:0]  state;
     logic [1:0]  age;

@@ -33,9 +33,9 @@ module router_switch_alloc
   output logic [MESH_PORTS-1:0][VCS_PER_PORT-1:0]   credit_outstanding
 );
 
-  logic [MESH_PORTS-1:0][VCS_PER_PORT-1:0][4:0] credit_count;
+  logic [MESH_PORTS-1:0][VCS_PER_PORT-1:0][QUEUE_COUNT_BITS-1:0] credit_count;
   logic [MESH_PORTS-1:0][VCS_PER_PORT-1:0]      credit_nonzero;
-  logic [3:0]                                   local_count;
+  logic [EJECT_COUNT_BITS-1:0]                  local_count;
   logic                                         local_nonzero;
   logic [ROUTER_PORTS-1:0]                      cross_sink;
 
@@ -225,7 +225,7 @@ module router_switch_alloc
   // output credit counters, reset to the receiver's depth
   for (genvar output_port = 0; output_port < MESH_PORTS; output_port++) begin : g_count
     for (genvar queue = 0; queue < VCS_PER_PORT; queue++) begin : g_vc
-      localparam logic [4:0] FULL = 5'(queue_depth(queue));
+      localparam logic [QUEUE_COUNT_BITS-1:0] FULL = QUEUE_COUNT_BITS'(queue_depth(queue));
 
       logic taken;
 
@@ -237,9 +237,9 @@ module router_switch_alloc
         if (!rst_n || port_dead[output_port]) begin
           credit_count[output_port][queue] <= FULL;
         end else if (credit_in[output_port][queue]) begin
-          credit_count[output_port][queue] <= credit_count[output_port][queue] + 5'd1 - {4'd0, taken};
+          credit_count[output_port][queue] <= credit_count[output_port][queue] + QUEUE_COUNT_BITS'(1) - QUEUE_COUNT_BITS'(taken);
         end else begin
-          credit_count[output_port][queue] <= credit_count[output_port][queue] - {4'd0, taken && credit_nonzero[output_port][queue]};
+          credit_count[output_port][queue] <= credit_count[output_port][queue] - QUEUE_COUNT_BITS'(taken && credit_nonzero[output_port][queue]);
         end
       end
 
@@ -258,11 +258,11 @@ module router_switch_alloc
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      local_count <= 4'(EJECT_DEPTH);
+      local_count <= EJECT_COUNT_BITS'(EJECT_DEPTH);
     end else if (local_credit_in) begin
-      local_count <= local_count + 4'd1 - {3'd0, candidate_valid[PORT_LC]};
+      local_count <= local_count + EJECT_COUNT_BITS'(1) - EJECT_COUNT_BITS'(candidate_valid[PORT_LC]);
     end else begin
-      local_count <= local_count - {3'd0, candidate_valid[PORT_LC] && local_nonzero};
+      local_count <= local_count - EJECT_COUNT_BITS'(candidate_valid[PORT_LC] && local_nonzero);
     end
   end
 
@@ -270,7 +270,7 @@ module router_switch_alloc
   always @(posedge clk) begin
     static bit reset_seen = 1'b0;
     if (rst_n && reset_seen) begin
-      assert (!(local_credit_in && !candidate_valid[PORT_LC] && local_count == 4'(EJECT_DEPTH)));
+      assert (!(local_credit_in && !candidate_valid[PORT_LC] && local_count == EJECT_COUNT_BITS'(EJECT_DEPTH)));
     end
     if (!rst_n) reset_seen = 1'b1;
   end
