@@ -743,8 +743,10 @@ that pads it, if its destination is in this quad.
 
 RESET_STATUS bit 0 is set in every ``pclk`` cycle in which the ``pclk``
 side sees the core domain in reset, and a set wins over a clear in the same
-cycle. After power-on both domains are reset, so bit 0 reads 1 until
-firmware clears it.
+cycle. The APB3 reset also sets bit 0. After power-on both domains are
+reset, so bit 0 reads 1 until firmware clears it, whichever reset ends
+first. After an APB3 reset alone bit 0 reads 1 as well, although the core
+domain was not reset.
 
 Route table entries
 ~~~~~~~~~~~~~~~~~~~

@@ -380,8 +380,12 @@ offers a word nor takes one, although its other flops take their reset
 values only at the end of that cycle.
 
 The core reset reaches the ``pclk`` domain through a ``sync_2ff`` that the
-APB3 reset does not clear, so RESET_STATUS shows a core reset that is still
-asserted when the APB3 reset ends.
+APB3 reset does not clear, so RESET_STATUS bit 1 shows a core reset that is
+still asserted when the APB3 reset ends. The sticky bit 0 is reset to 1 by
+the APB3 reset. A core reset that the ``pclk`` side sees end while the APB3
+domain is still in reset is therefore recorded, and bit 0 reads 1 after
+power-on in either order of the two releases. An APB3 reset alone also
+leaves bit 0 at 1.
 
 Clock gating and scan
 ---------------------

@@ -1936,7 +1936,7 @@ module quad_tb;
     @(negedge pclk);
     presetn = 1'b1;
     apb_quiet_to = edge_number + APB_RESET_LAST + 1;
-    bench.registers.reset_seen = 1'b0;
+    bench.registers.reset_seen = 1'b1;
     // the next request is in its setup phase in the first cycle out of the APB3 reset
     repeat (2) @(posedge pclk);
     apb_read(REG_ID, value);

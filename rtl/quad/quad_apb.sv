@@ -150,9 +150,10 @@ module quad_apb (
   end
 
   // apb transfer
+  // core_reset_seen resets to 1 so that a core reset that ends during the apb reset is not lost
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
-      core_reset_seen <= 1'b0;
+      core_reset_seen <= 1'b1;
     end else begin
       core_reset_seen <= (core_reset_seen && !(start && apb_pwrite && address_reset_status && apb_pwdata[0])) || core_in_reset_pclk;
     end
