@@ -87,12 +87,13 @@ ci-checks: $(CI_CHECK_TARGETS)
 
 # The checks run in lanes side by side: each level's sign-off subset (CI_JOBS jobs each), and both
 # levels' flows through detailed routing (FLOW_CORES threads), after which the early runs and the
-# two equivalence proofs run side by side. At most 2 x CI_JOBS + FLOW_CORES threads run at once. Every
-# lane runs even after another fails, each writes its own log, which is printed whole at the end,
-# and the run fails if any lane did. The flow's include provides flow-ci, so a checkout without it
-# fails here.
+# two equivalence proofs run side by side. The bench at the other sizes builds with CI_JOBS jobs
+# after the router's subset, in the same lane, because the quad's subset takes far longer. At most
+# 2 x CI_JOBS + FLOW_CORES threads run at once. Every lane runs even after another fails, each
+# writes its own log, which is printed whole at the end, and the run fails if any lane did. The
+# flow's include provides flow-ci, so a checkout without it fails here.
 CI_DIR := build/ci
-ci_lanes = checks-router checks-quad flow early equivalence-router equivalence-quad
+ci_lanes = checks-router bench-sizes checks-quad flow early equivalence-router equivalence-quad
 ci_lane = start=$$(date +%s); \
   if $(MAKE) --no-print-directory $(2) > $(CI_DIR)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
   echo "$(1): $$verdict ($$(( $$(date +%s) - start )) s, make $(2))" > $(CI_DIR)/$(1).verdict
@@ -101,7 +102,8 @@ ci: release-checks
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
 	start=$$(date +%s); \
-	{ $(call ci_lane,checks-router,ci-checks-router); } & \
+	{ $(call ci_lane,checks-router,ci-checks-router); \
+	  $(call ci_lane,bench-sizes,bench-sizes BENCH_JOBS=$(CI_JOBS)); } & \
 	{ $(call ci_lane,checks-quad,ci-checks-quad); } & \
 	{ $(call ci_lane,flow,flow-ci); \
 	  { $(call ci_lane,early,early); } & \

@@ -73,7 +73,8 @@
       "+test=fault_timing",
       "+test=apb",
       "+test=resets",
-      "+test=fill"
+      "+test=fill",
+      "+test=power_on"
     ]
   },
   "spec": "doc/spec.rst",

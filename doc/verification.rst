@@ -40,9 +40,9 @@ function into every place that calls it and a class method only once.
    * - Agent
      - Behaviour and checks
    * - Link sender, one for each boundary link
-     - A neighbour's output. Keeps a credit counter for each of the six
-       VCs, reset to the quad's depths of 22, 22, 21, 21, 21 and 21, and
-       sends at most one packet at a time on each VC, interleaving VCs
+     - A neighbour's output. Keeps a credit counter for each of the 2V
+       VCs, reset to the quad's depths (22, 22, 21, 21, 21 and 21 at
+       ``VCS_PER_SET`` = 3, 32 each at 2 and 64 each at 1), and sends at most one packet at a time on each VC, interleaving VCs
        flit by flit. Fails when a credit would take a counter past its
        depth, and when ``credit_out`` is unknown. Once every packet is
        accounted for, each live link must have all its credits back, also
@@ -95,7 +95,8 @@ and all ones), and the smoke testbench passed with seeds 1, 2, 3 and 5.
 ``make bench-sim`` builds the bench once and runs every run that the design
 description lists, and prints each run's verdict, time and figures. The
 four-state runs have a target of their own in the same make include, which
-is kept with the tools.
+is kept with the tools. ``make bench-sizes`` builds and runs the bench at the
+other sizes (section Other sizes).
 
 Reference model
 ---------------
@@ -295,15 +296,23 @@ Runs
        after each reset, PSLVERR and RESET_STATUS, T0 written although it
        is T[E], FAULTS set again (DR-3, DR-6, R2-2).
    * - ``fill``
-     - Long packets on all six VCs of n0 toward a w0 that returns no
-       credits, 96 two-word packets from core nw toward a held w0, more
-       than its injection queue holds, then a core that pauses in
-       mid-packet while three others send to the same core.
+     - Long packets on every VC of n0 toward a w0 that returns no
+       credits, enough of them to fill w0 and the queue at nw. Then 96
+       two-word packets from core nw toward a held w0, more than its
+       injection queue, its local input and w0 hold together, then a core
+       that pauses in mid-packet while three others send to the same core.
      - w0 receives exactly its depth on each VC, n0 holds exactly its
        depth and its credits stay at 0 (DR-7). Core nw is stopped while
        w0 is held, and every packet arrives whole. The paused packet does
        not start before its last word, and the others arrive meanwhile
        (R2-3).
+   * - ``power_on``
+     - Both resets low from time 0, ``rst_n`` released after 40 cycles and
+       ``presetn`` at the first falling edge of ``pclk`` at least 200
+       ``clk`` cycles later. Nothing else is driven.
+     - Quiet ports in both resets. The first access after the APB3 reset,
+       a read of RESET_STATUS, returns exactly 0x00000001 with no wait
+       (core reset seen, core domain running).
 
 Results
 -------
@@ -465,6 +474,94 @@ and core se flows of two-flit packets at exactly 3n - 1 cycles. With
 failed::
 
     stream: 24 packets of 2 flits from s0 to destination 16 took 71 cycles, expected 72 with one idle cycle between packets
+
+Other sizes
+-----------
+
+The requirements accept 1 to 3 VCs in each epoch set, and the quad is built
+at 3 (quad specification, section Sizing). ``make bench-sizes`` builds the
+bench at ``VCS_PER_SET`` = 1 and 2, each in its own folder under ``build/``
+from a copy of the design's package in which only that line differs, runs
+the runs below at each size and prints a verdict for each size. It fails if
+any run fails. The bench and the reference model take the number of VCs,
+each packet's VC index (its destination modulo V) and the queue depths of
+the interface specification, section Credits, from the parameter, so every
+sender's counters start at 32 at 2 and at 64 at 1 and every receiver
+checks for an overrun at that depth. CI runs the target after the router's
+sign-off subset, in the same lane.
+
+.. list-table:: Runs at 1 and 2
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Reason
+   * - ``workload``, ``random``
+     - Run. Every router sends packets out of both of its mesh ports, and
+       the scoreboard checks every one of them.
+   * - ``latency``, ``stream``
+     - Run. The hop latency, the paused tails and the back-to-back flows do
+       not depend on the size.
+   * - ``fill``
+     - Run. The 64-flit packets on each VC of n0 number
+       (2 x depth + 63) / 64, so that w0 and the queue at nw fill at every
+       size. The packets from core nw exceed the injection queue, the
+       local input and w0's depth by 18 at every size, which gives 96 at
+       3, 101 at 2 and 117 at 1.
+   * - ``heads``, ``fault_repair``
+     - Left out. Their cases put packets on VC indices 1 and 2, or on two
+       indices that must differ, and at 1 and 2 those packets share a VC.
+   * - ``fault_timing``
+     - Left out. One packet must fill s0 and the queue behind it, which
+       takes 2 x depth - 1 flits, more than the 64 of a packet at 1.
+   * - ``resets``
+     - Left out. A 64-flit packet must stay open at a held n1, and at 1 it
+       fits whole into n1's 64 credits.
+   * - ``apb``, ``power_on``
+     - Left out. Their traffic does not depend on the size.
+
+On the RTL of 80e7e90 every run fails at both sizes, with the router's
+assertion that no flit is written into a full queue (``make bench-sizes
+BENCH_JOBS=2``). The output credit counters and the input queue counts are
+five bits wide there, so the counters reset to 32 or 64 hold 0, and the
+first flit into a mesh input is taken as a write into a full queue::
+
+    VCS_PER_SET = 1 test=workload FAIL 0.56 s [932000] %Error: router_mesh_input.sv:222: Assertion failed in quad_tb.dut.u_router_nw.g_mesh_input[0].u_input.g_queue[0].unnamedblk3: 'assert' failed.
+    bench at VCS_PER_SET = 1: FAIL (5 of 5 runs failed, 3.39 s)
+    VCS_PER_SET = 2 test=workload FAIL 0.64 s [932000] %Error: router_mesh_input.sv:222: Assertion failed in quad_tb.dut.u_router_nw.g_mesh_input[0].u_input.g_queue[1].unnamedblk3: 'assert' failed.
+    bench at VCS_PER_SET = 2: FAIL (5 of 5 runs failed, 4.20 s)
+
+The same binaries run with ``+verilator+noassert``, which turns the router's
+assertions off, fail on the bench's own checks. At both sizes ``latency``
+fails with "packet 1 (w0 to destination 0, 5 flits) not delivered within
+200 cycles", ``workload`` with "traffic did not drain within 3000 cycles"
+(100 packets outstanding at 1, 84 at 2) and ``random`` with "traffic did
+not drain within 6000 cycles".
+
+Each size takes about 3 minutes to build at two jobs with the machine
+loaded (2 min 48 s at 1 and 3 min 14 s at 2), and its five runs take a few
+seconds while they fail.
+
+Reset status after power-on
+---------------------------
+
+After power-on both domains are reset, so RESET_STATUS bit 0 must read 1
+until firmware clears it, whichever reset pin is released first
+(interface specification, section Register map). The other runs release
+``presetn`` before ``rst_n``. ``power_on`` releases ``presetn`` about 200
+``clk`` cycles after ``rst_n``, long after the stretched core reset has
+reached the ``pclk`` side, and reads RESET_STATUS once. On the RTL of
+80e7e90 it fails, because the APB3 reset clears bit 0 after the core
+reset has ended (``make bench-sim BENCH_JOBS=2``)::
+
+    power_on: cycle 246: presetn released 206 clk cycles after rst_n
+    power_on: cycle 303: RESET_STATUS reads 00000000, pslverr 0, 0 wait cycles
+    BENCH FAIL
+    power_on: RESET_STATUS reads 00000000 with pslverr 0 after 0 wait cycles, expected 00000001 with no wait (core reset seen, core domain running)
+
+The other ten runs passed in the same ``make bench-sim``, in the same
+cycles as before the change of ``fill`` (46,685 for the ten), and took
+34.1 s with ``power_on`` (0.23 s).
 
 Mutants and coverage
 --------------------
@@ -724,9 +821,8 @@ What is not checked
   router is not visible at the pins.
 * The delay of one lookup by a table access outside a drain, which is a
   single cycle that the pins do not show.
-* Sizing parameters other than the built ``VCS_PER_SET`` of 3. The model
-  takes the depth table for 1 and 2 as well, but no run was made with
-  them.
+* At ``VCS_PER_SET`` = 1 and 2, the cases of the runs that are left out at
+  those sizes (section Other sizes).
 * A second random seed and a second workload permutation, which did not fit
   the 40 s that all runs may take together.
 

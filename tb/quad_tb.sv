@@ -1999,9 +1999,14 @@ module quad_tb;
 
   // credits and buffers
 
+  // injection queue of an NI and local input queue of a router, each VC
+  localparam int INJECTION_FLITS = 128;
+  localparam int LOCAL_DEPTH = 6;
+
   task automatic run_fill();
     packet_record paused;
     packet_record others [$];
+    int core_packets;
     watchdog_cycles = 20000;
     boot();
 
@@ -2015,10 +2020,13 @@ module quad_tb;
     end
     enable_routing();
 
-    // every VC of n0 toward a w0 that returns no credits
+    // every VC of n0 toward a w0 that returns no credits, with enough 64-flit packets to
+    // fill both w0 and the queue at nw
     bench.receivers[LINK_W0].hold = 1'b1;
     for (int vc_queue = 0; vc_queue < VCS; vc_queue++) begin
-      void'(bench.send_in_epoch(LINK_N0, 12 + vc_queue % VCS_PER_SET, 63, vc_queue / VCS_PER_SET));
+      for (int index = 0; index < (2 * queue_depth(vc_queue) + 63) / 64; index++) begin
+        void'(bench.send_in_epoch(LINK_N0, 12 + vc_queue % VCS_PER_SET, 63, vc_queue / VCS_PER_SET));
+      end
     end
     repeat (300) @(posedge clk);
     for (int vc_queue = 0; vc_queue < VCS; vc_queue++) begin
@@ -2037,15 +2045,17 @@ module quad_tb;
     bench.receivers[LINK_W0].hold = 1'b0;
     wait_idle(2000);
 
-    // Core nw writes more two-word packets than its injection queue holds toward a held w0,
-    // so that the queue's packet records wrap.
+    // Core nw writes more two-word packets toward a held w0 than its injection queue, its
+    // local input and w0 hold on that VC, so that the queue's packet records wrap. That is
+    // 96 packets at three VCs a set.
     bench.receivers[LINK_W0].hold = 1'b1;
-    for (int index = 0; index < 96; index++) begin
+    core_packets = (INJECTION_FLITS + LOCAL_DEPTH + queue_depth(12 % VCS_PER_SET)) / 2 + 18;
+    for (int index = 0; index < core_packets; index++) begin
       void'(bench.send(CORE_NW, 12, 1));
     end
     repeat (300) @(posedge clk);
     if (bench.injectors[CORE_NW - LINKS].pending() == 0) begin
-      fail("fill: core nw wrote 96 packets toward a held w0 without being stopped");
+      fail($sformatf("fill: core nw wrote %0d packets toward a held w0 without being stopped", core_packets));
     end
     bench.receivers[LINK_W0].hold = 1'b0;
     wait_idle(2000);
@@ -2067,6 +2077,45 @@ module quad_tb;
     wait_packet(paused, 600);
     wait_idle(1000);
     check_counters();
+  endtask
+
+  // power-on
+
+  // presetn rises this many clk cycles after rst_n
+  localparam int LATE_PRESETN_CYCLES = 200;
+
+  // Both resets are low from time 0, and presetn is released long after the core reset has
+  // ended. The first access after the APB3 reset must still find the core reset seen.
+  task automatic run_power_on();
+    longint released;
+    longint edge_number;
+    logic [31:0] value;
+    logic error;
+    int waited;
+    watchdog_cycles = 1000;
+    quiet_from = CORE_RESET_FIRST + 1;
+    apb_quiet_from = APB_RESET_FIRST + 1;
+    repeat (40) @(posedge clk);
+    released = cycle;
+    @(negedge clk);
+    rst_n = 1'b1;
+    quiet_to = released + CORE_RESET_LAST + 1;
+
+    repeat (LATE_PRESETN_CYCLES) @(posedge clk);
+    @(posedge pclk);
+    edge_number = pclk_cycle;
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_quiet_to = edge_number + APB_RESET_LAST + 1;
+    note($sformatf("presetn released %0d clk cycles after rst_n", cycle - released));
+
+    repeat (4) @(posedge pclk);
+    apb_access(1'b0, REG_RESET_STATUS, 32'd0, value, error, waited);
+    note($sformatf("RESET_STATUS reads %08h, pslverr %0d, %0d wait cycles", value, error, waited));
+    if (error !== 1'b0 || waited != 0 || value !== 32'h0000_0001) begin
+      fail($sformatf("power_on: RESET_STATUS reads %08h with pslverr %0d after %0d wait cycles, expected 00000001 with no wait (core reset seen, core domain running)",
+                     value, error, waited));
+    end
   endtask
 
   initial begin
@@ -2111,6 +2160,7 @@ module quad_tb;
       "apb": run_apb();
       "resets": run_resets();
       "fill": run_fill();
+      "power_on": run_power_on();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
