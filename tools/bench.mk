@@ -64,11 +64,13 @@ bench-poppy: $(BENCH_DIR)/quad.f $(BENCH_DIR)/runs.txt
 
 # the other sizes
 # Each size builds in its own folder from a copy of the package that differs in VCS_PER_SET
-# alone. heads, fault_repair, fault_timing and resets are left out, because their cases pick
-# VC indices or packet lengths that hold only at 3, and apb and power_on carry no traffic
-# that the size changes.
+# alone. heads and fault_repair are left out, because their cases need VC indices that exist,
+# or differ, only at 3. fault_timing and resets run at 2 only, because at 1 a packet that they
+# hold open at a receiver fits whole into its 64 credits. apb and power_on carry no traffic that
+# the size changes.
 BENCH_SIZES := 1 2
 BENCH_SIZE_RUNS := +test=workload +test=latency +test=stream +test=random,+seed=1 +test=fill
+BENCH_SIZE_RUNS_2 := +test=fault_timing +test=resets
 bench_size_dir = build/tb_vcs$(1)
 
 build/tb_vcs%/ikaite_pkg.sv: rtl/common/ikaite_pkg.sv
@@ -86,33 +88,39 @@ build/tb_vcs%/obj/quad_tb: build/tb_vcs%/quad.f
 
 .PRECIOUS: build/tb_vcs%/ikaite_pkg.sv build/tb_vcs%/quad.f
 
-# One line for each run and a verdict for each size. The target fails if any run fails.
-bench-sizes: $(foreach size,$(BENCH_SIZES),$(call bench_size_dir,$(size))/obj/quad_tb)
+# one line for each run, then the size's verdict
+bench-size-%: build/tb_vcs%/obj/quad_tb
+	@dir=$(call bench_size_dir,$*); status=0; failed=0; count=0; total=0; \
+	for run in $(BENCH_SIZE_RUNS) $(BENCH_SIZE_RUNS_$*); do \
+	  name=$$(echo "$$run" | tr -d '+'); \
+	  start=$$(date +%s.%N); \
+	  $$dir/obj/quad_tb $$(echo "$$run" | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS) > $$dir/$$name.log 2>&1; \
+	  seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.2f", end - start }'); \
+	  total=$$(awk -v total=$$total -v seconds=$$seconds 'BEGIN { printf "%.2f", total + seconds }'); \
+	  $(call bench_verdict,$$dir/$$name.log); \
+	  count=$$((count + 1)); \
+	  if [ $$verdict = FAIL ]; then \
+	    failed=$$((failed + 1)); \
+	    reason=$$(grep -A1 -m1 'BENCH FAIL' $$dir/$$name.log | tail -1); \
+	    [ -n "$$reason" ] || reason=$$(grep -m1 '%Error\|^ERROR' $$dir/$$name.log); \
+	  else \
+	    reason=$$(grep '^FIGURE' $$dir/$$name.log | tr '\n' ' '); \
+	  fi; \
+	  printf '  VCS_PER_SET = %s %-24s %-5s %6.2f s  %s\n' $* "$$name" $$verdict $$seconds "$$reason"; \
+	done; \
+	if [ $$failed = 0 ]; then \
+	  echo "bench at VCS_PER_SET = $*: PASS ($$count runs, $$total s)"; \
+	else \
+	  echo "bench at VCS_PER_SET = $*: FAIL ($$failed of $$count runs failed, $$total s)"; \
+	fi; \
+	exit $$status
+
+# Every size is built and run even after another fails, and the target fails if any run did.
+bench-sizes:
 	@status=0; \
 	for size in $(BENCH_SIZES); do \
-	  dir=$(call bench_size_dir,$$size); failed=0; count=0; total=0; \
-	  for run in $(BENCH_SIZE_RUNS); do \
-	    name=$$(echo "$$run" | tr -d '+'); \
-	    start=$$(date +%s.%N); \
-	    $$dir/obj/quad_tb $$(echo "$$run" | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS) > $$dir/$$name.log 2>&1; \
-	    seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.2f", end - start }'); \
-	    total=$$(awk -v total=$$total -v seconds=$$seconds 'BEGIN { printf "%.2f", total + seconds }'); \
-	    $(call bench_verdict,$$dir/$$name.log); \
-	    count=$$((count + 1)); \
-	    if [ $$verdict = FAIL ]; then \
-	      failed=$$((failed + 1)); \
-	      reason=$$(grep -A1 -m1 'BENCH FAIL' $$dir/$$name.log | tail -1); \
-	      [ -n "$$reason" ] || reason=$$(grep -m1 '%Error\|^ERROR' $$dir/$$name.log); \
-	    else \
-	      reason=$$(grep '^FIGURE' $$dir/$$name.log | tr '\n' ' '); \
-	    fi; \
-	    printf '  VCS_PER_SET = %s %-24s %-5s %6.2f s  %s\n' $$size "$$name" $$verdict $$seconds "$$reason"; \
-	  done; \
-	  if [ $$failed = 0 ]; then \
-	    echo "bench at VCS_PER_SET = $$size: PASS ($$count runs, $$total s)"; \
-	  else \
-	    echo "bench at VCS_PER_SET = $$size: FAIL ($$failed of $$count runs failed, $$total s)"; \
-	  fi; \
+	  $(MAKE) --no-print-directory bench-size-$$size || status=1; \
+	  test -x $(call bench_size_dir,$$size)/obj/quad_tb || echo "bench at VCS_PER_SET = $$size: FAIL (no build)"; \
 	done; \
 	exit $$status
 
