@@ -483,11 +483,12 @@ at 3 (quad specification, section Sizing). ``make bench-sizes`` builds the
 bench at ``VCS_PER_SET`` = 1 and 2, each in its own folder under ``build/``
 from a copy of the design's package in which only that line differs, runs
 the runs below at each size and prints a verdict for each size. It fails if
-any run fails. The bench and the reference model take the number of VCs,
-each packet's VC index (its destination modulo V) and the queue depths of
-the interface specification, section Credits, from the parameter, so every
-sender's counters start at 32 at 2 and at 64 at 1 and every receiver
-checks for an overrun at that depth. CI runs the target after the router's
+any run fails, and a size whose build fails is reported as failed. The
+bench and the reference model take the number of VCs, each packet's VC
+index (its destination modulo V) and the queue depths of the interface
+specification, section Credits, from the parameter, so every sender's
+counters start at 32 at 2 and at 64 at 1 and every receiver checks for an
+overrun at that depth. CI runs the target after the router's
 sign-off subset, in the same lane.
 
 .. list-table:: Runs at 1 and 2
@@ -509,14 +510,12 @@ sign-off subset, in the same lane.
        local input and w0's depth by 18 at every size, which gives 96 at
        3, 101 at 2 and 117 at 1.
    * - ``heads``, ``fault_repair``
-     - Left out. Their cases put packets on VC indices 1 and 2, or on two
+     - Left out. Their cases put packets on VC index 1 or 2, or on two
        indices that must differ, and at 1 and 2 those packets share a VC.
-   * - ``fault_timing``
-     - Left out. One packet must fill s0 and the queue behind it, which
-       takes 2 x depth - 1 flits, more than the 64 of a packet at 1.
-   * - ``resets``
-     - Left out. A 64-flit packet must stay open at a held n1, and at 1 it
-       fits whole into n1's 64 credits.
+   * - ``fault_timing``, ``resets``
+     - Run at 2 only. At 1 a packet that they hold open at a receiver fits
+       whole into its 64 credits (a 41-flit packet at w0 in
+       ``fault_timing``, a 64-flit packet at n1 in ``resets``).
    * - ``apb``, ``power_on``
      - Left out. Their traffic does not depend on the size.
 
@@ -526,10 +525,10 @@ BENCH_JOBS=2``). The output credit counters and the input queue counts are
 five bits wide there, so the counters reset to 32 or 64 hold 0, and the
 first flit into a mesh input is taken as a write into a full queue::
 
-    VCS_PER_SET = 1 test=workload FAIL 0.56 s [932000] %Error: router_mesh_input.sv:222: Assertion failed in quad_tb.dut.u_router_nw.g_mesh_input[0].u_input.g_queue[0].unnamedblk3: 'assert' failed.
-    bench at VCS_PER_SET = 1: FAIL (5 of 5 runs failed, 3.39 s)
-    VCS_PER_SET = 2 test=workload FAIL 0.64 s [932000] %Error: router_mesh_input.sv:222: Assertion failed in quad_tb.dut.u_router_nw.g_mesh_input[0].u_input.g_queue[1].unnamedblk3: 'assert' failed.
-    bench at VCS_PER_SET = 2: FAIL (5 of 5 runs failed, 4.20 s)
+    VCS_PER_SET = 1 test=workload FAIL 0.61 s [932000] %Error: router_mesh_input.sv:222: Assertion failed in quad_tb.dut.u_router_nw.g_mesh_input[0].u_input.g_queue[0].unnamedblk3: 'assert' failed.
+    bench at VCS_PER_SET = 1: FAIL (5 of 5 runs failed, 3.36 s)
+    VCS_PER_SET = 2 test=workload FAIL 0.67 s [932000] %Error: router_mesh_input.sv:222: Assertion failed in quad_tb.dut.u_router_nw.g_mesh_input[0].u_input.g_queue[1].unnamedblk3: 'assert' failed.
+    bench at VCS_PER_SET = 2: FAIL (7 of 7 runs failed, 6.15 s)
 
 The same binaries run with ``+verilator+noassert``, which turns the router's
 assertions off, fail on the bench's own checks. At both sizes ``latency``
@@ -538,9 +537,59 @@ fails with "packet 1 (w0 to destination 0, 5 flits) not delivered within
 (100 packets outstanding at 1, 84 at 2) and ``random`` with "traffic did
 not drain within 6000 cycles".
 
-Each size takes about 3 minutes to build at two jobs with the machine
-loaded (2 min 48 s at 1 and 3 min 14 s at 2), and its five runs take a few
-seconds while they fail.
+The RTL of 3f7d2bd, which sizes the counters and pointers from the queue
+depths, was run with this bench on a branch that merges the two. Every run
+passes at both sizes, and the receivers at w0 in ``fill`` see 64 flits on
+each of 2 VCs at 1 and 32 on each of 4 VCs at 2, with n0's credits at 0.
+``heads`` and ``fault_repair`` were also tried there and stop at both sizes
+on their VC choices, ``heads`` with "heads: no destination of the sink on
+the VC index" and ``fault_repair`` with "packet 6 (core nw to destination 9,
+64 flits) not delivered within 1000 cycles", which shares the stalled
+packet's VC and so waits behind it for the dead link.
+
+.. list-table:: ``make bench-sizes BENCH_JOBS=2`` on 3f7d2bd
+   :header-rows: 1
+
+   * - Run
+     - Cycles at 1
+     - Cycles at 2
+     - Figures at both
+   * - ``workload``
+     - 3,560
+     - 3,560
+     - ``port_gbps`` 134.3
+   * - ``latency``
+     - 1,952
+     - 1,952
+     - ``hop_cycles`` 5
+   * - ``stream``
+     - 3,266
+     - 3,255
+     -
+   * - ``random``
+     - 4,789
+     - 4,841
+     -
+   * - ``fill``
+     - 2,635
+     - 2,635
+     -
+   * - ``fault_timing``
+     -
+     - 3,759
+     -
+   * - ``resets``
+     -
+     - 8,808
+     -
+   * - Run time
+     - 9.7 s
+     - 18.3 s
+     -
+
+The whole target took 5 min 51 s there, almost all of it the two builds at
+two jobs with the machine loaded (Verilator reported 156 s of wall time for
+the build at 1).
 
 Reset status after power-on
 ---------------------------
@@ -561,7 +610,13 @@ reset has ended (``make bench-sim BENCH_JOBS=2``)::
 
 The other ten runs passed in the same ``make bench-sim``, in the same
 cycles as before the change of ``fill`` (46,685 for the ten), and took
-34.1 s with ``power_on`` (0.23 s).
+34.1 s with ``power_on`` (0.23 s). On the RTL of 3f7d2bd, whose APB3 reset
+sets bit 0, ``power_on`` reads 0x00000001 and passes in 303 cycles. With
+that commit's change to ``resets``, which now expects bit 0 to read 1 after
+``presetn`` alone, all eleven runs pass (46,988 cycles, 38.4 s in ``make
+bench-sim``). Sign-off's ``--only design,bench`` at two jobs passed there
+too, with 29.1 s of simulation for the eleven runs against the 40 s
+allowed.
 
 Mutants and coverage
 --------------------
