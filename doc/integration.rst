@@ -278,7 +278,9 @@ through and after the reset carries no traffic and does not join two
 groups.
 
 The APB3 domain (``presetn``) can be reset alone at any time. Traffic
-continues, and an APB3 access that was waiting is abandoned.
+continues, and an APB3 access that was waiting is abandoned. RESET_STATUS
+bit 0 reads 1 afterwards, as it does after a core reset, so firmware cannot
+tell the two apart from that bit.
 
 Credits across links after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
