@@ -519,29 +519,10 @@ sign-off subset, in the same lane.
    * - ``apb``, ``power_on``
      - Left out. Their traffic does not depend on the size.
 
-On the RTL of 80e7e90 every run fails at both sizes, with the router's
-assertion that no flit is written into a full queue (``make bench-sizes
-BENCH_JOBS=2``). The output credit counters and the input queue counts are
-five bits wide there, so the counters reset to 32 or 64 hold 0, and the
-first flit into a mesh input is taken as a write into a full queue::
-
-    VCS_PER_SET = 1 test=workload FAIL 0.61 s [932000] %Error: router_mesh_input.sv:222: Assertion failed in quad_tb.dut.u_router_nw.g_mesh_input[0].u_input.g_queue[0].unnamedblk3: 'assert' failed.
-    bench at VCS_PER_SET = 1: FAIL (5 of 5 runs failed, 3.36 s)
-    VCS_PER_SET = 2 test=workload FAIL 0.67 s [932000] %Error: router_mesh_input.sv:222: Assertion failed in quad_tb.dut.u_router_nw.g_mesh_input[0].u_input.g_queue[1].unnamedblk3: 'assert' failed.
-    bench at VCS_PER_SET = 2: FAIL (7 of 7 runs failed, 6.15 s)
-
-The same binaries run with ``+verilator+noassert``, which turns the router's
-assertions off, fail on the bench's own checks. At both sizes ``latency``
-fails with "packet 1 (w0 to destination 0, 5 flits) not delivered within
-200 cycles", ``workload`` with "traffic did not drain within 3000 cycles"
-(100 packets outstanding at 1, 84 at 2) and ``random`` with "traffic did
-not drain within 6000 cycles".
-
-The RTL of 3f7d2bd, which sizes the counters and pointers from the queue
-depths, was run with this bench on a branch that merges the two. Every run
-passes at both sizes, and the receivers at w0 in ``fill`` see 64 flits on
-each of 2 VCs at 1 and 32 on each of 4 VCs at 2, with n0's credits at 0.
-``heads`` and ``fault_repair`` were also tried there and stop at both sizes
+Every run failed at both sizes on the RTL before its counters were sized
+from the queue depths, and ``power_on`` failed before the APB3 reset set
+RESET_STATUS bit 0. The failing lines are in the run record Counter widths
+and reset status. ``heads`` and ``fault_repair``, tried at both sizes, stop
 on their VC choices, ``heads`` with "heads: no destination of the sink on
 the VC index" and ``fault_repair`` with "packet 6 (core nw to destination 9,
 64 flits) not delivered within 1000 cycles", which shares the stalled
@@ -587,9 +568,8 @@ packet's VC and so waits behind it for the dead link.
      - 18.3 s
      -
 
-The whole target took 5 min 51 s there, almost all of it the two builds at
-two jobs with the machine loaded (Verilator reported 156 s of wall time for
-the build at 1).
+The whole target took 5 min 51 s, almost all of it the two builds at two
+jobs with the machine loaded.
 
 Reset status after power-on
 ---------------------------
@@ -599,24 +579,12 @@ until firmware clears it, whichever reset pin is released first
 (interface specification, section Register map). The other runs release
 ``presetn`` before ``rst_n``. ``power_on`` releases ``presetn`` about 200
 ``clk`` cycles after ``rst_n``, long after the stretched core reset has
-reached the ``pclk`` side, and reads RESET_STATUS once. On the RTL of
-80e7e90 it fails, because the APB3 reset clears bit 0 after the core
-reset has ended (``make bench-sim BENCH_JOBS=2``)::
-
-    power_on: cycle 246: presetn released 206 clk cycles after rst_n
-    power_on: cycle 303: RESET_STATUS reads 00000000, pslverr 0, 0 wait cycles
-    BENCH FAIL
-    power_on: RESET_STATUS reads 00000000 with pslverr 0 after 0 wait cycles, expected 00000001 with no wait (core reset seen, core domain running)
-
-The other ten runs passed in the same ``make bench-sim``, in the same
-cycles as before the change of ``fill`` (46,685 for the ten), and took
-34.1 s with ``power_on`` (0.23 s). On the RTL of 3f7d2bd, whose APB3 reset
-sets bit 0, ``power_on`` reads 0x00000001 and passes in 303 cycles. With
-that commit's change to ``resets``, which now expects bit 0 to read 1 after
-``presetn`` alone, all eleven runs pass (46,988 cycles, 38.4 s in ``make
-bench-sim``). Sign-off's ``--only design,bench`` at two jobs passed there
-too, with 29.1 s of simulation for the eleven runs against the 40 s
-allowed.
+reached the ``pclk`` side, and reads RESET_STATUS once, which must return
+exactly 0x00000001 with no wait. ``resets`` expects bit 0 to read 1 after
+``presetn`` alone as well. On 3f7d2bd all eleven runs pass (46,988 cycles,
+38.4 s in ``make bench-sim`` at two build jobs with the machine loaded), and
+sign-off's ``--only design,bench`` at two jobs passed with 29.1 s of
+simulation for the eleven runs against the 40 s allowed.
 
 Mutants and coverage
 --------------------
