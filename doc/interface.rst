@@ -624,6 +624,12 @@ cycle 5 when nothing else is in the router. The inner links have no
 register, so a head that enters the quad on a boundary link and crosses n
 routers leaves in cycle 5n. Hop latency is this figure for one router.
 
+At zero load, a packet whose last word is accepted at ``core_C_inj`` in
+cycle 0 has its head on the output pins of router ``C`` in cycle 9. A head
+that is at the input pins of router ``C`` in cycle 0 and is bound for core
+``C`` moves on ``core_C_ej`` in cycle 7 if ``core_C_ej_ready`` is high in
+that cycle.
+
 A body or tail flit that is at a router's input pins in cycle 0 and finds
 its VC's queue empty is at the output pins in cycle 2. The queue is empty
 when every earlier flit of the VC has left the router, as after a sender
@@ -811,8 +817,8 @@ APB3 timing
 An access to a ``pclk`` register, an unmapped address or a write to a
 read-only register completes in its first access-phase cycle. An access
 that is refused because the core domain is in reset also completes in its
-first access-phase cycle. Every other access completes within 16 ``pclk``
-cycles of its first access-phase cycle. ``apb_pslverr`` and
+first access-phase cycle. Every other access completes in at most 16
+access-phase cycles, the first included. ``apb_pslverr`` and
 ``apb_prdata`` are driven only in the cycle in which ``apb_pready`` is high,
 and are 0 otherwise.
 
@@ -865,8 +871,11 @@ packets, because the next head can leave no earlier than three cycles after
 the head in front. From the cycle in which the first head is at the output
 pins to the cycle in which the last tail is there, n packets of three or
 more flits take n times their length, and n two-flit packets take 3n - 1
-cycles. The full rate of the requirements holds for packets of five or
-more flits.
+cycles. The full rate of the requirements holds for packets of five or more
+flits when each core and each incoming boundary link carries packets for one
+destination. At the local output, which one packet holds at a time, a packet
+from another input VC than the packet in front leaves one idle cycle after
+that packet's tail.
 
 A credit and a flit in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -881,7 +890,7 @@ Epoch change against a packet in injection
 A packet keeps the epoch with which its head left the NI. The NI takes a new
 E only at a packet boundary. The cycle in which the NIs see an ADVANCE is
 not visible at the pins, so a packet whose head may have left an NI before
-PREADY of the ADVANCE write can carry either epoch. Every packet whose first
+PREADY of the ADVANCE write can carry either epoch. Every packet whose last
 word enters an NI after PREADY of the ADVANCE write carries the new epoch.
 
 Fault against a packet in flight
@@ -975,10 +984,11 @@ side of the APB3 handshake. The ``pclk`` side sees it through a two-flop
 synchroniser, which the 32-cycle stretch (three ``pclk`` periods) always
 reaches.
 
-The APB3 reset begins two ``pclk`` edges after the first edge that samples
-``presetn`` low and ends two edges after the first edge that samples it high.
-It resets the ``pclk`` side of the slave, RESET_STATUS and the ``clk`` side
-of the handshake.
+The APB3 reset acts on the ``pclk`` side of the slave, RESET_STATUS and the
+``clk`` side of the handshake. If edge a' is the first ``pclk`` edge to sample
+``presetn`` low and b' the first to sample it high, the ``pclk`` side takes
+its reset values at every edge from a' + 2 to b' + 1. The first cycle out of
+reset is the cycle that ends at edge b' + 2.
 
 .. list-table:: Ports while one domain is in reset
    :header-rows: 1
@@ -1065,13 +1075,22 @@ Figures for verification
      - 5 + i cycles
    * - Hop latency limit of the specification
      - 6 cycles without contention
+   * - Core port to router at zero load
+     - 9 cycles, last word accepted at ``core_C_inj`` to head on the output
+       pins of router ``C``
+   * - Router to core port at zero load
+     - 7 cycles, head at the input pins of router ``C`` to header moved on
+       ``core_C_ej``, with ``core_C_ej_ready`` high in that cycle
    * - Latency of a body or tail flit that finds its queue empty
      - 2 cycles for each router, input pins to output pins
    * - Back-to-back packets of one flow on one VC
      - No idle cycle with 3 or more flits, 3n - 1 cycles for n packets of
        2 flits
    * - Port throughput
-     - 1 flit a cycle, 134 Gb/s, packets of 5 or more flits
+     - 1 flit a cycle, 134 Gb/s, packets of 5 or more flits, one destination
+       for each core and incoming boundary link
+   * - Local output, next packet from another input VC
+     - 1 idle cycle after the tail in front
    * - Core reset stretch
      - at least 32 ``clk`` cycles
    * - Fault reaction
@@ -1083,7 +1102,7 @@ Figures for verification
    * - Local output counter
      - 4 bits (0 to 8)
    * - APB3 access completion
-     - at most 16 ``pclk`` cycles
+     - at most 16 access-phase cycles, the first included
    * - ID
      - 0x1CA17E01
 
