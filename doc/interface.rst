@@ -872,8 +872,9 @@ the head in front. From the cycle in which the first head is at the output
 pins to the cycle in which the last tail is there, n packets of three or
 more flits take n times their length, and n two-flit packets take 3n - 1
 cycles. The full rate of the requirements holds for packets of five or more
-flits when each core and each incoming boundary link carries packets for one
-destination. At the local output, which one packet holds at a time, a packet
+flits under a permutation, in which each core and each incoming boundary
+link carries packets for one destination and each destination receives
+from one of them. At the local output, which one packet holds at a time, a packet
 from another input VC than the packet in front leaves one idle cycle after
 that packet's tail.
 
@@ -1087,8 +1088,8 @@ Figures for verification
      - No idle cycle with 3 or more flits, 3n - 1 cycles for n packets of
        2 flits
    * - Port throughput
-     - 1 flit a cycle, 134 Gb/s, packets of 5 or more flits, one destination
-       for each core and incoming boundary link
+     - 1 flit a cycle, 134 Gb/s, packets of 5 or more flits, under a
+       permutation of sources and destinations
    * - Local output, next packet from another input VC
      - 1 idle cycle after the tail in front
    * - Core reset stretch

@@ -61,7 +61,7 @@ function into every place that calls it and a class method only once.
        withdraws or changes a word that was offered and not taken.
    * - APB3 master
      - One process on ``pclk``. Fails when PREADY is unknown, does not
-       come within 16 cycles, or comes after a wait on a ``pclk``
+       come by the 16th access-phase cycle, or comes after a wait on a ``pclk``
        register, an unmapped address or a write to a read-only register,
        and when PSLVERR or PRDATA is not 0 without PREADY.
 
