@@ -13,7 +13,7 @@ wide and its destination FIFO pointers four, which holds the depths of
 2 and 1. A credit counter reset to 32 or 64 held 0, so no flit left by a
 mesh port, and the first flit into a mesh input was taken as a write into a
 full queue. ``make bench-sizes BENCH_JOBS=2`` on the RTL of 80e7e90, with
-the bench of 40bf006::
+the bench of fd7a9ad::
 
     VCS_PER_SET = 1 test=workload FAIL 0.61 s [932000] %Error: router_mesh_input.sv:222: Assertion failed in quad_tb.dut.u_router_nw.g_mesh_input[0].u_input.g_queue[0].unnamedblk3: 'assert' failed.
     bench at VCS_PER_SET = 1: FAIL (5 of 5 runs failed, 3.36 s)
