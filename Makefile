@@ -156,11 +156,11 @@ SIGNOFF_PAIR_JOBS ?= $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
 MEM_TOTAL_KB ?= $(shell awk '/^MemTotal:/ { print $$2 }' /proc/meminfo)
 SIGNOFF_HEADROOM_GB := 4
 VIEWS_PEAK_GB := 1.8
-STAGE2_PAIR_PEAK_GB := 38.1
+STAGE2_PAIR_PEAK_GB := 38.2
 STAGE2_ALONE_PEAK_GB := 36.4
 SIGNOFF_PAIR_PEAK_GB := 50.2
-SIGNOFF_ALONE_PEAK_GB := 30.5
-TARGETS_PAIR_PEAK_GB := 3.3
+SIGNOFF_ALONE_PEAK_GB := 30.8
+TARGETS_PAIR_PEAK_GB := 3.4
 TARGETS_ALONE_PEAK_GB := 1.8
 release_steps := router-views quad-final quad-b targets targets-b eco-count handoff
 

@@ -1,9 +1,152 @@
 Release 1.1
 ===========
 
-Release 1.1 is ``make signoff`` on a fresh clone of main. Its release run
-has not been made yet. This record holds the memory plan that the release
-follows, the runs that measured it, and a trial run that failed.
+Release 1.1 is ``make signoff`` on a fresh clone of 80e7e90, which passed
+every step on 2026-12-23 (section Release run of 80e7e90). This record also
+holds the memory plan that the release follows, the runs that measured it,
+and a trial run that failed.
+
+Release run of 80e7e90
+----------------------
+
+``make signoff`` was run on a fresh clone of 80e7e90 made beside the
+project's checkout, with ``build/`` a link to an empty folder under
+``/var/cache``, an empty home folder, ``TMPDIR=/tmp`` and ``TERM=dumb``,
+from 2026-12-23T21:10:55Z to 22:55:34Z (1 h 45 min), and exited 0. No
+layout or sign-off run shared the machine. Testbench builds and short
+simulations at two threads ran beside stages 1 and 2 until about 22:13,
+which is the likely cause of the router's sign-off taking 2,607 s against
+the 2,408 s of its recorded run. The settings and the plan, as the run
+printed them::
+
+  release of 80e7e90e94735f075b8a478143353ca5a7afe5dc, SIGNOFF_JOBS = 15, SIGNOFF_PAIR_JOBS = 8, FLOW_CORES = 8, ECO_THREADS = 4, started 2026-12-23T21:10:56Z
+  stage 1 plan: alone; MemTotal 49487520 kB, 4 GB headroom; the router's flow, 1.8 GB, fits
+  stage 2 plan: pair; the router's sign-off at 15 jobs beside the flows, 38.1 GB, fits; one after the other, 36.4 GB, fits
+  stage 3 plan: sequence; the pair at 8 jobs each, 50.2 GB, does not fit; one at a time at 15 jobs, 30.5 GB, fits
+  stage 4 plan: pair; both revisions' targets side by side, 3.3 GB, fits; one after the other, 1.8 GB, fits
+
+Every verdict line passed::
+
+  make router-views: PASS (189 s)
+  memory stage1: PASS (76 lines sampled)
+  make quad-final: PASS (212 s)
+  make quad-b: PASS (135 s)
+  signoff router: PASS (SIGNOFF PASS router: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; 2607 s, 15 jobs)
+  memory stage2: PASS (1105 lines sampled)
+  signoff quad: PASS (SIGNOFF PASS quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults; 1687 s, 15 jobs)
+  signoff quad_b: PASS (SIGNOFF PASS quad_b: 31 passed; not applicable: antenna, rebuilt, faults; 1604 s, 15 jobs)
+  memory stage3: PASS (1306 lines sampled)
+  make targets-b: PASS (118 s)
+  make targets: PASS (144 s)
+  make eco-count: PASS (6 s)
+  make handoff: PASS (39 s)
+  memory stage4: PASS (100 lines sampled)
+
+Each sign-off ran with ``--release`` and compared the lock
+(``PASS  lock  2 of 2 items passed`` for the router and the quad, ``1 of 1``
+for revision B), and each record check passed (16 of 16 items for the
+router, 17 of 17 for the quad and revision B), so every figure in
+``runs/signoff.csv`` was measured again within its tolerance. The counts of
+checks are one higher than in the recorded runs, which ran without the
+lock.
+
+.. list-table:: Stages, plans and peaks
+   :header-rows: 1
+
+   * - Stage
+     - Plan
+     - Time
+     - Peak
+     - Figure in the plan
+   * - 1
+     - alone
+     - 190 s
+     - 1.8 GB (the router's flow)
+     - 1.8 GB
+   * - 2
+     - pair
+     - 2,607 s
+     - 38.2 GB together, the router's sign-off 36.4 GB
+     - 38.1 GB, 36.4 GB
+   * - 3
+     - sequence
+     - 3,292 s
+     - the quad's sign-off 27.4 GB, revision B's 30.8 GB
+     - 30.5 GB
+   * - 4
+     - pair
+     - 189 s
+     - 3.4 GB together, each target 1.7 GB
+     - 3.3 GB, 1.8 GB
+
+The memory summaries::
+
+  stage2 peak router: 36.4 GB at 21:18:33 (timing 14.9, routing 8.2, signoff 7.1, gatesim 3.9, activity 2.2, mutants 0.0)
+  stage2 peak together: 38.2 GB at 21:18:33 (quad-b 1.7 GB: tree 1.7; router 36.4 GB: timing 14.9, routing 8.2, signoff 7.1, gatesim 3.9, activity 2.2)
+  stage3 peak quad: 27.4 GB at 22:03:17 (signoff 8.7, mutants 8.5, routing 7.6, timing 2.0, power 0.6, other 0.0)
+  stage3 peak quad_b: 30.8 GB at 22:31:30 (mutants 10.6, signoff 9.7, routing 7.7, timing 2.0, power 0.9)
+  stage4 peak together: 3.4 GB at 22:53:55 (targets 1.7 GB: tree 1.7; targets-b 1.7 GB: tree 1.7)
+
+Three peaks passed the plan's figures by 0.1 to 0.3 GB: stage 2 together,
+revision B's sign-off and stage 4 together. Each still fits with the 4 GB
+headroom on this machine, and the plan now holds the higher figures.
+
+.. list-table:: The README's figures at 80e7e90 against the release run
+   :header-rows: 1
+
+   * - Figure
+     - README
+     - Release run
+   * - Router sign-off
+     - SIGNOFF PASS, 28 checks, +34.5 ps, +6.6 ps
+     - SIGNOFF PASS, 29 checks with the lock, +34.5 ps, +6.6 ps
+   * - Quad sign-off
+     - SIGNOFF PASS, 29 checks, +21.3 ps, +7.4 ps, 399.7 mW
+     - SIGNOFF PASS, 30 checks, +21.3 ps, +7.4 ps, 399.7 mW
+   * - Revision B sign-off
+     - SIGNOFF PASS, 30 checks, +19.3 ps, +8.5 ps, 400.5 mW
+     - SIGNOFF PASS, 31 checks, +19.3 ps, +8.5 ps, 400.5 mW
+   * - Router power, supply drop
+     - 82.9 mW
+     - 82.9 mW, VDD 0.649 %, VSS 0.821 %
+   * - Quad supply drop
+     - 1.385 % and 1.517 %
+     - 1.385 % and 1.517 % (revision B 1.386 % and 1.517 %)
+   * - Mutants
+     - router 29 of 30 and 20 of 20, quad and revision B 29 of 30 and 19
+       of 20
+     - the same, survivors router 6, quad 24 and 106
+   * - Coverage
+     - router 100 %, quad 99.79 % and 98.97 %
+     - router 587 of 587 lines and 229 of 229 branches, quad 971 of 973
+       and 386 of 390
+   * - Flat timing, revision A
+     - +23.7 ps, +6.6 ps
+     - +23.7 ps, +6.6 ps
+   * - Flat timing, revision B
+     - +10.0 ps, +6.6 ps
+     - +10.0 ps, +6.6 ps
+   * - Clock insertion and skew, block
+     - 569.7 ps, 38.7 ps (revision B 573.1 ps, 41.5 ps)
+     - 569.7 ps, 38.7 ps (revision B 573.1 ps, 41.5 ps)
+   * - Supply drop, sum of both levels
+     - 2.284 % (VSS)
+     - 2.284 % on VSS at u_router_nw
+   * - SLVT share
+     - router 22.12 %, block 20.38 %
+     - router 22.12 %, block 20.38 %
+   * - ECO count
+     - 842 of 988, router 0, macros in place
+     - 842 added or moved, 2.55 % against 3 %, router 0, all 12 macros in
+       place
+   * - Hand-off
+     - 36 files
+     - ``PASS handoff: 36 files``
+
+Stage 4 ran on a fresh clone for the first time here, and every figure of
+the README was reproduced, revision B's block SLVT share of 20.44 % too.
+In ``make targets`` the scan shift simulation passed on 8 and 37 chains,
+and the four-state run had every control output known after reset.
 
 Memory plan
 -----------
@@ -18,7 +161,7 @@ its first step. The release samples each stage into a file of its own and
 adds a verdict line for each stage's memory summary, which fails on a file
 with no sample or an unparsed line.
 
-.. list-table:: Measured peaks and the plan on the build machine (MemTotal 49,490,104 kB, 47.2 GB)
+.. list-table:: Measured peaks and the plan on the build machine (MemTotal 49,487,520 kB, 47.2 GB)
    :header-rows: 1
 
    * - Stage
@@ -34,18 +177,18 @@ with no sample or an unparsed line.
    * - 2
      - the router's sign-off at 15 jobs beside the quad's flow and
        revision B's ECO
-     - 38.1 GB
+     - 38.2 GB
      - 36.4 GB (the router's sign-off)
      - pair
    * - 3
      - the quad's and revision B's sign-offs, 8 jobs each or 15 alone
      - 50.2 GB
-     - 30.5 GB (revision B's sign-off)
+     - 30.8 GB (revision B's sign-off)
      - sequence
    * - 4
      - both revisions' block targets, then the ECO count and the hand-off
        views
-     - 3.3 GB
+     - 3.4 GB
      - 1.8 GB (revision A's targets)
      - pair
 
@@ -71,8 +214,8 @@ stayed below 26.1 GB up to 08:11, when the run was stopped, 1,432 s into
 stage 2, to free the machine for the recorded sign-offs. The router's
 recorded run alone at 15 jobs peaked at 33.5 GB in its early timing
 checks as well. The trial run below reached 38.1 GB together and 36.4 GB
-in the router's sign-off at the same point, and the plan holds those
-higher figures.
+in the router's sign-off at the same point, and the release run 38.2 GB
+together. The plan holds the highest figure of each step.
 
 The layouts and views of that run equal those of the project's checkout
 byte for byte: the router's, the quad's and revision B's DEF, the router's
@@ -106,12 +249,12 @@ each below the figure that the plan holds for it. In the trial run the
 quad's sign-off peaked at 27.3 GB and revision B's at 29.6 GB.
 
 ``make signoff-plan`` prints each stage's plan with its figures. On the
-build machine::
+build machine, with the release run's peaks::
 
-  stage 1 plan: alone; MemTotal 49490104 kB, 4 GB headroom; the router's flow, 1.8 GB, fits
-  stage 2 plan: pair; the router's sign-off at 15 jobs beside the flows, 38.1 GB, fits; one after the other, 36.4 GB, fits
-  stage 3 plan: sequence; the pair at 8 jobs each, 50.2 GB, does not fit; one at a time at 15 jobs, 30.5 GB, fits
-  stage 4 plan: pair; both revisions' targets side by side, 3.3 GB, fits; one after the other, 1.8 GB, fits
+  stage 1 plan: alone; MemTotal 49487520 kB, 4 GB headroom; the router's flow, 1.8 GB, fits
+  stage 2 plan: pair; the router's sign-off at 15 jobs beside the flows, 38.2 GB, fits; one after the other, 36.4 GB, fits
+  stage 3 plan: sequence; the pair at 8 jobs each, 50.2 GB, does not fit; one at a time at 15 jobs, 30.8 GB, fits
+  stage 4 plan: pair; both revisions' targets side by side, 3.4 GB, fits; one after the other, 1.8 GB, fits
 
 ``make release-checks``, which ``make ci`` runs first, holds the plan to
 stand-in memory sizes: at 100,000,000 kB every stage runs side by side,
