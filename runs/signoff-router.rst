@@ -159,3 +159,38 @@ the bench check, against 40 s. The run's process tree peaked at 34.4 GB,
 together::
 
   peak router: 34.4 GB at 08:15:44 (timing 13.2, routing 8.2, signoff 6.8, gatesim 3.9, activity 2.2, mutants 0.0)
+
+Run on the mended RTL
+---------------------
+
+The router's counters are sized from the queue depths since b943bc1, which
+keeps every width at ``VCS_PER_SET`` = 3. Synthesis of the mended RTL gave
+a netlist byte-identical to that of 80e7e90, so the flow's stages were
+kept and router-14's DEF came out byte-identical to the one that release
+1.1 built. The whole run was repeated on it with ``signoff run
+signoff/router.toml --record -j 15`` at 8ac45ef, beside the quad's flow and
+revision B's ECO for its first 10 minutes, and gave ``SIGNOFF PASS`` with
+28 checks in 2,362 s, the lock compared::
+
+  PASS  bench        13 of 13 items passed, 135 s
+  PASS  equiv        6 of 6 items passed, 169 s
+  PASS  mutants      2 of 2 items passed, 670 s
+        note: survivor 9 (all): rtl/common/clock_gate.sv:8: g_route[0].u_route.g_slot[0].u_fifo.g_entry[0].u_gate.clk inverted at pin CLK of g_mesh_input[1].u_input.g_frame[64].u_frame_gate.u_icg
+  SIGNOFF PASS router: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The equivalence check proved all 736 outputs and 19,943 registers of the
+routed netlist equal to the synthesized netlist of the mended RTL. The 14
+recorded figures came out equal to those that ``runs/signoff.csv`` held.
+The mutants stayed at 29 of 30 and 20 of 20. The draw is made from the
+RTL's text, which changed, so the surviving mutant, the inverted clock of
+a FIFO entry's clock gate, is numbered 9 where it was 6. Lines and
+branches stayed covered in full (587 and 229). The ten bench runs took
+22.8 s of simulation in the bench check. The run's process tree peaked at
+37.1 GB, 7 minutes in, and 38.9 GB together with revision B's ECO::
+
+  peak router: 37.1 GB at 23:03:01 (timing 14.7, routing 8.2, signoff 7.1, gatesim 3.9, activity 2.2, mutants 0.9)
+  peak together: 38.9 GB at 23:03:01 (quad-b 1.8 GB: tree 1.8; router 37.1 GB: timing 14.7, routing 8.2, signoff 7.1, gatesim 3.9, activity 2.2)
+
+``make equivalence-final-router`` then proved the routed netlist of
+router-14, with ``scan_out`` left out and ``scan_en`` held at 0, equivalent
+to the mended RTL of 8ac45ef in 21 s, with no difference found.
