@@ -104,3 +104,21 @@ $top_buffer setDoNotTouch 1
 detailed_placement
 estimate_parasitics -placement
 puts "cts: $added delay cells ahead of the top's tree leave it [format %.1f $gap] ps ahead of the routers' registers"
+
+# port nets held
+# The repair that follows may remove a port's buffer and join the logic behind it to the port's own
+# net, which leaves logic at the pin with no buffer (run quad-13 lost the buffers of apb_paddr[3] and
+# apb_paddr[4] so). Each net between a port and its one buffer is held until the final stage. The
+# scan ports reach their flops directly and stay free, so that hold can be mended on them.
+set held_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in {clk pclk} || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  if {[string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+    incr held_ports
+  }
+}
+puts "cts: $held_ports port nets held"
