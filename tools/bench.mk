@@ -86,7 +86,7 @@ build/tb_vcs%/quad.f: build/tb_vcs%/ikaite_pkg.sv designs/quad.json $(BENCH_SOUR
 build/tb_vcs%/obj/quad_tb: build/tb_vcs%/quad.f
 	$(call bench_build,$(call bench_size_dir,$*))
 
-.PRECIOUS: build/tb_vcs%/ikaite_pkg.sv build/tb_vcs%/quad.f
+.PRECIOUS: build/tb_vcs%/ikaite_pkg.sv build/tb_vcs%/quad.f build/tb_vcs%/obj/quad_tb
 
 # one line for each run, then the size's verdict
 bench-size-%: build/tb_vcs%/obj/quad_tb
@@ -120,7 +120,7 @@ bench-sizes:
 	@status=0; \
 	for size in $(BENCH_SIZES); do \
 	  $(MAKE) --no-print-directory bench-size-$$size || status=1; \
-	  test -x $(call bench_size_dir,$$size)/obj/quad_tb || echo "bench at VCS_PER_SET = $$size: FAIL (no build)"; \
+	  test -x $(call bench_size_dir,$$size)/obj/quad_tb || { echo "bench at VCS_PER_SET = $$size: FAIL (no build)"; status=1; }; \
 	done; \
 	exit $$status
 
