@@ -227,14 +227,16 @@ Runs
        links and from two cores, each flow alone. Then two-flit packets
        from e0 and n1 that enter nw on xi and alternate between n0 and w0
        behind held outputs, one of the two destinations above 512, beside
-       three-flit packets from w0 and n0 to w1. 24 back-to-back
-       two-flit and then 24 three-flit packets from s0 to n0 on VC index
-       1, which enter nw on yi, and 24 two-flit packets from core se to
-       w1.
-     - 100 flits leave in 100 cycles, and the 72 flits of three-flit
-       packets in 72 cycles, with no idle cycle (DR-13). The 48 flits of
-       two-flit packets leave in exactly 71 cycles, one idle cycle between
-       packets (V-1). Every queued packet reaches its own sink.
+       three-flit packets from w0 and n0 to w1. Eight back-to-back
+       four-flit packets from s1 to n1 in set 1 on VC index 1, which enter
+       ne on yi. 24 back-to-back two-flit and then 24 three-flit packets
+       from s0 to n0 on VC index 1, which enter nw on yi, and 24 two-flit
+       packets from core se to w1.
+     - 100 flits leave in 100 cycles, the 32 flits of four-flit packets
+       from s1 in 32 cycles and the 72 flits of three-flit packets in 72
+       cycles, with no idle cycle (DR-13). The 48 flits of two-flit
+       packets leave in exactly 71 cycles, one idle cycle between packets
+       (V-1). Every queued packet reaches its own sink.
    * - ``random``
      - Random traffic from every source to every sink, both variants,
        unreachable destinations, lengths 2 to 24, random source rates,
@@ -788,6 +790,29 @@ credits back was seen to fail on router mutant 102 of the draw of 289af45 in
        the same output VC through VC allocation, a cycle or more later.
        The head waits at the lookup only behind other heads, which the
        quad specification, section Hop latency, counts as contention.
+   * - quad 109
+     - The output VC of set 1 VC index 1 of ne's yi input is never kept
+       past a tail, so the next packet of that input VC waits for VC
+       allocation.
+     - The interface specification, section Allocation, keeps the output
+       VC for the next packet of a flow, and n packets of three or more
+       flits take exactly n times their length. The mutant leaves two
+       idle cycles between packets. The draw names the term but not its
+       bit, which was read from the quad's mutated netlist as VC 22 of ne
+       (yi, set 1, VC index 1). The flows of ``stream`` crossed ne only
+       from n1 to core ne, on VC 9, so ``stream`` now also sends eight
+       four-flit packets from s1 to n1 in set 1, which enter ne on yi.
+       On 5d222b2 with that flow, a copy of the RTL with the mutant
+       written by hand in ne alone failed ``stream`` with "stream: 8
+       packets of 4 flits from s1 in set 1 to destination 1 took 46
+       cycles, expected 32 with no idle cycle" and passed the other ten
+       runs. The term inverted for all 30 VCs of ne already failed the n1
+       flow, with 138 cycles against 100. The flow and its two table
+       words add 179 cycles to ``stream`` (3,318 to 3,497), and
+       ``make bench-sim`` passed all eleven runs on the RTL in 36.6 s with
+       the machine loaded (a load average of about 15 on 15 cores).
+       Sign-off's ``--only design,bench`` at two jobs passed with 22.1 s
+       of simulation against the 40 s allowed.
 
 With the added cases, on 324d449 with the survivors' cases in the bench,
 the router's draw catches 29 of 30 over all modules and 20 of 20 in control

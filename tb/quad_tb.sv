@@ -1077,14 +1077,19 @@ module quad_tb;
   // Back-to-back short packets of one flow, each looked up while the one in front leaves.
   // Two-flit packets leave one idle cycle between them, because a head is looked up only
   // when the head in front leaves.
-  task automatic short_stream(int source, int destination, int count, int length);
+  task automatic short_stream(int source, int destination, int count, int length, bit epoch = 1'b0);
     packet_record records [$];
     longint busy;
     int expected;
     int offset;
     string idle;
+    string flow;
     for (int index = 0; index < count; index++) begin
-      records.push_back(bench.send(source, destination, length - 1));
+      if (is_core(source)) begin
+        records.push_back(bench.send(source, destination, length - 1));
+      end else begin
+        records.push_back(bench.send_in_epoch(source, destination, length - 1, epoch));
+      end
     end
     wait_packet(records[count - 1], 1000);
     busy = records[count - 1].done_cycle - records[0].head_out_cycle + 1;
@@ -1097,10 +1102,14 @@ module quad_tb;
       expected = 3 * count - 1 + offset;
       idle = "one idle cycle between packets";
     end
-    $display("stream: %0d flits from %s to destination %0d left in %0d cycles", count * length, endpoint_name(source), destination, busy);
+    flow = $sformatf("%s to destination %0d", endpoint_name(source), destination);
+    if (epoch) begin
+      flow = $sformatf("%s in set 1 to destination %0d", endpoint_name(source), destination);
+    end
+    $display("stream: %0d flits from %s left in %0d cycles", count * length, flow, busy);
     if (busy != expected) begin
-      fail($sformatf("stream: %0d packets of %0d flits from %s to destination %0d took %0d cycles, expected %0d with %s",
-                     count, length, endpoint_name(source), destination, busy, expected, idle));
+      fail($sformatf("stream: %0d packets of %0d flits from %s took %0d cycles, expected %0d with %s",
+                     count, length, flow, busy, expected, idle));
     end
     wait_idle(1000);
   endtask
@@ -1117,6 +1126,8 @@ module quad_tb;
     bench.tables.set(1, ROUTER_NE, destination_of(CORE_NE, 0), 4'b0000, 4'b0000);
     bench.tables.set(0, ROUTER_NE, HIGH_DESTINATION, 4'b0100, 4'b0000);
     bench.tables.set(0, ROUTER_NW, HIGH_DESTINATION, 4'b0000, 4'b0001);
+    bench.tables.set(1, ROUTER_SE, destination_of(LINK_N1, 0), 4'b1000, 4'b0000);
+    bench.tables.set(1, ROUTER_NE, destination_of(LINK_N1, 0), 4'b0000, 4'b0010);
     write_table(0);
     write_table(1);
     enable_routing();
@@ -1131,6 +1142,10 @@ module quad_tb;
     sinks = '{LINK_W0};
     epochs = '{1'b0};
     stream_flows(sources, sinks, epochs);
+
+    // s1 to n1 in set 1 on VC index 1, across the yi input of ne
+    short_stream(LINK_S1, destination_of(LINK_N1, 0), 8, 4, 1'b1);
+
     short_stream(LINK_S0, DOWN_DESTINATION, 24, 2);
     short_stream(LINK_S0, DOWN_DESTINATION, 24, 3);
 
