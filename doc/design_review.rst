@@ -297,9 +297,10 @@ The ECO plan for revision B was reviewed in the same way, on the
 requirements and the plan's first text alone. The plan was then changed as
 the fixes below state, and the specification's and the floorplan
 document's sections Revision B give the result. Runs quad-b-01 (on the
-layout of quad-10), quad-b-02 to quad-b-04 (on quad-11) and quad-b-05 to
-quad-b-09 (on quad-12), of which quad-b-09 is the final build, are
-recorded in the run record Revision B on revision A's routed quad.
+layout of quad-10), quad-b-02 to quad-b-04 (on quad-11), quad-b-05 to
+quad-b-09 (on quad-12) and quad-b-10 (on quad-13), of which quad-b-10 is
+the final build, are recorded in the run record Revision B on revision A's
+routed quad.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +322,7 @@ recorded in the run record Revision B on revision A's routed quad.
        a net gets one or two repeaters 136 um apart, the spacing derived
        in the floorplan document, section Revision B.
      - Final checks of quad-b-01, +65.9 ps at SS on extracted wires, and
-       of quad-b-09, +85.0 ps.
+       of quad-b-10, +91.5 ps.
    * - B-2
      - ``core_se_inj_valid`` had +74.2 ps and stays about 80 ps short
        after the listed repeaters and Vt swaps.
@@ -333,11 +334,12 @@ recorded in the run record Revision B on revision A's routed quad.
        with the buffers left at the old pins spaced along the path and the
        moved nets kept on M4 to M7, gives +42.7 ps. quad-b-07 gave
        +19.2 ps on the final checks' extraction, +19.5 ps in sign-off and
-       +8.8 ps in the flat timing with the four routers. The final build,
-       quad-b-09, with the repeaters one derived spacing apart and the
-       control nets at twice the spacing, gives +54.3 ps on the final
-       checks' extraction (``make quad-b-checks``) and +45.3 ps in the flat
-       timing (``make targets-b``).
+       +8.8 ps in the flat timing with the four routers. quad-b-09, with
+       the repeaters one derived spacing apart and the control nets at
+       twice the spacing, gave +54.3 ps on the final checks' extraction and
+       +45.3 ps in the flat timing (``make targets-b``). The final build,
+       quad-b-10, gives +45.8 ps on the final checks' extraction
+       (``make quad-b-checks``).
    * - B-3
      - Resizing a hold buffer gains only the difference of the two cells'
        delays (8.6 to 53.4 ps), so data inputs at +156.6 ps in revision A
@@ -408,8 +410,8 @@ recorded in the run record Revision B on revision A's routed quad.
        master, place and orientation in revision A instead.
      - Sign-off's frozen check on quad-b-05 (10 of 10 items, 0 changes on
        each layer) and ``make eco-count`` on quad-b-05 and on the final
-       build, quad-b-09 (all 12 macro instances in place, 842 of 988
-       instances added or moved, 2.55 %), with the turned macro of the
+       build, quad-b-10 (all 12 macro instances in place, 873 of 929
+       instances added or moved, 2.82 %), with the turned macro of the
        count's bad input refused.
 
 Bench findings

@@ -725,7 +725,7 @@ Revision B is a later change that the tile owner makes after revision A
 ships. It tightens the external delays on every mesh link to 380 ps on the
 credit inputs and 476 ps on the flit outputs, and moves the SE core port
 from the south edge to the east edge. It is built as an ECO on revision A's
-routed quad database. The RTL (95e8089), the routers, the clock tree, the
+routed quad database. The RTL (3f7d2bd), the routers, the clock tree, the
 macros, the outline and every other pin stay as they are in revision A. At
 most 2 % of a router's instances and 3 % of the top's may be added or
 moved, new flops join existing clock leaves and scan chains, and one router
@@ -733,14 +733,14 @@ change must serve all four copies. Revision B is proved equivalent to the
 frozen RTL and signed off to the same limits.
 
 The positions in this section were read from revision A's routed quad DEF
-of run quad-12 (32,959 standard cells) and from revision B's of run
-quad-b-09, the ECO of quad-12 that ``make quad-b`` builds. Unless a table
+of run quad-13 (30,980 standard cells) and from revision B's of run
+quad-b-10, the ECO of quad-13 that ``make quad-b`` builds. Unless a table
 names another source, the timing figures were read on the final checks'
 extraction of each layout at SS and FF, with each revision's budgets. A
 figure of an earlier layout names its run and explains a decision. The run
 record Revision B on revision A's routed quad gives every build, sections
-Results, Closure on quad-11, Repair margins and Wiring held and repeaters
-planned (quad-b-08, quad-b-09).
+Results, Closure on quad-11, Repair margins, Wiring held and repeaters
+planned (quad-b-08, quad-b-09) and Rerun on quad-13 (quad-b-10).
 
 Mesh budgets
 ~~~~~~~~~~~~
@@ -778,8 +778,8 @@ The flat figures time revision B's budgets on revision A's layout. On
 revision B's own layout (``make targets-b`` on quad-b-09) the flit outputs
 keep +25.7 ps (NW crossbar select to ``flit_out_w0_data[96]``) and the
 credit inputs +82.9 ps (``credit_in_n1[3]``). The ECO changes no cell on
-these paths in quad-b-06 to quad-b-09. Timed at the quad's level with the
-router's slow view, quad-b-06 leaves +69.0 ps on the flit outputs
+these paths in quad-b-10. Timed at the quad's level with the router's slow
+view, quad-b-06 leaves +69.0 ps on the flit outputs
 (``flit_out_e1_data[102]``) and +74.3 ps on the credit inputs
 (``credit_in_n1[3]``), against +67.5 ps and +77.9 ps on quad-12 with
 revision B's budgets.
@@ -789,8 +789,8 @@ keeps its footprint and wires. The step was added for quad-11, whose layout
 left bit 102 of every flit output 0.4 to 1.2 ps short with revision B's
 budgets at the quad's level, behind the ``HB1xp67`` hold buffer that
 drives each of these pins. In run quad-b-04 it took the four port buffers
-of bit 102 from 91 ps to 56 ps. On quad-12 no flit output is under 10 ps,
-so the step changes no cell in quad-b-06 to quad-b-09.
+of bit 102 from 91 ps to 56 ps. On quad-13 no flit output is under 10 ps,
+so the step changes no cell in quad-b-10.
 
 Moved core port
 ~~~~~~~~~~~~~~~
@@ -800,28 +800,28 @@ in the SE NI. The pins move to the east edge in front of the horizontal arm
 (floorplan document, section Revision B). Each port buffer moves to its
 pin, and the net between a port buffer and the NI gets repeaters one
 derived spacing apart (136 um, floorplan document, section Revision B),
-one or two per net. On quad-12 the NI's port registers lie 13.5 to 124.2 um
+one or two per net. On quad-13 the NI's port registers lie 13.0 to 89.4 um
 above the south edge, and the nets between the port buffers and the NI are
-0.3 to 109.0 um long.
+0.6 to 97.4 um long.
 
 Revision A's placer left some cells behind the inputs beside the old pins,
 far from the logic that they feed, so that a moved path would run down to
 them and back. A gate whose other connections lie more than 20 um away
 moves to their middle. This moved the AND gate of ``core_se_inj_valid`` on
-quad-10, and no gate on quad-11 or quad-12. A buffer that drives a single
-load more than 20 um away splits nothing, so it counts as one of the net's
-repeaters and takes the next place along the path. The rule was made on
-quad-11, where 26 such buffers stood behind the inputs, among them that of
-``core_se_inj_valid``, 72 um below its AND gate. On quad-12, 27 such
-buffers stand 1.4 to 82.9 um above the south edge, and the port buffer of
+quad-10, and no gate on quad-11, quad-12 or quad-13. A buffer that drives a
+single load more than 20 um away splits nothing, so it counts as one of the
+net's repeaters and takes the next place along the path. The rule was made
+on quad-11, where 26 such buffers stood behind the inputs, among them that
+of ``core_se_inj_valid``, 72 um below its AND gate. On quad-13, nine such
+buffers stand 19.7 to 49.4 um above the south edge, and the port buffer of
 ``core_se_inj_valid`` drives its AND gate directly.
 
 A path is planned from the port buffer west through the horizontal arm, no
 further than its mouth, and then south down the vertical arm at the x of
-the cells that it reaches. In quad-b-09 the planned paths measure 224.3 to
-346.0 um, so 231 nets get two repeaters and 29 get one, 491 in all. As
-routed, a net runs 63.9 to 140.3 um from its port buffer to the first
-repeater, 94.2 to 180.0 um between two repeaters and 57.5 to 190.7 um from
+the cells that it reaches. In quad-b-10 the planned paths measure 251.5 to
+347.0 um, so 235 nets get two repeaters and 25 get one, 495 in all. As
+routed, a net runs 85.3 to 145.7 um from its port buffer to the first
+repeater, 95.5 to 193.8 um between two repeaters and 70.3 to 182.5 um from
 the last repeater to the NI or the moved buffer.
 
 In quad-b-08, whose global route held back a quarter of each layer, ten
@@ -840,10 +840,10 @@ The core ports keep their external delay of 380 ps each way, which leaves
 output about 170 ps at SS, as estimated with the flow's layer values (20
 ohm/um and 0.19 fF/um on M4, 19 ohm/um and 0.17 fF/um on M5). M2 has 46
 ohm/um, and M6 and M7 have 12 ohm/um with 0.18 and 0.15 fF/um, so the ECO
-routes the nets that it changes on M4 to M7 only. Of the 621 nets that a
-repeater or an input's port buffer drives in quad-b-09, 566 are routed
+routes the nets that it changes on M4 to M7 only. Of the 625 nets that a
+repeater or an input's port buffer drives in quad-b-10, 589 are routed
 longer than 100 um. The detailed router still put parts of some of them on
-M2 and M3, 1.8 % of their wire (1.4 % on M2), against 5.9 % in quad-b-06
+M2 and M3, 1.9 % of their wire (1.5 % on M2), against 5.9 % in quad-b-06
 and 8.2 % with the whole layer range open in run quad-b-03 on quad-11.
 
 The ECO holds revision A's wiring. It copies the wiring of every net
@@ -851,7 +851,7 @@ before its first edit, and each net that it does not route again gets its
 copy back and is held while the changed nets are routed in detail, so that
 the router cannot move it. Besides the changed nets, only the signal nets
 whose wires on M1 and M2 cross a cell placed anew are left to the router
-(156 nets in quad-b-09), because their tracks may be the only way into that
+(209 nets in quad-b-10), because their tracks may be the only way into that
 cell's pins. No clock net is routed again. Each held clock wire on M4 to M7
 is flanked by blockages as wide as the spacing of its non-default rule, and
 the M7 tracks beside the net of ``core_sw_inj_valid``'s port buffer, on the
@@ -875,19 +875,17 @@ extraction decides, and its margins cover the most that the flat timing
 of the quad with its four routers read below it (27.4 ps on an input path,
 50.2 ps on an output path, run record Revision B on revision A's routed
 quad, section Repair margins). No cell is added by the repair. In
-quad-b-09 the worst moved path read -86.6 ps on global-route parasitics
-after the edit (``core_se_inj_data[100]``), +27.1 ps after the fourth
-round (``core_se_inj_data[46]``) and +1.8 ps on the ECO's extraction
-(``core_se_inj_data[0]``). The second stage gave 17 cells their SLVT twins
-(the registers ``word_data[0]``, ``word_data[4]`` and ``word_data[47]``,
-the port buffers of ``core_se_inj_data[0]`` and ``core_se_inj_data[47]``,
-six repeaters and six other buffers), after which the moved paths had
-+40.6 ps or more from an input port (``core_se_inj_data[46]``) and
-+64.3 ps or more to an output port (``core_se_ej_data[45]``), each above
-its margin. The wire only adds delay to hold, and the minimum external
-delay is 0 ps, so hold on the moved paths improves.
+quad-b-10 the worst moved path read -84.9 ps on global-route parasitics
+after the edit (``core_se_inj_data[100]``) and +25.1 ps after the third
+round (``core_se_inj_valid``), when every moved path met its aim and the
+rounds stopped. On the ECO's extraction the moved paths then had +43.2 ps
+or more from an input port (``core_se_inj_data[86]``) and +72.0 ps or more
+to an output port (``core_se_ej_data[48]``), each above its margin, so the
+second stage gave no cell its SLVT twin. The wire only adds delay to hold,
+and the minimum external delay is 0 ps, so hold on the moved paths
+improves.
 
-.. list-table:: Moved paths, setup at SS and hold at FF on extracted wires, quad-12 in A and quad-b-09 in B
+.. list-table:: Moved paths, setup at SS and hold at FF on extracted wires, quad-13 in A and quad-b-10 in B
    :header-rows: 1
 
    * - Ports
@@ -898,66 +896,66 @@ delay is 0 ps, so hold on the moved paths improves.
      - Hold in B
    * - ``core_se_inj_valid``
      - 1
-     - +56.8 ps
-     - +54.3 ps
-     - +23.2 ps
-     - +47.9 ps
+     - +54.7 ps
+     - +45.8 ps
+     - +20.4 ps
+     - +53.6 ps
    * - ``core_se_ej_ready``
      - 1
-     - +133.8 ps
-     - +85.0 ps
-     - +31.8 ps
-     - +71.0 ps
+     - +166.6 ps
+     - +91.5 ps
+     - +27.4 ps
+     - +91.9 ps
    * - ``core_se_inj_data``
      - 128
-     - +185.6 ps or more
-     - +40.5 ps or more
-     - +19.8 ps or more
-     - +72.5 ps or more
+     - +153.5 ps or more
+     - +43.2 ps or more
+     - +20.0 ps or more
+     - +78.9 ps or more
    * - ``core_se_inj_ready``, ``core_se_ej_valid``
      - 2
-     - +227.2 ps, +294.5 ps
-     - +172.9 ps, +84.4 ps
-     - +117.4 ps, +86.9 ps
-     - +131.2 ps, +194.1 ps
+     - +200.4 ps, +264.9 ps
+     - +180.6 ps, +160.1 ps
+     - +103.7 ps, +75.9 ps
+     - +139.6 ps, +158.0 ps
    * - ``core_se_ej_data``
      - 128
-     - +297.7 ps or more
-     - +64.0 ps or more
-     - +68.7 ps or more
-     - +134.3 ps or more
+     - +278.6 ps or more
+     - +71.7 ps or more
+     - +60.1 ps or more
+     - +147.6 ps or more
 
 Each figure is the worst path of its ports on the final checks'
-extraction, with each revision's budgets and the slow and fast corners in
-one session as in the final checks. The figures of B are those of
-``make quad-b-checks`` (``eco/moved_paths.tcl``) on quad-b-09. The figures
-of A were read in an earlier session of OpenROAD's timer whose script is
-not kept. On quad-b-06 that session read ``core_se_inj_valid`` at
-+32.8 ps, where ``eco/moved_paths.tcl`` reads +21.8 ps and sign-off
-+25.2 ps.
+extraction of its layout, with the slow and fast corners in one session as
+in the final checks, read by ``eco/moved_paths.tcl``. The figures of B are
+those of ``make quad-b-checks`` on quad-b-10. The figures of A come from
+the same script on quad-13's database and the extraction of its final
+checks (``make quad-checks``). The core ports have the same budgets in
+both revisions.
 
-On the final checks' extraction the tightest moved paths are
-``core_se_inj_data[46]`` and ``core_se_inj_data[99]``, both at +40.5 ps.
-In the flat timing with the four routers (``make targets-b``) the
-tightest is the output ``core_se_ej_data[45]`` with +10.0 ps, which is
-also the worst path of the whole block there. It reads +64.0 ps on the
-final checks' extraction. The flat timing thus reads 54.0 ps below the
-extraction, more than the 50.2 ps of quad-b-06 and quad-b-07 from which
-the output margin was set, but within that margin of 55 ps.
+On the final checks' extraction the tightest moved path is
+``core_se_inj_data[86]`` at +43.2 ps. In the flat timing with the four
+routers (``make targets-b``) on quad-b-09, the tightest was the output
+``core_se_ej_data[45]`` with +10.0 ps, which was also the worst path of
+the whole block there, against +64.0 ps on that layout's final checks'
+extraction. The flat timing thus read 54.0 ps below the extraction, more
+than the 50.2 ps of quad-b-06 and quad-b-07 from which the output margin
+was set, but within that margin of 55 ps.
 
-``core_se_inj_valid`` to ``entries[7]`` has +54.3 ps on the final checks'
-extraction and +45.3 ps in the flat timing. The path enters the entry
-counter through an AND gate, seven carry cells and two gates of the sum,
-all SLVT like its port buffer, repeater and register, so the counter's
-logic is left as synthesized. In quad-b-07 it read +19.2 ps, 10.8 ps under
-its margin, and in trial runs of the ECO its slack moved between +11.9 ps
-and +30.6 ps with only the route of its nets changing. The control nets'
-double spacing and routing order come from that miss.
+``core_se_inj_valid`` to ``entries[7]`` has +45.8 ps on the final checks'
+extraction. On quad-b-09 it read +54.3 ps there and +45.3 ps in the flat
+timing. The path enters the entry counter through an AND gate, seven carry
+cells and two gates of the sum, all SLVT like its port buffer, repeater and
+register, so the counter's logic is left as synthesized. In quad-b-07 it
+read +19.2 ps, 10.8 ps under its margin, and in trial runs of the ECO its
+slack moved between +11.9 ps and +30.6 ps with only the route of its nets
+changing. The control nets' double spacing and routing order come from that
+miss.
 
 Cells and nets
 ~~~~~~~~~~~~~~
 
-.. list-table:: Changes of the ECO in quad-b-09
+.. list-table:: Changes of the ECO in quad-b-10
    :header-rows: 1
 
    * - Change
@@ -966,23 +964,23 @@ Cells and nets
        and outputs to ``BUFx2``
      - 260
    * - Repeaters added, ``BUFx4f``
-     - 491
+     - 495
    * - Buffers with a single load moved from the old pins onto the new
        paths
-     - 27
+     - 9
    * - Drivers of the output nets resized to ``INVx4`` or ``BUFx4f``
      - 129
    * - Cells resized by the setup repair on the global route's estimate,
        port buffers and repeaters included, each counted once
-     - 1,037
+     - 1,151
    * - Cells given their SLVT twin by the repair on the extraction
-     - 17
+     - 0
    * - Cells of flit output paths given their SLVT twin
      - 0
    * - Fillers removed and placed again
      - not counted
 
-.. list-table:: Counts against the limits, quad-12 against quad-b-09
+.. list-table:: Counts against the limits, quad-13 against quad-b-10
    :header-rows: 1
 
    * - Level
@@ -998,20 +996,20 @@ Cells and nets
      - 0
      - 0 %
    * - Quad, own cells
-     - 32,959
-     - 3 %, 988
-     - 491
-     - 351
-     - 2.55 %
+     - 30,980
+     - 3 %, 929
+     - 495
+     - 378
+     - 2.82 %
 
 Instances are counted without fillers, taps and macros, as in the tables of
 runs, by ``make eco-count``. The moved cells are the 260 port buffers, the
-27 buffers from the old pins and 64 resized cells that the legaliser
+nine buffers from the old pins and 109 resized cells that the legaliser
 shifted because their new size is wider. The ECO removes no cell and adds
 no flop, so no clock leaf or scan chain changes. ``make eco-count`` counts
-624 cells resized in all, 299 of them in place, and 1,308 nets whose wiring
-differs from quad-12's: the 260 nets of the moved pins, 1,026 nets that
-reach a changed cell and 22 that cross a cell placed anew. No clock net is
+688 cells resized in all, 319 of them in place, and 1,392 nets whose wiring
+differs from quad-13's: the 260 nets of the moved pins, 1,109 nets that
+reach a changed cell and 23 that cross a cell placed anew. No clock net is
 among them. The frozen check
 of revision B's whole sign-off gives its own counts of the cells resized
 and the nets routed again.

@@ -217,8 +217,9 @@ Results
 The figures below come from ``make targets`` on the routed databases of
 runs ``router-14`` and ``quad-12`` (flow of f510d07, RTL 95e8089), each
 level written out from its DEF and extracted here, with propagated clocks.
-The memories have typical-only models, so every timing figure through them
-is an estimate.
+The supply drop sum is formed by the same script (``scripts/ir_sum.py``)
+from the whole sign-off runs that its row names. The memories have
+typical-only models, so every timing figure through them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -284,8 +285,8 @@ is an estimate.
      - No unknown control output at 724 edges
      - None unknown
      - Pass
-   * - Supply drop sum, from the whole sign-off runs of router-14 and quad-12
-     - 1.915 % on VDD (SE router), 2.284 % on VSS (NW router)
+   * - Supply drop sum, from the whole sign-off runs of router-14 and quad-13
+     - 1.863 % on VDD (SE router), 2.282 % on VSS (NW router)
      - 3 %
      - Pass
 
