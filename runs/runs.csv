@@ -32,5 +32,7 @@ quad-b-06,88369c0,quad,revision B as an ECO on the routed quad-12 (32959 cells),
 quad-b-07,dd915d8 (ECO_OUTPUT_MARGIN 50 ps); 01d953a builds the same DEF by default,quad,revision B as an ECO on the routed quad-12 (32959 cells),route,9.4,0.0,8.7,2551 tracks of overflow left by the ECO's last incremental global route (0 gcell edges with more wires than free tracks),0,33219,112468 (5543 without macros or taps),88
 quad-b-08,0ad9f72,quad,revision B as an ECO on the routed quad-12 (32959 cells); revision A's wiring held and repeaters at the derived spacing,route,17.4,0.0,8.9,1846 tracks of overflow left by the ECO's last incremental global route,0,33450,112521 (5596 without macros or taps),88
 quad-b-09,d0023e6,quad,revision B as an ECO on the routed quad-12 (32959 cells); revision A's wiring held and repeaters at the derived spacing,route,17.7,0.0,8.3,426 tracks of overflow left by the ECO's last incremental global route,0,33450,112520 (5595 without macros or taps),88
-quad-13,8ac45ef,quad,RTL 3f7d2bd synthesized against router-14 views,route,28.4,0.0,6.5,0,0,30980,112174,88
+quad-13,8ac45ef,quad,RTL 3f7d2bd synthesized against router-14 views; whole sign-off failed electrical on two ports left without a buffer (apb_paddr[3] and apb_paddr[4]),route,28.4,0.0,6.5,0,0,30980,112174,88
 quad-b-10,8ac45ef,quad,revision B as an ECO on the routed quad-13 (30980 cells); the ECO of quad-b-09 unchanged,route,21.4,0.0,6.4,702 tracks of overflow left by the ECO's last incremental global route,0,31475,112302 (5377 without macros or taps),88
+quad-14,b115a6d,quad,RTL 3f7d2bd synthesized against router-14 views; placement of quad-13 and 354 port nets held from the clock tree to the final stage,route,28.7,0.0,5.8,0,0,31047,112181,88
+quad-b-11,b115a6d,quad,revision B as an ECO on the routed quad-14 (31047 cells); the ECO of quad-b-09 unchanged,route,21.2,0.0,6.3,596 tracks of overflow left by the ECO's last incremental global route,0,31541,112310 (5384 without macros or taps),88
