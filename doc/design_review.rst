@@ -298,9 +298,9 @@ requirements and the plan's first text alone. The plan was then changed as
 the fixes below state, and the specification's and the floorplan
 document's sections Revision B give the result. Runs quad-b-01 (on the
 layout of quad-10), quad-b-02 to quad-b-04 (on quad-11), quad-b-05 to
-quad-b-09 (on quad-12) and quad-b-10 (on quad-13), of which quad-b-10 is
-the final build, are recorded in the run record Revision B on revision A's
-routed quad.
+quad-b-09 (on quad-12), quad-b-10 (on quad-13) and quad-b-11 (on
+quad-14), of which quad-b-11 is the final build, are recorded in the run
+record Revision B on revision A's routed quad.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +322,7 @@ routed quad.
        a net gets one or two repeaters 136 um apart, the spacing derived
        in the floorplan document, section Revision B.
      - Final checks of quad-b-01, +65.9 ps at SS on extracted wires, and
-       of quad-b-10, +91.5 ps.
+       of quad-b-11, +103.2 ps.
    * - B-2
      - ``core_se_inj_valid`` had +74.2 ps and stays about 80 ps short
        after the listed repeaters and Vt swaps.
@@ -334,12 +334,11 @@ routed quad.
        with the buffers left at the old pins spaced along the path and the
        moved nets kept on M4 to M7, gives +42.7 ps. quad-b-07 gave
        +19.2 ps on the final checks' extraction, +19.5 ps in sign-off and
-       +8.8 ps in the flat timing with the four routers. quad-b-09, with
-       the repeaters one derived spacing apart and the control nets at
-       twice the spacing, gave +54.3 ps on the final checks' extraction and
-       +45.3 ps in the flat timing (``make targets-b``). The final build,
-       quad-b-10, gives +45.8 ps on the final checks' extraction
-       (``make quad-b-checks``).
+       +8.8 ps in the flat timing with the four routers. The final build,
+       quad-b-11, with the repeaters one derived spacing apart and the
+       control nets at twice the spacing, gives +47.0 ps on the final
+       checks' extraction (``make quad-b-checks``) and +40.8 ps in the
+       flat timing (``make targets-b``).
    * - B-3
      - Resizing a hold buffer gains only the difference of the two cells'
        delays (8.6 to 53.4 ps), so data inputs at +156.6 ps in revision A
@@ -389,7 +388,8 @@ routed quad.
        each mode from revision B's routed database, beside revision A's, and
        fails on any view missing or empty.
      - ``make handoff`` at 998a6ca on router-14, quad-12 and quad-b-06,
-       at 01d953a on quad-b-07 and at 9d462fa on quad-b-09: each
+       at 01d953a on quad-b-07, at 9d462fa on quad-b-09 and at b115a6d on
+       quad-14 and quad-b-11: each
        ``PASS handoff: 36 files, listed in build/handoff/MANIFEST.txt``.
    * - B-9
      - Where the pins outside the arm's height get their port buffers and
@@ -410,8 +410,8 @@ routed quad.
        master, place and orientation in revision A instead.
      - Sign-off's frozen check on quad-b-05 (10 of 10 items, 0 changes on
        each layer) and ``make eco-count`` on quad-b-05 and on the final
-       build, quad-b-10 (all 12 macro instances in place, 873 of 929
-       instances added or moved, 2.82 %), with the turned macro of the
+       build, quad-b-11 (all 12 macro instances in place, 873 of 931
+       instances added or moved, 2.81 %), with the turned macro of the
        count's bad input refused.
 
 Bench findings

@@ -362,9 +362,9 @@ Revision B moves the SE core port's 260 pins from the south edge of the
 vertical arm to the east edge, in front of the horizontal arm, and leaves
 every other pin, cell and wire of revision A where it is except those
 listed in the specification, section Revision B. The positions below were
-read from revision A's routed quad DEF of run quad-13, and those of the
-moved pins, nets and cells from revision B's DEF of run quad-b-10, the
-final build, an ECO of quad-13. A figure of an earlier build names its
+read from revision A's routed quad DEF of run quad-14, and those of the
+moved pins, nets and cells from revision B's DEF of run quad-b-11, the
+final build, an ECO of quad-14. A figure of an earlier build names its
 run.
 
 East edge pins
@@ -421,30 +421,30 @@ west through the east half of the horizontal arm to its mouth at the
 vertical arm (x = 199.75 um), about 155 um. It then turns south in the east
 half of the vertical arm, over the SE queue memories (x = 191.21 to
 199.57 um, obstructions up to M4) or beside them, and reaches the SE NI's
-cells. On quad-13 the NI cells at the ends of the moved paths lie at
+cells. On quad-14 the NI cells at the ends of the moved paths lie at
 x = 180.0 to 198.5 um and 1.1 to 89.6 um above the south edge. In
-quad-b-10 a moved path, counted as the routed length of its nets from pin
-to NI cell, measures 266 to 414 um, 351 um on average.
+quad-b-11 a moved path, counted as the routed length of its nets from pin
+to NI cell, measures 263 to 413 um, 349 um on average.
 
-In revision A (quad-13) the east half of the horizontal arm carries wire
+In revision A (quad-14) the east half of the horizontal arm carries wire
 equal to about 15 full tracks on M4 and 14 on M6, mostly the one-track
 offsets of the inner links between the NE and SE routers. The 260 nets were
 planned to take 260 of the 421 tracks that M4 (249) and M6 (172, clear of
-the straps) have there. In quad-b-10 the arm carries about 134 full tracks
-on M4 and 148 on M6, 282 of the 421 tracks or 67 %. Between the memories
+the straps) have there. In quad-b-11 the arm carries about 137 full tracks
+on M4 and 145 on M6, 282 of the 421 tracks or 67 %. Between the memories
 of the south arm and its middle (x = 179.75 to 199.75 um) revision A uses
-about 117 full tracks of the 410 on M5 and 76 of the 307 on M7, and
-quad-b-10 about 185 and 188, which leaves M5 and M7 together at 52 % of
+about 116 full tracks of the 410 on M5 and 76 of the 307 on M7, and
+quad-b-11 about 190 and 183, which leaves M5 and M7 together at 52 % of
 their tracks.
 
 The ECO routes the nets that it changes on M4 to M7, because M2 has four
 times the resistance of M6. Kept off M2 and M3, these nets overfill the
-global router's derated capacity (a tenth of each layer held back) on 592
-gcell edges by 1,067 tracks after the edit of quad-b-10, against 119 edges
-on the whole layer range in run quad-b-02 on quad-11. The edge most over
-that capacity, by 5 tracks, lies in the horizontal arm just east of its
-mouth (x = 205.8 um). The repair rounds route their nets again globally,
-and the last of them leaves an overflow of 702 tracks.
+global router's derated capacity (a tenth of each layer held back) on 556
+gcell edges by 940 tracks after the edit of quad-b-11, against 119 edges
+on the whole layer range in run quad-b-02 on quad-11. The edges most over
+that capacity, by 4 tracks, lie in the horizontal arm just east of its
+mouth (x = 200.1 to 208.1 um). The repair rounds route their nets again
+globally, and the last of them leaves an overflow of 596 tracks.
 
 Every moved net crosses the mouth of the horizontal arm. In quad-b-08 the
 global route held back a quarter of each layer, and its last update left
@@ -456,20 +456,20 @@ ten ``core_se_ej_data`` nets between two repeaters, which stood 115 to
 up over the SE router on M7, 373 to 390 um in all. The slew at the inputs
 of the repeaters at their ends then failed sign-off (specification,
 section Revision B). Because the arm has free tracks, the global route
-now holds back only a tenth. In quad-b-10 no net that the ECO routes is
-longer than 194 um.
+now holds back only a tenth. In quad-b-11 no net that the ECO routes is
+longer than 197 um.
 
 The detailed router left no violation, but it still took parts of some of
 the changed nets down to M2 and M3. The specification, section Revision B,
-gives their share in quad-b-10 and in the earlier builds. A trial of
+gives their share in quad-b-11 and in the earlier builds. A trial of
 quad-b-04 on quad-11 with ``inj_data`` and the control pins on M6 and
 ``ej_data`` on M4 left 5.2 % of the long nets' wire on M2 and M3, against
 5.6 % in quad-b-04 itself, and gave no timing gain, so the pin layers
 stand.
 
 Every net of revision A that the ECO does not route again keeps its wiring
-through the detailed route. In quad-b-10 the wiring of 1,392 nets differs
-from quad-13's, and of these only 23 touch neither a moved pin nor a
+through the detailed route. In quad-b-11 the wiring of 1,401 nets differs
+from quad-14's, and of these only 23 touch neither a moved pin nor a
 changed cell. Each of the 23 crosses a cell placed anew on M1 or M2 and was
 left to the router for that reason. No clock net is re-wired.
 
@@ -477,7 +477,7 @@ Cells
 ~~~~~
 
 Each port buffer is moved to its pin, into the ring or the mouth of the
-horizontal arm at the pin's height (x = 354.5 to 357.5 um). The net behind
+horizontal arm at the pin's height (x = 354.5 to 357.6 um). The net behind
 it gets repeaters at a spacing derived from the repeater cell and the wire.
 
 The repeater is ``BUFx4f_ASAP7_75t_R``. In the SS Liberty
@@ -509,20 +509,20 @@ horizontal arm's rows east of its mouth, or in the vertical arm's rows
 where their net runs south. None stands in the horizontal arm west of the
 mouth.
 
-In quad-b-10 the planned paths measure 251.5 to 347.0 um and take 495
-repeaters. Before placing them, the ECO counts the free sites: 103,195 of
+In quad-b-11 the planned paths measure 251.5 to 347.0 um and take 494
+repeaters. Before placing them, the ECO counts the free sites: 103,174 of
 the 103,821 sites in the 43 rows of the horizontal arm east of its mouth,
-and 95,794 of 181,310 in the 639 rows of the vertical arm from
-x = 180.04 um to its east side, against the 3,960 sites that 495
+and 95,772 of 181,310 in the 639 rows of the vertical arm from
+x = 180.04 um to its east side, against the 3,952 sites that 494
 ``BUFx4f`` take. After legalisation 260 repeaters stand in the horizontal
-arm between x = 220.9 and 272.6 um and y = 175.0 and 184.4 um, and 235 in
-the vertical arm between x = 179.3 and 197.6 um and y = 103.4 and
+arm between x = 222.3 and 272.8 um and y = 175.0 and 184.4 um, and 234 in
+the vertical arm between x = 179.6 and 197.6 um and y = 103.4 and
 163.6 um. None stands west of the mouth. After the edit's legalisation no
-repeater or moved buffer lay more than 16.2 um from its planned place. The
-nine buffers from the old pins stand between x = 184.6 and 200.8 um and
-y = 167.4 and 175.0 um, one in the horizontal arm, 1.0 um east of the
-mouth, and eight at the top of the vertical arm. The 109 resized cells
-that the legaliser shifted moved by 0.92 um at most, counted as the sum of
+repeater or moved buffer lay more than 17.4 um from its planned place. The
+12 buffers from the old pins stand between x = 186.4 and 201.1 um and
+y = 171.5 and 175.0 um, three in the horizontal arm, 0.6 to 1.4 um east
+of the mouth, and nine at the top of the vertical arm. The 107 resized
+cells that the legaliser shifted moved by 0.92 um at most, counted as the sum of
 the shifts along x and y. Only the new, moved and reshaped cells are
 legalised. Every other instance is locked during legalisation, and the
 fillers are removed before it and placed again after routing.

@@ -733,14 +733,15 @@ change must serve all four copies. Revision B is proved equivalent to the
 frozen RTL and signed off to the same limits.
 
 The positions in this section were read from revision A's routed quad DEF
-of run quad-13 (30,980 standard cells) and from revision B's of run
-quad-b-10, the ECO of quad-13 that ``make quad-b`` builds. Unless a table
+of run quad-14 (31,047 standard cells) and from revision B's of run
+quad-b-11, the ECO of quad-14 that ``make quad-b`` builds. Unless a table
 names another source, the timing figures were read on the final checks'
 extraction of each layout at SS and FF, with each revision's budgets. A
 figure of an earlier layout names its run and explains a decision. The run
 record Revision B on revision A's routed quad gives every build, sections
 Results, Closure on quad-11, Repair margins, Wiring held and repeaters
-planned (quad-b-08, quad-b-09) and Rerun on quad-13 (quad-b-10).
+planned (quad-b-08, quad-b-09), Rerun on quad-13 (quad-b-10) and Rerun on
+quad-14 (quad-b-11).
 
 Mesh budgets
 ~~~~~~~~~~~~
@@ -766,19 +767,19 @@ through ``SDC_REVISION``.
    * - Router register to flit output of the quad
      - 381 ps and 476 ps
      - 446 ps
-     - +26.8 ps (NW crossbar select to ``flit_out_w0_data[96]``)
-     - ``make targets`` on router-14 and quad-12, flat
+     - +31.7 ps (SW crossbar select to ``flit_out_s0_data[1]``)
+     - ``make targets`` on router-14 and quad-14, flat
    * - Credit input of the quad to router register
      - 333 ps and 380 ps
      - 542 ps
-     - +84.5 ps (``credit_in_s1[3]``)
-     - ``make targets`` on router-14 and quad-12, flat
+     - +54.4 ps (``credit_in_n1[3]``)
+     - ``make targets`` on router-14 and quad-14, flat
 
 The flat figures time revision B's budgets on revision A's layout. On
-revision B's own layout (``make targets-b`` on quad-b-09) the flit outputs
-keep +25.7 ps (NW crossbar select to ``flit_out_w0_data[96]``) and the
-credit inputs +82.9 ps (``credit_in_n1[3]``). The ECO changes no cell on
-these paths in quad-b-10. Timed at the quad's level with the router's slow
+revision B's own layout (``make targets-b`` on quad-b-11) the flit outputs
+keep +33.9 ps (SE crossbar select to ``flit_out_s1_data[1]``) and the
+credit inputs +56.6 ps (``credit_in_s0[3]``). The ECO changes no cell on
+these paths in quad-b-11. Timed at the quad's level with the router's slow
 view, quad-b-06 leaves +69.0 ps on the flit outputs
 (``flit_out_e1_data[102]``) and +74.3 ps on the credit inputs
 (``credit_in_n1[3]``), against +67.5 ps and +77.9 ps on quad-12 with
@@ -789,8 +790,8 @@ keeps its footprint and wires. The step was added for quad-11, whose layout
 left bit 102 of every flit output 0.4 to 1.2 ps short with revision B's
 budgets at the quad's level, behind the ``HB1xp67`` hold buffer that
 drives each of these pins. In run quad-b-04 it took the four port buffers
-of bit 102 from 91 ps to 56 ps. On quad-13 no flit output is under 10 ps,
-so the step changes no cell in quad-b-10.
+of bit 102 from 91 ps to 56 ps. On quad-14 no flit output is under 10 ps,
+so the step changes no cell in quad-b-11.
 
 Moved core port
 ~~~~~~~~~~~~~~~
@@ -800,28 +801,28 @@ in the SE NI. The pins move to the east edge in front of the horizontal arm
 (floorplan document, section Revision B). Each port buffer moves to its
 pin, and the net between a port buffer and the NI gets repeaters one
 derived spacing apart (136 um, floorplan document, section Revision B),
-one or two per net. On quad-13 the NI's port registers lie 13.0 to 89.4 um
+one or two per net. On quad-14 the NI's port registers lie 13.0 to 89.4 um
 above the south edge, and the nets between the port buffers and the NI are
-0.6 to 97.4 um long.
+0.6 to 96.9 um long.
 
 Revision A's placer left some cells behind the inputs beside the old pins,
 far from the logic that they feed, so that a moved path would run down to
 them and back. A gate whose other connections lie more than 20 um away
 moves to their middle. This moved the AND gate of ``core_se_inj_valid`` on
-quad-10, and no gate on quad-11, quad-12 or quad-13. A buffer that drives a
+quad-10, and no gate on quad-11 to quad-14. A buffer that drives a
 single load more than 20 um away splits nothing, so it counts as one of the
 net's repeaters and takes the next place along the path. The rule was made
 on quad-11, where 26 such buffers stood behind the inputs, among them that
-of ``core_se_inj_valid``, 72 um below its AND gate. On quad-13, nine such
-buffers stand 19.7 to 49.4 um above the south edge, and the port buffer of
+of ``core_se_inj_valid``, 72 um below its AND gate. On quad-14, 12 such
+buffers stand 35.1 to 44.6 um above the south edge, and the port buffer of
 ``core_se_inj_valid`` drives its AND gate directly.
 
 A path is planned from the port buffer west through the horizontal arm, no
 further than its mouth, and then south down the vertical arm at the x of
-the cells that it reaches. In quad-b-10 the planned paths measure 251.5 to
-347.0 um, so 235 nets get two repeaters and 25 get one, 495 in all. As
-routed, a net runs 85.3 to 145.7 um from its port buffer to the first
-repeater, 95.5 to 193.8 um between two repeaters and 70.3 to 182.5 um from
+the cells that it reaches. In quad-b-11 the planned paths measure 251.5 to
+347.0 um, so 234 nets get two repeaters and 26 get one, 494 in all. As
+routed, a net runs 85.1 to 151.4 um from its port buffer to the first
+repeater, 95.2 to 197.1 um between two repeaters and 70.4 to 186.7 um from
 the last repeater to the NI or the moved buffer.
 
 In quad-b-08, whose global route held back a quarter of each layer, ten
@@ -840,8 +841,8 @@ The core ports keep their external delay of 380 ps each way, which leaves
 output about 170 ps at SS, as estimated with the flow's layer values (20
 ohm/um and 0.19 fF/um on M4, 19 ohm/um and 0.17 fF/um on M5). M2 has 46
 ohm/um, and M6 and M7 have 12 ohm/um with 0.18 and 0.15 fF/um, so the ECO
-routes the nets that it changes on M4 to M7 only. Of the 625 nets that a
-repeater or an input's port buffer drives in quad-b-10, 589 are routed
+routes the nets that it changes on M4 to M7 only. Of the 624 nets that a
+repeater or an input's port buffer drives in quad-b-11, 580 are routed
 longer than 100 um. The detailed router still put parts of some of them on
 M2 and M3, 1.9 % of their wire (1.5 % on M2), against 5.9 % in quad-b-06
 and 8.2 % with the whole layer range open in run quad-b-03 on quad-11.
@@ -851,7 +852,7 @@ before its first edit, and each net that it does not route again gets its
 copy back and is held while the changed nets are routed in detail, so that
 the router cannot move it. Besides the changed nets, only the signal nets
 whose wires on M1 and M2 cross a cell placed anew are left to the router
-(209 nets in quad-b-10), because their tracks may be the only way into that
+(213 nets in quad-b-11), because their tracks may be the only way into that
 cell's pins. No clock net is routed again. Each held clock wire on M4 to M7
 is flanked by blockages as wide as the spacing of its non-default rule, and
 the M7 tracks beside the net of ``core_sw_inj_valid``'s port buffer, on the
@@ -875,17 +876,20 @@ extraction decides, and its margins cover the most that the flat timing
 of the quad with its four routers read below it (27.4 ps on an input path,
 50.2 ps on an output path, run record Revision B on revision A's routed
 quad, section Repair margins). No cell is added by the repair. In
-quad-b-10 the worst moved path read -84.9 ps on global-route parasitics
-after the edit (``core_se_inj_data[100]``) and +25.1 ps after the third
-round (``core_se_inj_valid``), when every moved path met its aim and the
-rounds stopped. On the ECO's extraction the moved paths then had +43.2 ps
-or more from an input port (``core_se_inj_data[86]``) and +72.0 ps or more
-to an output port (``core_se_ej_data[48]``), each above its margin, so the
-second stage gave no cell its SLVT twin. The wire only adds delay to hold,
-and the minimum external delay is 0 ps, so hold on the moved paths
-improves.
+quad-b-11 the worst moved path read -90.7 ps on global-route parasitics
+after the edit (``core_se_inj_data[103]``) and +28.1 ps after the third
+round (``core_se_inj_data[58]``), and the fourth round found no cell to
+resize. On the ECO's extraction ``core_se_inj_data[68]`` read +29.4 ps,
+under its margin, and the second stage gave the seven cells of that path
+their SLVT twins (its port buffer, both repeaters, three buffers that were
+hold buffers in revision A and the register ``word_data[68]``). The moved
+paths then had +39.1 ps or more from an input port
+(``core_se_inj_data[51]``) and +70.9 ps or more to an output port
+(``core_se_ej_data[53]``), each above its margin. The wire only adds
+delay to hold, and the minimum external delay is 0 ps, so hold on the
+moved paths improves.
 
-.. list-table:: Moved paths, setup at SS and hold at FF on extracted wires, quad-13 in A and quad-b-10 in B
+.. list-table:: Moved paths, setup at SS and hold at FF on extracted wires, quad-14 in A and quad-b-11 in B
    :header-rows: 1
 
    * - Ports
@@ -896,57 +900,61 @@ improves.
      - Hold in B
    * - ``core_se_inj_valid``
      - 1
-     - +54.7 ps
-     - +45.8 ps
-     - +20.4 ps
-     - +53.6 ps
+     - +72.5 ps
+     - +47.0 ps
+     - +25.2 ps
+     - +60.2 ps
    * - ``core_se_ej_ready``
      - 1
-     - +166.6 ps
-     - +91.5 ps
-     - +27.4 ps
-     - +91.9 ps
+     - +194.8 ps
+     - +103.2 ps
+     - +15.7 ps
+     - +73.8 ps
    * - ``core_se_inj_data``
      - 128
-     - +153.5 ps or more
-     - +43.2 ps or more
-     - +20.0 ps or more
-     - +78.9 ps or more
+     - +150.1 ps or more
+     - +38.9 ps or more
+     - +20.9 ps or more
+     - +77.3 ps or more
    * - ``core_se_inj_ready``, ``core_se_ej_valid``
      - 2
-     - +200.4 ps, +264.9 ps
-     - +180.6 ps, +160.1 ps
-     - +103.7 ps, +75.9 ps
-     - +139.6 ps, +158.0 ps
+     - +154.0 ps, +265.0 ps
+     - +126.0 ps, +161.8 ps
+     - +121.3 ps, +76.1 ps
+     - +170.3 ps, +155.8 ps
    * - ``core_se_ej_data``
      - 128
-     - +278.6 ps or more
-     - +71.7 ps or more
-     - +60.1 ps or more
-     - +147.6 ps or more
+     - +275.8 ps or more
+     - +70.8 ps or more
+     - +60.3 ps or more
+     - +144.2 ps or more
 
 Each figure is the worst path of its ports on the final checks'
 extraction of its layout, with the slow and fast corners in one session as
 in the final checks, read by ``eco/moved_paths.tcl``. The figures of B are
-those of ``make quad-b-checks`` on quad-b-10. The figures of A come from
-the same script on quad-13's database and the extraction of its final
+those of ``make quad-b-checks`` on quad-b-11. The figures of A come from
+the same script on quad-14's database and the extraction of its final
 checks (``make quad-checks``). The core ports have the same budgets in
 both revisions.
 
 On the final checks' extraction the tightest moved path is
-``core_se_inj_data[86]`` at +43.2 ps. In the flat timing with the four
-routers (``make targets-b``) on quad-b-09, the tightest was the output
-``core_se_ej_data[45]`` with +10.0 ps, which was also the worst path of
-the whole block there, against +64.0 ps on that layout's final checks'
-extraction. The flat timing thus read 54.0 ps below the extraction, more
-than the 50.2 ps of quad-b-06 and quad-b-07 from which the output margin
-was set, but within that margin of 55 ps.
+``core_se_inj_data[51]`` at +38.9 ps. In the flat timing with the four
+routers (``make targets-b``) the tightest is the input
+``core_se_inj_data[100]`` with +21.3 ps, which is also the worst path of
+the whole block there, against +44.6 ps on the final checks' extraction.
+Over all the moved paths the flat timing reads at most 25.7 ps below the
+extraction on an input, within the input margin of 30 ps, and at most
+56.6 ps below it on an output (``core_se_ej_data[49]``, +27.3 ps flat and
++83.9 ps extracted). That is 1.6 ps more than the output margin of 55 ps,
+which was set from the 50.2 ps of quad-b-06 and quad-b-07, so the margin
+no longer covers the largest gap on an output. Every moved path still
+meets setup in the flat timing, with +21.3 ps or more.
 
-``core_se_inj_valid`` to ``entries[7]`` has +45.8 ps on the final checks'
-extraction. On quad-b-09 it read +54.3 ps there and +45.3 ps in the flat
-timing. The path enters the entry counter through an AND gate, seven carry
-cells and two gates of the sum, all SLVT like its port buffer, repeater and
-register, so the counter's logic is left as synthesized. In quad-b-07 it
+``core_se_inj_valid`` to ``entries[7]`` has +47.0 ps on the final checks'
+extraction and +40.8 ps in the flat timing. The path enters the entry
+counter through an AND gate, seven carry cells and two gates of the sum,
+all SLVT like its port buffer, repeater and register, so the counter's
+logic is left as synthesized. In quad-b-07 it
 read +19.2 ps, 10.8 ps under its margin, and in trial runs of the ECO its
 slack moved between +11.9 ps and +30.6 ps with only the route of its nets
 changing. The control nets' double spacing and routing order come from that
@@ -955,7 +963,7 @@ miss.
 Cells and nets
 ~~~~~~~~~~~~~~
 
-.. list-table:: Changes of the ECO in quad-b-10
+.. list-table:: Changes of the ECO in quad-b-11
    :header-rows: 1
 
    * - Change
@@ -964,23 +972,23 @@ Cells and nets
        and outputs to ``BUFx2``
      - 260
    * - Repeaters added, ``BUFx4f``
-     - 495
+     - 494
    * - Buffers with a single load moved from the old pins onto the new
        paths
-     - 9
+     - 12
    * - Drivers of the output nets resized to ``INVx4`` or ``BUFx4f``
      - 129
    * - Cells resized by the setup repair on the global route's estimate,
        port buffers and repeaters included, each counted once
-     - 1,151
+     - 1,131
    * - Cells given their SLVT twin by the repair on the extraction
-     - 0
+     - 7
    * - Cells of flit output paths given their SLVT twin
      - 0
    * - Fillers removed and placed again
      - not counted
 
-.. list-table:: Counts against the limits, quad-13 against quad-b-10
+.. list-table:: Counts against the limits, quad-14 against quad-b-11
    :header-rows: 1
 
    * - Level
@@ -996,19 +1004,19 @@ Cells and nets
      - 0
      - 0 %
    * - Quad, own cells
-     - 30,980
-     - 3 %, 929
-     - 495
-     - 378
-     - 2.82 %
+     - 31,047
+     - 3 %, 931
+     - 494
+     - 379
+     - 2.81 %
 
 Instances are counted without fillers, taps and macros, as in the tables of
 runs, by ``make eco-count``. The moved cells are the 260 port buffers, the
-nine buffers from the old pins and 109 resized cells that the legaliser
+12 buffers from the old pins and 107 resized cells that the legaliser
 shifted because their new size is wider. The ECO removes no cell and adds
 no flop, so no clock leaf or scan chain changes. ``make eco-count`` counts
-688 cells resized in all, 319 of them in place, and 1,392 nets whose wiring
-differs from quad-13's: the 260 nets of the moved pins, 1,109 nets that
+684 cells resized in all, 317 of them in place, and 1,401 nets whose wiring
+differs from quad-14's: the 260 nets of the moved pins, 1,118 nets that
 reach a changed cell and 23 that cross a cell placed anew. No clock net is
 among them. The frozen check
 of revision B's whole sign-off gives its own counts of the cells resized

@@ -215,7 +215,7 @@ Results
 -------
 
 The figures below come from ``make targets`` on the routed databases of
-runs ``router-14`` and ``quad-12`` (flow of f510d07, RTL 95e8089), each
+runs ``router-14`` and ``quad-14`` (flow of b115a6d, RTL 3f7d2bd), each
 level written out from its DEF and extracted here, with propagated clocks.
 The supply drop sum is formed by the same script (``scripts/ir_sum.py``)
 from the whole sign-off runs that its row names. The memories have
@@ -230,51 +230,51 @@ typical-only models, so every timing figure through them is an estimate.
      - Limit
      - Verdict
    * - Flat setup and hold, ``func``, SS
-     - +23.7 ps, +13.4 ps
+     - +25.1 ps, +13.4 ps
      - 0
      - Pass
    * - Flat hold, ``func``, FF
-     - +6.6 ps (setup +164.3 ps)
+     - +6.6 ps (setup +175.8 ps)
      - 0
      - Pass
    * - Flat setup and hold, ``shift``, SS
-     - +666.6 ps, +13.4 ps
+     - +566.3 ps, +13.4 ps
      - 0
      - Pass
    * - Flat hold, ``shift``, FF
-     - +6.6 ps (setup +808.8 ps)
+     - +6.6 ps (setup +766.4 ps)
      - 0
      - Pass
    * - Flat setup, revision B budgets on revision A, ``func``, SS
-     - +23.7 ps
+     - +25.1 ps
      - 0
      - Pass
    * - Router register to flit output, A and B
-     - +121.8 ps and +26.8 ps
+     - +126.7 ps and +31.7 ps
      - 0
      - Pass
    * - Credit input to router register, A and B
-     - +131.5 ps and +84.5 ps
+     - +101.4 ps and +54.4 ps
      - 0
      - Pass
    * - Flit input to router register
-     - +27.9 ps
+     - +25.1 ps
      - 0
      - Pass
    * - ``clk`` insertion and skew, SS
-     - 569.7 ps, 38.7 ps
+     - 569.1 ps, 36.4 ps
      - 650 ps, 120 ps
      - Pass
    * - ``clk`` insertion and skew, FF
-     - 374.8 ps, 40.7 ps
+     - 375.9 ps, 40.8 ps
      - 650 ps, 120 ps
      - Pass
    * - ``pclk`` insertion and skew, SS
-     - 182.8 ps, 3.5 ps
+     - 166.4 ps, 9.7 ps
      - 650 ps, 120 ps
      - Pass
    * - SLVT share, router, top, block
-     - 22.12 %, 3.76 %, 20.38 %
+     - 22.12 %, 4.42 %, 20.53 %
      - 25 %
      - Pass
    * - Scan shift, router and quad
@@ -285,15 +285,20 @@ typical-only models, so every timing figure through them is an estimate.
      - No unknown control output at 724 edges
      - None unknown
      - Pass
-   * - Supply drop sum, from the whole sign-off runs of router-14 and quad-13
+   * - Supply drop sum, from the whole sign-off runs of router-14 and quad-14
      - 1.863 % on VDD (SE router), 2.282 % on VSS (NW router)
      - 3 %
      - Pass
 
-The tightest crossing in revision A is a flit input (``flit_in_s1_vc[0]``)
-into the SE router's open-packet register, at +27.9 ps. With revision B's
-budgets the flit outputs are at +26.8 ps, from the NW router's crossbar
-select to ``flit_out_w0_data[96]``, so the router's pin split holds for B.
+The tightest crossing in revision A is a flit input (``flit_in_n1_vc[0]``)
+into the NE router's open-packet register, at +25.1 ps. With revision B's
+budgets the flit outputs are at +31.7 ps, from the SW router's crossbar
+select to ``flit_out_s0_data[1]``, so the router's pin split holds for B.
+On router-14 and quad-12 (flow of f510d07, RTL 95e8089) the same checks
+gave +23.7 ps of flat setup at SS, +6.6 ps of hold at FF, +26.8 ps and
++84.5 ps for revision B's flit outputs and credit inputs, 569.7 ps of
+insertion with 38.7 ps of skew, and an SLVT share of 22.12 %, 3.76 % and
+20.38 %.
 On router-14 and quad-11, whose M7 pairs were 0.8 um wide, the same checks
 gave +33.5 ps of flat setup, +3.1 ps of hold at FF and +6.3 ps for
 revision B's budgets.
