@@ -307,7 +307,7 @@ because their drops add. The tile's own drop above the bumps is outside
 that share. For the analysis each 128x64 memory takes 1.5 mW and each
 256x32 memory 0.8 mW.
 
-.. list-table:: Supply drop against the shares, whole sign-off runs of router-14 and quad-12
+.. list-table:: Supply drop against the shares, whole sign-off runs of router-14 and quad-14
    :header-rows: 1
 
    * - Level
@@ -321,11 +321,11 @@ that share. For the analysis each 128x64 memory takes 1.5 mW and each
    * - Quad
      - 2 %
      - 1.385 %
-     - 1.517 %
+     - 1.515 %
    * - Both, at the routers (``make targets-ir``)
      - 3 %
-     - 1.915 %
-     - 2.284 %
+     - 1.863 %
+     - 2.282 %
 
 The drop figures and the grid changes that led to them are recorded in the
 run record Supply drop of both levels.
@@ -339,7 +339,7 @@ the Liberty views give, and the memories' fixed figures above and, in the
 quad, the four routers at the 82.9 mW of the router's own run come on top,
 in the macro group. In the router the eight 128x64 and two 256x32 memories
 add 13.6 mW to the 69.3 mW of the three types. In the quad its eight
-128x64 memories add 12.0 mW and the routers 331.6 mW to 56.1 mW (56.9 mW
+128x64 memories add 12.0 mW and the routers 331.6 mW to 55.3 mW (56.0 mW
 in revision B). ``make power-parts`` (``scripts/power_parts.py``) copies
 these parts from the runs' reports into ``runs/power.csv`` and refuses a
 report that is not a whole run that passed or lacks a part. They stay out
@@ -347,7 +347,7 @@ of ``runs/signoff.csv``, because sign-off's record check fails a whole run
 on any figure there beyond its main ones (run record Release 1.1, section
 Trial run of e7a2d56).
 
-.. list-table:: Power on the workload at TT, in mW, whole sign-off runs at 9c85dff
+.. list-table:: Power on the workload at TT, in mW, whole sign-off runs of router-14, quad-14 and quad-b-11
    :header-rows: 1
 
    * - Part
@@ -356,20 +356,20 @@ Trial run of e7a2d56).
      - Revision B
    * - Internal
      - 61.5
-     - 51.0
-     - 51.2
+     - 50.5
+     - 50.7
    * - Switching
      - 6.2
-     - 4.1
-     - 4.7
+     - 3.7
+     - 4.3
    * - Leakage
      - 1.6
      - 1.1
      - 1.1
    * - Clock
      - 6.0
-     - 4.0
-     - 4.0
+     - 3.2
+     - 3.2
    * - Sequential
      - 7.4
      - 3.5
@@ -388,8 +388,8 @@ Trial run of e7a2d56).
      - 0.0
    * - Total
      - 82.9
-     - 399.7
-     - 400.5
+     - 398.9
+     - 399.6
 
 Scan and test pins
 ------------------
@@ -553,10 +553,12 @@ on revision A's routed quad.
 Status
 ------
 
-The RTL is frozen at 95e8089, with the outlines (router 154.71 um by
-168.75 um, quad 359.424 um square). Only simulation code changed since:
-the router's assertions wait for a first reset (5f7caf3), which synthesis
-does not read. The deliverables stand as follows.
+The RTL is frozen at 3f7d2bd, with the outlines (router 154.71 um by
+168.75 um, quad 359.424 um square). Its counters are sized from the queue
+depths (b943bc1), which leaves the router's netlist as it was, and its
+APB3 reset sets RESET_STATUS bit 0 (3f7d2bd), for which the quad was laid
+out again (run record Counter widths and reset status). The deliverables
+stand as follows.
 
 .. list-table::
    :header-rows: 1
@@ -571,10 +573,12 @@ does not read. The deliverables stand as follows.
        plan's cases B-1 to B-10 and the later findings.
    * - Models and bench
      - Both Murphi protocol models (``make model``), a reference model and
-       a self-checking bench of ten runs that pass in Verilator and in the
-       four-state simulator on the frozen RTL. In the whole runs at
-       9c85dff the ten runs took 22.5 s of simulation in the router's
-       bench check and 29.3 s in the quad's, against 40 s.
+       a self-checking bench of eleven runs that pass in Verilator on the
+       frozen RTL, and five to seven of them at 1 and 2 VCs per epoch set
+       (``make bench-sizes``). In the whole runs on the mended RTL the
+       runs took 22.8 s of simulation in the router's bench check and
+       24.7 s in the quad's, against 40 s. The four-state runs were last
+       made on the RTL of 95e8089.
    * - Whole sign-off
      - ``SIGNOFF PASS`` for the router, revision A's quad and revision B,
        recorded in ``runs/signoff.csv`` (run records Router sign-off runs,
@@ -593,26 +597,28 @@ does not read. The deliverables stand as follows.
        targets document).
    * - Revision B
      - An ECO on revision A's routed quad (``make quad-b``) within its
-       instance limits, every macro in place. Build quad-b-09 re-wires no
-       clock net and 22 other nets beyond the change, each across a cell
-       placed anew (``make eco-count`` allows none and 50). Its 491
+       instance limits, every macro in place. Build quad-b-11 re-wires no
+       clock net and 23 other nets beyond the change, each across a cell
+       placed anew (``make eco-count`` allows none and 50). Its 494
        repeaters stand 136 um apart along the moved nets, and every moved
-       path meets the derived margins on the extraction, +40.5 ps from an
-       input against 30 ps and +64.0 ps to an output against 55 ps (run
-       record Revision B on revision A's routed quad, section Wiring held
-       and repeaters planned).
+       path meets the derived margins on the extraction, +38.9 ps from an
+       input against 30 ps and +70.8 ps to an output against 55 ps (run
+       record Revision B on revision A's routed quad).
    * - Mutants
-     - In the whole runs at 9c85dff, the router's draw caught 29 of 30
-       and 20 of 20 and the quad's 29 of 30 and 19 of 20. Router 6 and
-       quad 24 and 106 survive, each argued with its input rule
-       (verification document, section Survivors).
+     - In the whole runs on the mended RTL, the router's draw caught 29
+       of 30 and 20 of 20, and the quad's and revision B's each 30 of
+       30 and 19 of 20. Router 9 and quad 105 survive, each argued with
+       its input rule (verification document, section Mutants and
+       coverage).
    * - Hand-off
      - The views of both revisions and levels (``make handoff``, 36 files
-       on quad-b-09).
+       on quad-14 and quad-b-11).
    * - Release
-     - Release 1.0 on d8701fe (run record Release 1.0). Every stage of the
-       release is planned from measured memory peaks (run record Release
-       1.1, section Memory plan).
+     - Release 1.0 on d8701fe and release 1.1 on 80e7e90, each a
+       ``make signoff`` on a fresh clone that passed every step (run
+       records Release 1.0 and Release 1.1). Every stage of the release is
+       planned from measured memory peaks. No release has been run since
+       the RTL was mended.
    * - CI
      - ``.ci/run`` on clean clones (run record CI runs).
 
@@ -620,25 +626,20 @@ Known misses
 ------------
 
 Revision A is signed off at both levels: the router's whole run on
-router-14 and the quad's on quad-12 both gave ``SIGNOFF PASS`` (run
+router-14 and the quad's on quad-14 both gave ``SIGNOFF PASS`` (run
 records Router sign-off runs and Quad sign-off run), and the drops of both
-levels add up to at most 1.915 % on VDD and 2.284 % on VSS at the routers.
-Revision B's whole sign-off gives ``SIGNOFF PASS`` on its final build,
-quad-b-09, as it did on quad-b-07 (run record Revision B sign-off run):
-setup +19.3 ps at SS and hold +8.5 ps at FF at the quad level, drops of
-1.386 % and 1.517 %. With the four routers (``make targets-b``) quad-b-09
-gives flat setup +10.0 ps at SS and hold +6.6 ps at FF, clock insertion
-573.1 ps with 41.5 ps of skew at SS, an SLVT share of 20.44 % of the block
-(4.65 % of the top's own cells) and a drop sum of 1.851 % on VDD and
-2.284 % on VSS. Every moved path of quad-b-09 meets the ECO's margins on
-the final checks' extraction, the inputs with +40.5 ps or more against
-30 ps and the outputs with +64.0 ps or more against 55 ps.
-``core_se_inj_valid`` has +54.3 ps, where quad-b-07 had +19.2 ps. The
-earlier build quad-b-06 passed sign-off but missed the flat timing by
-2.4 ps at ``core_se_ej_valid``, and quad-b-08 failed sign-off on slew at
-the inputs of six ECO repeaters, whose nets the router had taken round by
-the south edge (specification, section Revision B). What stays open is listed here with its
-figure.
+levels add up to at most 1.863 % on VDD and 2.282 % on VSS at the routers.
+Revision B's whole sign-off gives ``SIGNOFF PASS`` on quad-b-11, its ECO
+on quad-14 (run record Revision B sign-off run): setup +22.9 ps at SS and
+hold +8.2 ps at FF at the quad level, drops of 1.385 % and 1.515 %. With
+the four routers (``make targets-b``) quad-b-11 gives flat setup +21.3 ps
+at SS and hold +6.6 ps at FF, clock insertion 570.1 ps with 35.9 ps of
+skew at SS, an SLVT share of 20.58 % of the block (5.27 % of the top's own
+cells) and a drop sum of 1.863 % on VDD and 2.282 % on VSS. Every moved
+path of quad-b-11 meets the ECO's margins on the final checks'
+extraction, the inputs with +38.9 ps or more against 30 ps and the outputs
+with +70.8 ps or more against 55 ps. What stays open is listed here with
+its figure.
 
 .. list-table::
    :header-rows: 1
@@ -651,13 +652,14 @@ figure.
        of three flits or more stream without one, and the full rate is set
        for five or more (review case V-1).
    * - Flat timing of revision B against the extraction
-     - Up to 54.0 ps lower on a moved output (``core_se_ej_data[45]``,
-       +10.0 ps flat), inside the ECO's 55 ps output margin.
-   * - Revision B's clock tree
-     - Insertion 573.1 ps and skew 41.5 ps against revision A's 569.7 ps
-       and 38.7 ps, from moved nets beside the leaves
-       ``clknet_leaf_20_clock_top`` and ``clknet_leaf_71_clock_top``, which
-       have no non-default rule.
+     - Up to 56.6 ps lower on a moved output (``core_se_ej_data[49]``,
+       +27.3 ps flat and +83.9 ps extracted), 1.6 ps more than the ECO's
+       55 ps output margin allows for. The flat timing meets on every
+       moved path, with +21.3 ps or more.
+   * - Bench at 1 and 2 VCs per epoch set
+     - ``heads`` and ``fault_repair`` are left out, because their cases
+       need VC indices that exist only at 3 (verification document,
+       section Other sizes).
    * - Local-first order at the route lookup
      - Not checked directly, because a local head's arrival at the router
        is not visible at the pins.

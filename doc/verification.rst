@@ -669,6 +669,18 @@ numbers and are caught. The earlier control draws' numbers router 98, 100,
 credits back was seen to fail on router mutant 102 of the draw of 289af45 in
 ``fault_timing``, where w0 had 17 of 22 credits of VC 0 back.
 
+The draws are made from the RTL's text, so they changed when the counters
+were sized from the queue depths (b943bc1). In the draws of that RTL the
+router's survivor 6 is numbered 9 and the quad's 106 is numbered 105. Quad
+24 inverted a bit of a five-bit literal that is now a derived width, so it
+is no longer drawn, and quad 109 is new. The table keeps the numbers of the
+current draws and names the earlier ones. In the whole runs on the mended
+RTL with the bench of d2c78e9, the quad's and revision B's draws caught 30
+of 30 and 19 of 20, with mutant 105 surviving, and the router's draw, run
+with the bench of fd7a9ad, 29 of 30 and 20 of 20, with mutant 9 surviving
+(run records Quad sign-off run, Revision B sign-off run and Router
+sign-off runs).
+
 .. list-table:: Survivors of the current draws
    :header-rows: 1
    :widths: 10 35 55
@@ -676,7 +688,7 @@ credits back was seen to fail on router mutant 102 of the draw of 289af45 in
    * - Mutant
      - Change
      - Handling
-   * - router 6
+   * - router 9 (6 before b943bc1)
      - The clock of the framing register of entry 64 of a yo input (the
        last entry of queue 2) is inverted, so the entry is written half a
        cycle early.
@@ -766,7 +778,7 @@ credits back was seen to fail on router mutant 102 of the draw of 289af45 in
        at w0)", and the hand-mutated copy, which starts it at zero, with
        "w0: packet 74 (core nw to destination 12, 2 flits) body where the
        tail belongs".
-   * - quad 24
+   * - quad 24, drawn before b943bc1
      - The room for an abort in a 21-entry queue of ne's xi input is
        raised from 20 to 22 entries.
      - Under the credit rule only the cycle in which an abort enters a
@@ -782,7 +794,7 @@ credits back was seen to fail on router mutant 102 of the draw of 289af45 in
      - Caught by the three-flit packets from s0 in ``stream``: "stream: 24
        packets of 3 flits from s0 to destination 16 took 118 cycles,
        expected 72 with no idle cycle".
-   * - quad 106
+   * - quad 105 (106 before b943bc1)
      - The output VC of set 1 VC index 0 of sw's yi input is released at
        a tail while the next head of that VC waits at the lookup, instead
        of being held.

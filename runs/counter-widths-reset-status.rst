@@ -56,3 +56,21 @@ run then failed with "read 0020 gave 00000001, expected 00000000" on its
 read after ``presetn`` alone, whose expectation follows the register map
 and is now 1. The quad's synthesized netlist changed (18,432 cells against
 18,441), and the router's did not.
+
+Layout and sign-off
+-------------------
+
+The router's synthesized netlist did not change, so router-14 stands: its
+DEF came out byte-identical to the one that release 1.1 built, and
+``make equivalence-final-router`` proved its routed netlist equivalent to
+the mended RTL. Its whole run gave ``SIGNOFF PASS`` with every recorded
+figure unchanged (run record Router sign-off runs, section Run on the
+mended RTL).
+
+The quad was laid out again. Run quad-13 lost the port buffers of
+``apb_paddr[3]`` and ``apb_paddr[4]`` in the repair after the clock tree
+and failed sign-off's electrical check. Run quad-14 holds the port nets
+through that repair (b115a6d) and passed, and revision B's ECO was made
+again on it as quad-b-11 (run records Quad sign-off run, section Runs on
+the mended RTL, Revision B on revision A's routed quad and Revision B
+sign-off run).

@@ -1,20 +1,20 @@
 name,figure,value
-quad,clock_power_mw,4.03208
-quad,combinational_power_mw,2.31981
-quad,internal_power_mw,50.9614
-quad,leakage_power_mw,1.06053
-quad,macro_power_mw,389.882
+quad,clock_power_mw,3.15901
+quad,combinational_power_mw,2.33135
+quad,internal_power_mw,50.477
+quad,leakage_power_mw,1.0555
+quad,macro_power_mw,389.881
 quad,pad_power_mw,0
-quad,sequential_power_mw,3.50391
-quad,switching_power_mw,4.12272
-quad_b,clock_power_mw,4.04508
-quad_b,combinational_power_mw,3.07141
-quad_b,internal_power_mw,51.1507
-quad_b,leakage_power_mw,1.06667
-quad_b,macro_power_mw,389.883
+quad,sequential_power_mw,3.48051
+quad,switching_power_mw,3.72611
+quad_b,clock_power_mw,3.1723
+quad_b,combinational_power_mw,3.07757
+quad_b,internal_power_mw,50.6654
+quad_b,leakage_power_mw,1.06143
+quad_b,macro_power_mw,389.882
 quad_b,pad_power_mw,0
-quad_b,sequential_power_mw,3.51449
-quad_b,switching_power_mw,4.70363
+quad_b,sequential_power_mw,3.48902
+quad_b,switching_power_mw,4.30089
 router,clock_power_mw,6.0413
 router,combinational_power_mw,3.51551
 router,internal_power_mw,61.4574

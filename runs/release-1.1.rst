@@ -177,8 +177,8 @@ with no sample or an unparsed line.
    * - 2
      - the router's sign-off at 15 jobs beside the quad's flow and
        revision B's ECO
-     - 38.2 GB
-     - 36.4 GB (the router's sign-off)
+     - 38.9 GB
+     - 37.1 GB (the router's sign-off)
      - pair
    * - 3
      - the quad's and revision B's sign-offs, 8 jobs each or 15 alone
@@ -215,7 +215,10 @@ stage 2, to free the machine for the recorded sign-offs. The router's
 recorded run alone at 15 jobs peaked at 33.5 GB in its early timing
 checks as well. The trial run below reached 38.1 GB together and 36.4 GB
 in the router's sign-off at the same point, and the release run 38.2 GB
-together. The plan holds the highest figure of each step.
+together. The router's recorded run on the mended RTL reached 37.1 GB
+alone and 38.9 GB beside revision B's ECO (run record Router sign-off
+runs, section Run on the mended RTL). The plan holds the highest figure of
+each step.
 
 The layouts and views of that run equal those of the project's checkout
 byte for byte: the router's, the quad's and revision B's DEF, the router's
@@ -249,10 +252,10 @@ each below the figure that the plan holds for it. In the trial run the
 quad's sign-off peaked at 27.3 GB and revision B's at 29.6 GB.
 
 ``make signoff-plan`` prints each stage's plan with its figures. On the
-build machine, with the release run's peaks::
+build machine, with the highest peaks::
 
   stage 1 plan: alone; MemTotal 49487520 kB, 4 GB headroom; the router's flow, 1.8 GB, fits
-  stage 2 plan: pair; the router's sign-off at 15 jobs beside the flows, 38.2 GB, fits; one after the other, 36.4 GB, fits
+  stage 2 plan: pair; the router's sign-off at 15 jobs beside the flows, 38.9 GB, fits; one after the other, 37.1 GB, fits
   stage 3 plan: sequence; the pair at 8 jobs each, 50.2 GB, does not fit; one at a time at 15 jobs, 30.8 GB, fits
   stage 4 plan: pair; both revisions' targets side by side, 3.4 GB, fits; one after the other, 1.8 GB, fits
 

@@ -346,3 +346,34 @@ their figures again: flat setup +23.7 ps and +10.0 ps at SS and hold
 +6.6 ps at FF, insertion and skew 569.7 ps and 38.7 ps, and 573.1 ps and
 41.5 ps, and the drop sum 2.284 % on VSS. ``make eco-count`` and
 ``make handoff`` (36 files) passed.
+
+Run on quad-b-11
+----------------
+
+Revision B's ECO was made again on quad-14, the quad laid out from the
+mended RTL (run record Revision B on revision A's routed quad). Its whole
+run, ``signoff run signoff/quad_b.toml --record -j 15`` at d2c78e9 with its
+bench, gave ``SIGNOFF PASS`` with 30 checks in 1,532 s, the lock
+compared::
+
+  PASS  equiv        6 of 6 items passed, 107 s
+  PASS  frozen       10 of 10 items passed, 123 s
+  PASS  mutants      2 of 2 items passed, 1251 s
+        note: survivor 105 (control): rtl/router/router_route_state.sv:203: 'state == SLOT_PENDING' stuck at 0 in 'state == SLOT_PENDING || state == SLOT_LOOKUP', in the logic of u_router_sw.g_route[3].u_route.route_coming
+  SIGNOFF PASS quad_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Every frozen item had 0 changes, with the 260 pin changes that
+``frozen.except`` allows. Setup came to +22.9 ps at SS and hold to +8.2 ps
+at FF, the drops to 1.385 % and 1.515 %, and the workload's power to
+399.6 mW. The draw of the mended RTL caught 30 of 30 and 19 of 20, control
+mutant 109 being caught by the flow that ``stream`` gained in d2c78e9.
+Lines and branches stayed at 971 of 973 and 386 of 390, and the eleven
+bench runs took 24.2 s of simulation. The run's process tree peaked at
+27.8 GB, 5 minutes in::
+
+  peak quad_b: 27.8 GB at 00:51:00 (signoff 9.2, mutants 8.0, routing 7.6, timing 2.0, power 0.9, gatesim 0.1)
+
+``make targets-b`` then gave flat setup +21.3 ps at SS and hold +6.6 ps at
+FF, clock insertion 570.1 ps with 35.9 ps of skew, an SLVT share of
+20.58 % and the drop sum 2.282 % on VSS. ``make eco-count`` and
+``make handoff`` (36 files) passed.

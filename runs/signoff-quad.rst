@@ -189,3 +189,74 @@ process tree peaked at 28.9 GB, 5.6 minutes in, while its mutants, routing
 and timing checks ran together::
 
   peak quad: 28.9 GB at 08:57:52 (mutants 10.4, signoff 8.1, routing 7.6, timing 2.0, power 1.0)
+
+Runs on the mended RTL
+----------------------
+
+The quad's RTL changed in 3f7d2bd, where the APB3 reset sets RESET_STATUS
+bit 0, so the quad was laid out again by the unchanged flow from the new
+netlist (18,420 cells in the sign-off's count, against 18,429), with the
+router's layout kept (run record Router sign-off runs, section Run on the
+mended RTL). The first layout, run quad-13 (flow of 8ac45ef), failed its
+whole run (``signoff run signoff/quad.toml --record -j 15``, 1,550 s)::
+
+  FAIL  electrical   12 of 13 items passed, 119 s
+          fail port_buffers: 2 ports meet logic with no buffer or pad between: apb_paddr[3], apb_paddr[4]
+  SIGNOFF FAIL quad (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+In quad-13 both ports fed ``_22284_``, an AO221, directly as well as
+through slew buffers. Up to the detailed placement each port drove one
+buffer (``rebuffer1411`` and ``rebuffer1412``). The repair after the clock
+tree removed 426 buffers, those two among them, and joined the gate to the
+port nets. b115a6d holds every net between a port and its one buffer from
+that repair to the final stage, where the nets are released for revision
+B's ECO. In quad-14 (flow of b115a6d) 354 port nets were held, both ports
+keep their buffers, and ``signoff run signoff/quad.toml --only electrical``
+passed all 13 items. The rest of quad-13's run had passed: setup +25.5 ps,
+hold +8.7 ps, drops of 1.385 % and 1.515 %, 398.8 mW.
+
+The whole run on quad-14, at b115a6d with the bench of fd7a9ad, gave
+``SIGNOFF PASS`` with 29 checks in 1,571 s, the lock compared::
+
+  PASS  equiv        6 of 6 items passed, 87 s
+  PASS  electrical   13 of 13 items passed, 123 s
+  PASS  bench        15 of 15 items passed, 158 s
+  PASS  mutants      2 of 2 items passed, 1373 s
+          note: survivor 105 (control): rtl/router/router_route_state.sv:203: 'state == SLOT_PENDING' stuck at 0 in 'state == SLOT_PENDING || state == SLOT_LOOKUP', in the logic of u_router_sw.g_route[3].u_route.route_coming
+          note: survivor 109 (control): rtl/router/router_vc_alloc.sv:171: 'pop_tail[vc] && alloc_valid[vc] && !alloc_sink[vc]' inverted in 'pop_tail[vc] && alloc_valid[vc] && !alloc_sink[vc] && route_matches[vc]', in the logic of u_router_ne.u_vc_alloc.keep
+  SIGNOFF PASS quad: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The draw is made from the RTL's text, which changed, and caught 30 of 30
+over all modules and 18 of 20 in control logic. Mutant 105 is the earlier
+106. Mutant 109 is new, and the bench of d2c78e9 catches it in ``stream``
+(verification document, section Mutants and coverage). Setup came to
++24.9 ps at SS and hold to +8.7 ps at FF, against +21.3 ps and +7.4 ps on
+quad-12, the drops to 1.385 % and 1.515 %, and the workload's power to
+398.9 mW. Lines and branches stayed at 971 of 973 and 386 of 390. The
+eleven bench runs took 24.7 s of simulation. The run's process tree peaked
+at 27.9 GB, 5 minutes in::
+
+  peak quad: 27.9 GB at 00:25:23 (mutants 9.5, signoff 8.4, routing 7.1, timing 2.0, power 0.9)
+
+After revision B's run, the quad's whole run was repeated on quad-14 with
+the bench of d2c78e9, ``signoff run signoff/quad.toml --record -j 15`` at
+e011013, alone on the machine but for a memory sampler. It gave
+``SIGNOFF PASS`` with 29 checks in 1,570 s::
+
+  PASS  mutants      2 of 2 items passed, 1288 s
+        note: survivor 105 (control): rtl/router/router_route_state.sv:203: 'state == SLOT_PENDING' stuck at 0 in 'state == SLOT_PENDING || state == SLOT_LOOKUP', in the logic of u_router_sw.g_route[3].u_route.route_coming
+  SIGNOFF PASS quad: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The mutants rose to 30 of 30 and 19 of 20, mutant 109 being caught, and
+the 15 recorded figures equal those of the first run on quad-14. The
+eleven bench runs took 23.6 s of simulation. The run's process tree
+peaked at 29.2 GB, 5 minutes in::
+
+  peak quad: 29.2 GB at 01:21:31 (mutants 10.6, signoff 8.3, routing 7.5, timing 2.0, power 0.9)
+
+``make targets`` on router-14 and quad-14 gave flat setup +25.1 ps at SS
+and hold +6.6 ps at FF, clock insertion 569.1 ps with 36.4 ps of skew, an
+SLVT share of 22.12 % in the router and 20.53 % in the block, and the drop
+sum 2.282 % on VSS at the NW router. The scan shift simulation passed on 8
+and 37 chains, and the four-state run had every control output known
+after reset.
