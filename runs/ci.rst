@@ -41,6 +41,10 @@ any lane does.
      - 0
      - 1,131 s
      - nothing
+   * - 5693633
+     - 0
+     - 1,138 s
+     - nothing
 
 The quad's sign-off subset sets the time, most of it its mutants. In the
 run of a9aaf32 the lanes took 1,444 s (quad checks), 504 s (router
@@ -49,3 +53,11 @@ equivalence proofs). In the run of 529fb8e, which first runs
 ``make release-checks`` (4 s), they took 1,190 s, 360 s, 363 s, 368 s,
 55 s and 16 s, and in that of 018b395 1,129 s, 299 s, 315 s, 351 s, 50 s
 and 15 s.
+
+Since 5693633 the router's lane also runs the bench at 1 and 2 VCs per
+epoch set (``make bench-sizes``) after the router's subset. In that run
+the lanes took 1,133 s (quad checks), 408 s (router checks) and then
+264 s (the bench at the other sizes), 374 s (flows), 342 s (early runs),
+and 68 s and 17 s (the two equivalence proofs). The quad's draw caught
+30 of 30 and 19 of 20, with mutant 105 surviving, and the router's 29 of
+30 and 20 of 20, with mutant 9 surviving.
